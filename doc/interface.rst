@@ -1,0 +1,501 @@
+Interface specification
+=======================
+
+Sylvanite-DMU corrects the mura of one micro-OLED panel. It takes 10-bit RGB
+pixels two at a time on a 64-bit AXI4-Stream, adds to each subpixel an offset
+rebuilt from a rank-4 model of the panel, and sends the result out on a second
+64-bit stream. The model arrives on a 128-bit fetch stream from the display DMA.
+Software sets the frame size, the calibration gray planes and the enable over
+APB3. This document states what is seen at the ports and registers, fully
+enough to verify the block from.
+
+``NUM_PLANES`` (written P below) is the number of calibration gray planes. It
+is 4 in this release.
+
+Ports
+-----
+
+All signals of one interface are sampled on the rising edge of its clock. The
+core interfaces run on ``clk`` and APB on ``pclk``. The two clocks are
+asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.4 GHz
+   * - ``rst_n``
+     - in
+     - clk
+     - core reset, active low, synchronous
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 200 MHz
+   * - ``presetn``
+     - in
+     - pclk
+     - APB reset, active low, synchronous
+   * - ``s_pix_tvalid``, ``s_pix_tready``
+     - in, out
+     - clk
+     - pixel input handshake; ``s_pix_tready`` comes from a register
+   * - ``s_pix_tdata[63:0]``
+     - in
+     - clk
+     - a pixel pair (see `Pixel format`_)
+   * - ``s_pix_tlast``
+     - in
+     - clk
+     - last beat of a line
+   * - ``s_pix_tuser``
+     - in
+     - clk
+     - first beat of a frame
+   * - ``m_pix_tvalid``, ``m_pix_tready``
+     - out, in
+     - clk
+     - pixel output handshake
+   * - ``m_pix_tdata[63:0]``, ``m_pix_tlast``, ``m_pix_tuser``
+     - out
+     - clk
+     - the corrected pair, with the input beat's ``tlast`` and ``tuser``
+   * - ``s_fetch_tvalid``, ``s_fetch_tready``
+     - in, out
+     - clk
+     - fetch stream handshake; ``s_fetch_tready`` comes from a register
+   * - ``s_fetch_tdata[127:0]``
+     - in
+     - clk
+     - record word (see `Fetch records`_)
+   * - ``s_fetch_tuser[1:0]``
+     - in
+     - clk
+     - record type, taken from the first beat of a record
+   * - ``s_fetch_tlast``
+     - in
+     - clk
+     - last beat of a record
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB3 request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk
+     - APB3 response
+   * - ``irq``
+     - out
+     - pclk
+     - level interrupt, from a register
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - clk, pclk
+     - scan chains; ``scan_out`` reads 0 while ``scan_en`` is 0
+
+Every output is driven from a register, apart from ``scan_out``.
+
+Pixel format
+------------
+
+A beat holds two horizontally adjacent pixels. The even column is in bits 29:0
+and the odd column in bits 61:32, each as {R, G, B} of 10 bits, so R of the
+even pixel is ``tdata[29:20]`` and B of the odd pixel is ``tdata[41:32]``. Input
+bits 31:30 and 63:62 are ignored. Output bits 31:30 and 63:62 are zero.
+
+A frame is ``HEIGHT`` lines of ``WIDTH`` pixels, both multiples of 32, at most
+3840 x 3552 and at least 32 x 32. Its first beat carries ``tuser``, and the last
+beat of every line carries ``tlast``. Lines and columns are counted from the
+accepted beats, so gaps in ``s_pix_tvalid`` change nothing.
+
+Correction
+----------
+
+The panel is divided into blocks of 32 x 32 pixels. Block b of block row n
+covers columns 32b to 32b+31 and lines 32n to 32n+31. All values below are
+two's complement unless marked unsigned, and ``>>>`` is an arithmetic shift
+right (towards minus infinity).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - format
+     - source
+   * - column basis ``u(x, c, r)``
+     - signed 10 bit
+     - column-basis record, per column x, color c, rank r
+   * - row basis ``v(y, c, r)``
+     - signed 8 bit
+     - row-basis record, per line y
+   * - weight ``w(b, p, c, r)``
+     - signed 8 bit
+     - weights record, per block, plane p
+   * - coefficient ``k(b, y, p, c, r)``
+     - signed 8 bit
+     - ``sat8((w * v + 64) >>> 7)``
+   * - plane offset ``o(x, y, c, p)``
+     - signed 12 bit, quarter codes
+     - ``sat12((S + 64) >>> 7)`` with ``S = sum over r of k * u``
+   * - blended offset ``d``
+     - signed 12 bit, quarter codes
+     - see below
+   * - output code
+     - unsigned 10 bit
+     - ``clamp(x + ((d + 2) >>> 2), 0, 1023)``
+
+``sat8`` and ``sat12`` saturate to the signed range of 8 and 12 bits. Colors are
+numbered R = 0, G = 1, B = 2 and ranks 0 to 3.
+
+Blend. For a subpixel code ``x`` (10 bit) and the plane levels ``g(0)`` to
+``g(P-1)`` and reciprocals ``q(0)`` to ``q(P-2)`` of the configuration that the
+beat carries:
+
+* if ``x < g(0)``, ``d = o(0)``;
+* otherwise, if ``x >= g(P-1)``, ``d = o(P-1)``;
+* otherwise ``p`` is the largest index below P-1 with ``g(p) <= x``, and
+  ``f = min(256, ((x - g(p)) * q(p) + 128) >> 8)`` (unsigned), and
+  ``d = o(p) + (((o(p+1) - o(p)) * f + 128) >>> 8)``.
+
+Software sets ``q(p)`` to ``round(65536 / (g(p+1) - g(p)))`` with increasing
+levels; the formulas above hold for any register contents.
+
+A beat passes uncorrected when any of these holds. Its output data then equal
+its input data bit for bit, with the same latency.
+
+* ``ENABLE`` is 0 in the configuration that the beat carries.
+* Its line is not corrected (see `Lateness`_), or the column basis is not
+  loaded (``STATUS.LOADED`` is 0) or is being loaded when the line starts.
+* Its column is at or beyond ``WIDTH``, or its line at or beyond ``HEIGHT``.
+* No beat with ``tuser`` has been accepted since the core reset.
+* Its line started with a beat that did not follow a ``tlast`` beat (a frame
+  start in the middle of a line). Such a beat is counted as column 0 of line 0
+  of a new frame.
+* A parity error was found in the column-basis word of either of its pixels.
+  This also sets ``STATUS.PARITY``.
+
+Latency and flow control
+------------------------
+
+A beat is accepted at a rising edge of ``clk`` with ``s_pix_tvalid`` and
+``s_pix_tready`` high. It is offered on ``m_pix`` (``m_pix_tvalid`` high with its
+data) 8 cycles after the accepting edge when the output is free, and leaves at
+the first edge after that with ``m_pix_tready`` high. Beats leave in the order of
+acceptance.
+
+The latency bound: every beat is offered at most 11 cycles after its accepting
+edge, provided that ``m_pix_tready`` was high at every edge in between.
+
+No stage stalls. Beats that the output cannot send wait in a FIFO of 10 entries
+behind the output register. The admission control keeps 11 credits.
+Accepting a beat spends one, and a beat that leaves returns one through two
+registers, so ``s_pix_tready`` is high exactly when a credit is free (and the
+core is out of reset and holds a valid configuration). The round trip from an
+accepting edge to the return of its credit is 11 cycles, so with ``m_pix_tready``
+held high the input runs at one beat per cycle with no bubble, at line and
+frame boundaries too. Throughput is 2 pixels per cycle, 2.8 Gpixel/s.
+
+Fetch records
+-------------
+
+The fetch stream carries records. A record is one or more beats with the same
+``s_fetch_tuser``, the last of which has ``s_fetch_tlast``. The type is taken from
+the first beat. ``s_fetch_tready`` comes from a register, and the first beat of a
+record waits in a two-entry skid buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - tuser
+     - record
+     - beats
+   * - 0
+     - column basis
+     - ``WIDTH`` beats, beat x being column x's word
+   * - 1
+     - row basis
+     - one beat, for one line
+   * - 2
+     - weights
+     - a header beat, then ``WIDTH / 32 * WEIGHT_WORDS`` beats
+   * - 3
+     - reserved
+     - discarded up to its ``tlast``, sets ``STATUS.MALFORMED``
+
+Column-basis word. Element e = 4c + r is ``u(x, c, r)`` in bits 10e+9 to 10e.
+Bits 127:120 are parity: bit 120+j makes bits 15j+14 to 15j, together with
+itself, hold an even number of ones (j = 0 to 7).
+
+Row-basis word. Element e = 4c + r is ``v(y, c, r)`` in bits 8e+7 to 8e. Bits
+107:96 hold the line number y and bits 109:108 the frame number. Other bits are
+ignored.
+
+Weights. The header beat holds the block row number n in bits 6:0 and the frame
+number in bits 9:8. A block has 12P weights in ``WEIGHT_WORDS = ceil(12P / 16)``
+words, which is 3 for P = 4. Weight i = 12p + 4c + r of block b is byte i mod 16
+(bits 8(i mod 16)+7 to 8(i mod 16)) of data beat ``b * WEIGHT_WORDS + i / 16``
+(counting data beats from 0). Unused bytes are ignored.
+
+Frame numbers. The core counts frames modulo 4. The first frame after a core
+reset is frame 0. A record names a line: a row basis its own line, and a weights
+record the first line (32n) of its block row. A named line of the current frame
+that has started, or any line of the previous frame, makes the record stale. It
+is dropped whole and counted in ``DROP_COUNT``. A line of the current frame that
+has not started, or of the next frame, makes the record current. A record of
+frame F+2 (modulo 4) is dropped and counted too.
+
+Checks. A record whose ``tlast`` comes on any beat other than its expected last
+beat is malformed and sets ``STATUS.MALFORMED``. Its beats up to ``tlast`` are
+discarded from the point of the fault, so a short weights or column-basis
+record leaves its data incomplete, and a long one is discarded after its
+expected length. A row-basis record with no ``tlast`` on its first beat is
+malformed and discarded.
+
+Record order. Software sends, for each block row n of each frame, the weights
+of block row n and then the row bases of its lines 32n to 32n+31 in order, and
+moves on to block row n+1. Column-basis records may stand between any two
+records. A current record is held in the skid buffer, with ``s_fetch_tready``
+low, until the store has room for it (see `Store`_). Because the store's room
+follows the pixel line count alone, and the pixel input never waits for the
+fetch stream, no order can deadlock: a held record is written once its block
+row's turn comes, or dropped as stale once its line has started.
+
+Store
+-----
+
+The store has two halves of 512 words. Each half holds the weights of one block
+row (words ``b * WEIGHT_WORDS + i``) and the row bases of its 32 lines (word
+480 + y mod 32). The halves take turns through the sequence of block rows
+(frame f, block row 0, 1 and so on, then frame f+1): at any time one half holds
+the block row of the line in progress (the current half) and the other the next
+block row in the sequence.
+
+* When the first beat of block row n+1 is accepted, the half of block row n is
+  released and given to the block row after n+1, and its contents are marked
+  empty.
+* At a frame start, the half that holds block row 0 of the new frame becomes
+  current. If neither does (a frame cut short, or the first frame after a
+  reset), both are released and given to block rows 0 and 1.
+* After a core reset the halves hold block rows 0 and 1 of frame 0.
+
+A current record whose block row is not held by either half waits until one
+is. The store gives its read port to the coefficient unit first. A fetch write
+waits in a one-word buffer for a free cycle. When the port is free, a word is
+written two cycles after its beat is accepted on ``s_fetch``.
+
+Lateness
+--------
+
+A line is corrected when, at the accepting edge of its first beat, its
+coefficients for block 0 are ready. The coefficient unit starts that work when
+the line's row basis has been written to the store, its block row's weights
+are complete, and the line before has started, whichever comes last. It
+takes exactly 8 cycles. So, with the store's port free, a line is corrected if
+its row basis and its weights' last word were written at least 8 cycles, and
+accepted on ``s_fetch`` at least 10 cycles, before the accepting edge of the
+line's first beat (and the line before started at least 8 cycles earlier,
+which the 16 beats of any line ensure). A row basis accepted 9 cycles before
+is late.
+
+A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its
+row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
+its weights were the later or incomplete (both when both are missing). Lines
+that start while the column basis is not loaded set no flag.
+
+Column-basis load
+-----------------
+
+A column-basis record may come at any time. When its first beat reaches the
+head of the skid buffer, the load waits for the end of the line in progress
+(the accepting edge of a beat with ``tlast``, or at once if no line is in
+progress). From then until the record ends, the fetch unit owns the banks'
+ports, ``STATUS.LOADED`` is 0, and every line that starts passes uncorrected.
+``STATUS.LOADED`` is set at the record's last beat when the record has the
+expected length, and stays 0 when it is malformed. Words are written in order,
+one a cycle while the stream delivers them.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. ``apb_pready`` is high in
+every cycle outside reset, so every access takes the two APB cycles. An access
+to an address that is not listed returns ``apb_pslverr`` high and reads zero.
+Writes to read-only fields are ignored. Reserved bits read zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: correct pixels
+   * - 0x004
+     - ``WIDTH``
+     - RW
+     - 3840
+     - bits 11:0, pixels a line
+   * - 0x008
+     - ``HEIGHT``
+     - RW
+     - 3552
+     - bits 11:0, lines a frame
+   * - 0x00C
+     - ``COMMIT``
+     - RW
+     - 0
+     - write bit 0 = 1 to send the configuration; reads bit 0 ``BUSY``
+       (a transfer in progress), bit 1 ``VALID`` (the core holds a
+       configuration), bit 2 ``CORE_UP`` (the core is out of reset)
+   * - 0x010
+     - ``STATUS``
+     - W1C
+     - 0
+     - sticky flags, bit 0 ``ROW_LATE``, 1 ``WEIGHTS_LATE``, 2 ``PARITY``,
+       3 ``MALFORMED``, 4 ``DROPPED``; bit 8 ``LOADED`` (read only, level);
+       bit 16 ``CLEARING`` (read only, a clear in progress)
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 4:0, one for each sticky flag
+   * - 0x018
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - bits 7:0, records dropped as stale, modulo 256
+   * - 0x040 + 4p
+     - ``LEVEL[p]``
+     - RW
+     - 0
+     - bits 9:0, plane level g(p), p = 0 to P-1
+   * - 0x080 + 4p
+     - ``RECIP[p]``
+     - RW
+     - 0
+     - bits 15:0, reciprocal q(p), p = 0 to P-2
+
+``irq`` is high while any sticky flag is set together with its bit in
+``IRQ_ENABLE``.
+
+Configuration transfer. ``CTRL``, ``WIDTH``, ``HEIGHT``, ``LEVEL`` and ``RECIP``
+are shadow registers. Writing ``COMMIT`` with bit 0 set copies them into a held
+transfer register and sends that set to the core. ``BUSY`` is high until the
+core has taken it. A commit written while ``BUSY`` is high is ignored. Shadow
+registers may be written at any time, since the transfer uses the held copy.
+
+The core keeps two copies of the configuration. A received set is written into
+the copy that new beats are not using, and is taken into use at the next
+accepted frame start, which flips the copy select. Every beat carries its copy
+select to the output, so the last beats of a frame keep that frame's settings.
+A set that arrives while beats of the older frame still use the other copy
+waits, with ``BUSY`` high, until the last of them has left the output
+arithmetic. Before the first frame start after a core reset, a received set is
+taken into use at once. A set received at the same edge as a frame start is
+used from the frame after.
+
+``WIDTH`` and ``HEIGHT`` are read at a frame start, from the copy that the frame
+uses. A column-basis record uses the width of the newest set.
+
+Status. The flags are held in the core. ``STATUS`` reads them through
+synchronizers, so a flag appears there 2 to 4 ``pclk`` cycles after its event.
+Writing ones to bits 4:0 of ``STATUS`` asks the core to clear those flags. While
+the request is in progress ``CLEARING`` reads 1. Ones written during a clear
+are sent after it. An event in the same cycle as the clear of its flag leaves
+the flag set. ``DROP_COUNT`` is Gray coded across the clock boundary.
+
+Resets
+------
+
+Each reset is synchronous to its own clock and may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 3 ``pclk`` periods and 24 ``clk`` cycles
+     - clears the pixel path, counters, FIFO, credits, coefficient sets,
+       the store's contents flags, the fetch unit, the core's sticky flags and
+       drop count, the configuration-valid bit and ``STATUS.LOADED``.
+       ``s_pix_tready`` and ``s_fetch_tready`` are low in reset and until the
+       core holds a configuration. APB keeps working.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - returns every register to its reset value and ends any transfer or
+       clear in progress on the APB side. ``apb_pready`` is low during the
+       reset. The core keeps its configuration, flags and data.
+
+Each reset is sampled by a register at its port and then by replicated
+registers in the units. If the reset is first sampled low at edge e, the logic
+behind it is in reset from edge e+2 on, and leaves it two edges after the
+reset is first sampled high. Beats and words accepted up to edge e+2 are lost
+with the reset, and no transfer is accepted after edge e+2 until the reset has
+ended.
+
+After a core reset alone, the APB side sees ``CORE_UP`` fall and rise, and then
+sends the last committed configuration again by itself, if one was ever
+committed. Beats pass uncorrected, and line counting and store release wait,
+until a beat with ``tuser`` is accepted. The column basis must be loaded again.
+
+After an APB reset alone, the handshakes restart from idle. No commit and no
+clear is seen by the core, because a request is a level that must rise to be
+taken.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a fetch write and a coefficient read on a store half
+     - the read goes first; the write waits in its buffer
+   * - a column-basis load and a pixel read of the banks
+     - the load waits for the end of the line in progress; lines that start
+       during the load pass uncorrected
+   * - a commit and a frame start at the same edge
+     - the frame keeps the older settings; the new set applies from the next
+       frame start
+   * - a second commit while beats still use the older copy
+     - the set waits in the transfer until those beats have left
+   * - a sticky event and the clear of its flag in the same cycle
+     - the flag stays set
+   * - a record for a line that has started
+     - dropped and counted
+   * - a weights record whose block row starts while it is written
+     - its remaining beats are dropped, the block row's weights stay
+       incomplete, and the record is counted once
+   * - a row basis sent twice for a line that has not started
+     - the later word is kept; whether the coefficients use it is free
+   * - a commit while ``BUSY`` is high
+     - ignored
+   * - ``STATUS`` written while ``CLEARING`` is high
+     - the new bits are cleared after the current request
+   * - a core reset during a configuration transfer
+     - the core takes the set again after its reset, from the held transfer
+       register
