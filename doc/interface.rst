@@ -409,9 +409,10 @@ accepted frame start, which flips the copy select. Every beat carries its copy
 select to the output, so the last beats of a frame keep that frame's settings.
 A set that arrives while beats of the older frame still use the other copy
 waits, with ``BUSY`` high, until the last of them has left the output
-arithmetic. Before the first frame start after a core reset, a received set is
-taken into use at once. A set received at the same edge as a frame start is
-used from the frame after.
+arithmetic. A set that arrives while an earlier set still waits for its frame
+start waits too, with ``BUSY`` high, until that frame start. A set received at
+the same edge as a frame start is used from the frame after. The first set
+after a core reset is used from the first frame start.
 
 ``WIDTH`` and ``HEIGHT`` are read at a frame start, from the copy that the frame
 uses. A column-basis record uses the width of the newest set.
@@ -483,6 +484,8 @@ Requests that meet
        frame start
    * - a second commit while beats still use the older copy
      - the set waits in the transfer until those beats have left
+   * - a second commit while the first set waits for a frame start
+     - the second set waits in the transfer until that frame start
    * - a sticky event and the clear of its flag in the same cycle
      - the flag stays set
    * - a record for a line that has started
