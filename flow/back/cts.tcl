@@ -1,0 +1,33 @@
+source flow/back/load.tcl
+load_stage place
+
+# CLOCK LAYERS
+# Nets above the leaf buffers route on M6 and M7. Estimates use the same layers.
+set_routing_layers -signal M1-M7 -clock M6-M7
+set_wire_rc -clock -layers {M6 M7}
+
+# TREE
+set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+clock_tree_synthesis -max_skew 35 -apply_ndr none
+set_propagated_clock [all_clocks]
+report_cts
+
+# REPAIR BEHIND THE TREE
+# Port budgets follow the tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage cts

@@ -1,0 +1,42 @@
+# STAGE DATABASES
+# The back end times setup at the slow corner and hold at the fast one, so it
+# reads the libraries for both corners.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+
+proc corner_liberty {corner} {
+  global lib_dir
+  set files [list $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  # the SRAM has a typical view only, used at both corners
+  lappend files $lib_dir/fakeram_256x128.lib
+  return $files
+}
+
+proc load_stage {stage} {
+  global build_dir sdc_file platform
+  define_corners slow fast
+  foreach file [corner_liberty SS] {
+    read_liberty -corner slow $file
+  }
+  foreach file [corner_liberty FF] {
+    read_liberty -corner fast $file
+  }
+  read_db $build_dir/$stage.odb
+  read_sdc $sdc_file
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*}
+  source flow/rules/padding.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}

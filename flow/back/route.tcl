@@ -1,0 +1,42 @@
+source flow/back/load.tcl
+load_stage cts
+set_propagated_clock [all_clocks]
+
+# LAYERS
+# Signals stay on M2 to M7, with M1 for pin access only. Clock nets that
+# reach no register or macro clock pin keep to M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+source flow/back/clock_nets.tcl
+source tools/hooks/net_layers.tcl
+set trunk_nets [clock_trunk_nets {clk pclk}]
+keep_nets_on_layers $trunk_nets M6-M7
+utl::info FLW 120 "[llength $trunk_nets] clock nets above the leaf buffers kept on M6 and M7"
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+save_stage grt
+
+# ANTENNAS
+set antenna_count [check_antennas]
+if {$antenna_count > 0} {
+  repair_antennas -ratio_margin 10
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+save_stage route
