@@ -183,6 +183,9 @@ its input data bit for bit, with the same latency.
 * Its line started with a beat that did not follow a ``tlast`` beat (a frame
   start in the middle of a line). Such a beat is counted as column 0 of line 0
   of a new frame.
+* Its line is line 0 of a frame that started before every line of the
+  previous frame had started (a frame cut short). The coefficient unit has
+  then prepared another line.
 * A parity error was found in the column-basis word of either of its pixels.
   This also sets ``STATUS.PARITY``.
 
@@ -313,7 +316,9 @@ is late.
 A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its
 row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
 its weights were the later or incomplete (both when both are missing). Lines
-that start while the column basis is not loaded set no flag.
+that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
+not loaded or being loaded, at or beyond ``HEIGHT``, before the first frame
+start after a core reset, or line 0 of a frame cut short) set no flag.
 
 Column-basis load
 -----------------
@@ -321,7 +326,8 @@ Column-basis load
 A column-basis record may come at any time. When its first beat reaches the
 head of the skid buffer, the load waits for the end of the line in progress
 (the accepting edge of a beat with ``tlast``, or at once if no line is in
-progress). From then until the record ends, the fetch unit owns the banks'
+progress). When a line's first beat is accepted at the edge where the load
+would begin, the load waits for the end of that line. From then until the record ends, the fetch unit owns the banks'
 ports, ``STATUS.LOADED`` is 0, and every line that starts passes uncorrected.
 ``STATUS.LOADED`` is set at the record's last beat when the record has the
 expected length, and stays 0 when it is malformed. Words are written in order,
@@ -455,6 +461,9 @@ behind it is in reset from edge e+2 on, and leaves it two edges after the
 reset is first sampled high. Beats and words accepted up to edge e+2 are lost
 with the reset, and no transfer is accepted after edge e+2 until the reset has
 ended.
+
+Until the first frame start after a core reset, the frame in progress counts
+as frame 3 with all its lines started, and its width and height as 0.
 
 After a core reset alone, the APB side sees ``CORE_UP`` fall and rise, and then
 sends the last committed configuration again by itself, if one was ever

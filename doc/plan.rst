@@ -71,10 +71,11 @@ loaded at edge t+s. No stage stalls. Every beat carries a valid bit.
      - beat accepted into the input register; the active bank of each lane
        samples the column counter's pair address
    * - t+1
-     - SRAM read data captured beside the bank
+     - SRAM read data captured beside the bank, with the parity of the word
+       checked there
    * - t+2
-     - 8:1 bank mux and the bus to the MAC array; parity; active coefficient
-       set taken for the beat's block
+     - 8:1 bank mux and the bus to the MAC array; the two lanes' parity
+       results combined; active coefficient set taken for the beat's block
    * - t+3 to t+5
      - MAC: products, compression, final add and rounding; bracket and
        fraction in parallel
