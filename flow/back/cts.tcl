@@ -1,5 +1,5 @@
 source flow/back/load.tcl
-load_stage place
+load_stage placed
 
 # CLOCK LAYERS
 # Nets above the leaf buffers route on M6 and M7. Estimates use the same layers.

@@ -20,17 +20,22 @@ proc corner_liberty {corner} {
   return $files
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {slow fast}} {constraints ""}} {
   global build_dir sdc_file platform
-  define_corners slow fast
-  foreach file [corner_liberty SS] {
-    read_liberty -corner slow $file
+  if {$constraints == ""} {
+    set constraints $sdc_file
   }
-  foreach file [corner_liberty FF] {
-    read_liberty -corner fast $file
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
+      read_liberty -corner $corner $file
+    }
   }
   read_db $build_dir/$stage.odb
-  read_sdc $sdc_file
+  if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+  }
+  read_sdc $constraints
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*}
   source flow/rules/padding.tcl

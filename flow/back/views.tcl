@@ -1,0 +1,20 @@
+# One session for each mode and corner, so that a view never mixes the
+# delays of two corners.
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+source flow/back/load.tcl
+set ::clock_tree_built 1
+load_stage final [list $corner] constraints/dmu_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final_$corner.spef
+set views $build_dir/views
+file mkdir $views
+write_sdc $views/dmu_$mode.sdc
+
+# The ports' driving cells are the block's surroundings, not its own arcs, so
+# they are dropped before the model is written.
+set_drive 0 [all_inputs]
+write_timing_model -library_name dmu_${mode}_$corner $views/dmu_${mode}_$corner.lib
+if {$mode == "func" && $corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/dmu.lef
+}
