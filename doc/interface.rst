@@ -104,7 +104,8 @@ asynchronous.
      - clk, pclk
      - scan chains; ``scan_out`` reads 0 while ``scan_en`` is 0
 
-Every output is driven from a register, apart from ``scan_out``.
+Every output is driven from a register, apart from ``scan_out`` and bits 31:30
+and 63:62 of ``m_pix_tdata``, which are tied to zero.
 
 Pixel format
 ------------
