@@ -1,0 +1,25 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN clock_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 5400 ) ;
+ROW ROW_0 asap7sc7p5t 0 1080 N DO 370 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 1350 FS DO 370 BY 1 STEP 54 0 ;
+COMPONENTS 3 ;
+- root BUFx4_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+- flop_a DFFHQNx1_ASAP7_75t_L + PLACED ( 5400 1080 ) N ;
+- flop_b DFFHQNx1_ASAP7_75t_L + PLACED ( 10800 1080 ) N ;
+END COMPONENTS
+PINS 1 ;
+- clk + NET clk + DIRECTION INPUT + USE CLOCK
+  + LAYER M5 ( -12 0 ) ( 12 100 )
+  + PLACED ( 1080 0 ) N ;
+END PINS
+NETS 4 ;
+- clk ( PIN clk ) ( root A ) + USE CLOCK ;
+- clock_a ( root Y ) ( flop_a CLK ) ( flop_b CLK ) + USE CLOCK ;
+- data ( flop_a QN ) ( flop_b D ) ;
+- back ( flop_b QN ) ( flop_a D ) ;
+END NETS
+END DESIGN

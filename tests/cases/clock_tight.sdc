@@ -1,0 +1,2 @@
+create_clock -name clk -period 714 [get_ports clk]
+set_max_transition 5 -clock_path [get_clocks clk]
