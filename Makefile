@@ -1,0 +1,52 @@
+BUILD_DIR = build/dmu
+FLOW_DIR = flow
+export BUILD_DIR
+export THREADS = 8
+
+include tools/tools.mk
+
+RTL_FILES = rtl/dmu_pkg.sv $(filter-out rtl/dmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/dmu_func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+COMMON_TCL = $(FLOW_DIR)/common.tcl $(SDC_FILES)
+HOOKS = $(wildcard tools/hooks/*.tcl)
+
+# Later stages may start placement from another database or stitch after global placement.
+export PLACE_INPUT = $(BUILD_DIR)/floorplan.odb
+export POST_GLOBAL_PLACE_TCL =
+
+-include flow/back.mk
+
+.DEFAULT_GOAL := place
+.PHONY: synth floorplan place FORCE
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/placed.odb
+
+# HASH STAMPS
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten only
+# when a hash changes, so a stage reruns when the content of an input changes, not its date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
+	$(stamp)
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+$(BUILD_DIR)/place.stamp: $(PLACE_INPUT) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/pdn.tcl \
+		$(wildcard $(FLOW_DIR)/rules/*.tcl) $(COMMON_TCL) $(HOOKS) $(POST_GLOBAL_PLACE_TCL) FORCE
+	$(stamp)
+
+# STAGES
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	$(SYNTHESIZE) $(BUILD_DIR) $(SDC_FILE) $(RTL_FILES) > $(BUILD_DIR)/synth.log 2>&1
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(LAYOUT) $(FLOW_DIR)/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp
+	$(LAYOUT) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/place.log 2>&1
