@@ -339,7 +339,8 @@ Registers
 
 All registers are 32 bits wide at word addresses. ``apb_pready`` is high in
 every cycle outside reset, so every access takes the two APB cycles. An access
-to an address that is not listed returns ``apb_pslverr`` high and reads zero.
+to an address that is not listed (an address with bits 1:0 not zero among
+them) returns ``apb_pslverr`` high and reads zero.
 Writes to read-only fields are ignored. Reserved bits read zero.
 
 .. list-table::
@@ -407,7 +408,8 @@ Writes to read-only fields are ignored. Reserved bits read zero.
 Configuration transfer. ``CTRL``, ``WIDTH``, ``HEIGHT``, ``LEVEL`` and ``RECIP``
 are shadow registers. Writing ``COMMIT`` with bit 0 set copies them into a held
 transfer register and sends that set to the core. ``BUSY`` is high until the
-core has taken it. A commit written while ``BUSY`` is high is ignored. Shadow
+core has taken it and the handshake has returned to idle. A commit written
+while ``BUSY`` is high is ignored. Shadow
 registers may be written at any time, since the transfer uses the held copy.
 
 The core keeps two copies of the configuration. A received set is written into

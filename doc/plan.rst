@@ -172,6 +172,9 @@ value. Status flags cross as levels through two-flop synchronizers, the drop
 count in Gray code. Crossing paths are bounded by ``set_max_delay
 -ignore_clock_latency`` of one core period with ``set_false_path -hold``.
 
+The spare configuration copy is written only when no beat that selects it is
+in stages 0 to 8.
+
 Each reset is registered at its port and fanned out by replicated reset
 registers, one per unit. Clock gates are the ICG cell behind ``dmu_clock_gate``
 with the test enable on ``scan_en``: one per SRAM, enabled for the cycles in

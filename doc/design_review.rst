@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+came later from the same kind of reading. Each finding below gives the failing
+case, its severity, the fix now in the specification and RTL, and the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A column counter that advanced every cycle read the basis of later
+       columns after any input gap, with good parity.
+     - high
+     - The pair counter and its replicas advance only on an accepted beat,
+       reads carry a valid bit, and coefficient sets switch on the beat's
+       own block flag.
+     - ``stalls`` (random input gaps and output stalls, every pixel checked)
+   * - O2
+     - One row-basis register was overwritten by the next line's basis while
+       the current line still needed it.
+     - high
+     - Two row-basis registers, current and next line.
+     - ``workload`` (row bases sent one line ahead, every pixel checked)
+   * - O3
+     - Beats left in the FIFO after a stall made every later beat of the
+       line exceed the latency bound.
+     - high
+     - The bound is stated per beat, and admission is held to 11 credits
+       returned through two registers (second round, case 1).
+     - ``stalls`` (latency assertion on every beat); figure
+       ``latency_cycles`` in ``workload``
+   * - O4
+     - A row basis still waiting in the store's write buffer was read stale
+       by the coefficient unit.
+     - medium
+     - A row basis counts only once written to the SRAM, and the lateness
+       deadline counts from that write.
+     - ``late`` (row basis at the deadline and one cycle either side, and
+       during weight reads)
+   * - O5
+     - Settings taken at a frame start reached the previous frame's last
+       beats still in the pipeline.
+     - medium
+     - Commit register, two configuration copies and a select bit carried by
+       every beat.
+     - ``config`` (changes between back-to-back frames)
+   * - L1
+     - A late or rejected row basis kept its store half from being released,
+       and every later line went uncorrected.
+     - high
+     - Halves are released by the pixel line count and at frame start, and
+       stale records are dropped and counted.
+     - ``late`` (last line's row basis delayed and dropped, widths 32 and
+       3840)
+   * - L2
+     - A column-basis write met a pixel read on a single-port bank, and a
+       held-off load blocked every record behind it.
+     - high
+     - The load is a mode granted at the end of the line in progress, lines
+       that start during it pass uncorrected, and ``LOADED`` is set at the
+       checked end.
+     - ``load`` (load started in each cycle around a frame start)
+   * - L3
+     - After a core reset alone the toggle handshake could miss the resend,
+       a frame could start on defaults, and a short reset went unseen by
+       the APB side.
+     - high
+     - Four-phase level handshakes, a configuration-valid bit that holds
+       ``s_pix_tready`` low, a resend when ``CORE_UP`` rises, and a minimum
+       ``rst_n`` of 3 ``pclk`` periods and 24 ``clk`` cycles.
+     - ``resets`` (minimum-length ``rst_n`` after odd and even commit
+       counts, access in the first cycle after)
+   * - L4
+     - Clock gates that followed the frame enable froze beats in flight and
+       kept synchronous resets out.
+     - medium
+     - Gate enables follow the valid bits at their own stage and OR in the
+       reset.
+     - ``config`` (enable toggled between back-to-back frames); four-state
+       reset simulation with correction off
+   * - L5
+     - Status toggles reset on one side raised or lost flags.
+     - medium
+     - Flags are levels held in the core and cleared by a four-phase request
+       from the APB side.
+     - ``resets`` (each reset alone after odd and even clear counts)
+   * - B1
+     - Reserved-track keep-outs of wire plus spacing left no legal M6 or M7
+       track.
+     - critical
+     - Obstructions of minimum width on each reserved track; the rule check
+       applies 0.032 or 0.072 um by the width of our shape.
+     - rule check on the routed layout, seen to fail on a planted shape
+   * - B2
+     - The SRAM power was counted twice.
+     - high
+     - The Liberty's figure counts every clocked SRAM, and idle banks are
+       clock-gated.
+     - sign-off power and IR drop on the routed layout
+   * - B3
+     - The MAC array filled the middle band while the row ends stayed empty.
+     - high
+     - Macros in four corner groups, logic in a cross, MAC lanes over the
+       full width.
+     - density and congestion maps at placement
+   * - B4
+     - A fetch ``tready`` that depended on the same beat's ``tuser`` was a
+       port-to-port path over the period.
+     - medium
+     - ``s_fetch_tready`` is a register with a two-entry skid buffer.
+     - timing of the fetch ports; ``records`` (fetch backpressure)
+   * - B5
+     - The 4 ns scan budget failed in functional mode at 0.714 ns.
+     - medium
+     - In ``func`` chain heads and ``scan_out`` are gated by ``scan_en``, held
+       at 0; in ``shift`` the ports are timed at 4 ns.
+     - sign-off timing in both modes
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With a sink that pauses one cycle in three, admission that waited for
+       an empty FIFO gave about 1.3 Gpixel/s, below the panel's 1.8.
+     - high
+     - 11 credits at the west end, spent per accepted beat and returned per
+       leaving beat through two registers. The add and clamp moved into the
+       output register's stage, so the pipeline is 8 deep and 11 credits
+       still give full rate with the sink always ready.
+     - ``stalls`` (high, high, low sink, throughput at least 1800 Mpixel/s)
+   * - S2
+     - Records without frame identity were held or dropped wrongly at the
+       frame boundary, costing a whole frame or every line 0.
+     - high
+     - Records carry a two-bit frame number, compared with the line
+       position.
+     - ``records`` (late last line and prefetched line 0 at the boundary)
+   * - S3
+     - After a core reset in mid-frame, later lines were counted from 0 and
+       corrected with another line's data.
+     - high
+     - After a core reset, beats pass uncorrected and nothing is counted or
+       released until a beat with ``tuser``.
+     - ``resets`` (core reset in mid-frame)
+   * - S4
+     - An APB reset alone made a toggle handshake look like a new commit or
+       a flag clear.
+     - high
+     - Four-phase level handshakes with the request idle at its reset value.
+     - ``resets`` (APB reset after odd and even commit and clear counts)
+   * - S5
+     - A second commit overwrote the copy that the previous frame's last
+       beats still used.
+     - medium
+     - A received set waits while beats that use the target copy are in the
+       pipeline, or while an earlier set waits for its frame start.
+     - ``config`` (second commit right after a frame start)
