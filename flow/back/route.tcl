@@ -40,3 +40,5 @@ if {$antenna_count > 0} {
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
   -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 save_stage route
+write_def $build_dir/route.def
+write_verilog -remove_cells {TAPCELL*} $build_dir/route.v

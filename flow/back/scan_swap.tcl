@@ -1,3 +1,5 @@
+source flow/back/load.tcl
+load_stage floorplan {slow}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -79,3 +81,5 @@ foreach name $kept {
 if {$swapped == 0} {
   utl::error FLW 105 "scan swap found no flop"
 }
+
+save_stage scan
