@@ -1,0 +1,3 @@
+# Programs behind the back end's own checks; see tools/README.rst.
+SIMULATE ?= poppy sim
+PROVE_EQUIVALENT ?= tools/hooks/equivalence.sh
