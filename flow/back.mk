@@ -1,0 +1,180 @@
+include tools/hooks/back_tools.mk
+
+BACK_DIR = $(FLOW_DIR)/back
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_DIR = $(BUILD_DIR)/checks
+OPENROAD = openroad -exit -no_splash
+PYTHON = python3
+KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CORNERS = slow fast
+MODES = func shift
+
+# SCAN
+# Flops become scan flops on the floorplan, and placement starts from that
+# database. Chains are stitched right after its first global placement.
+export PLACE_INPUT = $(BUILD_DIR)/scan.odb
+export POST_GLOBAL_PLACE_TCL = $(BACK_DIR)/scan_stitch.tcl
+
+BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR)/rules/*.tcl) \
+	$(SDC_FILES) $(HOOKS)
+
+.PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
+	floorplan-check equivalence test-checks own-checks ci signoff
+
+scan: $(BUILD_DIR)/scan.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views.stamp
+handoff: final views
+
+# STAGE STAMPS
+$(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/floorplan.odb $(BACK_DIR)/scan_swap.tcl $(BACK_TCL) FORCE
+	$(stamp)
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/placed.odb $(BACK_DIR)/cts.tcl $(BACK_TCL) FORCE
+	$(stamp)
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb $(BACK_DIR)/route.tcl $(BACK_TCL) FORCE
+	$(stamp)
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb $(BACK_DIR)/eco.tcl $(BACK_TCL) FORCE
+	$(stamp)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(BACK_DIR)/final.tcl $(BACK_TCL) FORCE
+	$(stamp)
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.def scripts/gds_merge.py FORCE
+	$(stamp)
+
+# STAGES
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.stamp
+	$(LAYOUT) $(BACK_DIR)/scan_swap.tcl > $(BUILD_DIR)/scan.log 2>&1
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(LAYOUT) $(BACK_DIR)/cts.tcl > $(BUILD_DIR)/cts.log 2>&1
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
+	$(LAYOUT) $(BACK_DIR)/route.tcl > $(BUILD_DIR)/route.log 2>&1
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	$(LAYOUT) $(BACK_DIR)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.stamp
+	$(LAYOUT) $(BACK_DIR)/final.tcl > $(BUILD_DIR)/final.log 2>&1
+
+# GDS
+# Cell layouts of every threshold voltage. The SRAM abstracts have none.
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD_DIR)/final.def --lef $(CELL_LEFS) \
+		--gds $(CELL_GDS) --tech $(PLATFORM)/KLayout/asap7.lyt --out $@ > $(BUILD_DIR)/gds.log 2>&1
+
+# HAND-OFF VIEWS
+# LEF abstract, Liberty for each mode and corner, and the constraints.
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BACK_DIR)/views.tcl $(BACK_TCL)
+	@mkdir -p $(BUILD_DIR)/views
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) $(BACK_DIR)/views.tcl \
+			> $(BUILD_DIR)/views/$$mode_$$corner.log 2>&1 || exit 1; \
+	done; done
+	touch $@
+
+# RULE CHECK
+# Reads the latest routed layout: the final one when it exists, else the
+# routed database of the last route.
+RULE_DEF = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/route.def)
+
+rule-check:
+	@mkdir -p $(CHECK_DIR)
+	RULE_DESIGN=$(RULE_DEF) RULE_LEFS="$(CELL_LEFS)" RULE_REPORT=$(CHECK_DIR)/rule_check.rpt \
+		$(OPENROAD) scripts/rule_check.tcl > $(CHECK_DIR)/rule_check.log 2>&1 \
+		|| { tail -5 $(CHECK_DIR)/rule_check.log; exit 1; }
+	@tail -4 $(CHECK_DIR)/rule_check.log
+
+# CLOCK CHECK
+# Skew within clk, and clock-path slew where the constraints limit it, for
+# each mode and corner on the final layout.
+clock-check: $(BUILD_DIR)/final.def
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
+		CHECK_SDC=constraints/dmu_$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$${mode}_$$corner.rpt \
+		$(OPENROAD) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+		echo "$$mode $$corner:"; cat $(CHECK_DIR)/clock_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+# SCAN SHIFT
+scan-sim: $(BUILD_DIR)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+		--out $(CHECK_DIR)/scan_shift
+	cd $(CHECK_DIR)/scan_shift && $(SIMULATE) -f files.f --top scan_shift_tb -nospecify > sim.log 2>&1 \
+		|| { tail -25 sim.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/scan_shift/sim.log
+
+# THRESHOLD VOLTAGES
+VT_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/synth.v)
+
+vt-check:
+	$(PYTHON) scripts/vt_share.py --netlist $(VT_NETLIST)
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: $(BUILD_DIR)/placed.def
+	$(PYTHON) scripts/floorplan_check.py --def $(BUILD_DIR)/placed.def --synth $(BUILD_DIR)/synth.v \
+		--lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with scan held off.
+EQUIV_NETLIST = $(lastword $(wildcard $(BUILD_DIR)/placed.v $(BUILD_DIR)/route.v $(BUILD_DIR)/final.v))
+
+equivalence:
+	$(PROVE_EQUIVALENT) $(EQUIV_NETLIST) $(BUILD_DIR)/equivalence $(RTL_FILES)
+
+# CHECKS ON PLANTED FAULTS
+# Each own check passes its clean case and fails its faulty one for the
+# planted reason, which its output must name.
+TEST_DIR = $(BUILD_DIR)/test-checks
+CASES = tests/cases
+
+define expect_pass
+	@( $(2) ) > $(TEST_DIR)/$(1).log 2>&1 || { echo "FAIL $(1): the clean case fails"; tail -5 $(TEST_DIR)/$(1).log; exit 1; }
+	@echo "pass $(1)"
+endef
+
+define expect_fail
+	@! ( $(2) ) > $(TEST_DIR)/$(1).log 2>&1 || { echo "FAIL $(1): the faulty case passes"; exit 1; }
+	@grep -q -- "$(3)" $(TEST_DIR)/$(1).log || { echo "FAIL $(1): no '$(3)'"; tail -5 $(TEST_DIR)/$(1).log; exit 1; }
+	@echo "pass $(1): fails with '$(3)'"
+endef
+
+RULE_CASE = RULE_CLOCKS=clk RULE_LEFS="$(CELL_LEFS)" $(OPENROAD) scripts/rule_check.tcl
+CLOCK_CASE = CHECK_CORNER=slow $(OPENROAD) scripts/clock_check.tcl
+SCAN_CASE = $(PYTHON) scripts/scan_shift.py --top scan_case --chains $(CASES)/scan_chains.txt
+FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
+	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
+
+test-checks:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	$(call expect_pass,rule_clean,RULE_DESIGN=$(CASES)/rule_good.def RULE_REPORT=$(TEST_DIR)/rule_good.rpt $(RULE_CASE))
+	$(call expect_fail,rule_clock_layer,RULE_DESIGN=$(CASES)/rule_bad.def RULE_REPORT=$(TEST_DIR)/rule_bad.rpt $(RULE_CASE),clock_wire_beyond_pin_access 1 )
+	@grep -q "shapes_near_reserved_tracks 2" $(TEST_DIR)/rule_bad.rpt && grep -q "unpadded_cells 1 " $(TEST_DIR)/rule_bad.rpt \
+		|| { echo "FAIL rule_reserved_padding: the planted shapes and cell are not counted"; exit 1; }
+	@echo "pass rule_reserved_padding: two shapes near reserved tracks and one unpadded cell counted"
+	$(call expect_pass,clock_clean,CHECK_DEF=$(CASES)/clock_good.def CHECK_SDC=$(CASES)/clock_case.sdc \
+		CHECK_REPORT=$(TEST_DIR)/clock_good.rpt $(CLOCK_CASE))
+	$(call expect_fail,clock_skew,CHECK_DEF=$(CASES)/clock_bad.def CHECK_SDC=$(CASES)/clock_case.sdc \
+		CHECK_REPORT=$(TEST_DIR)/clock_bad.rpt $(CLOCK_CASE),skew 141)
+	$(call expect_fail,clock_slew,CHECK_DEF=$(CASES)/clock_good.def CHECK_SDC=$(CASES)/clock_tight.sdc \
+		CHECK_REPORT=$(TEST_DIR)/clock_tight.rpt $(CLOCK_CASE),3 over 5 ps)
+	$(call expect_pass,scan_clean,$(SCAN_CASE) --netlist $(CASES)/scan_good.v --out $(TEST_DIR)/scan_good \
+		&& cd $(TEST_DIR)/scan_good && $(SIMULATE) -f files.f --top scan_shift_tb -nospecify)
+	$(call expect_fail,scan_broken_chain,$(SCAN_CASE) --netlist $(CASES)/scan_broken.v --out $(TEST_DIR)/scan_broken \
+		&& cd $(TEST_DIR)/scan_broken && $(SIMULATE) -f files.f --top scan_shift_tb -nospecify,SCAN SHIFT FAIL)
+	$(call expect_pass,vt_clean,$(PYTHON) scripts/vt_share.py --netlist $(CASES)/scan_good.v)
+	$(call expect_fail,vt_slvt_heavy,$(PYTHON) scripts/vt_share.py --netlist $(CASES)/vt_heavy.v,SLVT on 55.6%)
+	$(call expect_pass,floorplan_clean,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def)
+	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
+
+own-checks: rule-check clock-check scan-sim vt-check floorplan-check
