@@ -307,7 +307,8 @@ A line is corrected when, at the accepting edge of its first beat, its
 coefficients for block 0 are ready. The coefficient unit starts that work when
 the line's row basis has been written to the store, its block row's weights
 are complete, and the line before has started, whichever comes last. It
-takes exactly 8 cycles. So, with the store's port free, a line is corrected if
+takes exactly 8 cycles with P up to 4, and 9 with P = 5, whose blocks have
+four weight words. The figures below are for P = 4. So, with the store's port free, a line is corrected if
 its row basis and its weights' last word were written at least 8 cycles, and
 accepted on ``s_fetch`` at least 10 cycles, before the accepting edge of the
 line's first beat (and the line before started at least 8 cycles earlier,
@@ -316,7 +317,8 @@ is late.
 
 A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its
 row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
-its weights were the later or incomplete (both when both are missing). Lines
+its weights were the later or incomplete (both when both are missing, or
+when both were completed at the same edge). Lines
 that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
 not loaded or being loaded, at or beyond ``HEIGHT``, before the first frame
 start after a core reset, or line 0 of a frame cut short) set no flag.
