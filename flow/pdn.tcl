@@ -43,7 +43,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$track_period - $m5_width}] \
-    -pitch [expr {16 * $track_period}] -offset [strap_offset M7 $core_lx $m5_width]
+    -pitch [expr {8 * $track_period}] -offset [strap_offset M7 $core_lx $m5_width]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {9 * $track_period - $m8_width}] \
     -pitch [expr {32 * $track_period}] -offset [strap_offset M6 $core_ly $m8_width]
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.240 -pitch 20.480 -offset 2.000
