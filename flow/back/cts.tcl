@@ -30,4 +30,5 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+global_connect
 save_stage cts

@@ -33,4 +33,5 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
 extract_parasitics -ext_model_file $rules -for_timing
 utl::info FLW 131 [format "after the ECO: setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+global_connect
 save_stage eco

@@ -25,6 +25,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+global_connect
 save_stage grt
 
 # ANTENNAS

@@ -280,3 +280,6 @@ while {[llength $loads] > $scan_en_fanout} {
   incr level
 }
 utl::info FLW 115 "scan_en tree: $buffers buffers on $level levels"
+
+# New gates and buffers join the supplies by the rules of the power grid.
+global_connect
