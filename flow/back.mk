@@ -19,7 +19,7 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
-	floorplan-check equivalence test-checks own-checks ci signoff
+	floorplan-check layout-check equivalence test-checks own-checks ci signoff
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -124,9 +124,20 @@ floorplan-check: $(BUILD_DIR)/placed.def
 	$(PYTHON) scripts/floorplan_check.py --def $(BUILD_DIR)/placed.def --synth $(BUILD_DIR)/synth.v \
 		--lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
+# LAYOUT HEALTH
+# Legal placement and macros, connected supplies, routed nets, router markers
+# and slack, on the last stage that exists.
+CHECK_STAGE = $(notdir $(basename $(lastword $(wildcard $(BUILD_DIR)/placed.odb $(BUILD_DIR)/route.odb \
+	$(BUILD_DIR)/eco.odb))))
+
+layout-check:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/route_check.tcl > $(CHECK_DIR)/layout_$(CHECK_STAGE).log 2>&1; \
+		status=$$?; grep -E "^(pass|FAIL)|CHECK" $(CHECK_DIR)/layout_$(CHECK_STAGE).log; exit $$status
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
-EQUIV_NETLIST = $(lastword $(wildcard $(BUILD_DIR)/placed.v $(BUILD_DIR)/route.v $(BUILD_DIR)/final.v))
+EQUIV_NETLIST = $(lastword $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/route.v $(BUILD_DIR)/final.v))
 
 equivalence:
 	$(PROVE_EQUIVALENT) $(EQUIV_NETLIST) $(BUILD_DIR)/equivalence $(RTL_FILES)
@@ -178,3 +189,27 @@ test-checks:
 	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
 
 own-checks: rule-check clock-check scan-sim vt-check floorplan-check
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so that one run shows all that fails.
+CI_DIR = $(BUILD_DIR)/ci
+SIGNOFF = signoff run signoff/dmu.toml
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR) $(CHECK_DIR)
+	@run() { name=$$1; shift; \
+		if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo "pass  $$name" | tee -a $(CI_DIR)/results; \
+		else echo "FAIL  $$name" | tee -a $(CI_DIR)/results; tail -20 $(CI_DIR)/$$name.log; fi; }; \
+	run signoff-lock-design-bench $(SIGNOFF) --only lock,design,bench --out $(CI_DIR)/signoff; \
+	run own-checks-on-faults $(MAKE) --no-print-directory test-checks; \
+	run flow-to-detailed-route $(MAKE) --no-print-directory route; \
+	run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
+	run floorplan-and-scan $(MAKE) --no-print-directory floorplan-check; \
+	run layout-health $(MAKE) --no-print-directory layout-check \
+		CHECK_STAGE=$$(if [ -f $(BUILD_DIR)/route.odb ]; then echo route; else echo placed; fi); \
+	run equivalence $(MAKE) --no-print-directory equivalence; \
+	if [ -f $(BUILD_DIR)/route.def ]; then \
+		run rule-check $(MAKE) --no-print-directory rule-check RULE_DEF=$(BUILD_DIR)/route.def; fi; \
+	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
