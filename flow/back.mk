@@ -213,3 +213,11 @@ ci:
 		run rule-check $(MAKE) --no-print-directory rule-check RULE_DEF=$(BUILD_DIR)/route.def; fi; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# SIGN-OFF
+# The flow to GDS and views, the sign-off command, then the own scripts. Both
+# run to their end, and either failing fails the target.
+signoff: final views
+	@mkdir -p $(CHECK_DIR)
+	@status=0; $(SIGNOFF) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; tail -3 $(BUILD_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
