@@ -1,0 +1,325 @@
+// Fetch stream decode, record checks and writes to the store and column-basis banks.
+module dmu_fetch
+  import dmu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // FETCH STREAM
+  input  logic         s_fetch_tvalid,
+  output logic         s_fetch_tready,
+  input  logic [127:0] s_fetch_tdata,
+  input  logic [1:0]   s_fetch_tuser,
+  input  logic         s_fetch_tlast,
+
+  // CONFIGURATION AND LINE POSITION
+  input  logic         cfg_valid,
+  input  logic [11:0]  cfg_newest_width,
+  input  logic [1:0]   pos_frame,
+  input  logic [11:0]  pos_next_line,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]  frame_height,        // records are judged by frame and line alone
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // COLUMN-BASIS LOAD
+  output logic         load_request,
+  input  logic         load_grant,
+  output logic         wr_valid,
+  output logic [11:0]  wr_column,
+  output logic [127:0] wr_data,
+  output logic         loaded,
+
+  // STORE
+  output logic         st_wr_valid,
+  output logic [1:0]   st_wr_frame,
+  output logic [6:0]   st_wr_block_row,
+  output logic         st_wr_kind,
+  output logic [8:0]   st_wr_addr,
+  output logic [127:0] st_wr_data,
+  output logic         st_wr_weights_last,
+  output logic         st_wr_weights_first,
+  input  logic         st_wr_ready,
+  output logic [1:0]   st_query_frame,
+  output logic [6:0]   st_query_block_row,
+  input  logic         st_query_held,
+
+  // EVENTS
+  output logic         ev_malformed,
+  output logic         ev_dropped
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,                             // head is the first beat of a record
+    STATE_WEIGHTS,                          // weights data beats
+    STATE_COLUMN,                           // column-basis load requested or running
+    STATE_SKIP                              // discard up to tlast
+  } state_t;
+
+  // RESET
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // SKID BUFFER
+  // Two slots in a ring. A slot is written whenever tready is high, since the
+  // slot under the write pointer is free then, so no enable depends on the
+  // beat decision.
+  logic [1:0][127:0] slot_data;
+  logic [1:0][1:0]   slot_user;
+  logic [1:0]        slot_last;
+  logic              write_slot;
+  logic              read_slot;
+  logic [1:0]        skid_count;
+  logic [1:0]        skid_count_next;
+  logic              push;
+  logic              pop;
+
+  assign push = s_fetch_tvalid & s_fetch_tready;
+  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      s_fetch_tready <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      write_slot <= write_slot ^ push;
+      read_slot <= read_slot ^ pop;
+      s_fetch_tready <= cfg_valid & (skid_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_fetch_tready) begin
+      slot_data[write_slot] <= s_fetch_tdata;
+      slot_user[write_slot] <= s_fetch_tuser;
+      slot_last[write_slot] <= s_fetch_tlast;
+    end
+  end
+
+  // HEAD BEAT
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [1:0]   head_user;
+  logic         head_last;
+
+  assign head_valid = skid_count != 2'd0;
+  assign head_data = slot_data[read_slot];
+  assign head_user = slot_user[read_slot];
+  assign head_last = slot_last[read_slot];
+
+  // RECORD STATE
+  state_t      state;
+  logic [1:0]  record_frame;
+  logic [6:0]  record_row;
+  logic [11:0] word;                        // data beat in the record
+  logic [11:0] last_word;                   // expected last data beat
+  logic        writing;                     // words still go to the store or banks
+  logic        checking;                    // length not yet found wrong
+
+  // NAMED LINE
+  // A line of the current frame is stale once started, the previous frame and
+  // frame F+2 always are. Each slot and the open record are tested side by
+  // side, so the slot select and the type pick only the result.
+  function automatic logic is_stale(input logic [1:0] frame, input logic [11:0] line, input logic [1:0] current_frame, input logic [11:0] next_line);
+    logic [1:0] ahead;
+    ahead = frame - current_frame;
+    return (ahead == 2'd0) ? (line < next_line) : (ahead != 2'd1);
+  endfunction
+
+  logic [1:0]  test_frame;
+  logic [11:0] test_line;
+  logic [1:0]  slot_row_stale;
+  logic [1:0]  slot_header_stale;
+  logic        record_stale;
+  logic        stale;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot_test
+    assign slot_row_stale[i] = is_stale(slot_data[i][109:108], slot_data[i][107:96], pos_frame, pos_next_line);
+    assign slot_header_stale[i] = is_stale(slot_data[i][9:8], {slot_data[i][6:0], 5'd0}, pos_frame, pos_next_line);
+  end
+
+  assign record_stale = is_stale(record_frame, {record_row, 5'd0}, pos_frame, pos_next_line);
+
+  always_comb begin
+    if (state == STATE_WEIGHTS) begin
+      test_frame = record_frame;
+      test_line = {record_row, 5'd0};
+      stale = record_stale;
+    end else if (head_user == REC_WEIGHTS) begin
+      test_frame = head_data[9:8];
+      test_line = {head_data[6:0], 5'd0};
+      stale = slot_header_stale[read_slot];
+    end else begin
+      test_frame = head_data[109:108];
+      test_line = head_data[107:96];
+      stale = slot_row_stale[read_slot];
+    end
+  end
+
+  assign st_query_frame = test_frame;
+  assign st_query_block_row = test_line[11:5];
+
+  // BEAT DECISION
+  logic        at_last;
+  logic        early_last;
+  logic        long_record;
+  logic        good_end;
+  logic        row_started;
+  logic        keep;
+  logic        first_bad;
+  logic        first_good;
+  logic        malformed;
+  logic        dropped;
+  logic        row_write;
+  logic        header_write;
+  logic [11:0] weights_last_word;
+
+  assign at_last = word == last_word;
+  assign early_last = checking & head_last & ~at_last;
+  assign long_record = checking & ~head_last & at_last;
+  assign good_end = checking & head_last & at_last;
+  assign row_started = (state == STATE_WEIGHTS) & writing & stale;
+  assign keep = writing & checking & ~early_last & ~row_started;
+
+  assign first_bad = (head_user == REC_ROW) ? ~head_last : (head_user == REC_WEIGHTS) ? head_last : (head_user != REC_COLUMN);
+  assign first_good = ~first_bad & (head_user != REC_COLUMN);
+  assign row_write = (head_user == REC_ROW) & ~stale & st_query_held & st_wr_ready;
+  assign header_write = (head_user == REC_WEIGHTS) & ~stale & st_query_held & st_wr_ready;
+  assign weights_last_word = 12'(cfg_newest_width[11:5] * WEIGHT_WORDS) - 12'd1;
+
+  always_comb begin
+    pop = 1'b0;
+    malformed = 1'b0;
+    dropped = 1'b0;
+    unique case (state)
+      STATE_IDLE: begin
+        if (head_valid & first_bad) begin
+          pop = 1'b1;
+          malformed = 1'b1;
+        end else if (head_valid & first_good) begin
+          pop = stale | row_write | header_write;
+          dropped = stale;
+        end
+      end
+      STATE_WEIGHTS: begin
+        pop = head_valid & (~keep | st_wr_ready);
+        malformed = pop & (early_last | long_record);
+        dropped = pop & row_started;
+      end
+      STATE_COLUMN: begin
+        pop = head_valid & load_grant;
+        malformed = pop & (early_last | long_record);
+      end
+      STATE_SKIP: begin
+        pop = head_valid;
+      end
+    endcase
+  end
+
+  // STORE WRITE
+  assign st_wr_frame = test_frame;
+  assign st_wr_block_row = test_line[11:5];
+  assign st_wr_data = head_data;
+  assign st_wr_kind = (state == STATE_IDLE) & (head_user == REC_ROW);
+  assign st_wr_weights_first = (state == STATE_IDLE) & (head_user == REC_WEIGHTS);
+  assign st_wr_weights_last = good_end;
+  assign st_wr_addr = (state == STATE_IDLE) ? 9'(ROW_BASIS_BASE) + 9'(test_line[4:0]) : word[8:0];
+
+  always_comb begin
+    if (state == STATE_IDLE) begin
+      st_wr_valid = head_valid & first_good & (row_write | header_write);
+    end else begin
+      st_wr_valid = (state == STATE_WEIGHTS) & pop & keep;
+    end
+  end
+
+  // RECORD SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= STATE_IDLE;
+      writing <= 1'b0;
+      checking <= 1'b0;
+    end else begin
+      unique case (state)
+        STATE_IDLE: begin
+          if (head_valid & (head_user == REC_COLUMN) & ~load_grant) begin
+            state <= STATE_COLUMN;
+            writing <= 1'b1;
+            checking <= 1'b1;
+          end else if (pop & ~head_last) begin
+            state <= first_bad ? STATE_SKIP : STATE_WEIGHTS;
+            writing <= ~stale;
+            checking <= 1'b1;
+          end
+        end
+        STATE_SKIP: begin
+          if (pop & head_last) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          if (pop) begin
+            if (head_last) begin
+              state <= STATE_IDLE;
+            end
+            if (early_last | long_record) begin
+              checking <= 1'b0;
+              writing <= 1'b0;
+            end
+            if (row_started) begin
+              writing <= 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE) begin
+      word <= '0;
+      record_frame <= test_frame;
+      record_row <= test_line[11:5];
+      last_word <= (head_user == REC_COLUMN) ? cfg_newest_width - 12'd1 : weights_last_word;
+    end else if (pop) begin
+      word <= word + 12'd1;
+    end
+  end
+
+  assign load_request = state == STATE_COLUMN;
+
+  // COLUMN WRITE PORT
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wr_valid <= 1'b0;
+      loaded <= 1'b0;
+    end else begin
+      wr_valid <= (state == STATE_COLUMN) & pop & keep;
+      if ((state == STATE_COLUMN) & load_grant) begin
+        loaded <= pop & good_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_column <= word;
+    wr_data <= head_data;
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ev_malformed <= 1'b0;
+      ev_dropped <= 1'b0;
+    end else begin
+      ev_malformed <= malformed;
+      ev_dropped <= dropped;
+    end
+  end
+
+endmodule
