@@ -265,8 +265,14 @@ Checks. A record whose ``tlast`` comes on any beat other than its expected last
 beat is malformed and sets ``STATUS.MALFORMED``. Its beats up to ``tlast`` are
 discarded from the point of the fault, so a short weights or column-basis
 record leaves its data incomplete, and a long one is discarded after its
-expected length. A row-basis record with no ``tlast`` on its first beat is
-malformed and discarded.
+expected length. A beat that carries an early ``tlast`` is discarded. A record
+with no ``tlast`` on its expected last beat keeps its words up to that length,
+but its weights stay incomplete (or ``LOADED`` stays 0). A row-basis record
+with no ``tlast`` on its first beat is malformed and discarded. The length
+check applies to every record, including one dropped as stale, so a record
+can set both ``DROPPED`` and ``MALFORMED``. A weights record for a block row
+beyond the frame's height waits until its frame has passed, and is then
+dropped as stale.
 
 Record order. Software sends, for each block row n of each frame, the weights
 of block row n and then the row bases of its lines 32n to 32n+31 in order, and
@@ -294,10 +300,13 @@ block row in the sequence.
   current. If neither does (a frame cut short, or the first frame after a
   reset), both are released and given to block rows 0 and 1.
 * After a core reset the halves hold block rows 0 and 1 of frame 0.
+* Once every line of a frame has started, the next line is line 0 of the
+  next frame.
 
 A current record whose block row is not held by either half waits until one
 is. The store gives its read port to the coefficient unit first. A fetch write
-waits in a one-word buffer for a free cycle. When the port is free, a word is
+waits in a one-word buffer for a cycle with no read of the same half. A write
+to the other half goes ahead in the same cycle as a read. When the port is free, a word is
 written two cycles after its beat is accepted on ``s_fetch``.
 
 Lateness
