@@ -105,7 +105,9 @@ def read_def(path):
         if layer and placed:
             x, y = int(placed.group(2)), int(placed.group(3))
             box = (x + int(layer.group(2)), y + int(layer.group(3)), x + int(layer.group(4)), y + int(layer.group(5)))
+        use = re.search(r"\+\s+USE\s+(\w+)", item)
         pins[name] = {"direction": direction.group(1) if direction else "",
+                      "use": use.group(1) if use else "SIGNAL",
                       "layer": layer.group(1) if layer else "",
                       "box": box,
                       "net": net.group(1) if net else name}
@@ -445,7 +447,8 @@ def check_layers(check, design, flow, limits):
         for layer in re.findall(r"-top_routing_layer\s+(M\d)", text):
             if number(layer) > number(top):
                 problems.append(f"{name} routes up to {layer}")
-    high_pins = [name for name, pin in design["pins"].items() if pin["layer"] and number(pin["layer"]) > number(top)]
+    high_pins = [name for name, pin in design["pins"].items()
+                 if pin["use"] not in ("POWER", "GROUND") and pin["layer"] and number(pin["layer"]) > number(top)]
     if high_pins:
         problems.append(f"{len(high_pins)} pins above {top}, such as {high_pins[0]}")
     check.result("routing layers", not problems,
