@@ -18,11 +18,12 @@ export POST_GLOBAL_PLACE_TCL =
 -include flow/back.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place pictures FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
+pictures: $(BUILD_DIR)/place_layout.png
 
 # HASH STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten only
@@ -50,3 +51,9 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp
 	$(LAYOUT) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/place.log 2>&1
+
+# PICTURES
+# The layout tool draws none, so OpenROAD renders them from the placed DEF.
+$(BUILD_DIR)/place_layout.png: $(BUILD_DIR)/placed.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR)) openroad -exit -no_splash \
+		$(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
