@@ -37,6 +37,9 @@ set_thread_count $::env(THREADS)
 read_rtl -top dmu {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Clock gates of the RTL stay as written, also where an enable is constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 synthesize -effort high -stages $out_dir/synth_stages
 
 # RESULTS
