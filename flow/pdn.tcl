@@ -37,15 +37,29 @@ set core_lx [expr {double([$core xMin]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
 
 # CORE GRID
+# M8 carries supply only, so its straps alternate VDD and VSS on every period and each M5
+# strap gets a via stack every 0.64 um. Strap pairs are counted so that none is cut short at
+# the core edge, which would move its vias toward a reserved track.
+proc strap_count {low high offset width pitch} {
+    expr {int(($high - $low - $offset - $::track_period - $width / 2) / $pitch) + 1}
+}
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
 set m5_width 0.120
-set m8_width 1.600
+set m5_pitch [expr {8 * $track_period}]
+set m5_offset [strap_offset M7 $core_lx $m5_width]
+set m8_width 0.200
+set m8_pitch [expr {2 * $track_period}]
+set m8_offset [strap_offset M6 $core_ly $m8_width]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$track_period - $m5_width}] \
-    -pitch [expr {8 * $track_period}] -offset [strap_offset M7 $core_lx $m5_width]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {9 * $track_period - $m8_width}] \
-    -pitch [expr {32 * $track_period}] -offset [strap_offset M6 $core_ly $m8_width]
+    -pitch $m5_pitch -offset $m5_offset \
+    -number_of_straps [strap_count $core_lx $core_ux $m5_offset $m5_width $m5_pitch]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$track_period - $m8_width}] \
+    -pitch $m8_pitch -offset $m8_offset \
+    -number_of_straps [strap_count $core_ly $core_uy $m8_offset $m8_width $m8_pitch]
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.240 -pitch 20.480 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -61,12 +75,12 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [$inst getBBox]
     set offset [expr {[strap_offset M7 [expr {double([$box xMin]) / $dbu}] $m5_width] + $track_period}]
-    set width [expr {double([$box dx]) / $dbu}]
-    set pairs [expr {int(($width - 2 * $m5_width - $offset - $track_period) / $sram_pitch) + 1}]
+    set count [strap_count [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+        $offset $m5_width $sram_pitch]
     regsub -all {[][\\.*+?(){}^$|]} $name {\\&} pattern
     define_pdn_grid -name $name -macro -instances [list ^$pattern\$] -halo {0 0 0 0} -voltage_domains CORE
     add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$track_period - $m5_width}] \
-        -pitch $sram_pitch -offset $offset -number_of_straps [expr {2 * $pairs}]
+        -pitch $sram_pitch -offset $offset -number_of_straps $count
     add_pdn_connect -grid $name -layers {M4 M5}
     add_pdn_connect -grid $name -layers {M5 M8} -ongrid {M6 M7} -fixed_vias {VIA56 VIA67} -max_rows 1 -max_columns 1
 }
