@@ -35,6 +35,8 @@ proc load_stage {stage {corners {slow fast}} {constraints ""}} {
   if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
   }
+  # Port budgets count from the mean clock arrival once the tree stands.
+  set ::clock_tree_built [expr {$stage ni {floorplan scan placed}}]
   read_sdc $constraints
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*}

@@ -3,7 +3,6 @@
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 source flow/back/load.tcl
-set ::clock_tree_built 1
 load_stage final [list $corner] constraints/dmu_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final_$corner.spef
