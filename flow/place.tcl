@@ -18,15 +18,18 @@ write_db $build_dir/place_grid.odb
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_placement -timing_driven -virtual_cts -density 0.60
+global_placement -timing_driven -virtual_cts -density 0.70
 if {[info exists ::env(POST_GLOBAL_PLACE_TCL)] && $::env(POST_GLOBAL_PLACE_TCL) ne ""} {
     source $::env(POST_GLOBAL_PLACE_TCL)
 }
 write_db $build_dir/place_global.odb
 
 # REPAIR
+# Setup is repaired on the placement too, so that the tree starts from paths that are
+# already short where sizing and buffering can make them so.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 write_db $build_dir/place_repair.odb
 
 # LEGALIZATION
@@ -38,7 +41,7 @@ write_def $build_dir/placed.def
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} > $build_dir/place_setup.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} > $build_dir/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $build_dir/place_hold.rpt
 report_wns > $build_dir/place_summary.rpt
 report_tns >> $build_dir/place_summary.rpt
