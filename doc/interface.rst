@@ -10,7 +10,7 @@ APB3. This document states what is seen at the ports and registers, fully
 enough to verify the block from.
 
 ``NUM_PLANES`` (written P below) is the number of calibration gray planes. It
-is 4 in this release.
+is 5 in this release.
 
 Ports
 -----
@@ -249,7 +249,7 @@ ignored.
 
 Weights. The header beat holds the block row number n in bits 6:0 and the frame
 number in bits 9:8. A block has 12P weights in ``WEIGHT_WORDS = ceil(12P / 16)``
-words, which is 3 for P = 4. Weight i = 12p + 4c + r of block b is byte i mod 16
+words, which is 4 for P = 5. Weight i = 12p + 4c + r of block b is byte i mod 16
 (bits 8(i mod 16)+7 to 8(i mod 16)) of data beat ``b * WEIGHT_WORDS + i / 16``
 (counting data beats from 0). Unused bytes are ignored.
 
@@ -316,12 +316,12 @@ A line is corrected when, at the accepting edge of its first beat, its
 coefficients for block 0 are ready. The coefficient unit starts that work when
 the line's row basis has been written to the store, its block row's weights
 are complete, and the line before has started, whichever comes last. It
-takes exactly 8 cycles with P up to 4, and 9 with P = 5, whose blocks have
-four weight words. The figures below are for P = 4. So, with the store's port free, a line is corrected if
-its row basis and its weights' last word were written at least 8 cycles, and
-accepted on ``s_fetch`` at least 10 cycles, before the accepting edge of the
-line's first beat (and the line before started at least 8 cycles earlier,
-which the 16 beats of any line ensure). A row basis accepted 9 cycles before
+takes exactly 9 cycles with P = 5, whose blocks have four weight words (8
+cycles with P up to 4). So, with the store's port free, a line is corrected if
+its row basis and its weights' last word were written at least 9 cycles, and
+accepted on ``s_fetch`` at least 11 cycles, before the accepting edge of the
+line's first beat (and the line before started at least 9 cycles earlier,
+which the 16 beats of any line ensure). A row basis accepted 10 cycles before
 is late.
 
 A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its

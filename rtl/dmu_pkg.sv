@@ -2,7 +2,7 @@
 package dmu_pkg;
 
   // SIZING
-  localparam int NUM_PLANES = 4;                                // calibration gray planes
+  localparam int NUM_PLANES = 5;                                // calibration gray planes
   localparam int SCAN_CHAINS = 16;
 
   // FRAME LIMITS

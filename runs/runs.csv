@@ -1,0 +1,2 @@
+run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
+1,64f1838,4,place,-50.6,-11.8,-6,none,,59423,36331,r01_sizing.rst
