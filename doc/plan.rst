@@ -181,3 +181,400 @@ with the test enable on ``scan_en``: one per SRAM, enabled for the cycles in
 which it reads or writes, and one for the MAC array, enabled while a corrected
 beat is in stages 2 to 4. Every enable ORs in the reset so that synchronous
 resets reach gated registers.
+
+Floorplan
+---------
+
+The outline is computed at build time from the netlist, so that it follows the
+RTL without hand edits. The floorplan step sums the standard cells of the
+synthesized netlist and counts each flop that scan will later swap at the area
+of its scan twin, which makes the sum that of the scan-inserted netlist. It adds
+the 20 SRAMs and divides by a utilization of 66%. The core is made 1.2 times as
+wide as tall. Its row count is rounded to a multiple of eight, because eight
+rows (2.16 um) are 45 M4 pitches. The core's top edge then lies on the M4
+pitch, and the north SRAMs, placed flush with it, keep their M4 pins on track.
+The die adds a margin of 2.16 um on each side.
+
+The figures below are from the build of commit bfec861, the first with five
+planes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - quantity
+     - value
+   * - synthesized netlist
+     - 67,444 cells, 12,881 registers
+   * - standard cells, scan twins counted
+     - 10,924.5 um2
+   * - SRAMs
+     - 20 of 16.72 x 84.00 um, 28,089.6 um2
+   * - core area at 66%
+     - 59,112 um2
+   * - rows
+     - 822.0 for 1.2:1, rounded to 824 (222.480 um)
+   * - sites a row
+     - 4932 (266.328 um)
+   * - core
+     - 266.328 x 222.480 um, 1.197:1, 65.8% used
+   * - die
+     - 270.648 x 226.800 um
+
+After taps, end caps and the buffers of placement repair, the legalizer of the
+same build counts 67.7% of the core.
+
+Macros. The SRAMs are found by instance name, as a column-basis bank with its
+lane and bank number or as a store SRAM with its index. The step stops on an
+SRAM that is neither. They stand in four corner groups of five, placed at exact
+locations and fixed. The north row holds lane 0 and the south row lane 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - group
+     - SRAMs, from the core edge inward
+     - orientations
+   * - north-west
+     - lane 0 banks 0, 1, 2, 3, store 0
+     - MY, R0, MY, R0, MY
+   * - north-east
+     - lane 0 banks 7, 6, 5, 4, store 1
+     - R0, MY, R0, MY, R0
+   * - south-west
+     - lane 1 banks 0, 1, 2, 3, store 2
+     - MY, R0, MY, R0, MY
+   * - south-east
+     - lane 1 banks 7, 6, 5, 4, store 3
+     - R0, MY, R0, MY, R0
+
+The SRAM has all its signal pins on one long edge, the west edge in R0. In
+each group the first and second banks face each other across an 8 um channel
+that holds their address and read-capture registers, and so do the third and
+fourth. The second and third banks stand back to back, as do the fourth bank
+and the store SRAM, whose pins face the centre. A group is 5 x 16.72 + 2 x 8 =
+99.6 um wide.
+
+The logic fills the cross that the groups leave. In bfec861 the band between
+the rows runs from y = 86.16 to 140.64 um (54.48 um) over the full core width
+and meets the pixel ports at both ends. The column
+between the groups runs from x = 101.76 to 168.888 um (67.128 um) over the full
+height. Placement is not fenced by unit.
+
+Pins. Each interface is held to a region that starts 2 um inside the macro
+rows or groups. Pins on the west and east edges are on M4, those on the north
+and south edges on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 46 14
+
+   * - edge
+     - region in bfec861
+     - ports
+     - pins
+   * - west
+     - y = 88.16 to 138.64 um
+     - ``s_pix_*``
+     - 68
+   * - east
+     - y = 88.16 to 138.64 um
+     - ``m_pix_*``
+     - 68
+   * - north
+     - x = 103.76 to 166.89 um
+     - ``s_fetch_*``
+     - 133
+   * - south
+     - x = 103.76 to 166.89 um
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``
+     - 118
+   * - south
+     - middle of the edge, x = 135.32 um
+     - ``clk``
+     - 1
+
+Power grid
+----------
+
+The grid has one domain with the nets ``VDD`` and ``VSS``. Signals route on M2
+to M7 (M1 for pin access only), and M8 and M9 carry supply only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 54
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - row
+     - rails along the standard-cell rows
+   * - M5
+     - 0.120
+     - 2.56 a pair
+     - vertical straps, ``VDD`` and ``VSS`` one track period (0.32 um) apart
+   * - M6, M7
+     - 0.032
+     -
+     - via landings only, one VIA56 and one VIA67 at each M5 and M8 crossing
+   * - M8
+     - 0.200
+     - 0.64 a net
+     - horizontal straps, ``VDD`` and ``VSS`` alternating every 0.32 um
+   * - M9
+     - 1.600
+     - 20.48 a pair
+     - vertical straps and the block's supply pins, 2.24 um apart in a pair
+
+The track period is five M7 pitches, 5 x 0.064 = 0.32 um, which is the repeat
+of the reserved tracks (see `Manufacturability rules`_). M5 and M8 pitches are
+whole multiples of it (8 and 2 periods), and a pattern set up at one strap
+holds at all of them. An M5 strap gets a via stack to M8 every 0.64 um. M8
+connects to M9 with a cut pitch of 0.114 um. In bfec861 the ``VSS`` straps of M9 are
+centred at x = 4.16 + 20.48k um and the ``VDD`` straps at x = 8.00 + 20.48k um,
+k = 0 to 12.
+
+Landings. Each M5 strap is centred on the M7 track that is second after a
+reserved one, and each M8 strap on the M6 track that is second after a reserved
+one. The VIA56 and VIA67 landings of a stack then lie at track index 2 of the
+period, 0.128 um from the reserved track before and 0.192 um from the one
+after. A landing is 0.032 um wide, so the spacing table asks 0.032 um from the
+reserved wire's edge, and the landing keeps 0.096 um. The landings are also on
+a track and of minimum width, so tracks 1 and 3 beside them stay legal for
+signals. The number of straps is chosen so that none is cut short at the core
+edge, which would move its vias off the phase. The grid is built before the
+reserved-track obstructions and keeps clear of them by this phase alone.
+
+SRAMs. Each SRAM gets M5 straps over its M4 supply pins at 1.28 um (four
+periods), in the core's phase shifted by one period, and only as many as lie
+wholly over the pins. They connect down to M4 and up to M8 through the same
+single landings.
+
+The IR budget is a static drop of 2.0% of the supply on each rail. The drop of
+the block's own layout has not yet been analysed. In bfec861 the grid reports
+39 ``VSS`` via stacks from M5 to M8 that could not be inserted, all along
+y = 86.12 to 86.16 um at the top edge of the south SRAMs. This is not yet
+resolved.
+
+Manufacturability rules
+-----------------------
+
+Three rules bind the layout. The reserved tracks and the padding are set up in
+the placement stage after the power grid, and the padding is applied again in
+each later stage that places cells. The clock layers are set at the tree,
+routing and ECO stages. All three are checked on the routed layout by the rule
+check (``make rule-check``). The rule check
+was seen to fail on a planted layout, which holds a clock wire beyond pin
+access, two shapes near reserved tracks and one unpadded cell
+(``make test-checks``). The floorplan check repeats the keep-out and padding
+tests on the placed layout.
+
+Reserved tracks. Every fifth M6 and M7 track, counted from the die origin, is
+kept for the SoC's routing. The flow takes the track positions from the
+layout's track grid and the layer's minimum width from the technology LEF, and
+puts an obstruction of that width (0.032 um) exactly on each reserved track,
+across the die. The router then applies its width-dependent spacing to that
+wire, which keeps the four tracks between reserved ones legal. Keep-outs of
+wire plus spacing would have left none (first round of the design review,
+B1). The rule check reads pitch, width, offset and the spacing table of M6 and
+M7 from the LEF text itself rather than from the layout. Each of our shapes
+on those layers (wires, vias, pins, SRAM pins and obstructions, fill) must keep
+half the reserved wire plus the spacing that the table gives for its
+width, 0.032 um up to a width of 0.032 um and 0.072 um above.
+
+Clock layers. Clock nets above the leaf buffers, including nets that feed only
+clock gates, run on M6 and M7. On M1 to M5 they may have only pin access, a
+shape within 1.0 um of one of the net's pin shapes. The flow traces these nets
+from ``clk`` and ``pclk`` through buffers, inverters and clock gates at the
+tree, routing and ECO stages and holds them to M6 and M7. The layer pair and
+the 1.0 um bound are fixed settings. Only the pin shapes come from the LEF.
+
+Padding. Scan flops, clock gates and every cell with six or more signal pins
+keep one free site on each side. The flow sets this by master, going through
+the masters of the cell LEFs, counting its signal pins and reading the clock
+gate flag from the Liberty. Cells that later steps add or resize are then
+covered too. The rule check measures the gap to the next cell in the row
+against the width of the LEF site (0.054 um), without counting fillers and
+decaps as neighbours. The final stage fills the gaps with fillers and decaps,
+which carry only the M1 rails.
+
+Clock tree
+----------
+
+``clk`` enters on M5 at the middle of the south edge and drives a BUFx16f root
+buffer. The tree is built from BUFx4, BUFx6f, BUFx8 and BUFx12f, with clusters
+of at most 20 sinks and 40 um across, to a skew target of 35 ps and with no
+non-default rule. ``pclk`` enters in the south pin column and is built by the
+same step. Nets above the leaf buffers are estimated and routed on M6 and M7
+(see `Manufacturability rules`_).
+
+Once the tree stands, the constraints are read again. Port budgets then count
+from the mean clock arrival at the registers, and the tree's insertion delay is
+not charged to the ports. Setup and hold are then repaired with margins of 10
+and 5 ps.
+
+Each SRAM is clocked through its own clock gate, so its clock pin is one gate
+deeper than the registers around it. The SRAM clock pin is on M4 at the top
+corner of the pin edge, 83.568 um above the macro's lower edge. The pins of the
+north row therefore lie at the core's top edge and those of the south row just
+below the band, each beside a channel or the centre column. Clock gates and
+SRAMs are not counted in the mean arrival of the port budgets.
+
+Gating uses the kit's ICGx1 behind ``dmu_clock_gate``, with ``scan_en`` on the
+test enable, so that shift opens all gates. bfec861 has 22 of them: one per
+SRAM, one for the MAC array and one for the coefficient engines. An SRAM's
+gate opens only in the cycles in which it reads or writes. The MAC and
+coefficient gates follow the valid bits of their stages and OR in the reset.
+
+The clock check (``make clock-check``) measures skew within ``clk`` over the
+register and SRAM clock pins on the final layout, for each mode and corner,
+with a limit of 60 ps. No tree has yet been built on the five-plane netlist,
+so latency and skew are not yet known. The constraints set no clock-path
+transition limit yet, so the check reports none.
+
+Scan
+----
+
+The block has 16 chains. Flops are swapped for scan flops on the floorplan
+database, before placement, with the scan twin of the same drive up to x4.
+The first stage of each synchronizer stays a plain flop, so that no scan path
+enters a crossing. In bfec861 12,861 flops were swapped and 20 first stages
+kept.
+
+Chains are formed per clock domain, found by tracing each flop's clock pin
+back through buffers, inverters and clock gates to its port. Each domain gets
+chains in proportion to its flops, at least one, and the last chain holds the
+``pclk`` flops. The chains are stitched right after the first global placement,
+in a serpentine through bands 10.8 um tall, so that placement repair and
+legalization see the scan wiring. Each link runs from QN to SI, and the value
+inverts at each stage. The order is written to ``scan_chains.txt`` in the
+build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - domain
+     - flops a chain in bfec861
+   * - 0 to 14
+     - ``clk``
+     - 833 or 834
+   * - 15
+     - ``pclk``
+     - 353
+
+The head of a chain is an AND2 of ``scan_in`` and ``scan_en``, and its tail an
+AND2 of the last QN and ``scan_en`` into ``scan_out``. Functional mode holds
+``scan_en`` at 0, so the chains are cut at both ends and ``scan_out`` reads 0.
+The 4 ns scan port budgets therefore time nothing in ``func`` (design review,
+B5). ``scan_en`` is buffered as a tree of BUFx4 leaves and BUFx8 trunk buffers
+with a fan-out of 24.
+
+Shift mode runs both clocks at 10 ns with ``scan_en`` held at 1. The scan ports
+are timed on the clock of their chain. A shift simulation of the final netlist
+(``make scan-sim``) shifts a random stream through all chains and checks what
+leaves each one. No capture mode with separate clocks is constrained, and no
+test patterns are generated yet.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - value
+     - derivation
+   * - ``clk`` period
+     - 714 ps
+     - 1.4 GHz, rounded down
+   * - ``pclk`` period
+     - 5000 ps
+     - 200 MHz
+   * - shift period
+     - 10 ns
+     - both clocks in ``shift``
+   * - setup uncertainty
+     - 21 ps
+     - 3% of the period, the block's sign-off limit for all clocks
+   * - hold uncertainty
+     - 8 ps
+     - the block's sign-off limit
+   * - cell and net derate
+     - 0.95 early, 1.05 late
+     - on-chip variation at each corner
+   * - SRAM derate
+     - 0.90 early, 1.10 late
+     - twice that of the cells, because the SRAM has a typical view only
+   * - crossings
+     - 714 ps
+     - data path only, clock latency ignored, no hold check
+   * - ``s_pix_*``
+     - 285 ps outside
+     - 408 ps inside (714 - 285 - 21)
+   * - ``m_pix_*``
+     - 320 ps outside
+     - 373 ps inside
+   * - ``s_fetch_*``
+     - 355 ps outside
+     - 338 ps inside
+   * - ``rst_n``
+     - 320 ps outside
+     - 373 ps to the port reset register
+   * - ``apb_*``, ``irq``, ``presetn``
+     - 2500 ps outside
+     - half the ``pclk`` period
+   * - ``scan_*``
+     - 4000 ps outside
+     - 5979 ps inside in ``shift``
+   * - pixel latency
+     - 8 cycles
+     - stages 0 to 8, offered in cycle 8 with the output free
+   * - credit loop
+     - 11 cycles, 11 credits
+     - leave at t+9 (east register), count at t+10 (west), next beat at t+11
+   * - SRAM read to capture
+     - 453 ps
+     - 714 - 21 - 240 (clock to data, 218 ps typical with the late derate)
+   * - repair margins
+     - 10/5, 5/3, 2/2 ps
+     - setup and hold at the tree, global route and ECO
+
+Outside budgets count from the mean clock arrival at the registers once the
+tree stands, and from the ideal edge before it. The inside figure is what
+remains for the block after the outside budget and the setup uncertainty.
+
+Ports. Every output comes from a register, so an output's inside budget holds
+a clock-to-output delay and the wire to its pin. The inputs are harder. A beat
+is accepted by ``s_pix_tvalid`` and the credit register in the same cycle, and
+``pix_accept`` enables the pair-counter replicas of all four macro groups. That
+path crosses the core from the west pins to the east groups within 408 ps. The
+fetch budget is the tightest. At synthesis the latest path of the block was the
+``s_fetch_tready`` register to its port.
+
+Latency and credits. A beat accepted at edge t is in the output register at
+t+8. With the output free it leaves at t+9, and its credit is registered at
+the east end at the same edge. The credit then crosses the core width
+(266 um) in one cycle to the credit count at the west end at t+10. The credit
+serves a beat at t+11, so the round trip is 11 cycles and 11 credits keep the
+input at one beat a cycle.
+
+SRAM read. The active bank samples its address at edge t, and the word is
+captured beside the bank at t+1 together with its parity. The SRAM's
+clock-to-data of 218 ps becomes 240 ps with the late derate, which leaves
+453 ps for the parity reduction ahead of the capture register, the wire across
+the 8 um channel, the capture register's setup and the extra clock gate in
+front of the SRAM. The address comes from the group's counter replica and the
+gate enable from the read-enable register of the pixel input, both a cycle
+ahead, and they meet the SRAM's 50 ps setup. The 8:1 mux and the bus to the
+MAC array have the whole of the next cycle.
+
+In bfec861 the placed worst setup slack is -173.3 ps, on the blend path from
+stage 6 to stage 7 in the interpolator, after placement repair. The period is
+not yet met.
