@@ -1,0 +1,262 @@
+Integration notes
+=================
+
+Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. In the
+build of commit bfec861 the die is 270.648 x 226.800 um, with 20 SRAMs in four
+corner groups and the logic in the cross between them. The block needs two
+clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
+track free for the SoC's routing. What the ports and registers do is given in
+the Interface specification. The structure and its budgets are in the Design
+plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - port
+     - rate or length
+     - notes
+   * - ``clk``
+     - 1.4 GHz (714 ps)
+     - core clock, pixel, fetch and scan chains 0 to 14
+   * - ``pclk``
+     - 200 MHz (5 ns)
+     - APB registers, ``irq`` and scan chain 15
+   * - ``rst_n``
+     - 3 ``pclk`` periods and 24 ``clk`` cycles
+     - core reset, active low, synchronous to ``clk``
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - APB reset, active low, synchronous to ``pclk``
+
+The two clocks are asynchronous, and the block synchronizes each crossing
+itself. Both resets are synchronous, so their clocks must run while they are
+asserted. Either reset may be asserted alone. A reset is registered at
+its port, and the logic behind it is in reset two edges after the port register
+first samples it low.
+
+Bring-up
+--------
+
+We expect this order after power-up:
+
+1. Start ``clk`` and ``pclk``, and assert ``rst_n`` and ``presetn`` for at least
+   their minimum lengths. Release them in either order.
+2. Wait for ``COMMIT.CORE_UP``. Write ``WIDTH``, ``HEIGHT``, ``LEVEL``, ``RECIP``
+   and ``CTRL`` (``ENABLE`` at 1 to correct), then write ``COMMIT`` bit 0. Wait until ``BUSY`` is 0 and
+   ``VALID`` is 1. ``s_pix_tready`` and ``s_fetch_tready`` stay low until then.
+3. Load the column basis as one record with ``s_fetch_tuser`` = 0 and ``WIDTH``
+   beats, using the width of the newest committed set. Wait for
+   ``STATUS.LOADED``.
+4. Send frames. The first beat of a frame carries ``s_pix_tuser`` and the last
+   beat of each line ``s_pix_tlast``. The first frame after a core reset is
+   frame 0.
+
+During frames the fetch stream carries, for each block row n, the weights
+record of block row n and then the row bases of lines 32n to 32n+31 in order,
+before moving on to block row n+1. With the store's port free, a line is
+corrected when its row basis and its block row's last weight word were
+accepted at least 11 ``clk`` cycles before the line's first beat. Late lines
+pass uncorrected and set ``ROW_LATE`` or ``WEIGHTS_LATE``.
+
+A column-basis record may come between any two records. It starts at the end
+of the line in progress, and lines that start while it loads pass uncorrected.
+After a core reset the column basis must be loaded again, and the APB side
+resends the last committed configuration by itself.
+
+Pins
+----
+
+All signal pins are on M4 (west and east edges) or M5 (north and south edges).
+The regions below are from bfec861 and move with the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 50 14
+
+   * - edge
+     - region
+     - ports
+     - pins
+   * - west
+     - y = 88.16 to 138.64 um
+     - ``s_pix_tvalid``, ``s_pix_tready``, ``s_pix_tdata[63:0]``,
+       ``s_pix_tlast``, ``s_pix_tuser``
+     - 68
+   * - east
+     - y = 88.16 to 138.64 um
+     - ``m_pix_tvalid``, ``m_pix_tready``, ``m_pix_tdata[63:0]``,
+       ``m_pix_tlast``, ``m_pix_tuser``
+     - 68
+   * - north
+     - x = 103.76 to 166.89 um
+     - ``s_fetch_tvalid``, ``s_fetch_tready``, ``s_fetch_tdata[127:0]``,
+       ``s_fetch_tuser[1:0]``, ``s_fetch_tlast``
+     - 133
+   * - south
+     - x = 103.76 to 166.89 um
+     - ``apb_*`` (81), ``irq``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 118
+   * - south
+     - x = 135.32 um
+     - ``clk``, at the middle of the edge
+     - 1
+
+Constraints
+-----------
+
+The block is timed in two modes. Both read the same clock and port files, and
+both use a setup uncertainty of 21 ps, a hold uncertainty of 8 ps, a derate of
+5% on cells and nets and of 10% on the SRAM. In both, the paths between the
+clocks are bounded to 714 ps of data path with no hold check. Setup is timed
+at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF,
+0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - mode
+     - clocks
+     - holds
+   * - ``func``
+     - ``clk`` 714 ps, ``pclk`` 5 ns
+     - ``scan_en`` at 0, scan chains cut at both ends by the gated heads and
+       tails
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` at 1, chains shifting, scan ports on the clock of their
+       chain
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - ports
+     - budget outside the block
+     - clock
+   * - ``s_pix_*``
+     - 285 ps
+     - ``clk``
+   * - ``m_pix_*``, ``rst_n``
+     - 320 ps
+     - ``clk``
+   * - ``s_fetch_*``
+     - 355 ps
+     - ``clk``
+   * - ``apb_*``, ``irq``, ``presetn``
+     - 2500 ps
+     - ``pclk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 4000 ps
+     - ``clk``, chain 15 on ``pclk``
+
+Budgets count from the mean clock arrival at the block's registers. The SoC
+registers that face the block must therefore be clocked at that arrival, as a
+tree balanced to the block's insertion delay does. Inputs are driven by a BUFx4
+and outputs load 5 fF. Every output comes from a register, apart from
+``scan_out`` and the tied-off bits of ``m_pix_tdata``.
+
+Power
+-----
+
+The block has one domain, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its supply
+pins are the M9 straps, 1.6 um wide and running the full core height. In
+bfec861 there are 13 of each, ``VSS`` centred at x = 4.16 + 20.48k um and
+``VDD`` at x = 8.00 + 20.48k um, k = 0 to 12. The SoC connects its grid to
+these straps. M8 is filled with the block's straps and the abstract covers M9,
+so the SoC routes signals over the block only on the reserved tracks.
+
+Reserved tracks
+---------------
+
+Every fifth M6 and M7 track, counted from the block's die origin, is free for
+the SoC. The M6 tracks are horizontal at y = 0.016 + 0.064i um and the M7
+tracks vertical at x = 0.016 + 0.064i um, and the reserved ones are those with
+i a multiple of 5, one every 0.32 um. The block keeps its shapes clear of a
+minimum-width wire (0.032 um) centred on each of them.
+
+These rules bind the SoC's routing over the block:
+
+* Route only on the reserved tracks, with wires of the minimum width
+  (0.032 um). A wider wire needs 0.072 um of spacing, which the block does not
+  leave.
+* Place the block without rotation or mirroring, at an origin that is a
+  multiple of 0.064 um in both axes, so that the reserved tracks fall on the
+  SoC's M6 and M7 tracks.
+
+Hand-off views
+--------------
+
+Outputs are written under ``build/dmu``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - file
+     - target
+     - contents
+   * - ``final.gds``
+     - ``make gds``
+     - merged layout of the standard cells and routing
+   * - ``final.def``, ``final.v``
+     - ``make final``
+     - placed and routed layout, netlist without taps, fillers and decaps
+   * - ``final_slow.spef``, ``final_fast.spef``
+     - ``make final``
+     - extracted parasitics
+   * - ``views/dmu.lef``
+     - ``make views``
+     - abstract, written from the ``func`` mode at the slow corner
+   * - ``views/dmu_func_slow.lib`` and the other three
+     - ``make views``
+     - timing models for ``func`` and ``shift`` at the slow and fast corners
+   * - ``views/dmu_func.sdc``, ``views/dmu_shift.sdc``
+     - ``make views``
+     - constraints of each mode
+   * - ``scan_chains.txt``
+     - ``make place``
+     - chain number, domain, length and the flops in shift order
+
+``make handoff`` builds the final layout, the GDS and the views.
+``make signoff`` adds the sign-off run and the project's own checks (rules,
+clock skew, scan shift, threshold voltages, floorplan).
+
+Scan
+----
+
+There are 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
+``pclk`` flops. Hold ``scan_en`` at 0 in functional use. ``scan_out`` then reads
+0 and ``scan_in`` is ignored. To shift, hold ``scan_en`` at 1 and run both
+clocks at 100 MHz or slower. ``scan_en`` also opens the clock gates. Each link
+runs from QN to SI, so a bit is inverted at each stage, and the chain file
+gives the order. The first stages of the synchronizers are not scanned.
+
+Known limits
+------------
+
+* Nothing is signed off yet. The latest build (bfec861) reaches placement.
+  Its worst setup slack there is -173.3 ps, in the blend stage, and its
+  congestion estimate calls the layout crowded.
+* No clock tree, routing or final views exist yet for the five-plane netlist.
+  Insertion delay, skew, routed timing and the views above are not yet
+  available.
+* The SRAM has a typical timing view only. It is used at both corners with a
+  derate of 10%.
+* The kit has one set of extraction rules, so the slow and fast SPEF files
+  are the same extraction under two names.
+* The SRAM abstracts have no layout, so ``final.gds`` leaves the 20 SRAMs
+  empty. The SoC merges their layout.
+* The LEF abstract covers each layer that the block uses as a whole, so it
+  does not yet show the reserved M6 and M7 tracks as open. Until it does, the
+  SoC takes them from the rule above.
+* The static IR drop of the block's layout is not yet analysed. The budget is
+  2.0% on each rail. bfec861 lacks 39 ``VSS`` via stacks from M5 to M8 along
+  the top edge of the south SRAMs.
+* The constraints set no clock-path transition limit yet, and no scan capture
+  mode or test patterns exist.
