@@ -45,9 +45,10 @@ We expect this order after power-up:
 
 1. Start ``clk`` and ``pclk``, and assert ``rst_n`` and ``presetn`` for at least
    their minimum lengths. Release them in either order.
-2. Wait for ``COMMIT.CORE_UP``. Write ``WIDTH``, ``HEIGHT``, ``LEVEL``, ``RECIP``
-   and ``CTRL`` (``ENABLE`` at 1 to correct), then write ``COMMIT`` bit 0. Wait until ``BUSY`` is 0 and
-   ``VALID`` is 1. ``s_pix_tready`` and ``s_fetch_tready`` stay low until then.
+2. Wait for ``COMMIT.CORE_UP``. Write ``WIDTH``, ``HEIGHT``, ``LEVEL``,
+   ``RECIP`` and ``CTRL`` (``ENABLE`` at 1 to correct), then write ``COMMIT``
+   bit 0. Wait until ``BUSY`` is 0 and ``VALID`` is 1. ``s_pix_tready`` and
+   ``s_fetch_tready`` stay low until then.
 3. Load the column basis as one record with ``s_fetch_tuser`` = 0 and ``WIDTH``
    beats, using the width of the newest committed set. Wait for
    ``STATUS.LOADED``.

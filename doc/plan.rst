@@ -334,9 +334,9 @@ The track period is five M7 pitches, 5 x 0.064 = 0.32 um, which is the repeat
 of the reserved tracks (see `Manufacturability rules`_). M5 and M8 pitches are
 whole multiples of it (8 and 2 periods), and a pattern set up at one strap
 holds at all of them. An M5 strap gets a via stack to M8 every 0.64 um. M8
-connects to M9 with a cut pitch of 0.114 um. In bfec861 the ``VSS`` straps of M9 are
-centred at x = 4.16 + 20.48k um and the ``VDD`` straps at x = 8.00 + 20.48k um,
-k = 0 to 12.
+connects to M9 with a cut pitch of 0.114 um. In bfec861 the ``VSS`` straps of
+M9 are centred at x = 4.16 + 20.48k um and the ``VDD`` straps at
+x = 8.00 + 20.48k um, k = 0 to 12.
 
 Landings. Each M5 strap is centred on the M7 track that is second after a
 reserved one, and each M8 strap on the M6 track that is second after a reserved
