@@ -41,11 +41,15 @@ set sinks [all_registers -clock clk -clock_pins]
 if {[llength $sinks] == 0} {
   error "no register clock pins on clk"
 }
+# OpenSTA passes no edge through a clock gate whose test enable is held high,
+# so in shift mode the gated sinks have no arrival and are counted apart.
 set earliest ""
 set latest ""
+set unclocked 0
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival == ""} {
+  if {$arrival == "" || [string is double -strict $arrival] == 0 || abs($arrival) > 1e6} {
+    incr unclocked
     continue
   }
   if {$earliest == "" || $arrival < [lindex $earliest 0]} {
@@ -56,8 +60,9 @@ foreach pin $sinks {
   }
 }
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-puts $report [format "corner %s: %d sinks on clk, latency %.1f to %.1f ps, skew %.1f ps (limit %.0f)" \
-  $corner [llength $sinks] [lindex $earliest 0] [lindex $latest 0] $skew $skew_limit]
+puts $report [format "corner %s: %d sinks on clk, latency %.1f to %.1f ps, skew %.1f ps (limit %.0f)%s" \
+  $corner [llength $sinks] [lindex $earliest 0] [lindex $latest 0] $skew $skew_limit \
+  [expr {$unclocked ? ", $unclocked sinks without an arrival" : ""}]]
 puts $report "  earliest [lindex $earliest 1]"
 puts $report "  latest   [lindex $latest 1]"
 if {$skew > $skew_limit} {
