@@ -77,7 +77,7 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BACK_DIR)/views.tcl $(BACK_TC
 	@mkdir -p $(BUILD_DIR)/views
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) $(BACK_DIR)/views.tcl \
-			> $(BUILD_DIR)/views/$$mode_$$corner.log 2>&1 || exit 1; \
+			> $(BUILD_DIR)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
 	touch $@
 
