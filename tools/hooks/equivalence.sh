@@ -41,6 +41,7 @@ cp tools/equivalence.yaml "$work/job.yaml"
 if [ ! -d "$work/in/stages" ]; then
   sed -i '/^hints:/d' "$work/job.yaml"
 fi
+echo "threads: ${THREADS:-8}" >> "$work/job.yaml"
 echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]" >> "$work/job.yaml"
 cd "$work"
 status=0
