@@ -6,7 +6,7 @@ CHECK_DIR = $(BUILD_DIR)/checks
 OPENROAD = openroad -exit -no_splash
 PYTHON = python3
 KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-CORNERS = slow fast
+CORNERS = slow typical fast
 MODES = func shift
 
 # SCAN

@@ -22,10 +22,10 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 
 # PARASITICS
-# The platform has one set of extraction rules, so both corners get the same
+# The platform has one set of extraction rules, so every corner gets the same
 # extracted file under their own names.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   write_spef $build_dir/final_$corner.spef
 }
 read_spef $build_dir/final_slow.spef
