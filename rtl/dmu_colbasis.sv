@@ -64,22 +64,24 @@ module dmu_colbasis
   end
 
   // BANKS
-  logic [LANES-1:0][BANKS-1:0][BASIS_BITS-1:0] capture_word;
-  logic [LANES-1:0][BANKS-1:0]                 capture_ok;
+  logic [LANES-1:0][BANKS-1:0][BASIS_BITS-1:0] bank_word;
+  logic [LANES-1:0][BANKS-1:0]                 bank_ok;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       localparam int GROUP = l * (BANKS / GROUP_BANKS) + b / GROUP_BANKS;
 
-      logic                  read_now;
-      logic                  write_now;
-      logic                  access;
-      logic [7:0]            addr;
-      logic [127:0]          rdata;
-      logic                  read_done;
-      logic                  parity_even;
-      logic [BASIS_BITS-1:0] word;
-      logic                  word_ok;
+      logic                   read_now;
+      logic                   write_now;
+      logic                   access;
+      logic [7:0]             addr;
+      logic [127:0]           rdata;
+      logic                   read_done;
+      logic [PARITY_BITS-1:0] span_even;
+      logic [BASIS_BITS-1:0]  word;
+      logic [PARITY_BITS-1:0] word_even;
+      logic                   bank_hit;
+      logic                   bank_selected;
 
       assign read_now = read_enable & (pair_count[GROUP][10:8] == 3'(b));
       assign write_now = wr_valid & (wr_column[0] == 1'(l)) & (wr_column[11:9] == 3'(b));
@@ -97,11 +99,10 @@ module dmu_colbasis
       );
 
       // read capture
-      always_comb begin
-        parity_even = 1'b1;
-        for (int j = 0; j < PARITY_BITS; j++) begin
-          parity_even = parity_even & ~^{rdata[BASIS_BITS + j], rdata[PARITY_SPAN * j +: PARITY_SPAN]};
-        end
+      // Each parity span is reduced before the capture and the eight results are
+      // combined after it, which keeps the SRAM's late data to a short path.
+      for (genvar j = 0; j < PARITY_BITS; j++) begin : g_span
+        assign span_even[j] = ~^{rdata[BASIS_BITS + j], rdata[PARITY_SPAN * j +: PARITY_SPAN]};
       end
 
       always_ff @(posedge clk) begin
@@ -115,29 +116,36 @@ module dmu_colbasis
       always_ff @(posedge clk) begin
         if (read_done) begin
           word <= rdata[BASIS_BITS-1:0];
-          word_ok <= parity_even;
+          word_even <= span_even;
         end
       end
 
-      assign capture_word[l][b] = word;
-      assign capture_ok[l][b] = word_ok;
+      // local select
+      // The lane mux takes a one-hot select registered in the bank's channel, so
+      // the select needs no wires across the die.
+      always_ff @(posedge clk) begin
+        bank_hit <= pair_count[GROUP][10:8] == 3'(b);
+        bank_selected <= bank_hit;
+      end
+
+      assign bank_word[l][b] = word & {BASIS_BITS{bank_selected}};
+      assign bank_ok[l][b] = bank_selected & (&word_even);
     end
   end
 
   // LANE MUX
-  logic [LANES-1:0][2:0]            bank_read;      // bank read at the accepting edge
-  logic [LANES-1:0][2:0]            bank_captured;
   logic [LANES-1:0][BASIS_BITS-1:0] lane_word;
   logic [LANES-1:0]                 lane_ok;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_mux
-    always_ff @(posedge clk) begin
-      bank_read[l] <= pair_count[l * (BANKS / GROUP_BANKS)][10:8];
-      bank_captured[l] <= bank_read[l];
+  always_comb begin
+    lane_word = '0;
+    lane_ok = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lane_word[l] = lane_word[l] | bank_word[l][b];
+        lane_ok[l] = lane_ok[l] | bank_ok[l][b];
+      end
     end
-
-    assign lane_word[l] = capture_word[l][bank_captured[l]];
-    assign lane_ok[l] = capture_ok[l][bank_captured[l]];
   end
 
   // STAGE 2
