@@ -274,14 +274,18 @@ module dmu_coef
 
   // PRODUCTS
   // One multiplier per byte of a store word serves both engines, since the read
-  // port returns at most one word a cycle. The rounding constant is added here.
-  logic [LANES-1:0][15:0] products;
+  // port returns at most one word a cycle. Each product is registered as two
+  // partial products split at the operand's nibble and summed with the rounding
+  // constant in the next cycle, which halves the multiplier's depth.
+  logic [LANES-1:0][12:0] product_low;
+  logic [LANES-1:0][11:0] product_high;
   logic                   product_first;
   logic [WORD_BITS-1:0]   product_index;
 
   for (genvar j = 0; j < LANES; j++) begin : g_multiplier
     always_ff @(posedge engine_clk) begin
-      products[j] <= 16'($signed(weights[j]) * $signed(operands[j])) + 16'd64;
+      product_low[j] <= 13'($signed(weights[j]) * $signed({1'b0, operands[j][3:0]}));
+      product_high[j] <= 12'($signed(weights[j]) * $signed(operands[j][7:4]));
     end
   end
 
@@ -293,9 +297,12 @@ module dmu_coef
   // COEFFICIENT SETS
   logic [COEFS-1:0][7:0] first_set;
   logic [COEFS-1:0][7:0] next_set;
+  logic [LANES-1:0][15:0] products;
   logic [LANES-1:0][7:0] rounded;
 
   for (genvar j = 0; j < LANES; j++) begin : g_round
+    assign products[j] = {product_high[j], 4'd0} + 16'($signed(product_low[j])) + 16'd64;
+
     always_comb begin
       if (!products[j][15] & products[j][14]) begin
         rounded[j] = 8'h7f;
