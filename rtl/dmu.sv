@@ -105,6 +105,7 @@ module dmu
   logic [11:0]            frame_width;
   logic [1:0]             pos_frame;
   logic [11:0]            pos_next_line;
+  logic                   pos_in_height;
   logic                   s1_valid;
   logic                   s1_block_first;
   logic                   s1_line_first;
@@ -200,6 +201,7 @@ module dmu
     .frame_width     (frame_width),
     .pos_frame       (pos_frame),
     .pos_next_line   (pos_next_line),
+    .pos_in_height   (pos_in_height),
     .s1_valid        (s1_valid),
     .s1_block_first  (s1_block_first),
     .s1_line_first   (s1_line_first),
@@ -291,6 +293,7 @@ module dmu
     .frame_height        (frame_height),
     .pos_frame           (pos_frame),
     .pos_next_line       (pos_next_line),
+    .pos_in_height       (pos_in_height),
     .next_rb_present     (next_rb_present),
     .next_weights_done   (next_weights_done),
     .rd_valid            (rd_valid),
@@ -311,8 +314,8 @@ module dmu
     .s1_correct        (s1_correct),
     .s1_block          (s1_block),
     .frame_width       (frame_width),
-    .frame_height      (frame_height),
-    .pos_next_line     (pos_next_line),
+    .pos_next_slot     (pos_next_line[4:0]),
+    .pos_in_height     (pos_in_height),
     .next_rb_present   (next_rb_present),
     .next_weights_done (next_weights_done),
     .rd_valid          (rd_valid),

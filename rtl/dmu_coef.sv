@@ -16,8 +16,8 @@ module dmu_coef
 
   // LINE POSITION
   input  logic [11:0]          frame_width,
-  input  logic [11:0]          frame_height,
-  input  logic [11:0]          pos_next_line,
+  input  logic [4:0]           pos_next_slot,
+  input  logic                 pos_in_height,
 
   // STORE
   input  logic                 next_rb_present,
@@ -95,7 +95,7 @@ module dmu_coef
   end
 
   // Once every line of the frame has started, the next line is line 0.
-  assign next_slot = (pos_next_line < frame_height) ? pos_next_line[4:0] : 5'd0;
+  assign next_slot = pos_in_height ? pos_next_slot : 5'd0;
   assign first_read_basis = first_step_next == STEP_BITS'(1);
   assign first_read = (first_step_next != '0) & (first_step_next <= STEP_BITS'(WEIGHT_WORDS + 1));
   assign first_addr = first_read_basis ? 9'(ROW_BASIS_BASE) + 9'(next_slot) : 9'(first_step_next - STEP_BITS'(2));

@@ -49,6 +49,7 @@ module dmu_pix_in
   output logic [11:0]      frame_width,
   output logic [1:0]       pos_frame,
   output logic [11:0]      pos_next_line,
+  output logic             pos_in_height,
 
   // STAGE 1
   output logic             s1_valid,
@@ -149,7 +150,7 @@ module dmu_pix_in
   logic       start_late;
   logic [11:0] line;
 
-  assign line_in_height = pos_next_line < frame_height;
+  assign line_in_height = pos_in_height;
   assign banks_ready = loaded & ~load_grant;
   assign frame_start_ok = ~line_open & ~line_in_height & cfg_enable[cfg_next_sel] & (cfg_height[cfg_next_sel] != '0);
   assign line_start_ok = frame_enable & line_in_height;
@@ -157,7 +158,15 @@ module dmu_pix_in
   assign start_late = line_start & start_ok & ~next_ready;
 
   // FRAME AND LINE COUNTERS
+  // Whether the next line is inside the frame is kept in a register of its own,
+  // set from both outcomes of a line start, so that the units reading the line
+  // position need no compare with the height.
   logic [10:0] pair_count;                        // pair index of the next beat, saturating
+  logic        frame_first_in_height;
+  logic        line_next_in_height;
+
+  assign frame_first_in_height = cfg_height[cfg_next_sel] > 12'd1;
+  assign line_next_in_height = ({1'b0, pos_next_line} + 13'd1) < {1'b0, frame_height};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -166,6 +175,7 @@ module dmu_pix_in
       pair_count <= '0;
       pos_frame <= 2'd3;
       pos_next_line <= '1;
+      pos_in_height <= 1'b0;
       line <= '0;
       line_correct <= 1'b0;
       frame_sel <= 1'b0;
@@ -198,8 +208,10 @@ module dmu_pix_in
         if (s_pix_tuser) begin
           line <= '0;
           pos_next_line <= 12'd1;
+          pos_in_height <= frame_first_in_height;
         end else begin
           line <= pos_next_line;
+          pos_in_height <= line_next_in_height;
           if (pos_next_line != '1) begin
             pos_next_line <= pos_next_line + 12'd1;
           end

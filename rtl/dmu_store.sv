@@ -28,6 +28,7 @@ module dmu_store
   input  logic [11:0]  frame_height,
   input  logic [1:0]   pos_frame,
   input  logic [11:0]  pos_next_line,
+  input  logic         pos_in_height,
 
   // COEFFICIENT UNIT
   output logic         next_rb_present,
@@ -191,7 +192,7 @@ module dmu_store
   logic       next_rb_q;
   logic       next_weights_q;
 
-  assign next_wraps = pos_next_line >= frame_height;
+  assign next_wraps = ~pos_in_height;
   assign next_tag = next_wraps ? {pos_frame + 2'd1, 7'd0} : {pos_frame, pos_next_line[11:5]};
   assign next_slot = next_wraps ? 5'd0 : pos_next_line[4:0];
   assign next_held = (next_tag == half_tag[0]) | (next_tag == half_tag[1]);
