@@ -247,6 +247,8 @@ module dmu
     .cfg_newest_width    (cfg_newest_width),
     .pos_frame           (pos_frame),
     .pos_next_line       (pos_next_line),
+    .s0_line_first       (s0_line_first),
+    .s0_frame_first      (s0_frame_first),
     .frame_height        (frame_height),
     .load_request        (load_request),
     .load_grant          (load_grant),

@@ -17,6 +17,8 @@ module dmu_fetch
   input  logic [11:0]  cfg_newest_width,
   input  logic [1:0]   pos_frame,
   input  logic [11:0]  pos_next_line,
+  input  logic         s0_line_first,
+  input  logic         s0_frame_first,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  frame_height,        // records are judged by frame and line alone
   /* verilator lint_on UNUSEDSIGNAL */
@@ -79,6 +81,12 @@ module dmu_fetch
   assign push = s_fetch_tvalid & s_fetch_tready;
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
 
+  // Both slots stay full unless the head pops, which keeps pop at the last gate
+  // before the tready register.
+  logic full_unless_pop;
+
+  assign full_unless_pop = (skid_count == 2'd2) | ((skid_count == 2'd1) & push);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_count <= '0;
@@ -89,15 +97,28 @@ module dmu_fetch
       skid_count <= skid_count_next;
       write_slot <= write_slot ^ push;
       read_slot <= read_slot ^ pop;
-      s_fetch_tready <= cfg_valid & (skid_count_next != 2'd2);
+      s_fetch_tready <= cfg_valid & (pop | ~full_unless_pop);
     end
   end
+
+  // RECORD TAG OF EACH SLOT
+  // The frame and line that a slot's record names are picked by its type as
+  // the beat is written, so the store query sees only the slot select.
+  logic [1:0][1:0]   slot_frame;
+  logic [1:0][11:0]  slot_line;
+  logic [1:0]        incoming_frame;
+  logic [11:0]       incoming_line;
+
+  assign incoming_frame = (s_fetch_tuser == REC_WEIGHTS) ? s_fetch_tdata[9:8] : s_fetch_tdata[109:108];
+  assign incoming_line = (s_fetch_tuser == REC_WEIGHTS) ? {s_fetch_tdata[6:0], 5'd0} : s_fetch_tdata[107:96];
 
   always_ff @(posedge clk) begin
     if (s_fetch_tready) begin
       slot_data[write_slot] <= s_fetch_tdata;
       slot_user[write_slot] <= s_fetch_tuser;
       slot_last[write_slot] <= s_fetch_tlast;
+      slot_frame[write_slot] <= incoming_frame;
+      slot_line[write_slot] <= incoming_line;
     end
   end
 
@@ -123,41 +144,100 @@ module dmu_fetch
 
   // NAMED LINE
   // A line of the current frame is stale once started, the previous frame and
-  // frame F+2 always are. Each slot and the open record are tested side by
-  // side, so the slot select and the type pick only the result.
-  function automatic logic is_stale(input logic [1:0] frame, input logic [11:0] line, input logic [1:0] current_frame, input logic [11:0] next_line);
-    logic [1:0] ahead;
-    ahead = frame - current_frame;
-    return (ahead == 2'd0) ? (line < next_line) : (ahead != 2'd1);
+  // frame F+2 always are. The line position moves at the edge that raises
+  // s0_line_first, too late to compare against in the cycle of the pop. Each
+  // slot and the open record are therefore tested one cycle ahead against the
+  // position after no line start, a line start and a frame start, and
+  // s0_frame_first and s0_line_first pick the result.
+  typedef struct packed {
+    logic frame_start;
+    logic line_start;
+    logic none;
+  } stale_case_t;
+
+  logic       next_line_last;                // the line count has saturated
+  logic [1:0] frame_following;
+  logic [1:0] frame_second;
+
+  assign next_line_last = &pos_next_line;
+  assign frame_following = pos_frame + 2'd1;
+  assign frame_second = pos_frame + 2'd2;
+
+  function automatic stale_case_t stale_cases(input logic [1:0] frame, input logic [11:0] line, input logic [1:0] current_frame, input logic [1:0] following_frame, input logic [1:0] second_frame, input logic [11:0] next_line, input logic next_last);
+    logic earlier;
+    logic equal;
+    logic same;
+    logic following;
+    logic second;
+    stale_case_t result;
+    earlier = line < next_line;
+    equal = line == next_line;
+    same = frame == current_frame;
+    following = frame == following_frame;
+    second = frame == second_frame;
+    result.none = same ? earlier : ~following;
+    result.line_start = same ? (earlier | (equal & ~next_last)) : ~following;
+    result.frame_start = following ? (line == '0) : ~second;
+    return result;
   endfunction
 
-  logic [1:0]  test_frame;
-  logic [11:0] test_line;
-  logic [1:0]  slot_row_stale;
-  logic [1:0]  slot_header_stale;
-  logic        record_stale;
-  logic        stale;
+  stale_case_t          incoming_stale;
+  stale_case_t [1:0]    held_stale;
+  stale_case_t [1:0]    slot_stale;
+  logic [1:0]           record_frame_next;
+  logic [6:0]           record_row_next;
+  stale_case_t          record_stale;
+  stale_case_t          head_stale;
+  logic [1:0]           test_frame;
+  logic [11:0]          test_line;
+  logic                 stale;
+
+  // Both readings of an incoming beat are tested, so its type comes last
+  stale_case_t          incoming_row_stale;
+  stale_case_t          incoming_header_stale;
+
+  assign incoming_row_stale = stale_cases(s_fetch_tdata[109:108], s_fetch_tdata[107:96], pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
+  assign incoming_header_stale = stale_cases(s_fetch_tdata[9:8], {s_fetch_tdata[6:0], 5'd0}, pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
+  assign incoming_stale = (s_fetch_tuser == REC_WEIGHTS) ? incoming_header_stale : incoming_row_stale;
+  assign record_frame_next = (state == STATE_IDLE) ? test_frame : record_frame;
+  assign record_row_next = (state == STATE_IDLE) ? test_line[11:5] : record_row;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot_test
-    assign slot_row_stale[i] = is_stale(slot_data[i][109:108], slot_data[i][107:96], pos_frame, pos_next_line);
-    assign slot_header_stale[i] = is_stale(slot_data[i][9:8], {slot_data[i][6:0], 5'd0}, pos_frame, pos_next_line);
+    assign held_stale[i] = stale_cases(slot_frame[i], slot_line[i], pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
+
+    always_ff @(posedge clk) begin
+      if (s_fetch_tready & (write_slot == 1'(i))) begin
+        slot_stale[i] <= incoming_stale;
+      end else begin
+        slot_stale[i] <= held_stale[i];
+      end
+    end
   end
 
-  assign record_stale = is_stale(record_frame, {record_row, 5'd0}, pos_frame, pos_next_line);
+  always_ff @(posedge clk) begin
+    record_stale <= stale_cases(record_frame_next, {record_row_next, 5'd0}, pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
+  end
 
+  assign head_stale = (state == STATE_WEIGHTS) ? record_stale : slot_stale[read_slot];
+
+  always_comb begin
+    if (s0_frame_first) begin
+      stale = head_stale.frame_start;
+    end else if (s0_line_first) begin
+      stale = head_stale.line_start;
+    end else begin
+      stale = head_stale.none;
+    end
+  end
+
+  // RECORD TAG
   always_comb begin
     if (state == STATE_WEIGHTS) begin
       test_frame = record_frame;
       test_line = {record_row, 5'd0};
-      stale = record_stale;
-    end else if (head_user == REC_WEIGHTS) begin
-      test_frame = head_data[9:8];
-      test_line = {head_data[6:0], 5'd0};
-      stale = slot_header_stale[read_slot];
     end else begin
-      test_frame = head_data[109:108];
-      test_line = head_data[107:96];
-      stale = slot_row_stale[read_slot];
+      test_frame = slot_frame[read_slot];
+      test_line = slot_line[read_slot];
     end
   end
 
