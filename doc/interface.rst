@@ -173,8 +173,8 @@ beat carries:
 Software sets ``q(p)`` to ``round(65536 / (g(p+1) - g(p)))`` with increasing
 levels; the formulas above hold for any register contents.
 
-A beat passes uncorrected when any of these holds. Its output data then equal
-its input data bit for bit, with the same latency.
+A beat passes uncorrected when any of these holds. Its six output codes then
+equal its input codes, with the same latency.
 
 * ``ENABLE`` is 0 in the configuration that the beat carries.
 * Its line is not corrected (see `Lateness`_), or the column basis is not
@@ -297,8 +297,8 @@ block row in the sequence.
   released and given to the block row after n+1, and its contents are marked
   empty.
 * At a frame start, the half that holds block row 0 of the new frame becomes
-  current. If neither does (a frame cut short, or the first frame after a
-  reset), both are released and given to block rows 0 and 1.
+  current. If neither does (a frame cut short), both are released and given
+  to block rows 0 and 1.
 * After a core reset the halves hold block rows 0 and 1 of frame 0.
 * Once every line of a frame has started, the next line is line 0 of the
   next frame.
@@ -435,7 +435,8 @@ the same edge as a frame start is used from the frame after. The first set
 after a core reset is used from the first frame start.
 
 ``WIDTH`` and ``HEIGHT`` are read at a frame start, from the copy that the frame
-uses. A column-basis record uses the width of the newest set.
+uses. Column-basis and weights records take their length from the width of the
+newest set.
 
 Status. The flags are held in the core. ``STATUS`` reads them through
 synchronizers, so a flag appears there 2 to 4 ``pclk`` cycles after its event.
