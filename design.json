@@ -52,11 +52,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=lateness",
+      "+test=load",
+      "+test=records",
+      "+test=config",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dmu_model.sv",
