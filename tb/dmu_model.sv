@@ -1,13 +1,17 @@
 package dmu_model;
 
   // SIZES
-  localparam int PLANES = 4;
-  localparam int RANKS = 4;
-  localparam int COLORS = 3;
+  localparam int PLANES = dmu_pkg::NUM_PLANES;
+  localparam int RANKS = dmu_pkg::RANKS;
+  localparam int COLORS = dmu_pkg::COLORS;
   localparam int TERMS = COLORS * RANKS;            // basis values of one column or line, index 4c + r
   localparam int COEFS = TERMS * PLANES;            // weights of one block, index 12p + 4c + r
   localparam int WEIGHT_WORDS = (COEFS + 15) / 16;
-  localparam int BLOCK = 32;
+  localparam int BLOCK = dmu_pkg::BLOCK;
+
+  // First-block work of the coefficient unit, and the fetch-to-store delay with the port free
+  localparam int FIRST_BLOCK_CYCLES = PLANES > 4 ? 9 : 8;
+  localparam int WRITE_DELAY = 2;
 
   typedef int terms_t[TERMS];
   typedef int coefs_t[COEFS];
@@ -180,22 +184,31 @@ package dmu_model;
     if (saturate(2048, 12) != 2047 || saturate(-2049, 12) != -2048) errors++;
     if (output_code(1020, 20) != 1023 || output_code(3, -14) != 0) errors++;
     if (output_code(500, -3) != 499 || output_code(500, -2) != 500 || output_code(500, 2) != 501) errors++;
-    level = '{100, 200, 400, 800};
-    recip = '{655, 328, 164};
-    offset = '{-40, 80, 0, 400};
-    if (blend(50, offset, level, recip) != -40) errors++;
-    if (blend(900, offset, level, recip) != 400) errors++;
-    if (blend(150, offset, level, recip) != 20) errors++;        // f = 128, -40 + 60
-    if (blend(300, offset, level, recip) != 40) errors++;        // f = 128, 80 - 40
-    level = '{0, 0, 0, 1023};
-    recip = '{65535, 65535, 65535};
-    offset = '{0, 0, 100, 200};
-    if (blend(5, offset, level, recip) != 200) errors++;         // p = 2 and f saturates at 256
+    // Levels 100, 200, 400 and so on, doubling, with the last plane at 1000
+    for (int p = 0; p < PLANES; p++)
+      level[p] = p == PLANES - 1 ? 1000 : 100 << p;
+    for (int p = 0; p < PLANES - 1; p++)
+      recip[p] = (65536 + (level[p + 1] - level[p]) / 2) / (level[p + 1] - level[p]);
+    for (int p = 0; p < PLANES; p++)
+      offset[p] = p % 2 == 0 ? -40 - 40 * p : 80 + 40 * p;
+    if (blend(50, offset, level, recip) != offset[0]) errors++;
+    if (blend(1001, offset, level, recip) != offset[PLANES-1]) errors++;
+    if (blend(150, offset, level, recip) != (offset[0] + offset[1]) / 2) errors++;   // f = 128
+    if (blend(300, offset, level, recip) != (offset[1] + offset[2]) / 2) errors++;   // f = 128
+    for (int p = 0; p < PLANES; p++)
+      level[p] = p == PLANES - 1 ? 1023 : 0;
+    for (int p = 0; p < PLANES - 1; p++)
+      recip[p] = 65535;
+    for (int p = 0; p < PLANES; p++)
+      offset[p] = 0;
+    offset[PLANES-2] = 100;
+    offset[PLANES-1] = 200;
+    if (blend(5, offset, level, recip) != 200) errors++;         // p = P-2 and f saturates at 256
     for (int i = 0; i < COEFS; i++)
       k[i] = 127;
     for (int e = 0; e < TERMS; e++)
       column[e] = 511;
-    if (plane_offset(k, column, 3, 2) != 2028) errors++;         // 4 * 127 * 511 = 259588
+    if (plane_offset(k, column, PLANES - 1, 2) != 2028) errors++;         // 4 * 127 * 511 = 259588
     for (int e = 0; e < TERMS; e++)
       column[e] = -512;
     if (plane_offset(k, column, 0, 0) != -2032) errors++;

@@ -99,6 +99,9 @@ module dmu_tb;
 
   localparam longint NEVER = 64'sd1 << 60;
 
+  // Cycles from a record's accepting edge to the first beat of a line it can still serve
+  localparam int DEADLINE = FIRST_BLOCK_CYCLES + WRITE_DELAY;
+
   // BENCH DATA
   class config_c;
     bit      enable;
@@ -290,8 +293,8 @@ module dmu_tb;
   logic [31:0] shadow_ctrl = 0;
   logic [31:0] shadow_width = 3840;
   logic [31:0] shadow_height = 3552;
-  logic [31:0] shadow_level[4] = '{0, 0, 0, 0};
-  logic [31:0] shadow_recip[3] = '{0, 0, 0};
+  logic [31:0] shadow_level[PLANES] = '{default: 0};
+  logic [31:0] shadow_recip[PLANES-1] = '{default: 0};
   logic [31:0] shadow_irq_enable = 0;
   bit          apb_committed_any = 1'b0;
   longint      apb_done_cycle;
@@ -307,750 +310,2038 @@ module dmu_tb;
   // Timed loops add this run-time zero to their bound, so that the simulator keeps them rolled
   int loop_offset = 0;
   int error_limit = 200;
+  bit verbose = 1'b0;
 
-  // REPORTING
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 30 || message.substr(0, 4) != "fram")
-      $display("ERROR [%0d] %s", cycle, message);
-    if (errors == error_limit) begin
-      $display("too many errors");
-      $display("BENCH FAIL");
-      $finish;
-    end
-  endfunction
+  // APB ACCESSES
+  // One process drives every access, so each call site stays small
+  bit          apb_request = 0;
+  bit          apb_answer = 0;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_answer_data;
+  bit          apb_answer_error;
 
-  function automatic void note_flag(int flag, bit must);
-    if (must)
-      flag_must[flag] = 1'b1;
-    else
-      flag_may[flag] = 1'b1;
-    flag_time[flag] = cycle;
-  endfunction
+  // BENCH PROCEDURES
+  class bench_c;
 
-  // RANDOM DATA
-  function automatic int random_signed(int bits);
-    int half;
-    half = 1 << (bits - 1);
-    if (value_scale == 1)
-      half = half / 4;
-    return int'($urandom_range(2 * half - 1, 0)) - half;
-  endfunction
-
-  function automatic basis_c random_basis(int width);
-    basis_c basis;
-    basis = new;
-    basis.width = width;
-    basis.value = new[width * TERMS];
-    basis.bad = new[width];
-    for (int i = 0; i < width * TERMS + loop_offset; i++)
-      basis.value[i] = random_signed(10);
-    return basis;
-  endfunction
-
-  function automatic weights_c random_weights(int blocks);
-    weights_c weights;
-    weights = new;
-    weights.blocks = blocks;
-    weights.value = new[blocks * COEFS];
-    for (int i = 0; i < blocks * COEFS + loop_offset; i++)
-      weights.value[i] = random_signed(8);
-    return weights;
-  endfunction
-
-  function automatic row_c random_row();
-    row_c row;
-    row = new;
-    for (int e = 0; e < TERMS + loop_offset; e++)
-      row.value[e] = random_signed(8);
-    return row;
-  endfunction
-
-  function automatic logic [63:0] random_pixels();
-    logic [63:0] data;
-    data = {$urandom, $urandom};
-    // Codes near both ends exercise the clamp and the outer planes
-    if ($urandom_range(7) == 0)
-      for (int s = 0; s < 6 + loop_offset; s++)
-        data[(s / 3) * 32 + (s % 3) * 10 +: 10] = ($urandom_range(1)) ? 10'($urandom_range(15)) : 10'(1023 - $urandom_range(15));
-    return data;
-  endfunction
-
-  // CONFIGURATION CANDIDATES
-  function automatic void frame_sets(frame_c frame, longint start);
-    int known;
-    known = active_set;
-    for (int j = 0; j < sets.size() + loop_offset; j++)
-      if (sets[j].received < start && j > known)
-        known = j;
-    if (known >= 0)
-      frame.sets.push_back(known);
-    // A later set reaches the core only after the one before it was taken at a frame start
-    if (known < 0 || sets[known].taken < start)
-      for (int j = known + 1; j < sets.size() && frame.sets.size() < 3 + loop_offset; j++) begin
-        if (sets[j].committed < start)
-          frame.sets.push_back(j);
-        if (!sets[j].maybe_lost)
-          break;
+    // REPORTING
+    function void fail(string message);
+      errors++;
+      if (errors <= 30 || message.substr(0, 4) != "fram")
+        $display("ERROR [%0d] %s", cycle, message);
+      if (errors == error_limit) begin
+        $display("too many errors");
+        $display("BENCH FAIL");
+        $finish;
       end
-    if (frame.sets.size() == 1) begin
-      if (known > active_set)
-        active_set = known;
-      if (sets[known].taken > start)
-        sets[known].taken = start;
-    end
-  endfunction
+    endfunction
 
-  function automatic void frame_settle(frame_c frame, int chosen);
-    int keep[$];
-    foreach (frame.sets[i])
-      if (frame.sets[i] == chosen)
-        keep.push_back(chosen);
-    frame.sets = keep;
-    if (chosen > active_set)
-      active_set = chosen;
-    if (sets[chosen].received > frame.start)
-      sets[chosen].received = frame.start;
-    if (sets[chosen].taken > frame.start)
-      sets[chosen].taken = frame.start;
-  endfunction
+    function void note_flag(int flag, bit must);
+      if (must)
+        flag_must[flag] = 1'b1;
+      else
+        flag_may[flag] = 1'b1;
+      flag_time[flag] = cycle;
+      if (verbose)
+        $display("note [%0d] flag %0d %s, frame %0d next line %0d", cycle, flag, must ? "must" : "may", frame_index, next_line);
+    endfunction
 
-  // STORE MODEL
-  function automatic int find_half(int frame, int row);
-    for (int h = 0; h < 2 + loop_offset; h++)
-      if (half_frame[h] == frame && half_row[h] == row)
-        return h;
-    return -1;
-  endfunction
+    // RANDOM DATA
+    function int random_signed(int bits);
+      int half;
+      half = 1 << (bits - 1);
+      if (value_scale == 1)
+        half = half / 4;
+      return int'($urandom_range(2 * half - 1, 0)) - half;
+    endfunction
 
-  function automatic void successor(int frame, int row, int height, output int next_frame, output int next_row);
-    if (32 * (row + 1) < height) begin
-      next_frame = frame;
-      next_row = row + 1;
-    end else begin
-      next_frame = frame + 1;
-      next_row = 0;
-    end
-  endfunction
+    function basis_c random_basis(int width);
+      basis_c basis;
+      basis = new;
+      basis.width = width;
+      basis.value = new[width * TERMS];
+      basis.bad = new[width];
+      for (int i = 0; i < width * TERMS + loop_offset; i++)
+        basis.value[i] = random_signed(10);
+      return basis;
+    endfunction
 
-  function automatic void write_row(int h, int line, row_c row, longint time_written, int uncertainty);
-    int slot;
-    slot = line % 32;
-    half_row_old[h][slot] = half_row_valid[h][slot] ? half_row_data[h][slot] : null;
-    half_row_valid[h][slot] = 1'b1;
-    half_row_data[h][slot] = row;
-    half_row_time[h][slot] = time_written;
-    half_row_unc[h][slot] = uncertainty;
-  endfunction
+    function weights_c random_weights(int blocks);
+      weights_c weights;
+      weights = new;
+      weights.blocks = blocks;
+      weights.value = new[blocks * COEFS];
+      for (int i = 0; i < blocks * COEFS + loop_offset; i++)
+        weights.value[i] = random_signed(8);
+      return weights;
+    endfunction
 
-  function automatic void assign_half(int h, int frame, int row, longint now);
-    half_frame[h] = frame;
-    half_row[h] = row;
-    half_weights[h] = null;
-    half_weights_state[h] = 0;
-    for (int s = 0; s < 32 + loop_offset; s++) begin
-      half_row_valid[h][s] = 1'b0;
-      half_row_data[h][s] = null;
-      half_row_old[h][s] = null;
-    end
-    if (rec_open && rec_kind == 2 && !rec_discard && rec_held && rec_frame == frame && rec.target == row) begin
-      rec_held = 1'b0;
-      rec_half = h;
-      rec_assign = now;
-      half_weights[h] = rec.weights;
-      half_weights_state[h] = 1;
-    end
-    for (int i = held_rows.size() - 1; i >= 0; i--)
-      if (held_rows_frame[i] == frame && held_rows[i].target / 32 == row) begin
-        write_row(h, held_rows[i].target, held_rows[i].row, now + 2, 3);
-        held_rows.delete(i);
-        held_rows_accept.delete(i);
-        held_rows_frame.delete(i);
+    function row_c random_row();
+      row_c row;
+      row = new;
+      for (int e = 0; e < TERMS + loop_offset; e++)
+        row.value[e] = random_signed(8);
+      return row;
+    endfunction
+
+    function logic [63:0] random_pixels();
+      logic [63:0] data;
+      data = {$urandom, $urandom};
+      // Codes near both ends exercise the clamp and the outer planes
+      if ($urandom_range(7) == 0)
+        for (int s = 0; s < 6 + loop_offset; s++)
+          data[(s / 3) * 32 + (s % 3) * 10 +: 10] = ($urandom_range(1)) ? 10'($urandom_range(15)) : 10'(1023 - $urandom_range(15));
+      return data;
+    endfunction
+
+    // CONFIGURATION CANDIDATES
+    function void frame_sets(frame_c frame, longint start);
+      int known;
+      known = active_set;
+      for (int j = 0; j < sets.size() + loop_offset; j++)
+        if (sets[j].received < start && j > known)
+          known = j;
+      if (known >= 0)
+        frame.sets.push_back(known);
+      // A later set reaches the core only after the one before it was taken at a frame start
+      if (known < 0 || sets[known].taken < start)
+        for (int j = known + 1; j < sets.size() && frame.sets.size() < 3 + loop_offset; j++) begin
+          if (sets[j].committed < start)
+            frame.sets.push_back(j);
+          if (!sets[j].maybe_lost)
+            break;
+        end
+      if (frame.sets.size() == 1) begin
+        if (known > active_set)
+          active_set = known;
+        if (sets[known].taken > start)
+          sets[known].taken = start;
       end
-  endfunction
+    endfunction
 
-  function automatic void drop_record();
-    drop_count++;
-    note_flag(DROPPED, 1'b1);
-  endfunction
+    function void frame_settle(frame_c frame, int chosen);
+      int keep[$];
+      foreach (frame.sets[i])
+        if (frame.sets[i] == chosen)
+          keep.push_back(chosen);
+      frame.sets = keep;
+      if (chosen > active_set)
+        active_set = chosen;
+      if (sets[chosen].received > frame.start)
+        sets[chosen].received = frame.start;
+      if (sets[chosen].taken > frame.start)
+        sets[chosen].taken = frame.start;
+    endfunction
 
-  // Held records whose line has started, or whose frame has passed, are dropped
-  function automatic void drop_started();
-    for (int i = held_rows.size() - 1; i >= 0; i--)
-      if (held_rows_frame[i] < frame_index || (held_rows_frame[i] == frame_index && held_rows[i].target < next_line)) begin
-        drop_record();
-        held_rows.delete(i);
-        held_rows_accept.delete(i);
-        held_rows_frame.delete(i);
+    // STORE MODEL
+    function int find_half(int frame, int row);
+      for (int h = 0; h < 2 + loop_offset; h++)
+        if (half_frame[h] == frame && half_row[h] == row)
+          return h;
+      return -1;
+    endfunction
+
+    function void successor(int frame, int row, int height, output int next_frame, output int next_row);
+      if (32 * (row + 1) < height) begin
+        next_frame = frame;
+        next_row = row + 1;
+      end else begin
+        next_frame = frame + 1;
+        next_row = 0;
       end
-    if (rec_open && rec_kind == 2 && !rec_discard &&
-        (rec_frame < frame_index || (rec_frame == frame_index && 32 * rec.target < next_line))) begin
-      drop_record();
-      rec_discard = 1'b1;
-      if (!rec_held && half_weights_state[rec_half] == 1)
-        half_weights_state[rec_half] = 3;
-    end
-  endfunction
+    endfunction
 
-  function automatic void reset_store();
-    for (int h = 0; h < 2 + loop_offset; h++)
-      assign_half(h, 0, h, cycle);
-  endfunction
+    function void write_row(int h, int line, row_c row, longint time_written, int uncertainty);
+      int slot;
+      slot = line % 32;
+      half_row_old[h][slot] = half_row_valid[h][slot] ? half_row_data[h][slot] : null;
+      half_row_valid[h][slot] = 1'b1;
+      half_row_data[h][slot] = row;
+      half_row_time[h][slot] = time_written;
+      half_row_unc[h][slot] = uncertainty;
+    endfunction
 
-  // Absolute frame of a record, or -1 when it is stale
-  function automatic int record_frame(int number, int line);
-    int current;
-    current = (frame_index + 4) % 4;
-    if (number == (current + 1) % 4)
-      return frame_index + 1;
-    if (number == current && frame_index >= 0 && line >= next_line)
-      return frame_index;
-    return -1;
-  endfunction
+    function void assign_half(int h, int frame, int row, longint now);
+      half_frame[h] = frame;
+      half_row[h] = row;
+      half_weights[h] = null;
+      half_weights_state[h] = 0;
+      for (int s = 0; s < 32 + loop_offset; s++) begin
+        half_row_valid[h][s] = 1'b0;
+        half_row_data[h][s] = null;
+        half_row_old[h][s] = null;
+      end
+      if (rec_open && rec_kind == 2 && !rec_discard && rec_held && rec_frame == frame && rec.target == row) begin
+        rec_held = 1'b0;
+        rec_half = h;
+        rec_assign = now;
+        half_weights[h] = rec.weights;
+        half_weights_state[h] = 1;
+      end
+      for (int i = held_rows.size() - 1; i >= 0; i--)
+        if (held_rows_frame[i] == frame && held_rows[i].target / 32 == row) begin
+          write_row(h, held_rows[i].target, held_rows[i].row, now + 2, 3);
+          held_rows.delete(i);
+          held_rows_accept.delete(i);
+          held_rows_frame.delete(i);
+        end
+    endfunction
 
-  // RECORD TRACKER
-  function automatic void fetch_beat(fetch_item_t item, longint now);
-    if (!rec_open) begin
-      rec_open = 1'b1;
-      rec_kind = item.user;
-      rec_beats = 0;
-      rec_discard = 1'b0;
-      rec = item.record;
-      rec_held = 1'b0;
-      rec_words = 0;
-      case (item.user)
-        2'd0: load_start(now);
-        2'd1: begin
-          if (!item.last) begin
+    function void drop_record(string what);
+      if (verbose)
+        $display("note [%0d] dropped %s", cycle, what);
+      drop_count++;
+      note_flag(DROPPED, 1'b1);
+    endfunction
+
+    // Held records whose line has started, or whose frame has passed, are dropped
+    function void drop_started();
+      for (int i = held_rows.size() - 1; i >= 0; i--)
+        if (held_rows_frame[i] < frame_index || (held_rows_frame[i] == frame_index && held_rows[i].target < next_line)) begin
+          drop_record($sformatf("held row basis of frame %0d line %0d", held_rows_frame[i], held_rows[i].target));
+          held_rows.delete(i);
+          held_rows_accept.delete(i);
+          held_rows_frame.delete(i);
+        end
+      if (rec_open && rec_kind == 2 && !rec_discard &&
+          (rec_frame < frame_index || (rec_frame == frame_index && 32 * rec.target < next_line))) begin
+        drop_record($sformatf("open weights of frame %0d block row %0d", rec_frame, rec.target));
+        rec_discard = 1'b1;
+        if (!rec_held && half_weights_state[rec_half] == 1)
+          half_weights_state[rec_half] = 3;
+      end
+    endfunction
+
+    function void reset_store();
+      for (int h = 0; h < 2 + loop_offset; h++)
+        assign_half(h, 0, h, cycle);
+    endfunction
+
+    // Absolute frame of a record, or -1 when it is stale
+    function int record_frame(int number, int line);
+      int current;
+      current = (frame_index + 4) % 4;
+      if (number == (current + 1) % 4)
+        return frame_index + 1;
+      if (number == current && frame_index >= 0 && line >= next_line)
+        return frame_index;
+      return -1;
+    endfunction
+
+    // RECORD TRACKER
+    function void fetch_beat(fetch_item_t item, longint now);
+      if (!rec_open) begin
+        rec_open = 1'b1;
+        rec_kind = item.user;
+        rec_beats = 0;
+        rec_discard = 1'b0;
+        rec = item.record;
+        rec_held = 1'b0;
+        rec_words = 0;
+        case (item.user)
+          2'd0: load_start(now);
+          2'd1: begin
+            if (!item.last) begin
+              note_flag(MALFORMED, 1'b1);
+              rec_discard = 1'b1;
+            end else
+              row_record(item, now);
+          end
+          2'd2: weights_start(item, now);
+          default: begin
             note_flag(MALFORMED, 1'b1);
             rec_discard = 1'b1;
-          end else
-            row_record(item, now);
-        end
-        2'd2: weights_start(item, now);
-        default: begin
+          end
+        endcase
+        rec_beats = 1;
+      end else begin
+        rec_beats++;
+        if (rec_kind == 0)
+          load_beat(item, now);
+        else if (rec_kind == 2 && !rec_discard)
+          weights_beat(item, now);
+      end
+      if (item.last) begin
+        if (rec_kind == 0)
+          load_finish(now);
+        rec_open = 1'b0;
+      end
+    endfunction
+
+    function void row_record(fetch_item_t item, longint now);
+      int frame;
+      int h;
+      frame = record_frame(item.record.frame_number, item.record.target);
+      if (frame < 0) begin
+        drop_record($sformatf("row basis of frame number %0d line %0d", item.record.frame_number, item.record.target));
+        return;
+      end
+      h = find_half(frame, item.record.target / 32);
+      if (h >= 0)
+        write_row(h, item.record.target, item.record.row, now + 2, 0);
+      else begin
+        held_rows.push_back(item.record);
+        held_rows_accept.push_back(now);
+        held_rows_frame.push_back(frame);
+      end
+    endfunction
+
+    function void weights_start(fetch_item_t item, longint now);
+      int frame;
+      rec_expected = 1 + (sets.size() > 0 ? sets[sets.size() - 1].width : 0) / 32 * WEIGHT_WORDS;
+      frame = record_frame(item.record.frame_number, 32 * item.record.target);
+      if (frame < 0) begin
+        drop_record($sformatf("weights of frame number %0d block row %0d", item.record.frame_number, item.record.target));
+        rec_discard = 1'b1;
+        return;
+      end
+      rec_frame = frame;
+      rec_half = find_half(frame, item.record.target);
+      if (rec_half < 0)
+        rec_held = 1'b1;
+      else begin
+        rec_assign = now;
+        half_weights[rec_half] = item.record.weights;
+        half_weights_state[rec_half] = 1;
+      end
+    endfunction
+
+    function void weights_beat(fetch_item_t item, longint now);
+      longint written;
+      int uncertainty;
+      if (rec_held) begin
+        // A data beat may sit in the skid buffer ahead of the half
+        written = now + 2;
+        uncertainty = 8;
+      end else begin
+        written = (now > rec_assign ? now : rec_assign) + 2;
+        uncertainty = (now >= rec_assign + 2) ? 0 : 3;
+      end
+      if (rec_beats <= rec_expected) begin
+        if (rec_beats == rec_expected) begin
+          if (!item.last)
+            note_flag(MALFORMED, 1'b1);
+          if (!rec_held) begin
+            half_weights_state[rec_half] = 2;
+            half_weights_time[rec_half] = written;
+            half_weights_unc[rec_half] = uncertainty;
+          end
+          rec_discard = 1'b1;
+        end else if (item.last) begin
           note_flag(MALFORMED, 1'b1);
+          if (!rec_held)
+            half_weights_state[rec_half] = 3;
           rec_discard = 1'b1;
         end
-      endcase
-      rec_beats = 1;
-    end else begin
-      rec_beats++;
-      if (rec_kind == 0)
-        load_beat(item, now);
-      else if (rec_kind == 2 && !rec_discard)
-        weights_beat(item, now);
-    end
-    if (item.last) begin
-      if (rec_kind == 0)
-        load_finish(now);
-      rec_open = 1'b0;
-    end
-  endfunction
-
-  function automatic void row_record(fetch_item_t item, longint now);
-    int frame;
-    int h;
-    frame = record_frame(item.record.frame_number, item.record.target);
-    if (frame < 0) begin
-      drop_record();
-      return;
-    end
-    h = find_half(frame, item.record.target / 32);
-    if (h >= 0)
-      write_row(h, item.record.target, item.record.row, now + 2, 0);
-    else begin
-      held_rows.push_back(item.record);
-      held_rows_accept.push_back(now);
-      held_rows_frame.push_back(frame);
-    end
-  endfunction
-
-  function automatic void weights_start(fetch_item_t item, longint now);
-    int frame;
-    rec_expected = 1 + (sets.size() > 0 ? sets[sets.size() - 1].width : 0) / 32 * WEIGHT_WORDS;
-    frame = record_frame(item.record.frame_number, 32 * item.record.target);
-    if (frame < 0) begin
-      drop_record();
-      rec_discard = 1'b1;
-      return;
-    end
-    rec_frame = frame;
-    rec_half = find_half(frame, item.record.target);
-    if (rec_half < 0)
-      rec_held = 1'b1;
-    else begin
-      rec_assign = now;
-      half_weights[rec_half] = item.record.weights;
-      half_weights_state[rec_half] = 1;
-    end
-  endfunction
-
-  function automatic void weights_beat(fetch_item_t item, longint now);
-    longint written;
-    int uncertainty;
-    if (rec_held) begin
-      // A data beat may sit in the skid buffer ahead of the half
-      written = now + 2;
-      uncertainty = 8;
-    end else begin
-      written = (now > rec_assign ? now : rec_assign) + 2;
-      uncertainty = (now >= rec_assign + 2) ? 0 : 3;
-    end
-    if (rec_beats <= rec_expected) begin
-      if (rec_beats == rec_expected) begin
-        if (!item.last)
-          note_flag(MALFORMED, 1'b1);
-        if (!rec_held) begin
-          half_weights_state[rec_half] = 2;
-          half_weights_time[rec_half] = written;
-          half_weights_unc[rec_half] = uncertainty;
-        end
-        rec_discard = 1'b1;
-      end else if (item.last) begin
-        note_flag(MALFORMED, 1'b1);
-        if (!rec_held)
-          half_weights_state[rec_half] = 3;
-        rec_discard = 1'b1;
       end
-    end
-  endfunction
+    endfunction
 
-  // COLUMN-BASIS LOAD
-  function automatic void load_start(longint now);
-    load_open = 1'b1;
-    load_quiet = 1'b0;
-    load_basis = rec.basis;
-    load_expected = sets.size() > 0 ? sets[sets.size() - 1].width : 0;
-    load_beats = 0;
-    load_bad = 1'b0;
-    load_first = now;
-    load_end = NEVER;
-    load_prior = loaded ? basis_now : null;
-    for (int i = 0; i < 3 + loop_offset; i++) begin
-      load_hyp_state[i] = 0;
-      load_hyp_begin[i] = NEVER;
-    end
-    load_beat_count();
-  endfunction
+    // COLUMN-BASIS LOAD
+    function void load_start(longint now);
+      load_open = 1'b1;
+      load_quiet = 1'b0;
+      load_basis = rec.basis;
+      load_expected = sets.size() > 0 ? sets[sets.size() - 1].width : 0;
+      load_beats = 0;
+      load_bad = 1'b0;
+      load_first = now;
+      load_end = NEVER;
+      load_prior = loaded ? basis_now : null;
+      for (int i = 0; i < 3 + loop_offset; i++) begin
+        load_hyp_state[i] = 0;
+        load_hyp_begin[i] = NEVER;
+      end
+      load_beat_count();
+    endfunction
 
-  function automatic void load_beat_count();
-    load_beats++;
-    if (load_beats > load_expected)
-      load_bad = 1'b1;
-  endfunction
+    function void load_beat_count();
+      load_beats++;
+      if (load_beats > load_expected)
+        load_bad = 1'b1;
+    endfunction
 
-  function automatic void load_beat(fetch_item_t item, longint now);
-    load_beat_count();
-  endfunction
+    function void load_beat(fetch_item_t item, longint now);
+      load_beat_count();
+    endfunction
 
-  function automatic void load_finish(longint now);
-    load_open = 1'b0;
-    load_end = now;
-    if (load_beats != load_expected || load_bad) begin
-      note_flag(MALFORMED, 1'b1);
-      loaded = 1'b0;
-      basis_now = null;
-    end else begin
-      loaded = 1'b1;
-      basis_now = load_basis;
-    end
-  endfunction
+    function void load_finish(longint now);
+      load_open = 1'b0;
+      load_end = now;
+      if (load_beats != load_expected || load_bad) begin
+        note_flag(MALFORMED, 1'b1);
+        loaded = 1'b0;
+        basis_now = null;
+      end else begin
+        loaded = 1'b1;
+        basis_now = load_basis;
+      end
+    endfunction
 
-  // Hypotheses on the edge at which the load could begin
-  function automatic void load_tick(longint now, bit line_first, bit line_last, bit in_progress);
-    if (load_end != NEVER && now > load_end + 3)
-      load_quiet = 1'b1;
-    for (int i = 0; i < 3 + loop_offset; i++) begin
-      if (load_hyp_state[i] == 0 && load_first != NEVER && now == load_first + 1 + i && load_end >= now) begin
-        if ((in_progress && !line_last) || (line_first && !line_last))
-          load_hyp_state[i] = 1;
-        else begin
+    // Hypotheses on the edge at which the load could begin
+    function void load_tick(longint now, bit line_first, bit line_last, bit in_progress);
+      if (load_end != NEVER && now > load_end + 3)
+        load_quiet = 1'b1;
+      for (int i = 0; i < 3 + loop_offset; i++) begin
+        if (load_hyp_state[i] == 0 && load_first != NEVER && now == load_first + 1 + i && load_end >= now) begin
+          if ((in_progress && !line_last) || (line_first && !line_last))
+            load_hyp_state[i] = 1;
+          else begin
+            load_hyp_state[i] = 2;
+            load_hyp_begin[i] = now;
+          end
+        end else if (load_hyp_state[i] == 1 && line_last) begin
           load_hyp_state[i] = 2;
           load_hyp_begin[i] = now;
         end
-      end else if (load_hyp_state[i] == 1 && line_last) begin
-        load_hyp_state[i] = 2;
-        load_hyp_begin[i] = now;
       end
-    end
-  endfunction
+    endfunction
 
-  // 0 not affected, 1 uncorrected, 2 either; basis is what a corrected line reads
-  function automatic int load_effect(longint start, output basis_c basis);
-    int hits;
-    basis = loaded ? basis_now : null;
-    if (load_first == NEVER || (load_end != NEVER && start > load_end + 2))
-      return basis == null ? 1 : 0;
-    if (load_end != NEVER && start > load_end) begin
-      basis = load_bad || load_beats != load_expected ? null : load_basis;
-      return basis == null ? 1 : 2;
-    end
-    hits = 0;
-    for (int i = 0; i < 3 + loop_offset; i++)
-      if (load_hyp_state[i] == 2 && load_hyp_begin[i] < start)
-        hits++;
-    basis = load_prior;
-    if (hits == 3 || load_prior == null)
-      return 1;
-    if (hits == 0)
-      return 0;
-    return 2;
-  endfunction
-
-  // LINE DECISION
-  function automatic int readiness(int frame, int line, longint start, output bit row_must, output bit row_may,
-                                   output bit weights_must, output bit weights_may, output row_c row, output row_c row_old,
-                                   output weights_c weights);
-    int h;
-    bit row_ok;
-    bit weights_ok;
-    longint tr;
-    longint tw;
-    longint early;
-    longint late;
-    row_must = 0;
-    row_may = 0;
-    weights_must = 0;
-    weights_may = 0;
-    row = null;
-    row_old = null;
-    weights = null;
-    h = find_half(frame, line / 32);
-    row_ok = h >= 0 && half_row_valid[h][line % 32];
-    weights_ok = h >= 0 && half_weights_state[h] == 2;
-    if (row_ok) begin
-      row = half_row_data[h][line % 32];
-      row_old = half_row_old[h][line % 32];
-    end
-    if (weights_ok)
-      weights = half_weights[h];
-    if (!row_ok || !weights_ok) begin
-      row_must = !row_ok;
-      weights_must = !weights_ok;
-      return 0;
-    end
-    tr = half_row_time[h][line % 32];
-    tw = half_weights_time[h];
-    early = tr > tw ? tr : tw;
-    if (prev_line_start > early)
-      early = prev_line_start;
-    early += 8;
-    late = tr + half_row_unc[h][line % 32] + contention;
-    if (tw + half_weights_unc[h] + contention > late)
-      late = tw + half_weights_unc[h] + contention;
-    if (prev_line_start > late)
-      late = prev_line_start;
-    late += 8;
-    if (late <= start)
-      return 1;
-    if (tr + half_row_unc[h][line % 32] + contention >= tw)
-      row_may = 1;
-    if (tw + half_weights_unc[h] + contention >= tr)
-      weights_may = 1;
-    if (early > start && row_may != weights_may) begin
-      row_must = row_may;
-      weights_must = weights_may;
-    end
-    return early > start ? 0 : 2;
-  endfunction
-
-  function automatic void add_candidate(line_c line, int set, bit correct, row_c row, basis_c basis);
-    line.cand_set.push_back(set);
-    line.cand_correct.push_back(correct);
-    line.cand_row.push_back(row);
-    line.cand_basis.push_back(basis);
-    line.cand_alive.push_back(1'b1);
-  endfunction
-
-  function automatic line_c open_line(longint now, bit blocked);
-    line_c line;
-    basis_c basis;
-    row_c row;
-    row_c row_old;
-    weights_c weights;
-    int load;
-    int ready;
-    bit row_must;
-    bit row_may;
-    bit weights_must;
-    bit weights_may;
-    bit all_plain;
-    bit any_plain;
-    line = new;
-    line.frame = frame_now;
-    line.number = next_line;
-    line.start = now;
-    line.counted = seen_tuser;
-    if (!seen_tuser) begin
-      add_candidate(line, -1, 1'b0, null, null);
-      return line;
-    end
-    load = load_effect(now, basis);
-    ready = readiness(frame_index, next_line, now, row_must, row_may, weights_must, weights_may, row, row_old, weights);
-    line.weights = weights;
-    all_plain = 1;
-    any_plain = 0;
-    foreach (frame_now.sets[i]) begin
-      config_c set;
-      bit plain;
-      set = sets[frame_now.sets[i]];
-      plain = set.enable && next_line < set.height && !blocked;
-      if (plain) any_plain = 1; else all_plain = 0;
-      if (!plain || load == 1 || ready == 0)
-        add_candidate(line, frame_now.sets[i], 1'b0, null, null);
-      else begin
-        if (load == 2 || ready == 2)
-          add_candidate(line, frame_now.sets[i], 1'b0, null, null);
-        add_candidate(line, frame_now.sets[i], 1'b1, row, basis);
-        if (row_old != null)
-          add_candidate(line, frame_now.sets[i], 1'b1, row_old, basis);
+    // 0 not affected, 1 uncorrected, 2 either; basis is what a corrected line reads
+    function int load_effect(longint start, output basis_c basis);
+      int hits;
+      basis = loaded ? basis_now : null;
+      if (load_first == NEVER || (load_end != NEVER && start > load_end + 2))
+        return basis == null ? 1 : 0;
+      if (load_end != NEVER && start > load_end) begin
+        basis = load_bad || load_beats != load_expected ? null : load_basis;
+        return basis == null ? 1 : 2;
       end
-    end
-    if (frame_now.sets.size() == 0)
-      add_candidate(line, -1, 1'b0, null, null);
+      hits = 0;
+      for (int i = 0; i < 3 + loop_offset; i++)
+        if (load_hyp_state[i] == 2 && load_hyp_begin[i] < start)
+          hits++;
+      basis = load_prior;
+      if (hits == 3 || load_prior == null)
+        return 1;
+      if (hits == 0)
+        return 0;
+      return 2;
+    endfunction
 
-    // Lateness flags come only from lines that fail for no other reason
-    if (ready != 1 && any_plain && load != 1) begin
-      bit certain;
-      certain = all_plain && load == 0 && ready == 0;
-      if (row_must || row_may)
-        note_flag(ROW_LATE, certain && row_must);
-      if (weights_must || weights_may)
-        note_flag(WEIGHTS_LATE, certain && weights_must);
-    end
-    return line;
-  endfunction
-
-  // PREDICTION
-  function automatic logic [63:0] predict(line_c line, int c, int beat, logic [63:0] data, output bit parity_hit);
-    config_c set;
-    basis_c basis;
-    logic [63:0] result;
-    int column;
-    coefs_t weights;
-    coefs_t k;
-    terms_t even;
-    terms_t odd;
-    result = passthrough(data);
-    parity_hit = 0;
-    if (!line.cand_correct[c])
-      return result;
-    set = sets[line.cand_set[c]];
-    basis = line.cand_basis[c];
-    column = 2 * beat;
-    if (!set.enable || column >= set.width)
-      return result;
-    if (column + 1 >= basis.width)
-      return result;
-    if (basis.bad[column] || basis.bad[column + 1]) begin
-      parity_hit = 1;
-      return result;
-    end
-    for (int i = 0; i < COEFS + loop_offset; i++)
-      weights[i] = line.weights.value[(column / 32) * COEFS + i];
-    k = block_coefficients(weights, line.cand_row[c].value);
-    for (int e = 0; e < TERMS + loop_offset; e++) begin
-      even[e] = basis.value[column * TERMS + e];
-      odd[e] = basis.value[(column + 1) * TERMS + e];
-    end
-    result[29:0] = correct_pixel(data[29:0], k, even, set.level, set.recip);
-    result[61:32] = correct_pixel(data[61:32], k, odd, set.level, set.recip);
-    return result;
-  endfunction
-
-  function automatic void check_beat(expect_t item, logic [63:0] data, bit last, bit user);
-    line_c line;
-    bit any;
-    bit parity_all;
-    bit parity_any;
-    logic [63:0] first_prediction;
-    int first;
-    line = item.line;
-    if (last !== item.last || user !== item.user)
-      fail($sformatf("beat %0d of line %0d: tlast/tuser %b%b, expected %b%b", item.beat, line.number, last, user, item.last, item.user));
-    if (data[63:62] !== 2'b00 || data[31:30] !== 2'b00)
-      fail($sformatf("beat %0d of line %0d: bits 63:62 or 31:30 not zero (%h)", item.beat, line.number, data));
-    any = 0;
-    first = -1;
-    parity_all = 1;
-    parity_any = 0;
-    foreach (line.cand_set[c]) begin
-      logic [63:0] prediction;
-      bit hit;
-      if (!line.cand_alive[c])
-        continue;
-      if (line.cand_set[c] >= 0) begin
-        bit allowed;
-        allowed = 0;
-        foreach (line.frame.sets[s])
-          if (line.frame.sets[s] == line.cand_set[c])
-            allowed = 1;
-        if (!allowed) begin
-          line.cand_alive[c] = 0;
-          continue;
-        end
-      end
-      prediction = predict(line, c, item.beat, item.data, hit);
-      if (first < 0) begin
-        first = c;
-        first_prediction = prediction;
-      end
-      if (prediction[61:0] === data[61:0]) begin
-        any = 1;
-        if (hit) parity_any = 1; else parity_all = 0;
-      end else
-        line.cand_alive[c] = 0;
-    end
-    if (!any) begin
-      fail($sformatf("frame %0d line %0d beat %0d (accepted at %0d): got %h, expected %h (input %h, %0d candidates)",
-                     line.frame == null ? -1 : line.frame.index, line.number, item.beat, item.accept, data, first_prediction,
-                     item.data, line.cand_set.size()));
-      // Keep checking the rest of the line against the first candidate
-      if (first >= 0)
-        line.cand_alive[first] = 1;
-      return;
-    end
-    if (parity_any)
-      note_flag(PARITY, parity_all);
-    if (line.frame != null && line.frame.sets.size() > 1) begin
-      int chosen;
-      bit single;
-      chosen = -1;
-      single = 1;
-      foreach (line.cand_set[c])
-        if (line.cand_alive[c]) begin
-          if (chosen < 0)
-            chosen = line.cand_set[c];
-          else if (chosen != line.cand_set[c])
-            single = 0;
-        end
-      if (single && chosen >= 0)
-        frame_settle(line.frame, chosen);
-    end
-  endfunction
-
-  // CORE RESET IN THE MODEL
-  function automatic void model_core_reset();
-    expect_queue.delete();
-    offered_at = -1;
-    seen_tuser = 0;
-    frame_index = -1;
-    frame_now = null;
-    frame_height = 0;
-    next_line = 0;
-    after_last = 1;
-    line_now = null;
-    beat_in_line = 0;
-    prev_line_start = -NEVER;
-    rec_open = 0;
-    held_rows.delete();
-    held_rows_accept.delete();
-    held_rows_frame.delete();
-    reset_store();
-    loaded = 0;
-    basis_now = null;
-    load_open = 0;
-    load_first = NEVER;
-    load_end = -NEVER;
-    load_quiet = 1;
-    flag_must = '0;
-    flag_may = '0;
-    drop_count = 0;
-    active_set = -1;
-    resend_set = -1;
-    if (apb_committed_any && sets.size() > 0) begin
-      config_c copy;
-      copy = new;
-      copy.enable = sets[sets.size() - 1].enable;
-      copy.width = sets[sets.size() - 1].width;
-      copy.height = sets[sets.size() - 1].height;
-      copy.level = sets[sets.size() - 1].level;
-      copy.recip = sets[sets.size() - 1].recip;
-      copy.committed = cycle;
-      sets.push_back(copy);
-      resend_set = sets.size() - 1;
-    end
-    first_beat_after_reset = 1;
-  endfunction
-
-  // PIXEL INPUT MODEL
-  function automatic void pixel_beat(logic [63:0] data, bit last, bit user, longint now);
-    bit starts;
-    bit blocked;
-    expect_t item;
-    if (first_beat_after_reset) begin
-      first_beat_after_reset = 0;
-      // The core cannot take a beat before it holds a configuration
-      if (sets.size() > 0) begin
-        if (sets[sets.size() - 1].received > now)
-          sets[sets.size() - 1].received = now - 1;
-        active_set = sets.size() - 1;
-      end
-    end
-    starts = after_last || user;
-    blocked = 0;
-    if (user) begin
-      frame_c frame;
-      bit cut;
-      int h0;
-      int next_frame;
-      int next_row;
-      cut = seen_tuser && frame_now != null && next_line < frame_height;
-      blocked = !after_last || cut;
-      frame = new;
-      frame.index = frame_index + 1;
-      frame.start = now;
-      frame_sets(frame, now);
-      frame_index++;
-      frame_now = frame;
-      frame_height = frame.sets.size() > 0 ? sets[frame.sets[0]].height : 0;
-      foreach (frame.sets[i])
-        if (sets[frame.sets[i]].height != frame_height)
-          $display("note: frame %0d candidates differ in height", frame_index);
-      seen_tuser = 1;
-      next_line = 0;
-      h0 = find_half(frame_index, 0);
-      successor(frame_index, 0, frame_height, next_frame, next_row);
-      if (h0 < 0) begin
-        assign_half(0, frame_index, 0, now);
-        assign_half(1, next_frame, next_row, now);
-      end else if (!(half_frame[1 - h0] == next_frame && half_row[1 - h0] == next_row))
-        assign_half(1 - h0, next_frame, next_row, now);
-      drop_started();
-    end else if (starts && seen_tuser && next_line > 0 && next_line % 32 == 0 && next_line < frame_height) begin
+    // LINE DECISION
+    function int readiness(int frame, int line, longint start, output bit row_must, output bit row_may,
+                                     output bit weights_must, output bit weights_may, output row_c row, output row_c row_old,
+                                     output weights_c weights);
       int h;
-      int next_frame;
-      int next_row;
-      h = find_half(frame_index, next_line / 32 - 1);
-      successor(frame_index, next_line / 32, frame_height, next_frame, next_row);
-      if (h >= 0)
-        assign_half(h, next_frame, next_row, now);
-    end
-    if (starts) begin
-      if (seen_tuser) begin
-        // Lines that start count as started before the tracker looks again
-        next_line = next_line + 1;
-        drop_started();
-        next_line = next_line - 1;
+      bit row_ok;
+      bit weights_ok;
+      longint tr;
+      longint tw;
+      longint early;
+      longint late;
+      row_must = 0;
+      row_may = 0;
+      weights_must = 0;
+      weights_may = 0;
+      row = null;
+      row_old = null;
+      weights = null;
+      h = find_half(frame, line / 32);
+      row_ok = h >= 0 && half_row_valid[h][line % 32];
+      weights_ok = h >= 0 && half_weights_state[h] == 2;
+      if (row_ok) begin
+        row = half_row_data[h][line % 32];
+        row_old = half_row_old[h][line % 32];
       end
-      line_now = open_line(now, blocked);
-      prev_line_start = now;
-      if (seen_tuser)
-        next_line++;
+      if (weights_ok)
+        weights = half_weights[h];
+      if (!row_ok || !weights_ok) begin
+        row_must = !row_ok;
+        weights_must = !weights_ok;
+        return 0;
+      end
+      tr = half_row_time[h][line % 32];
+      tw = half_weights_time[h];
+      early = tr > tw ? tr : tw;
+      if (prev_line_start > early)
+        early = prev_line_start;
+      early += FIRST_BLOCK_CYCLES;
+      late = tr + half_row_unc[h][line % 32] + contention;
+      if (tw + half_weights_unc[h] + contention > late)
+        late = tw + half_weights_unc[h] + contention;
+      if (prev_line_start > late)
+        late = prev_line_start;
+      late += FIRST_BLOCK_CYCLES;
+      if (late <= start)
+        return 1;
+      if (tr + half_row_unc[h][line % 32] + contention >= tw)
+        row_may = 1;
+      if (tw + half_weights_unc[h] + contention >= tr)
+        weights_may = 1;
+      if (early > start && row_may != weights_may) begin
+        row_must = row_may;
+        weights_must = weights_may;
+      end
+      return early > start ? 0 : 2;
+    endfunction
+
+    function void add_candidate(line_c line, int set, bit correct, row_c row, basis_c basis);
+      line.cand_set.push_back(set);
+      line.cand_correct.push_back(correct);
+      line.cand_row.push_back(row);
+      line.cand_basis.push_back(basis);
+      line.cand_alive.push_back(1'b1);
+    endfunction
+
+    function line_c open_line(longint now, bit blocked);
+      line_c line;
+      basis_c basis;
+      row_c row;
+      row_c row_old;
+      weights_c weights;
+      int load;
+      int ready;
+      bit row_must;
+      bit row_may;
+      bit weights_must;
+      bit weights_may;
+      bit all_plain;
+      bit any_plain;
+      line = new;
+      line.frame = frame_now;
+      line.number = next_line;
+      line.start = now;
+      line.counted = seen_tuser;
+      if (!seen_tuser) begin
+        add_candidate(line, -1, 1'b0, null, null);
+        return line;
+      end
+      load = load_effect(now, basis);
+      ready = readiness(frame_index, next_line, now, row_must, row_may, weights_must, weights_may, row, row_old, weights);
+      line.weights = weights;
+      all_plain = 1;
+      any_plain = 0;
+      foreach (frame_now.sets[i]) begin
+        config_c set;
+        bit plain;
+        set = sets[frame_now.sets[i]];
+        plain = set.enable && next_line < set.height && !blocked;
+        if (plain) any_plain = 1; else all_plain = 0;
+        if (!plain || load == 1 || ready == 0)
+          add_candidate(line, frame_now.sets[i], 1'b0, null, null);
+        else begin
+          if (load == 2 || ready == 2)
+            add_candidate(line, frame_now.sets[i], 1'b0, null, null);
+          add_candidate(line, frame_now.sets[i], 1'b1, row, basis);
+          if (row_old != null)
+            add_candidate(line, frame_now.sets[i], 1'b1, row_old, basis);
+        end
+      end
+      if (frame_now.sets.size() == 0)
+        add_candidate(line, -1, 1'b0, null, null);
+
+      if (verbose)
+        $display("note [%0d] line %0d of frame %0d: ready %0d, load %0d, row %b%b, weights %b%b, sets %0d", now, next_line,
+                 frame_index, ready, load, row_must, row_may, weights_must, weights_may, frame_now.sets.size());
+
+      // Lateness flags come only from lines that fail for no other reason
+      if (ready != 1 && any_plain && load != 1) begin
+        bit certain;
+        certain = all_plain && load == 0 && ready == 0;
+        if (row_must || row_may)
+          note_flag(ROW_LATE, certain && row_must);
+        if (weights_must || weights_may)
+          note_flag(WEIGHTS_LATE, certain && weights_must);
+      end
+      return line;
+    endfunction
+
+    // PREDICTION
+    function logic [63:0] predict(line_c line, int c, int beat, logic [63:0] data, output bit parity_hit);
+      config_c set;
+      basis_c basis;
+      logic [63:0] result;
+      int column;
+      coefs_t weights;
+      coefs_t k;
+      terms_t even;
+      terms_t odd;
+      result = passthrough(data);
+      parity_hit = 0;
+      if (!line.cand_correct[c])
+        return result;
+      set = sets[line.cand_set[c]];
+      basis = line.cand_basis[c];
+      column = 2 * beat;
+      if (!set.enable || column >= set.width)
+        return result;
+      if (column + 1 >= basis.width)
+        return result;
+      if (basis.bad[column] || basis.bad[column + 1]) begin
+        parity_hit = 1;
+        return result;
+      end
+      for (int i = 0; i < COEFS + loop_offset; i++)
+        weights[i] = line.weights.value[(column / 32) * COEFS + i];
+      k = block_coefficients(weights, line.cand_row[c].value);
+      for (int e = 0; e < TERMS + loop_offset; e++) begin
+        even[e] = basis.value[column * TERMS + e];
+        odd[e] = basis.value[(column + 1) * TERMS + e];
+      end
+      result[29:0] = correct_pixel(data[29:0], k, even, set.level, set.recip);
+      result[61:32] = correct_pixel(data[61:32], k, odd, set.level, set.recip);
+      return result;
+    endfunction
+
+    function void check_beat(expect_t item, logic [63:0] data, bit last, bit user);
+      line_c line;
+      bit any;
+      bit parity_all;
+      bit parity_any;
+      logic [63:0] first_prediction;
+      int first;
+      line = item.line;
+      if (last !== item.last || user !== item.user)
+        fail($sformatf("beat %0d of line %0d: tlast/tuser %b%b, expected %b%b", item.beat, line.number, last, user, item.last, item.user));
+      if (data[63:62] !== 2'b00 || data[31:30] !== 2'b00)
+        fail($sformatf("beat %0d of line %0d: bits 63:62 or 31:30 not zero (%h)", item.beat, line.number, data));
+      any = 0;
+      first = -1;
+      parity_all = 1;
+      parity_any = 0;
+      foreach (line.cand_set[c]) begin
+        logic [63:0] prediction;
+        bit hit;
+        if (!line.cand_alive[c])
+          continue;
+        if (line.cand_set[c] >= 0) begin
+          bit allowed;
+          allowed = 0;
+          foreach (line.frame.sets[s])
+            if (line.frame.sets[s] == line.cand_set[c])
+              allowed = 1;
+          if (!allowed) begin
+            line.cand_alive[c] = 0;
+            continue;
+          end
+        end
+        prediction = predict(line, c, item.beat, item.data, hit);
+        if (first < 0) begin
+          first = c;
+          first_prediction = prediction;
+        end
+        if (prediction[61:0] === data[61:0]) begin
+          any = 1;
+          if (hit) parity_any = 1; else parity_all = 0;
+        end else
+          line.cand_alive[c] = 0;
+      end
+      if (!any) begin
+        fail($sformatf("frame %0d line %0d beat %0d (accepted at %0d): got %h, expected %h (input %h, %0d candidates)",
+                       line.frame == null ? -1 : line.frame.index, line.number, item.beat, item.accept, data, first_prediction,
+                       item.data, line.cand_set.size()));
+        // Keep checking the rest of the line against the first candidate
+        if (first >= 0)
+          line.cand_alive[first] = 1;
+        return;
+      end
+      if (parity_any)
+        note_flag(PARITY, parity_all);
+      if (line.frame != null && line.frame.sets.size() > 1) begin
+        int chosen;
+        bit single;
+        chosen = -1;
+        single = 1;
+        foreach (line.cand_set[c])
+          if (line.cand_alive[c]) begin
+            if (chosen < 0)
+              chosen = line.cand_set[c];
+            else if (chosen != line.cand_set[c])
+              single = 0;
+          end
+        if (single && chosen >= 0)
+          frame_settle(line.frame, chosen);
+      end
+    endfunction
+
+    // CORE RESET IN THE MODEL
+    function void model_core_reset();
+      expect_queue.delete();
+      offered_at = -1;
+      seen_tuser = 0;
+      frame_index = -1;
+      frame_now = null;
+      frame_height = 0;
+      next_line = 0;
+      after_last = 1;
+      line_now = null;
       beat_in_line = 0;
-    end
-    item.data = data;
-    item.last = last;
-    item.user = user;
-    item.accept = now;
-    item.line = line_now;
-    item.beat = beat_in_line;
-    expect_queue.push_back(item);
-    beat_in_line++;
-    beats_in++;
-    after_last = last;
-  endfunction
+      prev_line_start = -NEVER;
+      rec_open = 0;
+      held_rows.delete();
+      held_rows_accept.delete();
+      held_rows_frame.delete();
+      reset_store();
+      loaded = 0;
+      basis_now = null;
+      load_open = 0;
+      load_first = NEVER;
+      load_end = -NEVER;
+      load_quiet = 1;
+      flag_must = '0;
+      flag_may = '0;
+      drop_count = 0;
+      active_set = -1;
+      resend_set = -1;
+      if (apb_committed_any && sets.size() > 0) begin
+        config_c copy;
+        copy = new;
+        copy.enable = sets[sets.size() - 1].enable;
+        copy.width = sets[sets.size() - 1].width;
+        copy.height = sets[sets.size() - 1].height;
+        copy.level = sets[sets.size() - 1].level;
+        copy.recip = sets[sets.size() - 1].recip;
+        copy.committed = cycle;
+        sets.push_back(copy);
+        resend_set = sets.size() - 1;
+      end
+      first_beat_after_reset = 1;
+    endfunction
+
+    // PIXEL INPUT MODEL
+    function void pixel_beat(logic [63:0] data, bit last, bit user, longint now);
+      bit starts;
+      bit blocked;
+      expect_t item;
+      if (first_beat_after_reset) begin
+        first_beat_after_reset = 0;
+        // The core cannot take a beat before it holds a configuration
+        if (sets.size() > 0) begin
+          if (sets[sets.size() - 1].received > now)
+            sets[sets.size() - 1].received = now - 1;
+          active_set = sets.size() - 1;
+        end
+      end
+      starts = after_last || user;
+      blocked = 0;
+      if (user) begin
+        frame_c frame;
+        bit cut;
+        int h0;
+        int next_frame;
+        int next_row;
+        cut = seen_tuser && frame_now != null && next_line < frame_height;
+        blocked = !after_last || cut;
+        frame = new;
+        frame.index = frame_index + 1;
+        frame.start = now;
+        frame_sets(frame, now);
+        frame_index++;
+        frame_now = frame;
+        frame_height = frame.sets.size() > 0 ? sets[frame.sets[0]].height : 0;
+        foreach (frame.sets[i])
+          if (sets[frame.sets[i]].height != frame_height)
+            $display("note: frame %0d candidates differ in height", frame_index);
+        seen_tuser = 1;
+        next_line = 0;
+        h0 = find_half(frame_index, 0);
+        successor(frame_index, 0, frame_height, next_frame, next_row);
+        if (h0 < 0) begin
+          assign_half(0, frame_index, 0, now);
+          assign_half(1, next_frame, next_row, now);
+        end else if (!(half_frame[1 - h0] == next_frame && half_row[1 - h0] == next_row))
+          assign_half(1 - h0, next_frame, next_row, now);
+        drop_started();
+      end else if (starts && seen_tuser && next_line > 0 && next_line % 32 == 0 && next_line < frame_height) begin
+        int h;
+        int next_frame;
+        int next_row;
+        h = find_half(frame_index, next_line / 32 - 1);
+        successor(frame_index, next_line / 32, frame_height, next_frame, next_row);
+        if (h >= 0)
+          assign_half(h, next_frame, next_row, now);
+      end
+      if (starts) begin
+        if (seen_tuser) begin
+          // Lines that start count as started before the tracker looks again
+          next_line = next_line + 1;
+          drop_started();
+          next_line = next_line - 1;
+        end
+        line_now = open_line(now, blocked);
+        prev_line_start = now;
+        if (seen_tuser)
+          next_line++;
+        beat_in_line = 0;
+      end
+      item.data = data;
+      item.last = last;
+      item.user = user;
+      item.accept = now;
+      item.line = line_now;
+      item.beat = beat_in_line;
+      expect_queue.push_back(item);
+      beat_in_line++;
+      beats_in++;
+      after_last = last;
+    endfunction
+
+    // WAITS
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task wait_pclk(int count);
+      repeat (count) @(posedge pclk);
+    endtask
+
+    // Waits until the input queue is taken and every expected beat has left
+    task drain(int limit);
+      int waited;
+      waited = 0;
+      while ((pix_queue.size() > 0 || expect_queue.size() > 0) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("drain timed out: %0d beats queued, %0d expected", pix_queue.size(), expect_queue.size()));
+    endtask
+
+    task wait_fetch_idle(int limit);
+      int waited;
+      waited = 0;
+      while (fetch_queue.size() > 0 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("fetch stream stuck with %0d words queued", fetch_queue.size()));
+    endtask
+
+    task wait_input_line(int frame, int line, int limit);
+      int waited;
+      waited = 0;
+      while ((frame_index < frame || (frame_index == frame && next_line <= line)) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("line %0d of frame %0d never started", line, frame));
+    endtask
+
+    // The setup phase is driven at the next rising edge of pclk
+    task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+      @(negedge pclk);
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = wdata;
+      apb_answer = 1'b0;
+      apb_request = 1'b1;
+      wait (apb_answer == 1'b1);
+      apb_request = 1'b0;
+      rdata = apb_answer_data;
+      error = apb_answer_error;
+    endtask
+
+    function bit mapped(logic [11:0] address);
+      if (address <= ADDR_DROP_COUNT && address[1:0] == 0)
+        return 1;
+      if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 4 * PLANES && address[1:0] == 0)
+        return 1;
+      if (address >= ADDR_RECIP && address < ADDR_RECIP + 4 * (PLANES - 1) && address[1:0] == 0)
+        return 1;
+      return 0;
+    endfunction
+
+    task apb_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] rdata;
+      bit error;
+      apb_access(1, address, data, rdata, error);
+      if (error !== !mapped(address))
+        fail($sformatf("write to %h: pslverr %b", address, error));
+      case (address)
+        ADDR_CTRL: shadow_ctrl = data & 32'h1;
+        ADDR_WIDTH: shadow_width = data & 32'hFFF;
+        ADDR_HEIGHT: shadow_height = data & 32'hFFF;
+        ADDR_IRQ_ENABLE: shadow_irq_enable = data & 32'h1F;
+        default: begin
+          if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 4 * PLANES)
+            shadow_level[(address - ADDR_LEVEL) / 4] = data & 32'h3FF;
+          if (address >= ADDR_RECIP && address < ADDR_RECIP + 4 * (PLANES - 1))
+            shadow_recip[(address - ADDR_RECIP) / 4] = data & 32'hFFFF;
+        end
+      endcase
+    endtask
+
+    task apb_read(logic [11:0] address, output logic [31:0] data);
+      bit error;
+      apb_access(0, address, 0, data, error);
+      if (error !== !mapped(address))
+        fail($sformatf("read of %h: pslverr %b", address, error));
+      if (!mapped(address) && data !== 0)
+        fail($sformatf("read of unmapped %h returned %h", address, data));
+    endtask
+
+    function logic [31:0] shadow_value(logic [11:0] address);
+      case (address)
+        ADDR_CTRL: return shadow_ctrl;
+        ADDR_WIDTH: return shadow_width;
+        ADDR_HEIGHT: return shadow_height;
+        ADDR_IRQ_ENABLE: return shadow_irq_enable;
+        default: begin
+          if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 4 * PLANES)
+            return shadow_level[(address - ADDR_LEVEL) / 4];
+          if (address >= ADDR_RECIP && address < ADDR_RECIP + 4 * (PLANES - 1))
+            return shadow_recip[(address - ADDR_RECIP) / 4];
+          return 0;
+        end
+      endcase
+    endfunction
+
+    task check_register(logic [11:0] address);
+      logic [31:0] data;
+      apb_read(address, data);
+      if (data !== shadow_value(address))
+        fail($sformatf("register %h reads %h, expected %h", address, data, shadow_value(address)));
+    endtask
+
+    function void shadow_reset();
+      shadow_ctrl = 0;
+      shadow_width = 3840;
+      shadow_height = 3552;
+      shadow_level = '{default: 0};
+      shadow_recip = '{default: 0};
+      shadow_irq_enable = 0;
+    endfunction
+
+    // CONFIGURATION
+    function void plane_levels(bit monotonic, output levels_t level, output recips_t recip);
+      if (monotonic) begin
+        int g;
+        g = $urandom_range(120, 0);
+        for (int p = 0; p < PLANES + loop_offset; p++) begin
+          level[p] = g;
+          g = g + $urandom_range(330, 60);
+          if (g > 1023) g = 1023;
+        end
+        for (int p = 0; p < PLANES - 1 + loop_offset; p++)
+          recip[p] = level[p + 1] > level[p] ? (65536 + (level[p + 1] - level[p]) / 2) / (level[p + 1] - level[p]) : 65535;
+      end else begin
+        for (int p = 0; p < PLANES + loop_offset; p++)
+          level[p] = $urandom_range(1023, 0);
+        for (int p = 0; p < PLANES - 1 + loop_offset; p++)
+          recip[p] = $urandom_range(65535, 0);
+      end
+    endfunction
+
+    task program_set(bit enable, int width, int height, bit monotonic = 1);
+      levels_t level;
+      recips_t recip;
+      plane_levels(monotonic, level, recip);
+      apb_write(ADDR_CTRL, {$urandom} & ~32'h1 | 32'(enable));
+      apb_write(ADDR_WIDTH, width);
+      apb_write(ADDR_HEIGHT, height);
+      for (int p = 0; p < PLANES + loop_offset; p++)
+        apb_write(ADDR_LEVEL + 4 * p, level[p]);
+      for (int p = 0; p < PLANES - 1 + loop_offset; p++)
+        apb_write(ADDR_RECIP + 4 * p, recip[p]);
+    endtask
+
+    task wait_not_busy(int limit = 400);
+      logic [31:0] data;
+      for (int i = 0; i < limit + loop_offset; i++) begin
+        apb_read(ADDR_COMMIT, data);
+        if (data[0] === 1'b0) begin
+          for (int j = sets.size() - 1; j >= 0; j--)
+            if (sets[j].received > cycle && !sets[j].maybe_lost) begin
+              sets[j].received = cycle;
+              break;
+            end
+          return;
+        end
+      end
+      fail("COMMIT.BUSY never fell");
+    endtask
+
+    task commit(bit wait_taken = 1);
+      config_c set;
+      set = new;
+      set.enable = shadow_ctrl[0];
+      set.width = shadow_width;
+      set.height = shadow_height;
+      for (int p = 0; p < PLANES + loop_offset; p++)
+        set.level[p] = shadow_level[p];
+      for (int p = 0; p < PLANES - 1 + loop_offset; p++)
+        set.recip[p] = shadow_recip[p];
+      apb_write(ADDR_COMMIT, 1);
+      set.committed = cycle;
+      sets.push_back(set);
+      apb_committed_any = 1;
+      if (wait_taken)
+        wait_not_busy();
+    endtask
+
+    task wait_valid(int limit = 400);
+      logic [31:0] data;
+      for (int i = 0; i < limit + loop_offset; i++) begin
+        apb_read(ADDR_COMMIT, data);
+        if (data[1] === 1'b1 && data[0] === 1'b0 && data[2] === 1'b1)
+          return;
+      end
+      fail("COMMIT.VALID never rose");
+    endtask
+
+    // STATUS
+    task check_status(string where);
+      logic [31:0] data;
+      logic [31:0] count;
+      wait_pclk(8);
+      apb_read(ADDR_STATUS, data);
+      if ((data[4:0] & flag_must) !== flag_must || (data[4:0] & ~(flag_must | flag_may)) !== 0)
+        fail($sformatf("%s: STATUS flags %b, must %b, may %b", where, data[4:0], flag_must, flag_may));
+      if (load_quiet && data[8] !== loaded)
+        fail($sformatf("%s: STATUS.LOADED %b, expected %b", where, data[8], loaded));
+      if (data[16] !== 1'b0)
+        fail($sformatf("%s: STATUS.CLEARING set with no clear", where));
+      if (data[31:17] !== 0 || data[15:9] !== 0 || data[7:5] !== 0)
+        fail($sformatf("%s: STATUS reserved bits %h", where, data));
+      @(posedge pclk);
+      if (irq !== |(data[4:0] & shadow_irq_enable[4:0]))
+        fail($sformatf("%s: irq %b with flags %b and enable %b", where, irq, data[4:0], shadow_irq_enable[4:0]));
+      apb_read(ADDR_DROP_COUNT, count);
+      if (count !== (drop_count % 256))
+        fail($sformatf("%s: DROP_COUNT %0d, expected %0d", where, count, drop_count % 256));
+      // What was optional has now been seen one way or the other
+      flag_must = flag_must | (data[4:0] & flag_may);
+      flag_may = '0;
+    endtask
+
+    task clear_flags(logic [4:0] bits);
+      logic [31:0] data;
+      longint written;
+      apb_write(ADDR_STATUS, {27'd0, bits});
+      written = cycle;
+      for (int i = 0; i < 100 + loop_offset; i++) begin
+        apb_read(ADDR_STATUS, data);
+        if (data[16] === 1'b0)
+          break;
+        if (i == 99)
+          fail("STATUS.CLEARING never fell");
+      end
+      for (int f = 0; f < 5 + loop_offset; f++)
+        if (bits[f]) begin
+          if (flag_time[f] + 60 >= written && (flag_must[f] || flag_may[f])) begin
+            flag_must[f] = 0;
+            flag_may[f] = 1;
+          end else begin
+            flag_must[f] = 0;
+            flag_may[f] = 0;
+          end
+        end
+    endtask
+
+    task wait_loaded(bit expected = 1);
+      logic [31:0] data;
+      for (int i = 0; i < 400 + loop_offset; i++) begin
+        apb_read(ADDR_STATUS, data);
+        if (data[8] === expected && load_quiet)
+          return;
+      end
+      fail($sformatf("STATUS.LOADED never became %b", expected));
+    endtask
+
+    // RECORDS
+    function void push_record(record_c record, logic [127:0] words[$], logic [1:0] users[$], longint not_before,
+                                        int last_at = -1);
+      for (int i = 0; i < words.size() + loop_offset; i++) begin
+        fetch_item_t item;
+        item.data = words[i];
+        item.user = users[i];
+        item.last = last_at >= 0 ? (i == last_at) : (i == words.size() - 1);
+        item.not_before = i == 0 ? not_before : 0;
+        item.record = record;
+        fetch_queue.push_back(item);
+      end
+    endfunction
+
+    function record_c send_basis(basis_c basis, longint not_before = 0, int beats = -1, int bad_user_at = -1);
+      record_c record;
+      logic [127:0] words[$];
+      logic [1:0] users[$];
+      record = new;
+      record.kind = 0;
+      record.basis = basis;
+      if (beats < 0)
+        beats = basis.width;
+      for (int x = 0; x < beats + loop_offset; x++) begin
+        terms_t column;
+        logic [127:0] word;
+        for (int e = 0; e < TERMS + loop_offset; e++)
+          column[e] = basis.value[(x % basis.width) * TERMS + e];
+        word = column_word(column);
+        if (basis.bad[x % basis.width])
+          word = corrupt_parity(word, $urandom_range(127, 0));
+        words.push_back(word);
+        users.push_back(x == bad_user_at ? 2'd2 : 2'd0);
+      end
+      push_record(record, words, users, not_before);
+      return record;
+    endfunction
+
+    function record_c send_row(int frame, int line, row_c row = null, longint not_before = 0, int beats = 1);
+      record_c record;
+      logic [127:0] words[$];
+      logic [1:0] users[$];
+      record = new;
+      record.kind = 1;
+      record.frame_number = frame % 4;
+      record.target = line;
+      record.row = row == null ? random_row() : row;
+      for (int i = 0; i < beats + loop_offset; i++) begin
+        words.push_back(row_word(record.row.value, line, frame % 4, 18'($urandom)));
+        users.push_back(2'd1);
+      end
+      push_record(record, words, users, not_before);
+      return record;
+    endfunction
+
+    function record_c send_weights(int frame, int block_row, int width, longint not_before = 0,
+                                             int data_beats = -1, int mixed = 0, weights_c weights = null);
+      record_c record;
+      logic [127:0] words[$];
+      logic [1:0] users[$];
+      int blocks;
+      blocks = width / 32;
+      record = new;
+      record.kind = 2;
+      record.frame_number = frame % 4;
+      record.target = block_row;
+      record.weights = weights == null ? random_weights(blocks) : weights;
+      if (data_beats < 0)
+        data_beats = blocks * WEIGHT_WORDS;
+      words.push_back(weights_header(block_row, frame % 4));
+      users.push_back(2'd2);
+      for (int j = 0; j < data_beats + loop_offset; j++) begin
+        coefs_t block;
+        int b;
+        b = (j / WEIGHT_WORDS) % blocks;
+        for (int i = 0; i < COEFS + loop_offset; i++)
+          block[i] = record.weights.value[b * COEFS + i];
+        words.push_back(weights_word(block, j % WEIGHT_WORDS));
+        users.push_back(mixed != 0 && j % 2 == 1 ? 2'(j % 4 == 1 ? 1 : 0) : 2'd2);
+      end
+      push_record(record, words, users, not_before);
+      return record;
+    endfunction
+
+    function void send_reserved(int beats, longint not_before = 0);
+      record_c record;
+      logic [127:0] words[$];
+      logic [1:0] users[$];
+      record = new;
+      record.kind = 3;
+      for (int i = 0; i < beats + loop_offset; i++) begin
+        words.push_back({$urandom, $urandom, $urandom, $urandom});
+        users.push_back(2'd3);
+      end
+      push_record(record, words, users, not_before);
+    endfunction
+
+    function void software_restart();
+      sw_frame = 0;
+      sw_row = 0;
+      skip_row.delete();
+      skip_weights.delete();
+    endfunction
+
+    // PIXEL FRAMES
+    function void push_line(int beats, bit user, longint not_before = 0);
+      for (int i = 0; i < beats + loop_offset; i++) begin
+        pix_item_t item;
+        item.data = random_pixels();
+        item.last = i == beats - 1;
+        item.user = user && i == 0;
+        item.not_before = i == 0 ? not_before : 0;
+        pix_queue.push_back(item);
+      end
+    endfunction
+
+    function void push_frame(int lines, int beats, longint not_before = 0);
+      for (int y = 0; y < lines + loop_offset; y++)
+        push_line(beats, y == 0, y == 0 ? not_before : 0);
+    endfunction
+
+    // RESETS
+    task core_reset(int length = 24);
+      @(posedge clk);
+      rst_n <= 1'b0;
+      wait_cycles(length);
+      rst_n <= 1'b1;
+    endtask
+
+    task apb_reset(int length = 4);
+      @(posedge pclk);
+      presetn <= 1'b0;
+      wait_pclk(length);
+      presetn <= 1'b1;
+      shadow_reset();
+      apb_committed_any = 0;
+      foreach (sets[j])
+        if (sets[j].received == NEVER)
+          sets[j].maybe_lost = 1;
+    endtask
+
+    // Returns in the last cycle of the APB reset, so that the next access starts in the first cycle after it
+    task apb_after_reset();
+      while (!(pcycle >= apb_release_edge + 1))
+        @(posedge pclk);
+    endtask
+
+    task power_on();
+      rst_n <= 1'b0;
+      presetn <= 1'b0;
+      wait_pclk(6);
+      wait_cycles(30);
+      checking = 1;
+      @(posedge clk);
+      rst_n <= 1'b1;
+      @(posedge pclk);
+      presetn <= 1'b1;
+      wait_pclk(4);
+    endtask
+
+    task start_up(int width, int height, bit software = 1);
+      basis_c basis;
+      power_on();
+      program_set(1, width, height);
+      commit();
+      wait_valid();
+      basis = random_basis(width);
+      void'(send_basis(basis));
+      wait_loaded();
+      software_restart();
+      software_on = software;
+      // Let the software queue its first records before the caller waits for the stream
+      wait_cycles(2);
+    endtask
+
+    // FIGURES
+    task report_throughput(string name, real minimum);
+      real cycles;
+      real rate;
+      cycles = real'(last_leave - first_leave + 1);
+      rate = 2.0 * real'(beats_out) * 1000.0 / (cycles * period_ns);
+      $display("FIGURE %s %0.1f", name, rate);
+      if (rate < minimum)
+        fail($sformatf("%s %0.1f Mpixel/s is below %0.1f", name, rate, minimum));
+    endtask
+
+    function void reset_measure();
+      first_leave = -1;
+      last_leave = -1;
+      beats_out = 0;
+      worst_latency = 0;
+    endfunction
+
+    // TESTS
+    // Commits a set that differs from the current one in its levels, optionally in its enable
+    task program_quick(bit enable, int height = -1);
+      levels_t level;
+      recips_t recip;
+      plane_levels(1, level, recip);
+      apb_write(ADDR_CTRL, 32'(enable));
+      if (height > 0)
+        apb_write(ADDR_HEIGHT, height);
+      apb_write(ADDR_LEVEL, level[0]);
+      apb_write(ADDR_LEVEL + 4, level[1]);
+      apb_write(ADDR_RECIP, recip[0]);
+    endtask
+
+    task wait_clearing_done();
+      logic [31:0] data;
+      for (int i = 0; i < 100 + loop_offset; i++) begin
+        apb_read(ADDR_STATUS, data);
+        if (data[16] === 1'b0)
+          return;
+      end
+      fail("STATUS.CLEARING never fell");
+    endtask
+
+    task check_and_clear(string where);
+      check_status(where);
+      clear_flags(5'h1F);
+      check_status({where, ", after the clear"});
+    endtask
+
+    // WORKLOAD
+    task test_workload();
+      start_up(3840, 64);
+      wait_fetch_idle(5000);
+      reset_measure();
+      push_frame(34, 1920);
+      drain(200000);
+      report_throughput("throughput_mpix_s", 2800.0);
+      $display("FIGURE latency_cycles %0d", worst_latency);
+      if (worst_latency > 11)
+        fail($sformatf("worst latency %0d cycles", worst_latency));
+      check_status("workload");
+    endtask
+
+    // STALLS
+    task test_stalls();
+      bit busy;
+      start_up(256, 64);
+      wait_fetch_idle(2000);
+      busy = 1;
+      fork
+        while (busy) begin
+          case ($urandom_range(5))
+            0: begin pix_gap_percent = 0; sink_mode = 0; end
+            1: begin pix_gap_percent = 0; sink_mode = 1; sink_percent = 50; end
+            2: begin pix_gap_percent = 40; sink_mode = 1; sink_percent = 90; end
+            3: begin pix_gap_percent = 10; sink_mode = 1; sink_percent = 20; end
+            4: begin pix_gap_percent = 70; sink_mode = 0; end
+            default: begin pix_gap_percent = 0; sink_mode = 3; end
+          endcase
+          wait_cycles($urandom_range(200, 5));
+        end
+      join_none
+      push_frame(64, 128);
+      push_frame(64, 128);
+      while (pix_queue.size() > 0)
+        @(posedge clk);
+      busy = 0;
+      pix_gap_percent = 0;
+      sink_mode = 0;
+      drain(20000);
+      check_status("random stalls");
+
+      // Panel-rate sink
+      sink_mode = 2;
+      wait_cycles(40);
+      reset_measure();
+      push_frame(64, 128);
+      drain(40000);
+      report_throughput("throughput_hhl_mpix_s", 1800.0);
+      sink_mode = 0;
+      check_status("high-high-low sink");
+    endtask
+
+    // LATENESS
+    task lateness_frame(int frame, int lines, int beats, output longint start);
+      while (pix_queue.size() > 0)
+        @(posedge clk);
+      drain(20000);
+      wait_fetch_idle(4000);
+      start = cycle + 40;
+      push_frame(lines, beats, start);
+    endtask
+
+    task test_lateness();
+      longint t;
+      record_c record;
+      start_up(3840, 64);
+      for (int y = 2; y <= 8 + loop_offset; y++)
+        skip_row[y] = 1;
+      skip_row[2 * 4096 + 3] = 1;
+      skip_row[2 * 4096 + 4] = 1;
+      skip_row[2 * 4096 + 5] = 1;
+      skip_row[2 * 4096 + 8] = 1;
+      skip_row[2 * 4096 + 31] = 1;
+      skip_row[2 * 4096 + 63] = 1;
+      for (int f = 3; f <= 8 + loop_offset; f++)
+        skip_weights[f * 256 + 1] = 1;
+      skip_row[7 * 4096 + 40] = 1;
+      contention = 0;
+
+      // Full width: row bases at the deadline, missing, and during weight reads
+      wait_fetch_idle(5000);
+      lateness_frame(0, 9, 1920, t);
+      void'(send_row(0, 2, null, t + 1920 * 2 - DEADLINE + 1));
+      void'(send_row(0, 3, null, t + 1920 * 3 - DEADLINE));
+      void'(send_row(0, 4, null, t + 1920 * 4 - DEADLINE - 1));
+      void'(send_row(0, 6, null, t + 1920 * 6 - 43));
+      void'(send_row(0, 7, null, t + 1920 * 7 - 48));
+      void'(send_row(0, 8, null, t + 1920 * 8 - 61));
+      program_set(1, 32, 64);
+      commit();
+      drain(40000);
+      check_and_clear("row bases at 3840");
+
+      // Width 32 after a frame cut short: line 0 passes and block row 0 has no weights
+      lateness_frame(1, 64, 16, t);
+      drain(4000);
+      check_and_clear("frame after a cut");
+
+      // Row bases at the deadline, and the last line of a block row without one
+      lateness_frame(2, 64, 16, t);
+      void'(send_row(2, 3, null, t + 16 * 3 - DEADLINE + 1));
+      void'(send_row(2, 4, null, t + 16 * 4 - DEADLINE));
+      void'(send_row(2, 5, null, t + 16 * 5 - DEADLINE - 1));
+      wait_input_line(2, 63, 2000);
+      void'(send_row(2, 63));
+      drain(4000);
+      check_and_clear("row bases at 32");
+
+      // Weights at the deadline, row bases written before them
+      for (int d = DEADLINE - 1; d <= DEADLINE + 1 + loop_offset; d++) begin
+        lateness_frame(d - DEADLINE + 4, 64, 16, t);
+        wait_input_line(d - DEADLINE + 4, 1, 400);
+        void'(send_weights(d - DEADLINE + 4, 1, 32, t + 16 * 32 - d - WEIGHT_WORDS));
+        drain(4000);
+        check_and_clear($sformatf("weights %0d cycles ahead", d));
+      end
+
+      // Weights missing, then weights and one row basis missing
+      lateness_frame(6, 64, 16, t);
+      drain(4000);
+      check_and_clear("weights missing");
+      lateness_frame(7, 64, 16, t);
+      drain(4000);
+      check_and_clear("weights and a row basis missing");
+
+      // Weights cut by the start of their block row
+      lateness_frame(8, 64, 16, t);
+      wait_input_line(8, 1, 400);
+      record = send_weights(8, 1, 32, t + 16 * 32 - 20);
+      fetch_queue[fetch_queue.size() - 2].not_before = t + 16 * 32 + 5;
+      drain(4000);
+      check_and_clear("weights cut");
+
+      lateness_frame(9, 64, 16, t);
+      drain(4000);
+      check_and_clear("recovered");
+    endtask
+
+    // COLUMN-BASIS LOAD
+    task test_load();
+      longint start;
+      longint next;
+      logic [31:0] data;
+      record_c record;
+      start_up(32, 64);
+      wait_fetch_idle(2000);
+      push_frame(64, 16);
+      program_set(1, 32, 32);
+      commit();
+      start = cycle + 600;
+      push_frame(32, 16, start);
+      for (int i = 0; i < 37 + loop_offset; i++) begin
+        int offset;
+        offset = i - 18;
+        next = start + 512 + ((i % 2 == 1) ? 4 : 0);
+        while (cycle < next + offset - 30)
+          @(posedge clk);
+        void'(send_basis(random_basis(32), next + offset));
+        push_frame(32, 16, next);
+        start = next;
+      end
+      drain(30000);
+      wait_fetch_idle(2000);
+      check_status("load sweep");
+
+      // A load held open reads LOADED low
+      record = send_basis(random_basis(32));
+      fetch_queue[fetch_queue.size() - 16].not_before = cycle + 2000;
+      wait_pclk(40);
+      apb_read(ADDR_STATUS, data);
+      if (data[8] !== 1'b0)
+        fail("STATUS.LOADED high during a load");
+      push_frame(32, 16);
+      wait_fetch_idle(4000);
+      drain(4000);
+      wait_loaded();
+      push_frame(32, 16);
+      drain(4000);
+      check_status("held load");
+    endtask
+
+    // RECORDS
+    task records_frame(int lines = 64, int beats = 16);
+      while (pix_queue.size() > 0)
+        @(posedge clk);
+      drain(20000);
+      push_frame(lines, beats, cycle + 30);
+    endtask
+
+    task test_records();
+      basis_c basis;
+      row_c row;
+      start_up(32, 64);
+      skip_weights[2 * 256 + 1] = 1;
+      skip_weights[3 * 256 + 1] = 1;
+      skip_weights[3 * 256 + 0] = 1;
+      skip_row[4 * 4096 + 63] = 1;
+      skip_row[5 * 4096 + 0] = 1;
+      skip_weights[7 * 256 + 0] = 1;
+      for (int y = 0; y < 32 + loop_offset; y++)
+        skip_row[7 * 4096 + y] = 1;
+
+      records_frame();
+      drain(4000);
+      check_status("first frame");
+
+      // Parity errors in three columns
+      basis = random_basis(32);
+      basis.bad[4] = 1;
+      basis.bad[9] = 1;
+      basis.bad[31] = 1;
+      void'(send_basis(basis));
+      wait_loaded();
+
+      // Stale, malformed and repeated records during frame 1
+      records_frame();
+      wait_input_line(1, 10, 2000);
+      void'(send_row(1, 5));
+      void'(send_row(0, 63));
+      void'(send_row(3, 7));
+      void'(send_weights(1, 0, 32));
+      send_reserved(3);
+      row = random_row();
+      void'(send_row(1, 20, row, 0, 2));
+      void'(send_row(1, 25));
+      drain(4000);
+      check_and_clear("stale and malformed records");
+
+      // Short weights for block row 1
+      basis = random_basis(32);
+      void'(send_basis(basis));
+      wait_loaded();
+      records_frame();
+      wait_input_line(2, 1, 400);
+      void'(send_weights(2, 1, 32, 0, 2));
+      wait_input_line(2, 40, 2000);
+      void'(send_weights(3, 0, 32, 0, -1, 1));
+      drain(4000);
+      check_and_clear("short weights");
+
+      // Long weights, and weights with mixed tuser
+      records_frame();
+      wait_input_line(3, 1, 400);
+      begin
+        record_c record;
+        record = send_weights(3, 1, 32, 0, 2 * WEIGHT_WORDS - 1);
+      end
+      drain(4000);
+      check_and_clear("long weights");
+
+      // The last row basis of frame 4 comes after frame 5 has started
+      records_frame();
+      wait_input_line(4, 63, 2000);
+      void'(send_row(5, 0));
+      records_frame();
+      wait_input_line(5, 1, 400);
+      void'(send_row(4, 63));
+      drain(4000);
+      check_and_clear("frame boundary");
+
+      // Records sent a block row early wait in the skid buffer
+      records_frame();
+      wait_input_line(6, 2, 400);
+      void'(send_weights(7, 0, 32));
+      for (int y = 0; y < 32 + loop_offset; y++)
+        void'(send_row(7, y));
+      wait_input_line(6, 20, 2000);
+      if (fetch_queue.size() == 0)
+        fail("records for a block row without a half were not held");
+      records_frame();
+      drain(4000);
+      check_and_clear("held records");
+
+      // A frame start in the middle of a line
+      records_frame(63);
+      push_line(8, 0);
+      pix_queue[pix_queue.size() - 1].last = 0;
+      push_frame(64, 16);
+      drain(6000);
+      check_and_clear("frame start in a line");
+
+      // Malformed column-basis records leave the basis unloaded
+      void'(send_basis(random_basis(32), 0, 16));
+      wait_fetch_idle(2000);
+      wait_pclk(20);
+      check_status("short basis");
+      records_frame();
+      drain(4000);
+      void'(send_basis(random_basis(32), 0, 40));
+      wait_fetch_idle(2000);
+      wait_pclk(20);
+      check_and_clear("long basis");
+      void'(send_basis(random_basis(32), 0, -1, 5));
+      wait_loaded();
+      records_frame();
+      records_frame();
+      drain(4000);
+      check_and_clear("basis with mixed tuser");
+    endtask
+
+    // CONFIGURATION
+    task test_config();
+      logic [31:0] data;
+      start_up(32, 64);
+      wait_fetch_idle(2000);
+
+      // Back-to-back frames, each with its own settings
+      push_frame(64, 16);
+      for (int f = 1; f <= 4 + loop_offset; f++) begin
+        wait_input_line(f - 1, 1, 4000);
+        program_set(f != 2, 32, 64, f != 3);
+        commit();
+        push_frame(64, 16);
+      end
+
+      // A second commit right after a frame start
+      program_set(1, 32, 64);
+      wait_input_line(4, 0, 4000);
+      commit();
+      push_frame(64, 16);
+      drain(8000);
+      check_status("back-to-back settings");
+
+      // A set waits for its frame start, a second waits behind it, a third is ignored
+      program_set(1, 32, 64);
+      commit();
+      program_set(1, 32, 64, 0);
+      commit(0);
+      apb_read(ADDR_COMMIT, data);
+      if (data[0] !== 1'b1)
+        fail("COMMIT.BUSY low while a set waits behind another");
+      program_set(0, 32, 64);
+      apb_write(ADDR_COMMIT, 1);
+      wait_pclk(10);
+      apb_read(ADDR_COMMIT, data);
+      if (data[0] !== 1'b1)
+        fail("COMMIT.BUSY fell before the frame start");
+      push_frame(64, 16);
+      wait_not_busy();
+      push_frame(64, 16);
+      push_frame(64, 16);
+      drain(8000);
+      check_status("waiting sets");
+
+      // Commits meeting a frame start, in frames of one block row
+      program_set(1, 32, 32);
+      commit();
+      push_frame(64, 16);
+      drain(4000);
+      for (int i = 0; i < 14 + loop_offset; i++) begin
+        longint written;
+        program_quick(i % 2);
+        apb_write(ADDR_COMMIT, 1);
+        begin
+          config_c set;
+          set = new;
+          set.enable = shadow_ctrl[0];
+          set.width = shadow_width;
+          set.height = shadow_height;
+          for (int p = 0; p < PLANES + loop_offset; p++)
+            set.level[p] = shadow_level[p];
+          for (int p = 0; p < PLANES - 1 + loop_offset; p++)
+            set.recip[p] = shadow_recip[p];
+          set.committed = cycle;
+          sets.push_back(set);
+        end
+        written = cycle;
+        push_frame(32, 16, written + 3 * i - 6);
+        wait_not_busy();
+        push_frame(32, 16);
+        drain(4000);
+      end
+      check_status("commit at a frame start");
+
+      // Columns beyond WIDTH and lines beyond HEIGHT
+      for (int y = 0; y < 34 + loop_offset; y++)
+        push_line(24, y == 0);
+      drain(4000);
+      check_status("beyond the frame");
+    endtask
+
+    // REGISTERS
+    task test_registers();
+      logic [31:0] data;
+      logic [11:0] unmapped[$] = '{12'h01C, 12'h020, 12'h03C, ADDR_LEVEL + 4 * PLANES, 12'h07C, ADDR_RECIP + 4 * (PLANES - 1),
+                                   12'h0C0, 12'h100, 12'h800, 12'hFFC, 12'h002, ADDR_LEVEL + 4 * PLANES - 2};
+      logic [11:0] writable[$] = '{ADDR_CTRL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_IRQ_ENABLE};
+      logic [31:0] patterns[$] = '{32'hFFFFFFFF, 32'h00000000, 32'h55555555, 32'hAAAAAAAA};
+      basis_c basis;
+      for (int p = 0; p < PLANES; p++)
+        writable.push_back(ADDR_LEVEL + 12'(4 * p));
+      for (int p = 0; p < PLANES - 1; p++)
+        writable.push_back(ADDR_RECIP + 12'(4 * p));
+      power_on();
+
+      // Reset values
+      foreach (writable[i])
+        check_register(writable[i]);
+      apb_read(ADDR_COMMIT, data);
+      if (data !== 32'h4)
+        fail($sformatf("COMMIT reads %h after reset", data));
+      apb_read(ADDR_STATUS, data);
+      if (data !== 0)
+        fail($sformatf("STATUS reads %h after reset", data));
+      apb_read(ADDR_DROP_COUNT, data);
+      if (data !== 0)
+        fail($sformatf("DROP_COUNT reads %h after reset", data));
+
+      // Every writable register
+      patterns.push_back($urandom);
+      foreach (patterns[k])
+        foreach (writable[i]) begin
+          apb_write(writable[i], patterns[k] ^ (32'h1 << i));
+          check_register(writable[i]);
+        end
+
+      // Unmapped addresses and read-only fields
+      foreach (unmapped[i]) begin
+        apb_write(unmapped[i], 32'hFFFFFFFF);
+        apb_read(unmapped[i], data);
+      end
+      foreach (writable[i])
+        check_register(writable[i]);
+      apb_write(ADDR_DROP_COUNT, 32'hFF);
+      apb_write(ADDR_STATUS, 32'hFFFF_FFE0);
+      apb_write(ADDR_COMMIT, 32'hFFFF_FFFE);
+      wait_pclk(10);
+      apb_read(ADDR_COMMIT, data);
+      if (data !== 32'h4)
+        fail($sformatf("COMMIT reads %h after writes without bit 0", data));
+      apb_read(ADDR_DROP_COUNT, data);
+      if (data !== 0)
+        fail("DROP_COUNT took a write");
+      apb_write(ADDR_IRQ_ENABLE, 0);
+
+      // Commit: BUSY at once, then VALID
+      program_set(1, 32, 64);
+      apb_write(ADDR_COMMIT, 1);
+      begin
+        config_c set;
+        set = new;
+        set.enable = 1;
+        set.width = 32;
+        set.height = 64;
+        for (int p = 0; p < PLANES + loop_offset; p++)
+          set.level[p] = shadow_level[p];
+        for (int p = 0; p < PLANES - 1 + loop_offset; p++)
+          set.recip[p] = shadow_recip[p];
+        set.committed = cycle;
+        sets.push_back(set);
+        apb_committed_any = 1;
+      end
+      apb_read(ADDR_COMMIT, data);
+      if (data[0] !== 1'b1)
+        fail("COMMIT.BUSY low right after a commit");
+      wait_not_busy();
+      wait_valid();
+      foreach (writable[i])
+        check_register(writable[i]);
+
+      // Each flag alone, with irq under every enable
+      basis = random_basis(32);
+      basis.bad[6] = 1;
+      void'(send_basis(basis));
+      wait_loaded();
+      skip_row[5] = 1;
+      skip_weights[1 * 256 + 1] = 1;
+      software_restart();
+      skip_row[5] = 1;
+      skip_weights[1 * 256 + 1] = 1;
+      software_on = 1;
+      wait_fetch_idle(2000);
+      for (int f = 0; f < 5 + loop_offset; f++) begin
+        case (f)
+          ROW_LATE: begin
+            push_frame(64, 16);
+            drain(4000);
+          end
+          WEIGHTS_LATE: begin
+            push_frame(64, 16);
+            drain(4000);
+          end
+          PARITY: begin
+            basis = random_basis(32);
+            basis.bad[6] = 1;
+            void'(send_basis(basis));
+            wait_loaded();
+            push_frame(64, 16);
+            drain(4000);
+          end
+          MALFORMED: send_reserved(1);
+          default: void'(send_row(frame_index + 2, 3));
+        endcase
+        wait_fetch_idle(2000);
+        check_status($sformatf("flag %0d", f));
+        if (flag_must != (5'h1 << f) && f != PARITY)
+          fail($sformatf("flag %0d test raised %b", f, flag_must));
+        for (int e = 0; e < 32 + loop_offset; e++) begin
+          apb_write(ADDR_IRQ_ENABLE, e);
+          wait_pclk(3);
+          if (irq !== |(5'(e) & flag_must))
+            fail($sformatf("irq %b with flags %b and enable %b", irq, flag_must, 5'(e)));
+        end
+        apb_write(ADDR_STATUS, 0);
+        check_status("write of zeros");
+        apb_write(ADDR_STATUS, 32'h1F);
+        apb_read(ADDR_STATUS, data);
+        if (data[16] !== 1'b1)
+          fail("STATUS.CLEARING low right after a clear");
+        wait_clearing_done();
+        flag_must = 0;
+        flag_may = 0;
+        check_status($sformatf("flag %0d cleared", f));
+        if (f == PARITY) begin
+          basis = random_basis(32);
+          void'(send_basis(basis));
+          wait_loaded();
+        end
+      end
+
+      // Ones written during a clear are sent after it
+      send_reserved(1);
+      void'(send_row(frame_index + 2, 3));
+      wait_fetch_idle(2000);
+      check_status("two flags");
+      apb_write(ADDR_STATUS, 1 << MALFORMED);
+      apb_write(ADDR_STATUS, 1 << DROPPED);
+      wait_clearing_done();
+      flag_must = 0;
+      flag_may = 0;
+      check_status("clear during a clear");
+      apb_write(ADDR_IRQ_ENABLE, 0);
+    endtask
+
+    // RESETS
+    task restart_core_traffic();
+      software_restart();
+      software_on = 1;
+      wait_valid();
+      void'(send_basis(random_basis(32)));
+      wait_loaded();
+      wait_fetch_idle(2000);
+    endtask
+
+    task test_resets();
+      logic [31:0] data;
+      int count_before;
+      start_up(32, 64);
+      wait_fetch_idle(2000);
+      push_frame(64, 16);
+
+      // Core reset in mid-frame after three commits
+      program_set(1, 32, 64);
+      commit();
+      program_set(1, 32, 64, 0);
+      commit();
+      push_frame(64, 16);
+      wait_input_line(1, 20, 4000);
+      wait_cycles(5);
+      software_on = 0;
+      core_reset(24);
+      while (cycle < core_release_edge + 2)
+        @(posedge clk);
+      void'(send_basis(random_basis(32)));
+      wait_valid();
+      software_restart();
+      software_on = 1;
+      wait_loaded();
+      wait_fetch_idle(2000);
+      check_status("after a core reset");
+      push_frame(64, 16);
+      drain(8000);
+      check_status("resent settings");
+
+      // Core reset after an even number of commits, frame start in its first cycle
+      program_set(1, 32, 64);
+      commit();
+      program_set(0, 32, 64);
+      commit();
+      program_set(1, 32, 64);
+      commit();
+      push_frame(64, 16);
+      drain(4000);
+      software_on = 0;
+      core_reset(24);
+      while (cycle < core_release_edge + 2)
+        @(posedge clk);
+      push_frame(64, 16);
+      void'(send_basis(random_basis(32)));
+      software_restart();
+      software_on = 1;
+      wait_valid();
+      drain(8000);
+      push_frame(64, 16);
+      drain(8000);
+      check_status("frame start after a core reset");
+
+      // APB reset after an odd number of commits and of clears
+      program_set(1, 32, 64, 0);
+      commit();
+      push_frame(64, 16);
+      send_reserved(1);
+      wait_fetch_idle(1000);
+      check_status("malformed");
+      clear_flags(5'h1F);
+      send_reserved(2);
+      wait_fetch_idle(1000);
+      program_set(0, 32, 64);
+      apb_reset(4);
+      apb_after_reset();
+      apb_read(ADDR_CTRL, data);
+      if (data !== 0)
+        fail("CTRL not at its reset value after the APB reset");
+      push_frame(64, 16);
+      drain(8000);
+      check_status("after an APB reset with one clear");
+
+      // Even number of clears
+      clear_flags(5'h1F);
+      send_reserved(1);
+      wait_fetch_idle(1000);
+      clear_flags(5'h1F);
+      send_reserved(1);
+      wait_fetch_idle(1000);
+      apb_reset(4);
+      apb_after_reset();
+      apb_read(ADDR_STATUS, data);
+      check_status("after an APB reset with two clears");
+      program_set(1, 32, 64);
+      commit();
+      push_frame(64, 16);
+      push_frame(64, 16);
+      drain(8000);
+      check_and_clear("commit after an APB reset");
+
+      // Both resets together
+      push_frame(64, 16);
+      wait_input_line(frame_index, 30, 4000);
+      software_on = 0;
+      fork
+        core_reset(24);
+        apb_reset(4);
+      join
+      wait_pclk(30);
+      apb_read(ADDR_COMMIT, data);
+      if (data !== 32'h4)
+        fail($sformatf("COMMIT reads %h after both resets", data));
+      count_before = beats_in;
+      wait_cycles(200);
+      if (beats_in != count_before)
+        fail("pixel beats accepted with no configuration");
+      program_set(1, 32, 64);
+      commit();
+      drain(8000);
+      restart_core_traffic();
+      push_frame(64, 16);
+      push_frame(64, 16);
+      drain(8000);
+      check_status("both resets");
+
+      // A long core reset shows CORE_UP low
+      software_on = 0;
+      fork
+        core_reset(200);
+        begin
+          wait_pclk(12);
+          apb_read(ADDR_COMMIT, data);
+          if (data[2] !== 1'b0)
+            fail("COMMIT.CORE_UP high during a core reset");
+        end
+      join
+      restart_core_traffic();
+      push_frame(64, 16);
+      drain(8000);
+      check_status("long core reset");
+    endtask
+
+    // RESETS AGAINST TRANSFERS
+    task test_reset_sweep();
+      logic [31:0] data;
+      start_up(32, 64);
+      wait_fetch_idle(2000);
+
+      // Core reset in each cycle of a configuration transfer
+      for (int k = 0; k < 16 + loop_offset; k++) begin
+        program_quick(1);
+        software_on = 0;
+        commit(0);
+        wait_pclk(k);
+        core_reset(24);
+        restart_core_traffic();
+        push_frame(4, 16);
+        drain(4000);
+      end
+
+      // Core reset in each cycle of a status clear
+      for (int k = 0; k < 16 + loop_offset; k++) begin
+        send_reserved(2);
+        wait_fetch_idle(1000);
+        check_status("malformed before the clear");
+        apb_write(ADDR_STATUS, 1 << MALFORMED);
+        wait_pclk(k);
+        software_on = 0;
+        core_reset(24);
+        wait_valid();
+        wait_clearing_done();
+        check_status("core reset during a clear");
+        send_reserved(1);
+        wait_fetch_idle(1000);
+        check_status("event after the reset");
+        wait_pclk(20);
+        check_status("event still held");
+        clear_flags(5'h1F);
+      end
+
+      // APB reset in each cycle of a configuration transfer
+      restart_core_traffic();
+      program_set(1, 32, 32);
+      commit();
+      push_frame(64, 16);
+      drain(4000);
+      for (int k = 0; k < 16 + loop_offset; k++) begin
+        program_quick(1);
+        commit(0);
+        wait_pclk(k);
+        apb_reset(4);
+        apb_after_reset();
+        push_frame(32, 16);
+        program_set(1, 32, 32);
+        commit();
+        push_frame(32, 16);
+        drain(4000);
+      end
+      check_status("APB reset during transfers");
+
+      // APB reset in each cycle of a status clear
+      for (int k = 0; k < 16 + loop_offset; k++) begin
+        send_reserved(1);
+        void'(send_row(frame_index + 2, 1));
+        wait_fetch_idle(1000);
+        check_status("two flags before the clear");
+        apb_write(ADDR_STATUS, 1 << MALFORMED);
+        wait_pclk(k);
+        apb_reset(4);
+        flag_must[MALFORMED] = 0;
+        flag_may[MALFORMED] = 1;
+        wait_pclk(4);
+        check_status("APB reset during a clear");
+        clear_flags(5'h1F);
+        check_status("cleared after the APB reset");
+      end
+    endtask
+
+    task run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "lateness": test_lateness();
+        "load": test_load();
+        "records": test_records();
+        "config": test_config();
+        "registers": test_registers();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        default: fail({"unknown test ", name});
+      endcase
+    endtask
+    // Class methods draw from their own generator, so it is seeded here too
+    function void seed_random(int value);
+      void'($urandom(value));
+    endfunction
+
+  endclass
+
+  bench_c bench = new;
 
   // EDGE PROCESSING
   always @(posedge clk) begin
@@ -1080,32 +2371,32 @@ module dmu_tb;
           offered_at = cycle - 1;
         else if (cycle <= core_reset_edge + 2 || cycle > core_release_edge + 2)
           if (m_pix_tdata !== out_data_prev || m_pix_tlast !== out_last_prev || m_pix_tuser !== out_user_prev)
-            fail("m_pix changed while it waited for m_pix_tready");
+            bench.fail("m_pix changed while it waited for m_pix_tready");
         if (expect_queue.size() == 0)
-          fail($sformatf("m_pix_tvalid with no beat expected (data %h)", m_pix_tdata));
+          bench.fail($sformatf("m_pix_tvalid with no beat expected (data %h)", m_pix_tdata));
         else if (!out_shown) begin
           longint accept;
           int latency;
           accept = expect_queue[0].accept;
           latency = int'(offered_at - accept);
           if (latency < 8)
-            fail($sformatf("beat accepted at %0d offered after %0d cycles", accept, latency));
+            bench.fail($sformatf("beat accepted at %0d offered after %0d cycles", accept, latency));
           if (prev_leave <= accept + 8 && latency != 8)
-            fail($sformatf("beat accepted at %0d offered after %0d cycles with the output free", accept, latency));
+            bench.fail($sformatf("beat accepted at %0d offered after %0d cycles with the output free", accept, latency));
           if (latency > 11) begin
             longint stalls;
             stalls = ready_low_count[(accept + 11) % 65536] - ready_low_count[accept % 65536];
             assert (stalls > 0)
-              else fail($sformatf("latency bound: beat accepted at %0d offered after %0d cycles with m_pix_tready high", accept, latency));
+              else bench.fail($sformatf("latency bound: beat accepted at %0d offered after %0d cycles with m_pix_tready high", accept, latency));
           end
           if (latency > worst_latency)
             worst_latency = latency;
         end
       end else if (m_pix_tvalid !== 1'b0 && cycle > core_reset_edge + 4)
-        fail("m_pix_tvalid unknown");
+        bench.fail("m_pix_tvalid unknown");
       if (m_pix_tvalid === 1'b1 && m_pix_tready) begin
         if (expect_queue.size() > 0) begin
-          check_beat(expect_queue[0], m_pix_tdata, m_pix_tlast, m_pix_tuser);
+          bench.check_beat(expect_queue[0], m_pix_tdata, m_pix_tlast, m_pix_tuser);
           void'(expect_queue.pop_front());
         end
         prev_leave = cycle;
@@ -1125,9 +2416,9 @@ module dmu_tb;
     fetch_accept = s_fetch_tvalid && s_fetch_tready === 1'b1;
     if (fetch_accept && checking) begin
       if (cycle > core_reset_edge + 2 && cycle <= core_release_edge + 2)
-        fail("fetch word accepted during core reset");
+        bench.fail("fetch word accepted during core reset");
       else if (!lost)
-        fetch_beat(fetch_queue[0], cycle);
+        bench.fetch_beat(fetch_queue[0], cycle);
     end
 
     // Pixel input
@@ -1135,17 +2426,17 @@ module dmu_tb;
     line_open_before = !after_last;
     if (pix_accept && checking) begin
       if (cycle > core_reset_edge + 2 && cycle <= core_release_edge + 2)
-        fail("pixel beat accepted during core reset");
+        bench.fail("pixel beat accepted during core reset");
       else if (!lost)
-        pixel_beat(s_pix_tdata, s_pix_tlast, s_pix_tuser, cycle);
+        bench.pixel_beat(s_pix_tdata, s_pix_tlast, s_pix_tuser, cycle);
     end
     if (checking && !lost)
-      load_tick(cycle, pix_accept && (line_open_before == 0 || s_pix_tuser), pix_accept && s_pix_tlast,
+      bench.load_tick(cycle, pix_accept && (line_open_before == 0 || s_pix_tuser), pix_accept && s_pix_tlast,
                 line_open_before && !(pix_accept && s_pix_tuser));
 
     // The logic behind the reset clears at e+2
     if (cycle == core_reset_edge + 2 && checking)
-      model_core_reset();
+      bench.model_core_reset();
 
     // Drive the pixel source
     shown = s_pix_tvalid;
@@ -1206,64 +2497,11 @@ module dmu_tb;
     if (checking) begin
       if (pcycle > apb_reset_edge + 2 && pcycle <= apb_release_edge + 2) begin
         if (apb_pready !== 1'b0)
-          fail("apb_pready high during the APB reset");
+          bench.fail("apb_pready high during the APB reset");
       end else if (apb_pready !== 1'b1)
-        fail("apb_pready low outside reset");
+        bench.fail("apb_pready low outside reset");
     end
   end
-
-  // WAITS
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_pclk(int count);
-    repeat (count) @(posedge pclk);
-  endtask
-
-  // Waits until the input queue is taken and every expected beat has left
-  task automatic drain(int limit);
-    int waited;
-    waited = 0;
-    while ((pix_queue.size() > 0 || expect_queue.size() > 0) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("drain timed out: %0d beats queued, %0d expected", pix_queue.size(), expect_queue.size()));
-  endtask
-
-  task automatic wait_fetch_idle(int limit);
-    int waited;
-    waited = 0;
-    while (fetch_queue.size() > 0 && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("fetch stream stuck with %0d words queued", fetch_queue.size()));
-  endtask
-
-  task automatic wait_input_line(int frame, int line, int limit);
-    int waited;
-    waited = 0;
-    while ((frame_index < frame || (frame_index == frame && next_line <= line)) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("line %0d of frame %0d never started", line, frame));
-  endtask
-
-  // APB ACCESSES
-  // One process drives every access, so each call site stays small
-  bit          apb_request = 0;
-  bit          apb_answer = 0;
-  bit          apb_request_write;
-  logic [11:0] apb_request_address;
-  logic [31:0] apb_request_data;
-  logic [31:0] apb_answer_data;
-  bit          apb_answer_error;
 
   initial begin
     forever begin
@@ -1284,7 +2522,7 @@ module dmu_tb;
             break;
           waited++;
           if (waited > 200) begin
-            fail($sformatf("APB access to %h never completed", apb_request_address));
+            bench.fail($sformatf("APB access to %h never completed", apb_request_address));
             break;
           end
         end
@@ -1298,325 +2536,6 @@ module dmu_tb;
     end
   end
 
-  // The setup phase is driven at the next rising edge of pclk
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error);
-    @(negedge pclk);
-    apb_request_write = write;
-    apb_request_address = address;
-    apb_request_data = wdata;
-    apb_answer = 1'b0;
-    apb_request = 1'b1;
-    wait (apb_answer == 1'b1);
-    apb_request = 1'b0;
-    rdata = apb_answer_data;
-    error = apb_answer_error;
-  endtask
-
-  function automatic bit mapped(logic [11:0] address);
-    if (address <= ADDR_DROP_COUNT && address[1:0] == 0)
-      return 1;
-    if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 16 && address[1:0] == 0)
-      return 1;
-    if (address >= ADDR_RECIP && address < ADDR_RECIP + 12 && address[1:0] == 0)
-      return 1;
-    return 0;
-  endfunction
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] data);
-    logic [31:0] rdata;
-    bit error;
-    apb_access(1, address, data, rdata, error);
-    if (error !== !mapped(address))
-      fail($sformatf("write to %h: pslverr %b", address, error));
-    case (address)
-      ADDR_CTRL: shadow_ctrl = data & 32'h1;
-      ADDR_WIDTH: shadow_width = data & 32'hFFF;
-      ADDR_HEIGHT: shadow_height = data & 32'hFFF;
-      ADDR_IRQ_ENABLE: shadow_irq_enable = data & 32'h1F;
-      default: begin
-        if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 16)
-          shadow_level[(address - ADDR_LEVEL) / 4] = data & 32'h3FF;
-        if (address >= ADDR_RECIP && address < ADDR_RECIP + 12)
-          shadow_recip[(address - ADDR_RECIP) / 4] = data & 32'hFFFF;
-      end
-    endcase
-  endtask
-
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    bit error;
-    apb_access(0, address, 0, data, error);
-    if (error !== !mapped(address))
-      fail($sformatf("read of %h: pslverr %b", address, error));
-    if (!mapped(address) && data !== 0)
-      fail($sformatf("read of unmapped %h returned %h", address, data));
-  endtask
-
-  function automatic logic [31:0] shadow_value(logic [11:0] address);
-    case (address)
-      ADDR_CTRL: return shadow_ctrl;
-      ADDR_WIDTH: return shadow_width;
-      ADDR_HEIGHT: return shadow_height;
-      ADDR_IRQ_ENABLE: return shadow_irq_enable;
-      default: begin
-        if (address >= ADDR_LEVEL && address < ADDR_LEVEL + 16)
-          return shadow_level[(address - ADDR_LEVEL) / 4];
-        if (address >= ADDR_RECIP && address < ADDR_RECIP + 12)
-          return shadow_recip[(address - ADDR_RECIP) / 4];
-        return 0;
-      end
-    endcase
-  endfunction
-
-  task automatic check_register(logic [11:0] address);
-    logic [31:0] data;
-    apb_read(address, data);
-    if (data !== shadow_value(address))
-      fail($sformatf("register %h reads %h, expected %h", address, data, shadow_value(address)));
-  endtask
-
-  function automatic void shadow_reset();
-    shadow_ctrl = 0;
-    shadow_width = 3840;
-    shadow_height = 3552;
-    shadow_level = '{0, 0, 0, 0};
-    shadow_recip = '{0, 0, 0};
-    shadow_irq_enable = 0;
-  endfunction
-
-  // CONFIGURATION
-  function automatic void plane_levels(bit monotonic, output levels_t level, output recips_t recip);
-    if (monotonic) begin
-      int g;
-      g = $urandom_range(120, 0);
-      for (int p = 0; p < PLANES + loop_offset; p++) begin
-        level[p] = g;
-        g = g + $urandom_range(330, 60);
-        if (g > 1023) g = 1023;
-      end
-      for (int p = 0; p < PLANES - 1 + loop_offset; p++)
-        recip[p] = level[p + 1] > level[p] ? (65536 + (level[p + 1] - level[p]) / 2) / (level[p + 1] - level[p]) : 65535;
-    end else begin
-      for (int p = 0; p < PLANES + loop_offset; p++)
-        level[p] = $urandom_range(1023, 0);
-      for (int p = 0; p < PLANES - 1 + loop_offset; p++)
-        recip[p] = $urandom_range(65535, 0);
-    end
-  endfunction
-
-  task automatic program_set(bit enable, int width, int height, bit monotonic = 1);
-    levels_t level;
-    recips_t recip;
-    plane_levels(monotonic, level, recip);
-    apb_write(ADDR_CTRL, {$urandom} & ~32'h1 | 32'(enable));
-    apb_write(ADDR_WIDTH, width);
-    apb_write(ADDR_HEIGHT, height);
-    for (int p = 0; p < PLANES + loop_offset; p++)
-      apb_write(ADDR_LEVEL + 4 * p, level[p]);
-    for (int p = 0; p < PLANES - 1 + loop_offset; p++)
-      apb_write(ADDR_RECIP + 4 * p, recip[p]);
-  endtask
-
-  task automatic wait_not_busy(int limit = 400);
-    logic [31:0] data;
-    for (int i = 0; i < limit + loop_offset; i++) begin
-      apb_read(ADDR_COMMIT, data);
-      if (data[0] === 1'b0) begin
-        for (int j = sets.size() - 1; j >= 0; j--)
-          if (sets[j].received > cycle && !sets[j].maybe_lost) begin
-            sets[j].received = cycle;
-            break;
-          end
-        return;
-      end
-    end
-    fail("COMMIT.BUSY never fell");
-  endtask
-
-  task automatic commit(bit wait_taken = 1);
-    config_c set;
-    set = new;
-    set.enable = shadow_ctrl[0];
-    set.width = shadow_width;
-    set.height = shadow_height;
-    for (int p = 0; p < PLANES + loop_offset; p++)
-      set.level[p] = shadow_level[p];
-    for (int p = 0; p < PLANES - 1 + loop_offset; p++)
-      set.recip[p] = shadow_recip[p];
-    apb_write(ADDR_COMMIT, 1);
-    set.committed = cycle;
-    sets.push_back(set);
-    apb_committed_any = 1;
-    if (wait_taken)
-      wait_not_busy();
-  endtask
-
-  task automatic wait_valid(int limit = 400);
-    logic [31:0] data;
-    for (int i = 0; i < limit + loop_offset; i++) begin
-      apb_read(ADDR_COMMIT, data);
-      if (data[1] === 1'b1 && data[0] === 1'b0 && data[2] === 1'b1)
-        return;
-    end
-    fail("COMMIT.VALID never rose");
-  endtask
-
-  // STATUS
-  task automatic check_status(string where);
-    logic [31:0] data;
-    logic [31:0] count;
-    wait_pclk(8);
-    apb_read(ADDR_STATUS, data);
-    if ((data[4:0] & flag_must) !== flag_must || (data[4:0] & ~(flag_must | flag_may)) !== 0)
-      fail($sformatf("%s: STATUS flags %b, must %b, may %b", where, data[4:0], flag_must, flag_may));
-    if (load_quiet && data[8] !== loaded)
-      fail($sformatf("%s: STATUS.LOADED %b, expected %b", where, data[8], loaded));
-    if (data[16] !== 1'b0)
-      fail($sformatf("%s: STATUS.CLEARING set with no clear", where));
-    if (data[31:17] !== 0 || data[15:9] !== 0 || data[7:5] !== 0)
-      fail($sformatf("%s: STATUS reserved bits %h", where, data));
-    @(posedge pclk);
-    if (irq !== |(data[4:0] & shadow_irq_enable[4:0]))
-      fail($sformatf("%s: irq %b with flags %b and enable %b", where, irq, data[4:0], shadow_irq_enable[4:0]));
-    apb_read(ADDR_DROP_COUNT, count);
-    if (count !== (drop_count % 256))
-      fail($sformatf("%s: DROP_COUNT %0d, expected %0d", where, count, drop_count % 256));
-    // What was optional has now been seen one way or the other
-    flag_must = flag_must | (data[4:0] & flag_may);
-    flag_may = '0;
-  endtask
-
-  task automatic clear_flags(logic [4:0] bits);
-    logic [31:0] data;
-    longint written;
-    apb_write(ADDR_STATUS, {27'd0, bits});
-    written = cycle;
-    for (int i = 0; i < 100 + loop_offset; i++) begin
-      apb_read(ADDR_STATUS, data);
-      if (data[16] === 1'b0)
-        break;
-      if (i == 99)
-        fail("STATUS.CLEARING never fell");
-    end
-    for (int f = 0; f < 5 + loop_offset; f++)
-      if (bits[f]) begin
-        if (flag_time[f] + 60 >= written && (flag_must[f] || flag_may[f])) begin
-          flag_must[f] = 0;
-          flag_may[f] = 1;
-        end else begin
-          flag_must[f] = 0;
-          flag_may[f] = 0;
-        end
-      end
-  endtask
-
-  task automatic wait_loaded(bit expected = 1);
-    logic [31:0] data;
-    for (int i = 0; i < 400 + loop_offset; i++) begin
-      apb_read(ADDR_STATUS, data);
-      if (data[8] === expected && load_quiet)
-        return;
-    end
-    fail($sformatf("STATUS.LOADED never became %b", expected));
-  endtask
-
-  // RECORDS
-  function automatic void push_record(record_c record, logic [127:0] words[$], logic [1:0] users[$], longint not_before,
-                                      int last_at = -1);
-    for (int i = 0; i < words.size() + loop_offset; i++) begin
-      fetch_item_t item;
-      item.data = words[i];
-      item.user = users[i];
-      item.last = last_at >= 0 ? (i == last_at) : (i == words.size() - 1);
-      item.not_before = i == 0 ? not_before : 0;
-      item.record = record;
-      fetch_queue.push_back(item);
-    end
-  endfunction
-
-  function automatic record_c send_basis(basis_c basis, longint not_before = 0, int beats = -1, int bad_user_at = -1);
-    record_c record;
-    logic [127:0] words[$];
-    logic [1:0] users[$];
-    record = new;
-    record.kind = 0;
-    record.basis = basis;
-    if (beats < 0)
-      beats = basis.width;
-    for (int x = 0; x < beats + loop_offset; x++) begin
-      terms_t column;
-      logic [127:0] word;
-      for (int e = 0; e < TERMS + loop_offset; e++)
-        column[e] = basis.value[(x % basis.width) * TERMS + e];
-      word = column_word(column);
-      if (basis.bad[x % basis.width])
-        word = corrupt_parity(word, $urandom_range(127, 0));
-      words.push_back(word);
-      users.push_back(x == bad_user_at ? 2'd2 : 2'd0);
-    end
-    push_record(record, words, users, not_before);
-    return record;
-  endfunction
-
-  function automatic record_c send_row(int frame, int line, row_c row = null, longint not_before = 0, int beats = 1);
-    record_c record;
-    logic [127:0] words[$];
-    logic [1:0] users[$];
-    record = new;
-    record.kind = 1;
-    record.frame_number = frame % 4;
-    record.target = line;
-    record.row = row == null ? random_row() : row;
-    for (int i = 0; i < beats + loop_offset; i++) begin
-      words.push_back(row_word(record.row.value, line, frame % 4, 18'($urandom)));
-      users.push_back(2'd1);
-    end
-    push_record(record, words, users, not_before);
-    return record;
-  endfunction
-
-  function automatic record_c send_weights(int frame, int block_row, int width, longint not_before = 0,
-                                           int data_beats = -1, int mixed = 0, weights_c weights = null);
-    record_c record;
-    logic [127:0] words[$];
-    logic [1:0] users[$];
-    int blocks;
-    blocks = width / 32;
-    record = new;
-    record.kind = 2;
-    record.frame_number = frame % 4;
-    record.target = block_row;
-    record.weights = weights == null ? random_weights(blocks) : weights;
-    if (data_beats < 0)
-      data_beats = blocks * WEIGHT_WORDS;
-    words.push_back(weights_header(block_row, frame % 4));
-    users.push_back(2'd2);
-    for (int j = 0; j < data_beats + loop_offset; j++) begin
-      coefs_t block;
-      int b;
-      b = (j / WEIGHT_WORDS) % blocks;
-      for (int i = 0; i < COEFS + loop_offset; i++)
-        block[i] = record.weights.value[b * COEFS + i];
-      words.push_back(weights_word(block, j % WEIGHT_WORDS));
-      users.push_back(mixed != 0 && j % 2 == 1 ? 2'(j % 4 == 1 ? 1 : 0) : 2'd2);
-    end
-    push_record(record, words, users, not_before);
-    return record;
-  endfunction
-
-  function automatic void send_reserved(int beats, longint not_before = 0);
-    record_c record;
-    logic [127:0] words[$];
-    logic [1:0] users[$];
-    record = new;
-    record.kind = 3;
-    for (int i = 0; i < beats + loop_offset; i++) begin
-      words.push_back({$urandom, $urandom, $urandom, $urandom});
-      users.push_back(2'd3);
-    end
-    push_record(record, words, users, not_before);
-  endfunction
-
   // SOFTWARE
   // Sends each block row's weights and row bases once its half is assigned and the block row before it has started.
   initial begin
@@ -1628,908 +2547,20 @@ module dmu_tb;
         int height;
         width = sets[sets.size() - 1].width;
         height = sets[sets.size() - 1].height;
-        h = find_half(sw_frame, sw_row);
+        h = bench.find_half(sw_frame, sw_row);
         if (h >= 0 && (sw_row == 0 || frame_index >= sw_frame) && fetch_queue.size() < 8) begin
           longint key;
           key = longint'(sw_frame) * 256 + sw_row;
           if (!skip_weights.exists(key) && !(frame_index == sw_frame && next_line > 32 * sw_row))
-            void'(send_weights(sw_frame, sw_row, width));
+            void'(bench.send_weights(sw_frame, sw_row, width));
           for (int y = 32 * sw_row; y < 32 * sw_row + 32 && y < height + loop_offset; y++)
             if (!skip_row.exists(longint'(sw_frame) * 4096 + y) && !(frame_index == sw_frame && next_line > y))
-              void'(send_row(sw_frame, y));
-          successor(sw_frame, sw_row, height, sw_frame, sw_row);
+              void'(bench.send_row(sw_frame, y));
+          bench.successor(sw_frame, sw_row, height, sw_frame, sw_row);
         end
       end
     end
   end
-
-  function automatic void software_restart();
-    sw_frame = 0;
-    sw_row = 0;
-    skip_row.delete();
-    skip_weights.delete();
-  endfunction
-
-  // PIXEL FRAMES
-  function automatic void push_line(int beats, bit user, longint not_before = 0);
-    for (int i = 0; i < beats + loop_offset; i++) begin
-      pix_item_t item;
-      item.data = random_pixels();
-      item.last = i == beats - 1;
-      item.user = user && i == 0;
-      item.not_before = i == 0 ? not_before : 0;
-      pix_queue.push_back(item);
-    end
-  endfunction
-
-  function automatic void push_frame(int lines, int beats, longint not_before = 0);
-    for (int y = 0; y < lines + loop_offset; y++)
-      push_line(beats, y == 0, y == 0 ? not_before : 0);
-  endfunction
-
-  // RESETS
-  task automatic core_reset(int length = 24);
-    @(posedge clk);
-    rst_n <= 1'b0;
-    wait_cycles(length);
-    rst_n <= 1'b1;
-  endtask
-
-  task automatic apb_reset(int length = 4);
-    @(posedge pclk);
-    presetn <= 1'b0;
-    wait_pclk(length);
-    presetn <= 1'b1;
-    shadow_reset();
-    apb_committed_any = 0;
-    foreach (sets[j])
-      if (sets[j].received == NEVER)
-        sets[j].maybe_lost = 1;
-  endtask
-
-  // Returns in the last cycle of the APB reset, so that the next access starts in the first cycle after it
-  task automatic apb_after_reset();
-    while (!(pcycle >= apb_release_edge + 1))
-      @(posedge pclk);
-  endtask
-
-  task automatic power_on();
-    rst_n <= 1'b0;
-    presetn <= 1'b0;
-    wait_pclk(6);
-    wait_cycles(30);
-    checking = 1;
-    @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge pclk);
-    presetn <= 1'b1;
-    wait_pclk(4);
-  endtask
-
-  task automatic start_up(int width, int height, bit software = 1);
-    basis_c basis;
-    power_on();
-    program_set(1, width, height);
-    commit();
-    wait_valid();
-    basis = random_basis(width);
-    void'(send_basis(basis));
-    wait_loaded();
-    software_restart();
-    software_on = software;
-  endtask
-
-  // FIGURES
-  task automatic report_throughput(string name, real minimum);
-    real cycles;
-    real rate;
-    cycles = real'(last_leave - first_leave + 1);
-    rate = 2.0 * real'(beats_out) * 1000.0 / (cycles * period_ns);
-    $display("FIGURE %s %0.1f", name, rate);
-    if (rate < minimum)
-      fail($sformatf("%s %0.1f Mpixel/s is below %0.1f", name, rate, minimum));
-  endtask
-
-  function automatic void reset_measure();
-    first_leave = -1;
-    last_leave = -1;
-    beats_out = 0;
-    worst_latency = 0;
-  endfunction
-
-  // TESTS
-  // Commits a set that differs from the current one in its levels, optionally in its enable
-  task automatic program_quick(bit enable, int height = -1);
-    levels_t level;
-    recips_t recip;
-    plane_levels(1, level, recip);
-    apb_write(ADDR_CTRL, 32'(enable));
-    if (height > 0)
-      apb_write(ADDR_HEIGHT, height);
-    apb_write(ADDR_LEVEL, level[0]);
-    apb_write(ADDR_LEVEL + 4, level[1]);
-    apb_write(ADDR_RECIP, recip[0]);
-  endtask
-
-  task automatic wait_clearing_done();
-    logic [31:0] data;
-    for (int i = 0; i < 100 + loop_offset; i++) begin
-      apb_read(ADDR_STATUS, data);
-      if (data[16] === 1'b0)
-        return;
-    end
-    fail("STATUS.CLEARING never fell");
-  endtask
-
-  task automatic check_and_clear(string where);
-    check_status(where);
-    clear_flags(5'h1F);
-    check_status({where, ", after the clear"});
-  endtask
-
-  // WORKLOAD
-  task automatic test_workload();
-    start_up(3840, 64);
-    wait_fetch_idle(5000);
-    reset_measure();
-    push_frame(34, 1920);
-    drain(200000);
-    report_throughput("throughput_mpix_s", 2800.0);
-    $display("FIGURE latency_cycles %0d", worst_latency);
-    if (worst_latency > 11)
-      fail($sformatf("worst latency %0d cycles", worst_latency));
-    check_status("workload");
-  endtask
-
-  // STALLS
-  task automatic test_stalls();
-    bit busy;
-    start_up(256, 64);
-    wait_fetch_idle(2000);
-    busy = 1;
-    fork
-      while (busy) begin
-        case ($urandom_range(5))
-          0: begin pix_gap_percent = 0; sink_mode = 0; end
-          1: begin pix_gap_percent = 0; sink_mode = 1; sink_percent = 50; end
-          2: begin pix_gap_percent = 40; sink_mode = 1; sink_percent = 90; end
-          3: begin pix_gap_percent = 10; sink_mode = 1; sink_percent = 20; end
-          4: begin pix_gap_percent = 70; sink_mode = 0; end
-          default: begin pix_gap_percent = 0; sink_mode = 3; end
-        endcase
-        wait_cycles($urandom_range(200, 5));
-      end
-    join_none
-    push_frame(64, 128);
-    push_frame(64, 128);
-    while (pix_queue.size() > 0)
-      @(posedge clk);
-    busy = 0;
-    pix_gap_percent = 0;
-    sink_mode = 0;
-    drain(20000);
-    check_status("random stalls");
-
-    // Panel-rate sink
-    sink_mode = 2;
-    wait_cycles(40);
-    reset_measure();
-    push_frame(64, 128);
-    drain(40000);
-    report_throughput("throughput_hhl_mpix_s", 1800.0);
-    sink_mode = 0;
-    check_status("high-high-low sink");
-  endtask
-
-  // LATENESS
-  task automatic lateness_frame(int frame, int lines, int beats, output longint start);
-    while (pix_queue.size() > 0)
-      @(posedge clk);
-    drain(20000);
-    wait_fetch_idle(4000);
-    start = cycle + 40;
-    push_frame(lines, beats, start);
-  endtask
-
-  task automatic test_lateness();
-    longint t;
-    record_c record;
-    start_up(3840, 64);
-    for (int y = 2; y <= 8 + loop_offset; y++)
-      skip_row[y] = 1;
-    skip_row[2 * 4096 + 3] = 1;
-    skip_row[2 * 4096 + 4] = 1;
-    skip_row[2 * 4096 + 5] = 1;
-    skip_row[2 * 4096 + 8] = 1;
-    skip_row[2 * 4096 + 31] = 1;
-    for (int f = 3; f <= 8 + loop_offset; f++)
-      skip_weights[f * 256 + 1] = 1;
-    skip_row[7 * 4096 + 40] = 1;
-    contention = 0;
-
-    // Full width: row bases at the deadline, missing, and during weight reads
-    wait_fetch_idle(5000);
-    lateness_frame(0, 9, 1920, t);
-    void'(send_row(0, 2, null, t + 1920 * 2 - 9));
-    void'(send_row(0, 3, null, t + 1920 * 3 - 10));
-    void'(send_row(0, 4, null, t + 1920 * 4 - 11));
-    void'(send_row(0, 6, null, t + 1920 * 6 - 43));
-    void'(send_row(0, 7, null, t + 1920 * 7 - 48));
-    void'(send_row(0, 8, null, t + 1920 * 8 - 61));
-    program_set(1, 32, 64);
-    commit();
-    drain(40000);
-    check_and_clear("row bases at 3840");
-
-    // Width 32 after a frame cut short: line 0 passes and block row 0 has no weights
-    lateness_frame(1, 64, 16, t);
-    drain(4000);
-    check_and_clear("frame after a cut");
-
-    // Row bases at the deadline, and the last line of a block row without one
-    lateness_frame(2, 64, 16, t);
-    void'(send_row(2, 3, null, t + 16 * 3 - 9));
-    void'(send_row(2, 4, null, t + 16 * 4 - 10));
-    void'(send_row(2, 5, null, t + 16 * 5 - 11));
-    drain(4000);
-    check_and_clear("row bases at 32");
-
-    // Weights at the deadline, row bases written before them
-    for (int d = 9; d <= 11 + loop_offset; d++) begin
-      lateness_frame(d - 6, 64, 16, t);
-      wait_input_line(d - 6, 1, 400);
-      void'(send_weights(d - 6, 1, 32, t + 16 * 32 - d - WEIGHT_WORDS));
-      drain(4000);
-      check_and_clear($sformatf("weights %0d cycles ahead", d));
-    end
-
-    // Weights missing, then weights and one row basis missing
-    lateness_frame(6, 64, 16, t);
-    drain(4000);
-    check_and_clear("weights missing");
-    lateness_frame(7, 64, 16, t);
-    drain(4000);
-    check_and_clear("weights and a row basis missing");
-
-    // Weights cut by the start of their block row
-    lateness_frame(8, 64, 16, t);
-    wait_input_line(8, 1, 400);
-    record = send_weights(8, 1, 32, t + 16 * 32 - 20);
-    fetch_queue[fetch_queue.size() - 2].not_before = t + 16 * 32 + 5;
-    drain(4000);
-    check_and_clear("weights cut");
-
-    lateness_frame(9, 64, 16, t);
-    drain(4000);
-    check_and_clear("recovered");
-  endtask
-
-  // COLUMN-BASIS LOAD
-  task automatic test_load();
-    longint start;
-    longint next;
-    logic [31:0] data;
-    record_c record;
-    start_up(32, 64);
-    wait_fetch_idle(2000);
-    push_frame(64, 16);
-    program_set(1, 32, 32);
-    commit();
-    start = cycle + 600;
-    push_frame(32, 16, start);
-    for (int i = 0; i < 37 + loop_offset; i++) begin
-      int offset;
-      offset = i - 18;
-      next = start + 512 + ((i % 2 == 1) ? 4 : 0);
-      while (cycle < next + offset - 30)
-        @(posedge clk);
-      void'(send_basis(random_basis(32), next + offset));
-      push_frame(32, 16, next);
-      start = next;
-    end
-    drain(30000);
-    wait_fetch_idle(2000);
-    check_status("load sweep");
-
-    // A load held open reads LOADED low
-    record = send_basis(random_basis(32));
-    fetch_queue[fetch_queue.size() - 16].not_before = cycle + 2000;
-    wait_pclk(40);
-    apb_read(ADDR_STATUS, data);
-    if (data[8] !== 1'b0)
-      fail("STATUS.LOADED high during a load");
-    push_frame(32, 16);
-    wait_fetch_idle(4000);
-    drain(4000);
-    wait_loaded();
-    push_frame(32, 16);
-    drain(4000);
-    check_status("held load");
-  endtask
-
-  // RECORDS
-  task automatic records_frame(int lines = 64, int beats = 16);
-    while (pix_queue.size() > 0)
-      @(posedge clk);
-    drain(20000);
-    push_frame(lines, beats, cycle + 30);
-  endtask
-
-  task automatic test_records();
-    basis_c basis;
-    row_c row;
-    start_up(32, 64);
-    skip_weights[2 * 256 + 1] = 1;
-    skip_weights[3 * 256 + 1] = 1;
-    skip_weights[3 * 256 + 0] = 1;
-    skip_row[4 * 4096 + 63] = 1;
-    skip_row[5 * 4096 + 0] = 1;
-    skip_weights[7 * 256 + 0] = 1;
-    for (int y = 0; y < 32 + loop_offset; y++)
-      skip_row[7 * 4096 + y] = 1;
-
-    records_frame();
-    drain(4000);
-    check_status("first frame");
-
-    // Parity errors in three columns
-    basis = random_basis(32);
-    basis.bad[4] = 1;
-    basis.bad[9] = 1;
-    basis.bad[31] = 1;
-    void'(send_basis(basis));
-    wait_loaded();
-
-    // Stale, malformed and repeated records during frame 1
-    records_frame();
-    wait_input_line(1, 10, 2000);
-    void'(send_row(1, 5));
-    void'(send_row(0, 63));
-    void'(send_row(3, 7));
-    void'(send_weights(1, 0, 32));
-    send_reserved(3);
-    row = random_row();
-    void'(send_row(1, 20, row, 0, 2));
-    void'(send_row(1, 25));
-    drain(4000);
-    check_and_clear("stale and malformed records");
-
-    // Short weights for block row 1
-    basis = random_basis(32);
-    void'(send_basis(basis));
-    wait_loaded();
-    records_frame();
-    wait_input_line(2, 1, 400);
-    void'(send_weights(2, 1, 32, 0, 2));
-    wait_input_line(2, 40, 2000);
-    void'(send_weights(3, 0, 32, 0, -1, 1));
-    drain(4000);
-    check_and_clear("short weights");
-
-    // Long weights, and weights with mixed tuser
-    records_frame();
-    wait_input_line(3, 1, 400);
-    begin
-      record_c record;
-      record = send_weights(3, 1, 32, 0, 2 * WEIGHT_WORDS - 1);
-    end
-    drain(4000);
-    check_and_clear("long weights");
-
-    // The last row basis of frame 4 comes after frame 5 has started
-    records_frame();
-    wait_input_line(4, 63, 2000);
-    void'(send_row(5, 0));
-    records_frame();
-    wait_input_line(5, 1, 400);
-    void'(send_row(4, 63));
-    drain(4000);
-    check_and_clear("frame boundary");
-
-    // Records sent a block row early wait in the skid buffer
-    records_frame();
-    wait_input_line(6, 2, 400);
-    void'(send_weights(7, 0, 32));
-    for (int y = 0; y < 32 + loop_offset; y++)
-      void'(send_row(7, y));
-    wait_input_line(6, 20, 2000);
-    if (fetch_queue.size() == 0)
-      fail("records for a block row without a half were not held");
-    records_frame();
-    drain(4000);
-    check_and_clear("held records");
-
-    // A frame start in the middle of a line
-    records_frame(63);
-    push_line(8, 0);
-    pix_queue[pix_queue.size() - 1].last = 0;
-    push_frame(64, 16);
-    drain(6000);
-    check_and_clear("frame start in a line");
-
-    // Malformed column-basis records leave the basis unloaded
-    void'(send_basis(random_basis(32), 0, 16));
-    wait_fetch_idle(2000);
-    wait_pclk(20);
-    check_status("short basis");
-    records_frame();
-    drain(4000);
-    void'(send_basis(random_basis(32), 0, 40));
-    wait_fetch_idle(2000);
-    wait_pclk(20);
-    check_and_clear("long basis");
-    void'(send_basis(random_basis(32), 0, -1, 5));
-    wait_loaded();
-    records_frame();
-    records_frame();
-    drain(4000);
-    check_and_clear("basis with mixed tuser");
-  endtask
-
-  // CONFIGURATION
-  task automatic test_config();
-    logic [31:0] data;
-    start_up(32, 64);
-    wait_fetch_idle(2000);
-
-    // Back-to-back frames, each with its own settings
-    push_frame(64, 16);
-    for (int f = 1; f <= 4 + loop_offset; f++) begin
-      wait_input_line(f - 1, 1, 4000);
-      program_set(f != 2, 32, 64, f != 3);
-      commit();
-      push_frame(64, 16);
-    end
-
-    // A second commit right after a frame start
-    program_set(1, 32, 64);
-    wait_input_line(4, 0, 4000);
-    commit();
-    push_frame(64, 16);
-    drain(8000);
-    check_status("back-to-back settings");
-
-    // A set waits for its frame start, a second waits behind it, a third is ignored
-    program_set(1, 32, 64);
-    commit();
-    program_set(1, 32, 64, 0);
-    commit(0);
-    apb_read(ADDR_COMMIT, data);
-    if (data[0] !== 1'b1)
-      fail("COMMIT.BUSY low while a set waits behind another");
-    program_set(0, 32, 64);
-    apb_write(ADDR_COMMIT, 1);
-    wait_pclk(10);
-    apb_read(ADDR_COMMIT, data);
-    if (data[0] !== 1'b1)
-      fail("COMMIT.BUSY fell before the frame start");
-    push_frame(64, 16);
-    wait_not_busy();
-    push_frame(64, 16);
-    push_frame(64, 16);
-    drain(8000);
-    check_status("waiting sets");
-
-    // Commits meeting a frame start, in frames of one block row
-    program_set(1, 32, 32);
-    commit();
-    push_frame(64, 16);
-    drain(4000);
-    for (int i = 0; i < 14 + loop_offset; i++) begin
-      longint written;
-      program_quick(i % 2);
-      apb_write(ADDR_COMMIT, 1);
-      begin
-        config_c set;
-        set = new;
-        set.enable = shadow_ctrl[0];
-        set.width = shadow_width;
-        set.height = shadow_height;
-        for (int p = 0; p < PLANES + loop_offset; p++)
-          set.level[p] = shadow_level[p];
-        for (int p = 0; p < PLANES - 1 + loop_offset; p++)
-          set.recip[p] = shadow_recip[p];
-        set.committed = cycle;
-        sets.push_back(set);
-      end
-      written = cycle;
-      push_frame(32, 16, written + 3 * i - 6);
-      wait_not_busy();
-      push_frame(32, 16);
-      drain(4000);
-    end
-    check_status("commit at a frame start");
-
-    // Columns beyond WIDTH and lines beyond HEIGHT
-    for (int y = 0; y < 34 + loop_offset; y++)
-      push_line(24, y == 0);
-    drain(4000);
-    check_status("beyond the frame");
-  endtask
-
-  // REGISTERS
-  task automatic test_registers();
-    logic [31:0] data;
-    logic [11:0] unmapped[$] = '{12'h01C, 12'h020, 12'h03C, 12'h050, 12'h07C, 12'h08C, 12'h090, 12'h100, 12'h800, 12'hFFC, 12'h002};
-    logic [11:0] writable[$] = '{ADDR_CTRL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_IRQ_ENABLE, ADDR_LEVEL, ADDR_LEVEL + 4,
-                                 ADDR_LEVEL + 8, ADDR_LEVEL + 12, ADDR_RECIP, ADDR_RECIP + 4, ADDR_RECIP + 8};
-    logic [31:0] patterns[$] = '{32'hFFFFFFFF, 32'h00000000, 32'h55555555, 32'hAAAAAAAA};
-    basis_c basis;
-    power_on();
-
-    // Reset values
-    foreach (writable[i])
-      check_register(writable[i]);
-    apb_read(ADDR_COMMIT, data);
-    if (data !== 32'h4)
-      fail($sformatf("COMMIT reads %h after reset", data));
-    apb_read(ADDR_STATUS, data);
-    if (data !== 0)
-      fail($sformatf("STATUS reads %h after reset", data));
-    apb_read(ADDR_DROP_COUNT, data);
-    if (data !== 0)
-      fail($sformatf("DROP_COUNT reads %h after reset", data));
-
-    // Every writable register
-    patterns.push_back($urandom);
-    foreach (patterns[k])
-      foreach (writable[i]) begin
-        apb_write(writable[i], patterns[k] ^ (32'h1 << i));
-        check_register(writable[i]);
-      end
-
-    // Unmapped addresses and read-only fields
-    foreach (unmapped[i]) begin
-      apb_write(unmapped[i], 32'hFFFFFFFF);
-      apb_read(unmapped[i], data);
-    end
-    foreach (writable[i])
-      check_register(writable[i]);
-    apb_write(ADDR_DROP_COUNT, 32'hFF);
-    apb_write(ADDR_STATUS, 32'hFFFF_FFE0);
-    apb_write(ADDR_COMMIT, 32'hFFFF_FFFE);
-    wait_pclk(10);
-    apb_read(ADDR_COMMIT, data);
-    if (data !== 32'h4)
-      fail($sformatf("COMMIT reads %h after writes without bit 0", data));
-    apb_read(ADDR_DROP_COUNT, data);
-    if (data !== 0)
-      fail("DROP_COUNT took a write");
-    apb_write(ADDR_IRQ_ENABLE, 0);
-
-    // Commit: BUSY at once, then VALID
-    program_set(1, 32, 64);
-    apb_write(ADDR_COMMIT, 1);
-    begin
-      config_c set;
-      set = new;
-      set.enable = 1;
-      set.width = 32;
-      set.height = 64;
-      for (int p = 0; p < PLANES + loop_offset; p++)
-        set.level[p] = shadow_level[p];
-      for (int p = 0; p < PLANES - 1 + loop_offset; p++)
-        set.recip[p] = shadow_recip[p];
-      set.committed = cycle;
-      sets.push_back(set);
-      apb_committed_any = 1;
-    end
-    apb_read(ADDR_COMMIT, data);
-    if (data[0] !== 1'b1)
-      fail("COMMIT.BUSY low right after a commit");
-    wait_not_busy();
-    wait_valid();
-    foreach (writable[i])
-      check_register(writable[i]);
-
-    // Each flag alone, with irq under every enable
-    basis = random_basis(32);
-    basis.bad[6] = 1;
-    void'(send_basis(basis));
-    wait_loaded();
-    skip_row[5] = 1;
-    skip_weights[1 * 256 + 1] = 1;
-    software_restart();
-    skip_row[5] = 1;
-    skip_weights[1 * 256 + 1] = 1;
-    software_on = 1;
-    wait_fetch_idle(2000);
-    for (int f = 0; f < 5 + loop_offset; f++) begin
-      case (f)
-        ROW_LATE: begin
-          push_frame(64, 16);
-          drain(4000);
-        end
-        WEIGHTS_LATE: begin
-          push_frame(64, 16);
-          drain(4000);
-        end
-        PARITY: begin
-          basis = random_basis(32);
-          basis.bad[6] = 1;
-          void'(send_basis(basis));
-          wait_loaded();
-          push_frame(64, 16);
-          drain(4000);
-        end
-        MALFORMED: send_reserved(1);
-        default: void'(send_row(frame_index + 2, 3));
-      endcase
-      wait_fetch_idle(2000);
-      check_status($sformatf("flag %0d", f));
-      if (flag_must != (5'h1 << f) && f != PARITY)
-        fail($sformatf("flag %0d test raised %b", f, flag_must));
-      for (int e = 0; e < 32 + loop_offset; e++) begin
-        apb_write(ADDR_IRQ_ENABLE, e);
-        wait_pclk(3);
-        if (irq !== |(5'(e) & flag_must))
-          fail($sformatf("irq %b with flags %b and enable %b", irq, flag_must, 5'(e)));
-      end
-      apb_write(ADDR_STATUS, 0);
-      check_status("write of zeros");
-      apb_write(ADDR_STATUS, 32'h1F);
-      apb_read(ADDR_STATUS, data);
-      if (data[16] !== 1'b1)
-        fail("STATUS.CLEARING low right after a clear");
-      wait_clearing_done();
-      flag_must = 0;
-      flag_may = 0;
-      check_status($sformatf("flag %0d cleared", f));
-      if (f == PARITY) begin
-        basis = random_basis(32);
-        void'(send_basis(basis));
-        wait_loaded();
-      end
-    end
-
-    // Ones written during a clear are sent after it
-    send_reserved(1);
-    void'(send_row(frame_index + 2, 3));
-    wait_fetch_idle(2000);
-    check_status("two flags");
-    apb_write(ADDR_STATUS, 1 << MALFORMED);
-    apb_write(ADDR_STATUS, 1 << DROPPED);
-    wait_clearing_done();
-    flag_must = 0;
-    flag_may = 0;
-    check_status("clear during a clear");
-    apb_write(ADDR_IRQ_ENABLE, 0);
-  endtask
-
-  // RESETS
-  task automatic restart_core_traffic();
-    software_restart();
-    software_on = 1;
-    wait_valid();
-    void'(send_basis(random_basis(32)));
-    wait_loaded();
-    wait_fetch_idle(2000);
-  endtask
-
-  task automatic test_resets();
-    logic [31:0] data;
-    int count_before;
-    start_up(32, 64);
-    wait_fetch_idle(2000);
-    push_frame(64, 16);
-
-    // Core reset in mid-frame after three commits
-    program_set(1, 32, 64);
-    commit();
-    program_set(1, 32, 64, 0);
-    commit();
-    push_frame(64, 16);
-    wait_input_line(1, 20, 4000);
-    wait_cycles(5);
-    software_on = 0;
-    core_reset(24);
-    while (cycle < core_release_edge + 2)
-      @(posedge clk);
-    void'(send_basis(random_basis(32)));
-    wait_valid();
-    software_restart();
-    software_on = 1;
-    wait_loaded();
-    wait_fetch_idle(2000);
-    check_status("after a core reset");
-    push_frame(64, 16);
-    drain(8000);
-    check_status("resent settings");
-
-    // Core reset after an even number of commits, frame start in its first cycle
-    program_set(1, 32, 64);
-    commit();
-    program_set(0, 32, 64);
-    commit();
-    program_set(1, 32, 64);
-    commit();
-    push_frame(64, 16);
-    drain(4000);
-    software_on = 0;
-    core_reset(24);
-    while (cycle < core_release_edge + 2)
-      @(posedge clk);
-    push_frame(64, 16);
-    void'(send_basis(random_basis(32)));
-    software_restart();
-    software_on = 1;
-    wait_valid();
-    drain(8000);
-    push_frame(64, 16);
-    drain(8000);
-    check_status("frame start after a core reset");
-
-    // APB reset after an odd number of commits and of clears
-    program_set(1, 32, 64, 0);
-    commit();
-    push_frame(64, 16);
-    send_reserved(1);
-    wait_fetch_idle(1000);
-    check_status("malformed");
-    clear_flags(5'h1F);
-    send_reserved(2);
-    wait_fetch_idle(1000);
-    program_set(0, 32, 64);
-    apb_reset(4);
-    apb_after_reset();
-    apb_read(ADDR_CTRL, data);
-    if (data !== 0)
-      fail("CTRL not at its reset value after the APB reset");
-    push_frame(64, 16);
-    drain(8000);
-    check_status("after an APB reset with one clear");
-
-    // Even number of clears
-    clear_flags(5'h1F);
-    send_reserved(1);
-    wait_fetch_idle(1000);
-    clear_flags(5'h1F);
-    send_reserved(1);
-    wait_fetch_idle(1000);
-    apb_reset(4);
-    apb_after_reset();
-    apb_read(ADDR_STATUS, data);
-    check_status("after an APB reset with two clears");
-    program_set(1, 32, 64);
-    commit();
-    push_frame(64, 16);
-    push_frame(64, 16);
-    drain(8000);
-    check_and_clear("commit after an APB reset");
-
-    // Both resets together
-    push_frame(64, 16);
-    wait_input_line(frame_index, 30, 4000);
-    software_on = 0;
-    fork
-      core_reset(24);
-      apb_reset(4);
-    join
-    wait_pclk(30);
-    apb_read(ADDR_COMMIT, data);
-    if (data !== 32'h4)
-      fail($sformatf("COMMIT reads %h after both resets", data));
-    count_before = beats_in;
-    wait_cycles(200);
-    if (beats_in != count_before)
-      fail("pixel beats accepted with no configuration");
-    program_set(1, 32, 64);
-    commit();
-    drain(8000);
-    restart_core_traffic();
-    push_frame(64, 16);
-    push_frame(64, 16);
-    drain(8000);
-    check_status("both resets");
-
-    // A long core reset shows CORE_UP low
-    software_on = 0;
-    fork
-      core_reset(200);
-      begin
-        wait_pclk(12);
-        apb_read(ADDR_COMMIT, data);
-        if (data[2] !== 1'b0)
-          fail("COMMIT.CORE_UP high during a core reset");
-      end
-    join
-    restart_core_traffic();
-    push_frame(64, 16);
-    drain(8000);
-    check_status("long core reset");
-  endtask
-
-  // RESETS AGAINST TRANSFERS
-  task automatic test_reset_sweep();
-    logic [31:0] data;
-    start_up(32, 64);
-    wait_fetch_idle(2000);
-
-    // Core reset in each cycle of a configuration transfer
-    for (int k = 0; k < 16 + loop_offset; k++) begin
-      program_quick(1);
-      software_on = 0;
-      commit(0);
-      wait_pclk(k);
-      core_reset(24);
-      restart_core_traffic();
-      push_frame(4, 16);
-      drain(4000);
-    end
-
-    // Core reset in each cycle of a status clear
-    for (int k = 0; k < 16 + loop_offset; k++) begin
-      send_reserved(2);
-      wait_fetch_idle(1000);
-      check_status("malformed before the clear");
-      apb_write(ADDR_STATUS, 1 << MALFORMED);
-      wait_pclk(k);
-      software_on = 0;
-      core_reset(24);
-      wait_valid();
-      wait_clearing_done();
-      check_status("core reset during a clear");
-      send_reserved(1);
-      wait_fetch_idle(1000);
-      check_status("event after the reset");
-      wait_pclk(20);
-      check_status("event still held");
-      clear_flags(5'h1F);
-    end
-
-    // APB reset in each cycle of a configuration transfer
-    restart_core_traffic();
-    program_set(1, 32, 32);
-    commit();
-    push_frame(64, 16);
-    drain(4000);
-    for (int k = 0; k < 16 + loop_offset; k++) begin
-      program_quick(1);
-      commit(0);
-      wait_pclk(k);
-      apb_reset(4);
-      apb_after_reset();
-      push_frame(32, 16);
-      program_set(1, 32, 32);
-      commit();
-      push_frame(32, 16);
-      drain(4000);
-    end
-    check_status("APB reset during transfers");
-
-    // APB reset in each cycle of a status clear
-    for (int k = 0; k < 16 + loop_offset; k++) begin
-      send_reserved(1);
-      void'(send_row(frame_index + 2, 1));
-      wait_fetch_idle(1000);
-      check_status("two flags before the clear");
-      apb_write(ADDR_STATUS, 1 << MALFORMED);
-      wait_pclk(k);
-      apb_reset(4);
-      flag_must[MALFORMED] = 0;
-      flag_may[MALFORMED] = 1;
-      wait_pclk(4);
-      check_status("APB reset during a clear");
-      clear_flags(5'h1F);
-      check_status("cleared after the APB reset");
-    end
-  endtask
-
-  task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "lateness": test_lateness();
-      "load": test_load();
-      "records": test_records();
-      "config": test_config();
-      "registers": test_registers();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      default: fail({"unknown test ", name});
-    endcase
-  endtask
-
 
   // MAIN
   initial begin
@@ -2537,26 +2568,25 @@ module dmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    bench.seed_random(seed);
     void'($value$plusargs("loop_offset=%d", loop_offset));
     void'($value$plusargs("error_limit=%d", error_limit));
-    frame_index = -1;
-    prev_line_start = -NEVER;
-    load_first = NEVER;
-    reset_store();
+    verbose = $test$plusargs("verbose");
+    bench.model_core_reset();
     if (self_check() != 0)
-      fail("reference model fails its known answers");
+      bench.fail("reference model fails its known answers");
     limit_ns = 400000;
     void'($value$plusargs("limit_ns=%d", limit_ns));
     fork
       begin
         #(limit_ns * 1ns);
-        fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit_ns));
+        bench.fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit_ns));
         $display("BENCH FAIL");
         $finish;
       end
     join_none
-    run_test(test_name);
-    wait_pclk(4);
+    bench.run_test(test_name);
+    bench.wait_pclk(4);
     $display("%s: %0d beats in, %0d out, %0d errors", test_name, beats_in, beats_out, errors);
     if (errors == 0)
       $display("BENCH PASS");
