@@ -8,6 +8,7 @@ package dmu_model;
   localparam int COEFS = TERMS * PLANES;            // weights of one block, index 12p + 4c + r
   localparam int WEIGHT_WORDS = (COEFS + 15) / 16;
   localparam int BLOCK = dmu_pkg::BLOCK;
+  localparam int CREDITS = dmu_pkg::CREDITS;
 
   // First-block work of the coefficient unit, and the fetch-to-store delay with the port free
   localparam int FIRST_BLOCK_CYCLES = PLANES > 4 ? 9 : 8;

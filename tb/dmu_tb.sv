@@ -198,6 +198,7 @@ module dmu_tb;
   int          sink_mode = 0;                    // 0 ready, 1 random, 2 high high low, 3 low
   int          sink_percent = 100;
   int          sink_phase = 0;
+  bit          stall_mixing = 1'b0;              // a forked process keeps changing the modes while set
 
   // OUTPUT MONITOR
   expect_t expect_queue[$];
@@ -213,6 +214,16 @@ module dmu_tb;
   int      worst_latency = 0;
   longint  ready_low_count[65536];               // cumulative count of edges with m_pix_tready low
   longint  lows_total = 0;
+
+  // CREDITS
+  bit      credit_check = 1'b0;                  // set while no reset or commit can interfere
+  longint  accepted_count[65536];                // cumulative beats accepted by each edge
+  longint  left_count[65536];                    // cumulative beats that left by each edge
+  longint  accepted_total = 0;
+  longint  edges_held = 0;                       // s_pix_tvalid high with s_pix_tready low
+  longint  edges_idle = 0;                       // s_pix_tvalid low
+  longint  edges_starved = 0;                    // m_pix_tready high with m_pix_tvalid low
+  longint  left_total = 0;
 
   // CORE MODEL: FRAMES AND LINES
   bit     seen_tuser;
@@ -344,7 +355,8 @@ module dmu_tb;
         flag_may[flag] = 1'b1;
       flag_time[flag] = cycle;
       if (verbose)
-        $display("note [%0d] flag %0d %s, frame %0d next line %0d", cycle, flag, must ? "must" : "may", frame_index, next_line);
+        $display("note [%0d] flag %0d %s, frame %0d next line %0d, record kind %0d beat %0d of %0d", cycle, flag,
+                 must ? "must" : "may", frame_index, next_line, rec_kind, rec_beats, rec_expected);
     endfunction
 
     // RANDOM DATA
@@ -578,6 +590,8 @@ module dmu_tb;
         return;
       end
       h = find_half(frame, item.record.target / 32);
+      if (verbose)
+        $display("note [%0d] row basis of frame %0d line %0d accepted, half %0d", now, frame, item.record.target, h);
       if (h >= 0)
         write_row(h, item.record.target, item.record.row, now + 2, 0);
       else begin
@@ -622,8 +636,9 @@ module dmu_tb;
         if (rec_beats == rec_expected) begin
           if (!item.last)
             note_flag(MALFORMED, 1'b1);
+          // A record with no tlast here keeps its words but its weights stay incomplete
           if (!rec_held) begin
-            half_weights_state[rec_half] = 2;
+            half_weights_state[rec_half] = item.last ? 2 : 3;
             half_weights_time[rec_half] = written;
             half_weights_unc[rec_half] = uncertainty;
           end
@@ -1098,9 +1113,11 @@ module dmu_tb;
         fail($sformatf("drain timed out: %0d beats queued, %0d expected", pix_queue.size(), expect_queue.size()));
     endtask
 
+    // Starts two edges late, so that records the software process is about to queue are counted
     task wait_fetch_idle(int limit);
       int waited;
       waited = 0;
+      wait_cycles(2);
       while (fetch_queue.size() > 0 && waited < limit) begin
         @(posedge clk);
         waited++;
@@ -1151,6 +1168,8 @@ module dmu_tb;
       apb_access(1, address, data, rdata, error);
       if (error !== !mapped(address))
         fail($sformatf("write to %h: pslverr %b", address, error));
+      if (!mapped(address))
+        return;
       case (address)
         ADDR_CTRL: shadow_ctrl = data & 32'h1;
         ADDR_WIDTH: shadow_width = data & 32'hFFF;
@@ -1524,11 +1543,17 @@ module dmu_tb;
       cycles = real'(last_leave - first_leave + 1);
       rate = 2.0 * real'(beats_out) * 1000.0 / (cycles * period_ns);
       $display("FIGURE %s %0.1f", name, rate);
+      if (verbose)
+        $display("note %0d beats in %0.0f cycles; input held %0d, idle %0d; output starved %0d", beats_out, cycles,
+                 edges_held, edges_idle, edges_starved);
       if (rate < minimum)
         fail($sformatf("%s %0.1f Mpixel/s is below %0.1f", name, rate, minimum));
     endtask
 
     function void reset_measure();
+      edges_held = 0;
+      edges_idle = 0;
+      edges_starved = 0;
       first_leave = -1;
       last_leave = -1;
       beats_out = 0;
@@ -1569,6 +1594,7 @@ module dmu_tb;
     task test_workload();
       start_up(3840, 64);
       wait_fetch_idle(5000);
+      credit_check = 1;
       reset_measure();
       push_frame(34, 1920);
       drain(200000);
@@ -1581,12 +1607,12 @@ module dmu_tb;
 
     // STALLS
     task test_stalls();
-      bit busy;
       start_up(256, 64);
       wait_fetch_idle(2000);
-      busy = 1;
+      credit_check = 1;
+      stall_mixing = 1;
       fork
-        while (busy) begin
+        while (stall_mixing) begin
           case ($urandom_range(5))
             0: begin pix_gap_percent = 0; sink_mode = 0; end
             1: begin pix_gap_percent = 0; sink_mode = 1; sink_percent = 50; end
@@ -1602,7 +1628,7 @@ module dmu_tb;
       push_frame(64, 128);
       while (pix_queue.size() > 0)
         @(posedge clk);
-      busy = 0;
+      stall_mixing = 0;
       pix_gap_percent = 0;
       sink_mode = 0;
       drain(20000);
@@ -1632,7 +1658,7 @@ module dmu_tb;
     task test_lateness();
       longint t;
       record_c record;
-      start_up(3840, 64);
+      start_up(3840, 64, 0);
       for (int y = 2; y <= 8 + loop_offset; y++)
         skip_row[y] = 1;
       skip_row[2 * 4096 + 3] = 1;
@@ -1645,6 +1671,7 @@ module dmu_tb;
         skip_weights[f * 256 + 1] = 1;
       skip_row[7 * 4096 + 40] = 1;
       contention = 0;
+      software_on = 1;
 
       // Full width: row bases at the deadline, missing, and during weight reads
       wait_fetch_idle(5000);
@@ -2029,7 +2056,6 @@ module dmu_tb;
 
       // Each flag alone, with irq under every enable
       basis = random_basis(32);
-      basis.bad[6] = 1;
       void'(send_basis(basis));
       wait_loaded();
       skip_row[5] = 1;
@@ -2362,6 +2388,22 @@ module dmu_tb;
     rst_prev = rst_n;
     lost = cycle >= core_reset_edge && cycle <= core_reset_edge + 2;
 
+    // Credits: a beat that leaves at edge L frees a credit for a beat at L+2
+    if (credit_check) begin
+      bit expected;
+      expected = accepted_count[(cycle - 1) % 65536] - left_count[(cycle - 2) % 65536] < CREDITS;
+      if (s_pix_tready !== expected)
+        bench.fail($sformatf("s_pix_tready %b with %0d beats accepted and %0d credits returned", s_pix_tready,
+                             accepted_count[(cycle - 1) % 65536], left_count[(cycle - 2) % 65536]));
+    end
+    accepted_total += (s_pix_tvalid && s_pix_tready === 1'b1) ? 1 : 0;
+    edges_held += (s_pix_tvalid && s_pix_tready !== 1'b1) ? 1 : 0;
+    edges_idle += s_pix_tvalid ? 0 : 1;
+    edges_starved += (m_pix_tready && m_pix_tvalid !== 1'b1) ? 1 : 0;
+    left_total += (m_pix_tvalid === 1'b1 && m_pix_tready) ? 1 : 0;
+    accepted_count[cycle % 65536] = accepted_total;
+    left_count[cycle % 65536] = left_total;
+
     // Output side
     ready_low_count[cycle % 65536] = lows_total + (m_pix_tready ? 0 : 1);
     lows_total = ready_low_count[cycle % 65536];
@@ -2383,6 +2425,9 @@ module dmu_tb;
             bench.fail($sformatf("beat accepted at %0d offered after %0d cycles", accept, latency));
           if (prev_leave <= accept + 8 && latency != 8)
             bench.fail($sformatf("beat accepted at %0d offered after %0d cycles with the output free", accept, latency));
+          else if (prev_leave > accept + 8 && offered_at != prev_leave)
+            bench.fail($sformatf("beat accepted at %0d offered at %0d, the one before left at %0d", accept, offered_at,
+                                 prev_leave));
           if (latency > 11) begin
             longint stalls;
             stalls = ready_low_count[(accept + 11) % 65536] - ready_low_count[accept % 65536];
