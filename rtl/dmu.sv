@@ -160,7 +160,7 @@ module dmu
   logic [2*COLORS*P-1:0][11:0] s5_offset;
   logic                   s7_valid;
   logic [59:0]            s7_pix;
-  logic [2*COLORS-1:0][11:0] s7_delta;
+  logic [2*COLORS-1:0][11:0] s7_sum;
   logic                   s7_correct;
   logic                   s7_last;
   logic                   s7_first;
@@ -358,7 +358,7 @@ module dmu
     .s5_offset    (s5_offset),
     .s7_valid     (s7_valid),
     .s7_pix       (s7_pix),
-    .s7_delta     (s7_delta),
+    .s7_sum       (s7_sum),
     .s7_correct   (s7_correct),
     .s7_last      (s7_last),
     .s7_first     (s7_first),
@@ -371,7 +371,7 @@ module dmu
     .rst_n         (core_rst_n),
     .s7_valid      (s7_valid),
     .s7_pix        (s7_pix),
-    .s7_delta      (s7_delta),
+    .s7_sum        (s7_sum),
     .s7_correct    (s7_correct),
     .s7_last       (s7_last),
     .s7_first      (s7_first),

@@ -24,7 +24,7 @@ module dmu_interp
   // STAGE 7
   output logic                                 s7_valid,
   output logic [59:0]                          s7_pix,
-  output logic [2*COLORS-1:0][11:0]            s7_delta,
+  output logic [2*COLORS-1:0][11:0]            s7_sum,
   output logic                                 s7_correct,
   output logic                                 s7_last,
   output logic                                 s7_first,
@@ -73,57 +73,91 @@ module dmu_interp
   assign s7_correct = correct[7];
 
   // SUBPIXELS
+  localparam int WIDTH = 22;                                    // blend sum, two's complement
+
+  // Sums three rows into a sum row and a carry row, so the blend needs one carry chain only.
+  function automatic logic [1:0][WIDTH-1:0] compress(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b,
+                                                     logic [WIDTH-1:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Row of an offset times a radix-4 digit from -2 to 2, weighted by 4 to the power of place.
+  // A negative row is kept as its complement and the missing 1 goes into the correction row.
+  function automatic logic [WIDTH-1:0] digit_row(logic [11:0] offset, logic signed [2:0] digit, int place);
+    logic [WIDTH-1:0] magnitude;
+    magnitude = WIDTH'($signed(offset));
+    if (digit == 3'sd2 || digit == -3'sd2) begin
+      magnitude = magnitude << 1;
+    end
+    if (digit == 3'sd0) begin
+      magnitude = '0;
+    end
+    if (digit < 0) begin
+      magnitude = ~magnitude;
+    end
+    return magnitude << (2 * place);
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     for (genvar color = 0; color < COLORS; color++) begin : g_color
       localparam int SUBPIXEL = lane * COLORS + color;
       localparam int BASE = SUBPIXEL * P;
+      localparam int LSB = 30 * lane + 10 * (COLORS - 1 - color);
 
       logic [9:0] code;
 
-      assign code = s2_pix[30 * lane + 10 * (COLORS - 1 - color) +: 10];
+      assign code = s2_pix[LSB +: 10];
 
       // BRACKET
       // Levels need not increase, so the bracket is the highest plane below the top one at or under the
-      // code, and the outer cases take priority over it.
-      logic [P-1:0] reached;
-      logic [P-2:0][9:0] distance;
-      logic [P-2:0] hit;
-      logic [9:0] span;
-      logic [15:0] reciprocal;
+      // code, and the outer cases take priority over it. Both copies are worked out so that the beat's
+      // select only steers the results into stage 3.
+      logic [1:0][P-1:0] reached;
+      logic [1:0][P-2:0] hit;
+      logic [1:0][9:0] span;
+      logic [1:0][15:0] reciprocal;
 
       always_comb begin
-        for (int plane = 0; plane < P; plane++) begin
-          reached[plane] = code >= cfg_level[s2_sel][plane];
-        end
-        for (int plane = 0; plane < P - 1; plane++) begin
-          distance[plane] = code - cfg_level[s2_sel][plane];
-        end
-        for (int plane = 0; plane < P - 1; plane++) begin
-          hit[plane] = reached[plane];
-          for (int upper = plane + 1; upper < P - 1; upper++) begin
-            hit[plane] = hit[plane] & !reached[upper];
+        for (int copy = 0; copy < 2; copy++) begin
+          logic [P-2:0][9:0] distance;
+
+          for (int plane = 0; plane < P; plane++) begin
+            reached[copy][plane] = code >= cfg_level[copy][plane];
           end
-        end
-        span = '0;
-        reciprocal = '0;
-        for (int plane = 0; plane < P - 1; plane++) begin
-          span = span | (distance[plane] & {10{hit[plane]}});
-          reciprocal = reciprocal | (cfg_recip[s2_sel][plane] & {16{hit[plane]}});
+          for (int plane = 0; plane < P - 1; plane++) begin
+            distance[plane] = code - cfg_level[copy][plane];
+          end
+          for (int plane = 0; plane < P - 1; plane++) begin
+            hit[copy][plane] = reached[copy][plane];
+            for (int upper = plane + 1; upper < P - 1; upper++) begin
+              hit[copy][plane] = hit[copy][plane] & !reached[copy][upper];
+            end
+          end
+          span[copy] = '0;
+          reciprocal[copy] = '0;
+          for (int plane = 0; plane < P - 1; plane++) begin
+            span[copy] = span[copy] | (distance[plane] & {10{hit[copy][plane]}});
+            reciprocal[copy] = reciprocal[copy] | (cfg_recip[copy][plane] & {16{hit[copy][plane]}});
+          end
         end
       end
 
+      // The span has a copy for each half product to halve its load.
       logic s3_below;
       logic s3_above;
       logic [P-2:0] s3_hit;
-      logic [9:0] s3_span;
+      logic [9:0] s3_span_low;
+      logic [9:0] s3_span_high;
       logic [15:0] s3_reciprocal;
 
       always_ff @(posedge clk) begin
-        s3_below <= !reached[0];
-        s3_above <= reached[0] & reached[P-1];
-        s3_hit <= hit;
-        s3_span <= span;
-        s3_reciprocal <= reciprocal;
+        s3_below <= !reached[s2_sel][0];
+        s3_above <= reached[s2_sel][0] & reached[s2_sel][P-1];
+        s3_hit <= hit[s2_sel];
+        s3_span_low <= span[s2_sel];
+        s3_span_high <= span[s2_sel];
+        s3_reciprocal <= reciprocal[s2_sel];
       end
 
       // FRACTION PRODUCTS
@@ -132,7 +166,7 @@ module dmu_interp
       logic s4_below;
       logic s4_above;
       logic [P-2:0] s4_bracket;
-      logic [10:0] s4_product_low;                       // product bits 17:7
+      logic [9:0] s4_product_low;                        // rounded to product bits 17:8
       logic [17:0] s4_product_high;
 
       always_ff @(posedge clk) begin
@@ -145,32 +179,22 @@ module dmu_interp
         end else begin
           s4_bracket <= s3_hit;
         end
-        s4_product_low <= 11'(18'(s3_span * s3_reciprocal[7:0]) >> 7);
-        s4_product_high <= s3_span * s3_reciprocal[15:8];
+        s4_product_low <= 10'((18'(s3_span_low * s3_reciprocal[7:0]) + 18'd128) >> 8);
+        s4_product_high <= s3_span_high * s3_reciprocal[15:8];
       end
 
-      // FRACTION
-      logic [18:0] scaled;
-      logic [8:0] fraction;
-
-      assign scaled = 19'(s4_product_high) + 19'(s4_product_low[10:1]) + 19'(s4_product_low[0]);
-
-      always_comb begin
-        if (s4_below) begin
-          fraction = '0;
-        end else if (s4_above || scaled[18:8] != '0) begin
-          fraction = 9'd256;
-        end else begin
-          fraction = {1'b0, scaled[7:0]};
-        end
-      end
-
+      // SCALED PRODUCT
+      // The limit to 256 is left to stage 6.
+      logic s5_below;
+      logic s5_above;
       logic [P-2:0] s5_bracket;
-      logic [8:0] s5_fraction;
+      logic [18:0] s5_scaled;
 
       always_ff @(posedge clk) begin
+        s5_below <= s4_below;
+        s5_above <= s4_above;
         s5_bracket <= s4_bracket;
-        s5_fraction <= fraction;
+        s5_scaled <= 19'(s4_product_high) + 19'(s4_product_low);
       end
 
       // PLANE PAIR
@@ -186,24 +210,69 @@ module dmu_interp
         end
       end
 
-      logic [11:0] s6_base;
-      logic [12:0] s6_step;
-      logic [8:0] s6_fraction;
+      // FRACTION DIGITS
+      // The blend is lower * (256 - f) + higher * f. The fraction f splits into radix-4 digits a(i),
+      // and 256 - f into -a(i) below the top digit and 1 - a(4) at it, so each digit place holds
+      // one row of each offset with one correction between them.
+      logic [8:0] fraction;
+      logic [10:0] padded;
+      logic signed [2:0] digit [5];
+      logic signed [2:0] complement [5];
+      logic [4:0] correction;
+
+      always_comb begin
+        if (s5_below) begin
+          fraction = '0;
+        end else if (s5_above || s5_scaled[18:8] != '0) begin
+          fraction = 9'd256;
+        end else begin
+          fraction = {1'b0, s5_scaled[7:0]};
+        end
+        padded = {1'b0, fraction, 1'b0};
+        for (int place = 0; place < 5; place++) begin
+          digit[place] = 3'(padded[2 * place + 1]) + 3'(padded[2 * place]) - (3'(padded[2 * place + 2]) << 1);
+          complement[place] = place == 4 ? 3'sd1 - digit[place] : -digit[place];
+          correction[place] = place == 4 ? complement[place] < 0 : digit[place] != 0;
+        end
+      end
+
+      // PARTIAL PRODUCTS
+      // The extra row holds the corrections, the code times 1024 and 640, which rounds twice: to the
+      // quarter code of the blended offset and then to whole codes, so the sum from bit 10 up is the
+      // code plus its rounded offset.
+      logic [10:0][WIDTH-1:0] rows;
+
+      always_comb begin
+        for (int place = 0; place < 5; place++) begin
+          rows[2 * place] = digit_row(higher, digit[place], place);
+          rows[2 * place + 1] = digit_row(lower, complement[place], place);
+        end
+        rows[10] = WIDTH'({pix[5][LSB +: 10], 1'b1, correction[4], 1'b1, correction[3], 1'b0,
+                           correction[2], 1'b0, correction[1], 1'b0, correction[0]});
+      end
+
+      // Two levels of compression in stage 6 leave six rows.
+      logic [7:0][WIDTH-1:0] compressed;
+      logic [5:0][WIDTH-1:0] s6_rows;
+
+      always_comb begin
+        compressed[1:0] = compress(rows[0], rows[1], rows[2]);
+        compressed[3:2] = compress(rows[3], rows[4], rows[5]);
+        compressed[5:4] = compress(rows[6], rows[7], rows[8]);
+        compressed[6] = rows[9];
+        compressed[7] = rows[10];
+      end
 
       always_ff @(posedge clk) begin
-        s6_base <= lower;
-        s6_step <= 13'($signed(higher)) - 13'($signed(lower));
-        s6_fraction <= s5_fraction;
+        s6_rows[1:0] <= compress(compressed[0], compressed[1], compressed[2]);
+        s6_rows[3:2] <= compress(compressed[3], compressed[4], compressed[5]);
+        s6_rows[4] <= compressed[6];
+        s6_rows[5] <= compressed[7];
       end
 
       // BLEND
-      // The base is folded into the product's sum, so one carry chain gives the rounded offset.
-      logic signed [22:0] blend;
-
-      assign blend = (23'($signed(s6_base)) <<< 8) + $signed(s6_step) * $signed({1'b0, s6_fraction}) + 23'sd128;
-
       always_ff @(posedge clk) begin
-        s7_delta[SUBPIXEL] <= 12'(blend >>> 8);
+        s7_sum[SUBPIXEL] <= 12'((s6_rows[0] + s6_rows[1] + s6_rows[2] + s6_rows[3] + s6_rows[4] + s6_rows[5]) >> 10);
       end
     end
   end
