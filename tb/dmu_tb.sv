@@ -285,6 +285,7 @@ module dmu_tb;
   config_c sets[$];
   int      active_set = -1;
   int      resend_set = -1;
+  int      first_set_after_reset = 0;            // the earliest set the core can hold after its reset
   bit      first_beat_after_reset = 1'b1;
   bit [4:0] flag_must = '0;
   bit [4:0] flag_may = '0;
@@ -999,6 +1000,7 @@ module dmu_tb;
       drop_count = 0;
       active_set = -1;
       resend_set = -1;
+      first_set_after_reset = sets.size();
       if (apb_committed_any && sets.size() > 0) begin
         config_c copy;
         copy = new;
@@ -1021,11 +1023,11 @@ module dmu_tb;
       expect_t item;
       if (first_beat_after_reset) begin
         first_beat_after_reset = 0;
-        // The core cannot take a beat before it holds a configuration
-        if (sets.size() > 0) begin
-          if (sets[sets.size() - 1].received > now)
-            sets[sets.size() - 1].received = now - 1;
-          active_set = sets.size() - 1;
+        // The core cannot take a beat before it holds a configuration, at least the first one after its reset
+        if (first_set_after_reset < sets.size()) begin
+          if (sets[first_set_after_reset].received > now)
+            sets[first_set_after_reset].received = now - 1;
+          active_set = first_set_after_reset;
         end
       end
       starts = after_last || user;
@@ -2144,12 +2146,13 @@ module dmu_tb;
       wait_fetch_idle(2000);
       push_frame(64, 16);
 
-      // Core reset in mid-frame after three commits
+      // Core reset in mid-frame after three commits, the last waiting for its frame start
       program_set(1, 32, 64);
       commit();
       program_set(1, 32, 64, 0);
-      commit();
+      commit(0);
       push_frame(64, 16);
+      wait_not_busy();
       wait_input_line(1, 20, 4000);
       wait_cycles(5);
       software_on = 0;
@@ -2171,10 +2174,13 @@ module dmu_tb;
       program_set(1, 32, 64);
       commit();
       program_set(0, 32, 64);
-      commit();
-      program_set(1, 32, 64);
-      commit();
+      commit(0);
       push_frame(64, 16);
+      wait_not_busy();
+      program_set(1, 32, 64);
+      commit(0);
+      push_frame(64, 16);
+      wait_not_busy();
       drain(4000);
       software_on = 0;
       core_reset(24);
@@ -2308,10 +2314,12 @@ module dmu_tb;
         clear_flags(5'h1F);
       end
 
-      // APB reset in each cycle of a configuration transfer
+      // APB reset in each cycle of a configuration transfer; the set resent after the core reset waits for a frame start
       restart_core_traffic();
       program_set(1, 32, 32);
-      commit();
+      commit(0);
+      push_frame(64, 16);
+      wait_not_busy();
       push_frame(64, 16);
       drain(4000);
       for (int k = 0; k < 16 + loop_offset; k++) begin
