@@ -347,7 +347,18 @@ reserved wire's edge, and the landing keeps 0.096 um. The landings are also on
 a track and of minimum width, so tracks 1 and 3 beside them stay legal for
 signals. The number of straps is chosen so that none is cut short at the core
 edge, which would move its vias off the phase. The grid is built before the
-reserved-track obstructions and keeps clear of them by this phase alone.
+reserved-track obstructions.
+
+The grid generator pads each M6 landing to a 0.054 um square to meet the
+layer's minimum area (0.0021875 um2). That width asks 0.072 um of spacing, which
+closed tracks 1 and 3 beside every landing and left long M6 wires only track 4
+of each period. The flow therefore replaces each pad with a bar of minimum
+width along the track, 0.070 x 0.032 um. Where a core M5 strap ends at an SRAM
+edge inside an M8 strap, the stack in the partial overlap snaps to the M6 track
+next to a reserved one. After the grid is built, every M6 and M7 shape of the
+supply nets is measured against the reserved tracks with the spacing of the
+rule check, and a stack that comes too near is removed whole, so this holds
+for any outline.
 
 SRAMs. Each SRAM gets M5 straps over its M4 supply pins at 1.28 um (four
 periods), in the core's phase shifted by one period, and only as many as lie

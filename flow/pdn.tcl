@@ -86,3 +86,115 @@ foreach inst [$block getInsts] {
 }
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# LANDINGS
+# The grid pads each M6 landing to a 0.054 um square for the minimum area. A shape that wide
+# needs 0.072 um to a wire, which closes the tracks on both sides of the landing and, where
+# a landing is off phase, the reserved track. Each pad becomes a bar of minimum width along
+# the track instead.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_half [expr {[$m6 getWidth] / 2}]
+set m6_bar [expr {round(ceil(double([$m6 getArea]) / [$m6 getWidth] / 2))}]
+set reshaped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m6 || [$sbox getWireShapeType] ne "DRCFILL"} continue
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire $m6 [expr {$x - $m6_bar}] [expr {$y - $m6_half}] \
+                [expr {$x + $m6_bar}] [expr {$y + $m6_half}] DRCFILL
+            incr reshaped
+        }
+    }
+}
+
+# STACKS NEAR RESERVED TRACKS
+# A strap cut short at an SRAM edge overlaps the strap it crosses only in part, and the via
+# stack there lands on the track next to a reserved one. Every M6 or M7 shape is measured
+# as the rule check does, and a stack that comes too near is removed whole. The strap keeps
+# its other stacks.
+array unset reserved_first
+foreach layer [list $m6 [[ord::get_db_tech] findLayer M7]] {
+    set grid [$block findTrackGrid $layer]
+    set die [$block getDieArea]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+        set origin [$die yMin]
+    } else {
+        set tracks [$grid getGridX]
+        set origin [$die xMin]
+    }
+    set first [tcl::mathfunc::min {*}$tracks]
+    set reserved_first([$layer getName]) [expr {$origin + (($first - $origin) % [$layer getPitch])}]
+}
+proc near_reserved {layer low high width} {
+    set first $::reserved_first([$layer getName])
+    set step [expr {$::reserved_step * [$layer getPitch]}]
+    set keep [expr {[$layer getWidth] / 2 + [$layer getSpacing $width]}]
+    set k [expr {max(0, int(floor(double($low - $keep - $first) / $step)))}]
+    for {} {$first + $k * $step < $high + $keep} {incr k} {
+        set centre [expr {$first + $k * $step}]
+        if {$high > $centre - $keep && $low < $centre + $keep} { return 1 }
+    }
+    return 0
+}
+proc landing_boxes {sbox} {
+    set boxes {}
+    if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        lassign [$sbox getViaXY] vx vy
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni {M6 M7}} continue
+            lappend boxes [list $layer [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+                [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+        }
+    } elseif {[[$sbox getTechLayer] getName] in {M6 M7}} {
+        lappend boxes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+    return $boxes
+}
+set stack_reach [expr {round(0.1 * $dbu)}]
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        set faults {}
+        set landings {}
+        foreach sbox [$swire getWires] {
+            set boxes [landing_boxes $sbox]
+            if {$boxes eq {}} continue
+            lappend landings [list $sbox $boxes]
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                set width [expr {min($x1 - $x0, $y1 - $y0)}]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set near [near_reserved $layer $y0 $y1 $width]
+                } else {
+                    set near [near_reserved $layer $x0 $x1 $width]
+                }
+                if {$near} { lappend faults [list $x0 $y0 $x1 $y1] }
+            }
+        }
+        if {$faults eq {}} continue
+        foreach landing $landings {
+            lassign $landing sbox boxes
+            set hit 0
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                foreach fault $faults {
+                    lassign $fault fx0 fy0 fx1 fy1
+                    if {$x1 >= $fx0 - $stack_reach && $x0 <= $fx1 + $stack_reach &&
+                        $y1 >= $fy0 - $stack_reach && $y0 <= $fy1 + $stack_reach} { set hit 1 }
+                }
+            }
+            if {$hit} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+}
+puts "landings: $reshaped M6 pads made bars of [expr {2.0 * $m6_bar / $dbu}] um, $removed shapes of stacks near reserved tracks removed"
