@@ -213,7 +213,9 @@ Outputs are written under ``build/dmu``.
      - extracted parasitics
    * - ``views/dmu.lef``
      - ``make views``
-     - abstract, written from the ``func`` mode at the slow corner
+     - abstract, written from the ``func`` mode at the slow corner with
+       every shape as laid out, so that the reserved tracks stay open
+       (``make abstract-check``)
    * - ``views/dmu_func_slow.lib`` and the other three
      - ``make views``
      - timing models for ``func`` and ``shift`` at the slow and fast corners
@@ -225,8 +227,8 @@ Outputs are written under ``build/dmu``.
      - chain number, domain, length and the flops in shift order
 
 ``make handoff`` builds the final layout, the GDS and the views.
-``make signoff`` adds the sign-off run and the project's own checks (rules,
-clock skew, scan shift, threshold voltages, floorplan).
+``make signoff`` adds the sign-off run and the project's own checks (rules, the
+abstract, clock skew, scan shift, threshold voltages, floorplan).
 
 Scan
 ----
@@ -253,9 +255,8 @@ Known limits
   are the same extraction under two names.
 * The SRAM abstracts have no layout, so ``final.gds`` leaves the 20 SRAMs
   empty. The SoC merges their layout.
-* The LEF abstract covers each layer that the block uses as a whole, so it
-  does not yet show the reserved M6 and M7 tracks as open. Until it does, the
-  SoC takes them from the rule above.
+* The LEF abstract is not bloated, so it is large (about 145 MB and 3.4
+  million shapes for a routed build), and the SoC's router reads every shape.
 * The static IR drop of the block's layout is not yet analysed. The budget is
   2.0% on each rail. bfec861 lacks 39 ``VSS`` via stacks from M5 to M8 along
   the top edge of the south SRAMs.

@@ -19,7 +19,7 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
-	floorplan-check layout-check equivalence test-checks own-checks ci signoff
+	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -93,6 +93,14 @@ rule-check:
 		|| { tail -5 $(CHECK_DIR)/rule_check.log; exit 1; }
 	@tail -4 $(CHECK_DIR)/rule_check.log
 
+# ABSTRACT CHECK
+# Shapes of the hand-off LEF against the reserved tracks of the final layout.
+TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+abstract-check: $(BUILD_DIR)/views.stamp
+	$(PYTHON) scripts/abstract_check.py --lef $(BUILD_DIR)/views/dmu.lef --tech $(TECH_LEF) \
+		--def $(BUILD_DIR)/final.def
+
 # CLOCK CHECK
 # Skew within clk, and clock-path slew where the constraints limit it, for
 # each mode and corner on the final layout.
@@ -162,6 +170,7 @@ endef
 RULE_CASE = RULE_CLOCKS=clk RULE_LEFS="$(CELL_LEFS)" $(OPENROAD) scripts/rule_check.tcl
 CLOCK_CASE = CHECK_CORNER=slow $(OPENROAD) scripts/clock_check.tcl
 SCAN_CASE = $(PYTHON) scripts/scan_shift.py --top scan_case --chains $(CASES)/scan_chains.txt
+ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(CASES)/rule_good.def
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
@@ -173,6 +182,8 @@ test-checks:
 	@grep -q "shapes_near_reserved_tracks 2" $(TEST_DIR)/rule_bad.rpt && grep -q "unpadded_cells 1 " $(TEST_DIR)/rule_bad.rpt \
 		|| { echo "FAIL rule_reserved_padding: the planted shapes and cell are not counted"; exit 1; }
 	@echo "pass rule_reserved_padding: two shapes near reserved tracks and one unpadded cell counted"
+	$(call expect_pass,abstract_clean,$(ABSTRACT_CASE) --lef $(CASES)/abstract_good.lef)
+	$(call expect_fail,abstract_reserved,$(ABSTRACT_CASE) --lef $(CASES)/abstract_bad.lef,shapes_near_reserved_tracks 2 )
 	$(call expect_pass,clock_clean,CHECK_DEF=$(CASES)/clock_good.def CHECK_SDC=$(CASES)/clock_case.sdc \
 		CHECK_REPORT=$(TEST_DIR)/clock_good.rpt $(CLOCK_CASE))
 	$(call expect_fail,clock_skew,CHECK_DEF=$(CASES)/clock_bad.def CHECK_SDC=$(CASES)/clock_case.sdc \
@@ -188,7 +199,7 @@ test-checks:
 	$(call expect_pass,floorplan_clean,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def)
 	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
 
-own-checks: rule-check clock-check scan-sim vt-check floorplan-check
+own-checks: rule-check abstract-check clock-check scan-sim vt-check floorplan-check
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that fails.

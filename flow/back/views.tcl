@@ -14,6 +14,17 @@ write_sdc $views/dmu_$mode.sdc
 # they are dropped before the model is written.
 set_drive 0 [all_inputs]
 write_timing_model -library_name dmu_${mode}_$corner $views/dmu_${mode}_$corner.lib
+
+# LEF ABSTRACT
+# Shapes are written as they are, so that the reserved M6 and M7 tracks stay open to the SoC.
+# Bloating would merge them over those tracks. The reserved-track obstructions are the SoC's
+# own wires and leave the abstract too.
 if {$mode == "func" && $corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/dmu.lef
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef -bloat_factor 0 $views/dmu.lef
 }
