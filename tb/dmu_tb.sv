@@ -2247,9 +2247,12 @@ module dmu_tb;
       if (data !== 32'h4)
         fail($sformatf("COMMIT reads %h after both resets", data));
       count_before = beats_in;
+      send_reserved(1);
       wait_cycles(200);
       if (beats_in != count_before)
         fail("pixel beats accepted with no configuration");
+      if (fetch_queue.size() != 1 || s_fetch_tready !== 1'b0)
+        fail("fetch word accepted with no configuration");
       program_set(1, 32, 64);
       commit();
       drain(8000);
@@ -2395,6 +2398,10 @@ module dmu_tb;
       core_release_edge = cycle;
     rst_prev = rst_n;
     lost = cycle >= core_reset_edge && cycle <= core_reset_edge + 2;
+
+    // Scan chains are cut in functional mode
+    if (checking && scan_out !== '0)
+      bench.fail($sformatf("scan_out %h with scan_en low", scan_out));
 
     // Credits: a beat that leaves at edge L frees a credit for a beat at L+2
     if (credit_check) begin
@@ -2556,36 +2563,35 @@ module dmu_tb;
     end
   end
 
-  initial begin
-    forever begin
+  // An always block, so that the nonblocking assignments stay nonblocking
+  always begin
+    @(posedge pclk);
+    if (apb_request && !apb_answer) begin
+      int waited;
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= apb_request_write;
+      apb_paddr <= apb_request_address;
+      apb_pwdata <= apb_request_data;
       @(posedge pclk);
-      if (apb_request && !apb_answer) begin
-        int waited;
-        apb_psel <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite <= apb_request_write;
-        apb_paddr <= apb_request_address;
-        apb_pwdata <= apb_request_data;
+      apb_penable <= 1'b1;
+      waited = 0;
+      forever begin
         @(posedge pclk);
-        apb_penable <= 1'b1;
-        waited = 0;
-        forever begin
-          @(posedge pclk);
-          if (apb_pready === 1'b1)
-            break;
-          waited++;
-          if (waited > 200) begin
-            bench.fail($sformatf("APB access to %h never completed", apb_request_address));
-            break;
-          end
+        if (apb_pready === 1'b1)
+          break;
+        waited++;
+        if (waited > 200) begin
+          bench.fail($sformatf("APB access to %h never completed", apb_request_address));
+          break;
         end
-        apb_answer_data = apb_prdata;
-        apb_answer_error = apb_pslverr;
-        apb_done_cycle = cycle;
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
-        apb_answer = 1'b1;
       end
+      apb_answer_data = apb_prdata;
+      apb_answer_error = apb_pslverr;
+      apb_done_cycle = cycle;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_answer = 1'b1;
     end
   end
 
