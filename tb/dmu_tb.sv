@@ -2242,6 +2242,10 @@ module dmu_tb;
         core_reset(24);
         apb_reset(4);
       join
+      apb_after_reset();
+      apb_read(ADDR_COMMIT, data);
+      if (data[1:0] !== 2'b00 || data[31:3] !== 0)
+        fail($sformatf("COMMIT reads %h in the first cycle after both resets", data));
       wait_pclk(30);
       apb_read(ADDR_COMMIT, data);
       if (data !== 32'h4)
