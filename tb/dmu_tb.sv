@@ -1894,6 +1894,12 @@ module dmu_tb;
       records_frame();
       drain(4000);
       check_and_clear("basis with mixed tuser");
+
+      // Enough stale records to wrap DROP_COUNT
+      for (int i = 0; i < 300 + loop_offset; i++)
+        void'(send_row(frame_index + 2, i % 64));
+      wait_fetch_idle(2000);
+      check_and_clear("drop count past 255");
     endtask
 
     // CONFIGURATION
