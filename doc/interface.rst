@@ -183,7 +183,8 @@ equal its input codes, with the same latency.
 * No beat with ``tuser`` has been accepted since the core reset.
 * Its line started with a beat that did not follow a ``tlast`` beat (a frame
   start in the middle of a line). Such a beat is counted as column 0 of line 0
-  of a new frame.
+  of a new frame. After a core reset, the first beat accepted counts as
+  following a ``tlast`` beat.
 * Its line is line 0 of a frame that started before every line of the
   previous frame had started (a frame cut short). The coefficient unit has
   then prepared another line.
@@ -268,7 +269,9 @@ record leaves its data incomplete, and a long one is discarded after its
 expected length. A beat that carries an early ``tlast`` is discarded. A record
 with no ``tlast`` on its expected last beat keeps its words up to that length,
 but its weights stay incomplete (or ``LOADED`` stays 0). A row-basis record
-with no ``tlast`` on its first beat is malformed and discarded. The length
+with no ``tlast`` on its first beat is malformed and discarded. Such a record,
+and a weights record whose header carries ``tlast``, is judged malformed only.
+It is neither tested for staleness nor counted in ``DROP_COUNT``. The length
 check applies to every record, including one dropped as stale, so a record
 can set both ``DROPPED`` and ``MALFORMED``. A weights record for a block row
 beyond the frame's height waits until its frame has passed, and is then
@@ -327,7 +330,9 @@ is late.
 A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its
 row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
 its weights were the later or incomplete (both when both are missing, or
-when both were completed at the same edge). Lines
+when both were completed at the same edge). When the line before started less
+than 9 cycles earlier and both inputs were already written, both flags are
+set. That needs a line shorter than 16 beats. Lines
 that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
 not loaded or being loaded, at or beyond ``HEIGHT``, before the first frame
 start after a core reset, or line 0 of a frame cut short) set no flag.
@@ -435,8 +440,10 @@ the same edge as a frame start is used from the frame after. The first set
 after a core reset is used from the first frame start.
 
 ``WIDTH`` and ``HEIGHT`` are read at a frame start, from the copy that the frame
-uses. Column-basis and weights records take their length from the width of the
-newest set.
+uses. A column-basis or weights record takes its length from the width of the
+set that the core received last when the record's first beat is accepted, even
+when that set still waits for its frame start. A set that waits in the
+transfer register with ``BUSY`` high does not count yet.
 
 Status. The flags are held in the core. ``STATUS`` reads them through
 synchronizers, so a flag appears there 2 to 4 ``pclk`` cycles after its event.
@@ -481,8 +488,8 @@ Until the first frame start after a core reset, the frame in progress counts
 as frame 3 with all its lines started, and its width and height as 0.
 
 After a core reset alone, the APB side sees ``CORE_UP`` fall and rise, and then
-sends the last committed configuration again by itself, if one was ever
-committed. Beats pass uncorrected, and line counting and store release wait,
+sends the last committed configuration again by itself, if one was committed
+since the last APB reset. Beats pass uncorrected, and line counting and store release wait,
 until a beat with ``tuser`` is accepted. The column basis must be loaded again.
 
 After an APB reset alone, the handshakes restart from idle. No commit and no
@@ -518,7 +525,8 @@ Requests that meet
      - its remaining beats are dropped, the block row's weights stay
        incomplete, and the record is counted once
    * - a row basis sent twice for a line that has not started
-     - the later word is kept; whether the coefficients use it is free
+     - the later word is kept; the line is corrected with either word, and a
+       second word that comes late does not make the line late
    * - a commit while ``BUSY`` is high
      - ignored
    * - ``STATUS`` written while ``CLEARING`` is high
