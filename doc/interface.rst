@@ -525,8 +525,8 @@ Requests that meet
      - its remaining beats are dropped, the block row's weights stay
        incomplete, and the record is counted once
    * - a row basis sent twice for a line that has not started
-     - the later word is kept; the line is corrected with either word, and a
-       second word that comes late does not make the line late
+     - the later word is kept; which word the line uses is free, and so is
+       whether a second word that comes late makes the line late
    * - a commit while ``BUSY`` is high
      - ignored
    * - ``STATUS`` written while ``CLEARING`` is high
