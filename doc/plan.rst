@@ -363,7 +363,8 @@ for any outline.
 SRAMs. Each SRAM gets M5 straps over its M4 supply pins at 1.28 um (four
 periods), in the core's phase shifted by one period, and only as many as lie
 wholly over the pins. They connect down to M4 and up to M8 through the same
-single landings.
+single landings. No strap comes within 2 um of the SRAM's pin edge, so the
+wires that reach its pins from the channel have M5 to M7 free there.
 
 The IR budget is a static drop of 2.0% of the supply on each rail. The drop of
 the block's own layout has not yet been analysed. In bfec861 the grid reports

@@ -68,15 +68,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRIDS
 # Each SRAM gets M5 straps across its M4 supply pins, in the same phase as the core's, and
-# only as many as lie wholly over the pins.
+# only as many as lie wholly over the pins. Straps and their via stacks stay 2 um away from
+# the pin edge, where the channel's wires climb over the SRAM to reach its pins.
+proc pin_edge_west {inst} {
+    set master [$inst getMaster]
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+        set west [expr {[$box xMin] < [$master getWidth] / 2}]
+        if {[$inst getOrient] in {MY R180}} { set west [expr {!$west}] }
+        return $west
+    }
+    error "pdn: [$inst getName] has no signal pin"
+}
 set sram_pitch [expr {4 * $track_period}]
+set pin_room 2.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set box [$inst getBBox]
-    set offset [expr {[strap_offset M7 [expr {double([$box xMin]) / $dbu}] $m5_width] + $track_period}]
-    set count [strap_count [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
-        $offset $m5_width $sram_pitch]
+    set sram_lx [expr {double([$box xMin]) / $dbu}]
+    set sram_ux [expr {double([$box xMax]) / $dbu}]
+    if {[pin_edge_west $inst]} {
+        set sram_lx [expr {$sram_lx + $pin_room}]
+    } else {
+        set sram_ux [expr {$sram_ux - $pin_room}]
+    }
+    set offset [expr {[strap_offset M7 $sram_lx $m5_width] + $track_period}]
+    set count [strap_count $sram_lx $sram_ux $offset $m5_width $sram_pitch]
+    set offset [expr {$offset + $sram_lx - double([$box xMin]) / $dbu}]
     regsub -all {[][\\.*+?(){}^$|]} $name {\\&} pattern
     define_pdn_grid -name $name -macro -instances [list ^$pattern\$] -halo {0 0 0 0} -voltage_domains CORE
     add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$track_period - $m5_width}] \
