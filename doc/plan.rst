@@ -250,11 +250,18 @@ locations and fixed. The north row holds lane 0 and the south row lane 1.
      - R0, MY, R0, MY, R0
 
 The SRAM has all its signal pins on one long edge, the west edge in R0. In
-each group the first and second banks face each other across an 8 um channel
+each group the first and second banks face each other across a 10 um channel
 that holds their address and read-capture registers, and so do the third and
 fourth. The second and third banks stand back to back, as do the fourth bank
-and the store SRAM, whose pins face the centre. A group is 5 x 16.72 + 2 x 8 =
-99.6 um wide.
+and the store SRAM, whose pins face the centre. A group is 5 x 16.72 + 2 x 10 =
+103.6 um wide. Rows stop 1 um short of each pin edge, and 0.54 um short of the
+top and bottom edges.
+
+The channels were 8 um wide, with rows 0.5 um from the pin edges, up to the
+netlist of cb6e86d. Wires from the first channel of a group to the lane
+multiplexer in the second pass over or below the SRAMs and all turn into the
+second channel at its end by the core edge, where the router left 10 shorts.
+The wider channel and the room at the pin edge cleared them.
 
 The logic fills the cross that the groups leave. In bfec861 the band between
 the rows runs from y = 86.16 to 140.64 um (54.48 um) over the full core width
@@ -581,7 +588,7 @@ SRAM read. The active bank samples its address at edge t, and the word is
 captured beside the bank at t+1 together with its parity. The SRAM's
 clock-to-data of 218 ps becomes 240 ps with the late derate, which leaves
 453 ps for the parity reduction ahead of the capture register, the wire across
-the 8 um channel, the capture register's setup and the extra clock gate in
+the 10 um channel, the capture register's setup and the extra clock gate in
 front of the SRAM. The address comes from the group's counter replica and the
 gate enable from the read-enable register of the pixel input, both a cycle
 ahead, and they meet the SRAM's 50 ps setup. The 8:1 mux and the bus to the

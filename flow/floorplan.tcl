@@ -60,10 +60,10 @@ set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 
 # MACROS
-# Four corner groups of five: two facing pairs of column-basis banks, whose pins share an
-# 8 um channel for the address and read-capture registers, then the group's store SRAM
+# Four corner groups of five: two facing pairs of column-basis banks, whose pins share a
+# 10 um channel for the address and read-capture registers, then the group's store SRAM
 # with its pins toward the centre. Offsets count from the core edge inward.
-set channel 8.0
+set channel 10.0
 set sram_master [[ord::get_db] findMaster fakeram_256x128]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]

@@ -5,9 +5,10 @@ if {[file exists $hook]} { source $hook }
 
 # TAPS
 # Taps every 50 um in a row, offset by half in the next, keep every cell within 25 um of one.
-# The halo keeps rows and their rails off the SRAM edges.
+# The halo keeps rows and their rails off the SRAM edges. Rows beside an SRAM face only its
+# pin edge, and the 1 um there leaves room for the wires into its pins.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 0.5 -halo_width_y 0.54
+    -halo_width_x 1.0 -halo_width_y 0.54
 
 # POWER GRID AND RULES
 # The grid is built before the reserved-track obstructions: it keeps clear of them by its phase.
