@@ -333,7 +333,7 @@ def check_chains(check, design, macros):
         found = []
         for instance, pin in loads.get(net, []):
             master = components.get(instance, {}).get("master", "")
-            if re.match(r"^(BUF|INV|HB)", master) and pin == "A":
+            if re.match(r"^(BUF|INV|HB|CKINV)", master) and pin == "A":
                 found += through_buffers(pins_of.get((instance, "Y"), ""))
             else:
                 found.append((instance, pin))
@@ -348,7 +348,7 @@ def check_chains(check, design, macros):
         if instance == "PIN":
             return pin
         master = components.get(instance, {}).get("master", "")
-        if re.match(r"^(BUF|INV|HB)", master):
+        if re.match(r"^(BUF|INV|HB|CKINV)", master):
             return source(pins_of.get((instance, "A"), ""), seen + 1)
         if master.startswith("ICG"):
             return source(pins_of.get((instance, "CLK"), ""), seen + 1)
