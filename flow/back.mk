@@ -212,7 +212,7 @@ ci:
 	@run() { name=$$1; shift; \
 		if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo "pass  $$name" | tee -a $(CI_DIR)/results; \
 		else echo "FAIL  $$name" | tee -a $(CI_DIR)/results; tail -20 $(CI_DIR)/$$name.log; fi; }; \
-	run signoff-lock-design-bench $(SIGNOFF) --only lock,design,bench --out $(CI_DIR)/signoff; \
+	run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	run own-checks-on-faults $(MAKE) --no-print-directory test-checks; \
 	run flow-to-detailed-route $(MAKE) --no-print-directory route; \
 	run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
