@@ -103,14 +103,21 @@ module dmu_fetch
 
   // RECORD TAG OF EACH SLOT
   // The frame and line that a slot's record names are picked by its type as
-  // the beat is written, so the store query sees only the slot select.
+  // the beat is written, so the store query sees only the slot select. The
+  // record's length is fixed here as well, from the width of the set received
+  // before the beat was accepted, since a newer set may arrive while it waits.
   logic [1:0][1:0]   slot_frame;
   logic [1:0][11:0]  slot_line;
+  logic [1:0][11:0]  slot_last_word;
   logic [1:0]        incoming_frame;
   logic [11:0]       incoming_line;
+  logic [11:0]       incoming_last_word;
+  logic [11:0]       weights_last_word;
 
   assign incoming_frame = (s_fetch_tuser == REC_WEIGHTS) ? s_fetch_tdata[9:8] : s_fetch_tdata[109:108];
   assign incoming_line = (s_fetch_tuser == REC_WEIGHTS) ? {s_fetch_tdata[6:0], 5'd0} : s_fetch_tdata[107:96];
+  assign weights_last_word = 12'(cfg_newest_width[11:5] * WEIGHT_WORDS) - 12'd1;
+  assign incoming_last_word = (s_fetch_tuser == REC_COLUMN) ? cfg_newest_width - 12'd1 : weights_last_word;
 
   always_ff @(posedge clk) begin
     if (s_fetch_tready) begin
@@ -119,6 +126,7 @@ module dmu_fetch
       slot_last[write_slot] <= s_fetch_tlast;
       slot_frame[write_slot] <= incoming_frame;
       slot_line[write_slot] <= incoming_line;
+      slot_last_word[write_slot] <= incoming_last_word;
     end
   end
 
@@ -257,7 +265,6 @@ module dmu_fetch
   logic        dropped;
   logic        row_write;
   logic        header_write;
-  logic [11:0] weights_last_word;
 
   assign at_last = word == last_word;
   assign early_last = checking & head_last & ~at_last;
@@ -270,7 +277,6 @@ module dmu_fetch
   assign first_good = ~first_bad & (head_user != REC_COLUMN);
   assign row_write = (head_user == REC_ROW) & ~stale & st_query_held & st_wr_ready;
   assign header_write = (head_user == REC_WEIGHTS) & ~stale & st_query_held & st_wr_ready;
-  assign weights_last_word = 12'(cfg_newest_width[11:5] * WEIGHT_WORDS) - 12'd1;
 
   always_comb begin
     pop = 1'b0;
@@ -365,7 +371,7 @@ module dmu_fetch
       word <= '0;
       record_frame <= test_frame;
       record_row <= test_line[11:5];
-      last_word <= (head_user == REC_COLUMN) ? cfg_newest_width - 12'd1 : weights_last_word;
+      last_word <= slot_last_word[read_slot];
     end else if (pop) begin
       word <= word + 12'd1;
     end
