@@ -19,7 +19,7 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
-	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check
+	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -127,6 +127,11 @@ VT_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/synth.v)
 vt-check:
 	$(PYTHON) scripts/vt_share.py --netlist $(VT_NETLIST)
 
+# RESET X
+# Control outputs known in every cycle after both resets, with every register starting unknown.
+reset-x:
+	$(CHECK_RESET_X) $(CHECK_DIR)/reset_x $(RTL_FILES)
+
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(BUILD_DIR)/placed.def
 	$(PYTHON) scripts/floorplan_check.py --def $(BUILD_DIR)/placed.def --synth $(BUILD_DIR)/synth.v \
@@ -174,6 +179,10 @@ ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(C
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
+RESET_X_RTL = $(TEST_DIR)/reset_x_rtl
+RESET_X_CASE = cp -r rtl $(RESET_X_RTL) && patch -s -p2 -d $(RESET_X_RTL) < $(CASES)/reset_x_tlast.patch \
+	&& $(CHECK_RESET_X) $(TEST_DIR)/reset_x_tlast $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES))
+
 test-checks:
 	@rm -rf $(TEST_DIR)
 	@mkdir -p $(TEST_DIR)
@@ -198,8 +207,10 @@ test-checks:
 	$(call expect_fail,vt_slvt_heavy,$(PYTHON) scripts/vt_share.py --netlist $(CASES)/vt_heavy.v,SLVT on 55.6%)
 	$(call expect_pass,floorplan_clean,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def)
 	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
+	$(call expect_pass,reset_x_clean,$(CHECK_RESET_X) $(TEST_DIR)/reset_x_clean $(RTL_FILES))
+	$(call expect_fail,reset_x_tlast,$(RESET_X_CASE),X on m_pix_tlast)
 
-own-checks: rule-check abstract-check clock-check scan-sim vt-check floorplan-check
+own-checks: rule-check abstract-check clock-check scan-sim vt-check floorplan-check reset-x
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that fails.
