@@ -38,10 +38,11 @@ Units
        rounded, stages 3 to 5
    * - ``dmu_interp``
      - bracket and fraction for six subpixels (stages 3 to 5), blend (stages
-       6 and 7), the beat's stages 3 to 7
+       6 and 7), which also adds the subpixel code and rounds to whole codes,
+       the beat's stages 3 to 7
    * - ``dmu_out``
-     - add, round and clamp into the output register (stage 8), the FIFO,
-       the master handshake, credit return
+     - clamp into the output register (stage 8), the FIFO, the master
+       handshake, credit return
    * - ``dmu_apb``
      - APB3 registers, shadow and transfer registers, commit and clear
        requests, ``irq`` (pclk)
@@ -82,7 +83,7 @@ loaded at edge t+s. No stage stalls. Every beat carries a valid bit.
    * - t+6, t+7
      - blend
    * - t+8
-     - add, round and clamp into the output register, or into the FIFO when
+     - clamp into the output register, or into the FIFO when
        the output register is still full
    * - t+9
      - first edge at which the beat can leave
@@ -137,10 +138,11 @@ valid with the beat in stage N (registered at edge t+N).
      - mac to interp
      - 12-bit plane offsets, lane l, color c, plane p at index
        (l * 3 + c) * P + p
-   * - ``s7_valid``, ``s7_pix``, ``s7_delta``, ``s7_correct``, ``s7_last``,
+   * - ``s7_valid``, ``s7_pix``, ``s7_sum``, ``s7_correct``, ``s7_last``,
        ``s7_first``
      - interp to out
-     - blended offsets (six of 12 bits) and the beat
+     - the code plus its blended offset rounded to whole codes (six signed
+       12-bit values, before the clamp), and the beat
    * - ``credit_return``
      - out to pix_in
      - registered at the east end when a beat leaves
