@@ -262,7 +262,11 @@ module dmu_tb;
   int      rec_half;
   longint  rec_assign;
   int      rec_words;
+  bit      rec_checking;                         // weights length not yet judged, also for a dropped record
   record_c held_rows[$];
+  int      record_width = -1;                    // width a record takes, when the test knows the set received last
+  longint  frame_start_edge = -NEVER;
+  longint  header_edge = -NEVER;
   longint  held_rows_accept[$];
   int      held_rows_frame[$];
 
@@ -574,6 +578,11 @@ module dmu_tb;
           load_beat(item, now);
         else if (rec_kind == 2 && !rec_discard)
           weights_beat(item, now);
+        else if (rec_kind == 2 && rec_checking && (rec_beats == rec_expected || item.last)) begin
+          if (rec_beats != rec_expected || !item.last)
+            note_flag(MALFORMED, 1'b1);
+          rec_checking = 1'b0;
+        end
       end
       if (item.last) begin
         if (rec_kind == 0)
@@ -604,7 +613,9 @@ module dmu_tb;
 
     function void weights_start(fetch_item_t item, longint now);
       int frame;
-      rec_expected = 1 + (sets.size() > 0 ? sets[sets.size() - 1].width : 0) / 32 * WEIGHT_WORDS;
+      rec_expected = 1 + (record_width >= 0 ? record_width : sets.size() > 0 ? sets[sets.size() - 1].width : 0) / 32 * WEIGHT_WORDS;
+      header_edge = now;
+      rec_checking = 1'b1;
       frame = record_frame(item.record.frame_number, 32 * item.record.target);
       if (frame < 0) begin
         drop_record($sformatf("weights of frame number %0d block row %0d", item.record.frame_number, item.record.target));
@@ -644,11 +655,13 @@ module dmu_tb;
             half_weights_unc[rec_half] = uncertainty;
           end
           rec_discard = 1'b1;
+          rec_checking = 1'b0;
         end else if (item.last) begin
           note_flag(MALFORMED, 1'b1);
           if (!rec_held)
             half_weights_state[rec_half] = 3;
           rec_discard = 1'b1;
+          rec_checking = 1'b0;
         end
       end
     endfunction
@@ -658,7 +671,7 @@ module dmu_tb;
       load_open = 1'b1;
       load_quiet = 1'b0;
       load_basis = rec.basis;
-      load_expected = sets.size() > 0 ? sets[sets.size() - 1].width : 0;
+      load_expected = record_width >= 0 ? record_width : sets.size() > 0 ? sets[sets.size() - 1].width : 0;
       load_beats = 0;
       load_bad = 1'b0;
       load_first = now;
@@ -1039,6 +1052,7 @@ module dmu_tb;
         int next_frame;
         int next_row;
         cut = seen_tuser && frame_now != null && next_line < frame_height;
+        frame_start_edge = now;
         blocked = !after_last || cut;
         frame = new;
         frame.index = frame_index + 1;
@@ -1645,6 +1659,17 @@ module dmu_tb;
       report_throughput("throughput_hhl_mpix_s", 1800.0);
       sink_mode = 0;
       check_status("high-high-low sink");
+
+      // Row bases that arrive in the middle of the line before theirs, at every phase of its blocks
+      for (int y = 33; y < 64 + loop_offset; y++)
+        skip_row[3 * 4096 + y] = 1;
+      push_frame(64, 128);
+      for (int y = 33; y < 64 + loop_offset; y++) begin
+        wait_input_line(3, y - 1, 20000);
+        void'(send_row(3, y, null, cycle + 3 * (y - 33) + 5));
+      end
+      drain(20000);
+      check_status("row bases within the line before");
     endtask
 
     // LATENESS
@@ -2287,6 +2312,30 @@ module dmu_tb;
       push_frame(64, 16);
       drain(8000);
       check_status("long core reset");
+
+      // FIRST FRAME AFTER A CORE RESET
+      // Beats before the first frame start keep the resent set's copy free, so a second set waits behind them.
+      // The weights header comes after the frame start and before the last of those beats is offered.
+      software_on = 0;
+      core_reset(24);
+      wait_valid();
+      program_set(1, 64, 64);
+      commit(0);
+      begin
+        longint start;
+        start = cycle + 40;
+        record_width = 32;
+        push_line(16, 0, start);
+        push_frame(64, 16, start + 16);
+        void'(send_weights(2, 0, 32, start + 20));
+        wait_fetch_idle(1000);
+        record_width = -1;
+        if (header_edge - frame_start_edge < 1 || header_edge - frame_start_edge > 5)
+          fail($sformatf("weights header accepted %0d cycles after the frame start", header_edge - frame_start_edge));
+      end
+      wait_not_busy();
+      drain(8000);
+      check_status("record length in the first frame after a core reset");
     endtask
 
     // RESETS AGAINST TRANSFERS
