@@ -189,7 +189,6 @@ module dmu_fetch
     return result;
   endfunction
 
-  stale_case_t          incoming_stale;
   stale_case_t [1:0]    held_stale;
   stale_case_t [1:0]    slot_stale;
   logic [1:0]           record_frame_next;
@@ -200,25 +199,89 @@ module dmu_fetch
   logic [11:0]          test_line;
   logic                 stale;
 
-  // Both readings of an incoming beat are tested, so its type comes last
-  stale_case_t          incoming_row_stale;
-  stale_case_t          incoming_header_stale;
+  // Line compare as a two-level group tree, which keeps the late beat's
+  // bits to a few gates, where a plain compare maps to a ripple chain.
+  function automatic logic [1:0] line_compare(input logic [11:0] line, input logic [11:0] next_line);
+    logic [11:0] below;
+    logic [11:0] same;
+    logic [2:0]  group_below;
+    logic [2:0]  group_same;
+    below = ~line & next_line;
+    same = ~(line ^ next_line);
+    for (int g = 0; g < 3; g++) begin
+      group_below[g] = below[4*g+3] | (same[4*g+3] & below[4*g+2]) | (same[4*g+3] & same[4*g+2] & below[4*g+1]) | (same[4*g+3] & same[4*g+2] & same[4*g+1] & below[4*g]);
+      group_same[g] = &same[4*g +: 4];
+    end
+    line_compare[1] = group_below[2] | (group_same[2] & group_below[1]) | (group_same[2] & group_same[1] & group_below[0]);
+    line_compare[0] = &group_same;
+  endfunction
 
-  assign incoming_row_stale = stale_cases(s_fetch_tdata[109:108], s_fetch_tdata[107:96], pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
-  assign incoming_header_stale = stale_cases(s_fetch_tdata[9:8], {s_fetch_tdata[6:0], 5'd0}, pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
-  assign incoming_stale = (s_fetch_tuser == REC_WEIGHTS) ? incoming_header_stale : incoming_row_stale;
+  // INCOMING BEAT TEST
+  // The beat arrives late in the cycle, so only its line compares sit in
+  // front of the final and-or. Type, frame relation and slot selects are
+  // folded into the terms beside them.
+  logic        incoming_header;
+  logic        row_earlier;
+  logic        row_equal;
+  logic        row_zero;
+  logic        row_same;
+  logic        row_following;
+  logic        row_second;
+  logic        header_earlier;
+  logic        header_equal;
+  logic        header_zero;
+  logic        header_same;
+  logic        header_following;
+  logic        header_second;
+
+  assign incoming_header = s_fetch_tuser == REC_WEIGHTS;
+  assign {row_earlier, row_equal} = line_compare(s_fetch_tdata[107:96], pos_next_line);
+  assign row_zero = s_fetch_tdata[107:96] == '0;
+  assign row_same = s_fetch_tdata[109:108] == pos_frame;
+  assign row_following = s_fetch_tdata[109:108] == frame_following;
+  assign row_second = s_fetch_tdata[109:108] == frame_second;
+  assign {header_earlier, header_equal} = line_compare({s_fetch_tdata[6:0], 5'd0}, pos_next_line);
+  assign header_zero = s_fetch_tdata[6:0] == '0;
+  assign header_same = s_fetch_tdata[9:8] == pos_frame;
+  assign header_following = s_fetch_tdata[9:8] == frame_following;
+  assign header_second = s_fetch_tdata[9:8] == frame_second;
+
   assign record_frame_next = (state == STATE_IDLE) ? test_frame : record_frame;
   assign record_row_next = (state == STATE_IDLE) ? test_line[11:5] : record_row;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot_test
+    logic        write;
+    logic        header_compare;           // beat takes a line compare
+    logic        row_compare;
+    logic        header_start;             // beat takes the zero test
+    logic        row_start;
+    stale_case_t fixed;                    // all that needs no line compare
+
+    assign write = s_fetch_tready & (write_slot == 1'(i));
+    assign header_compare = write & incoming_header & header_same;
+    assign row_compare = write & ~incoming_header & row_same;
+    assign header_start = write & incoming_header & header_following;
+    assign row_start = write & ~incoming_header & row_following;
     assign held_stale[i] = stale_cases(slot_frame[i], slot_line[i], pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
 
-    always_ff @(posedge clk) begin
-      if (s_fetch_tready & (write_slot == 1'(i))) begin
-        slot_stale[i] <= incoming_stale;
+    always_comb begin
+      if (!write) begin
+        fixed = held_stale[i];
+      end else if (incoming_header) begin
+        fixed.none = ~header_same & ~header_following;
+        fixed.line_start = ~header_same & ~header_following;
+        fixed.frame_start = ~header_following & ~header_second;
       end else begin
-        slot_stale[i] <= held_stale[i];
+        fixed.none = ~row_same & ~row_following;
+        fixed.line_start = ~row_same & ~row_following;
+        fixed.frame_start = ~row_following & ~row_second;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_stale[i].none <= fixed.none | (header_compare & header_earlier) | (row_compare & row_earlier);
+      slot_stale[i].line_start <= fixed.line_start | (header_compare & header_earlier) | (row_compare & row_earlier) | (header_compare & ~next_line_last & header_equal) | (row_compare & ~next_line_last & row_equal);
+      slot_stale[i].frame_start <= fixed.frame_start | (header_start & header_zero) | (row_start & row_zero);
     end
   end
 
