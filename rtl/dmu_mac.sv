@@ -92,35 +92,48 @@ module dmu_mac
   end
 
   // HALF SUMS
-  // The rounding constant 64 rides with the low sum.
+  // The rounding constant 64 rides with the low sum. The high sum is kept in
+  // carry-save form (two 3:2 levels) and resolved with the low sum in stage 5.
   logic [SUMS-1:0][15:0] s4_low;
-  logic [SUMS-1:0][15:0] s4_high;
+  logic [SUMS-1:0][15:0] s4_high_sum;
+  logic [SUMS-1:0][15:0] s4_high_carry;
 
   for (genvar sum = 0; sum < SUMS; sum++) begin : g_sum
     logic signed [15:0] low_total;
-    logic signed [15:0] high_total;
+    logic [RANKS-1:0][15:0] high_term;
+    logic [15:0] first_sum;
+    logic [15:0] first_carry;
+    logic [15:0] second_sum;
+    logic [15:0] second_carry;
 
     always_comb begin
       low_total = 16'sd64;
-      high_total = '0;
       for (int rank = 0; rank < RANKS; rank++) begin
         low_total = low_total + 16'($signed(s3_low[sum][rank]));
-        high_total = high_total + 16'($signed(s3_high[sum][rank]));
+        high_term[rank] = 16'($signed(s3_high[sum][rank]));
       end
     end
 
+    assign first_sum = high_term[0] ^ high_term[1] ^ high_term[2];
+    assign first_carry = {(high_term[0][14:0] & high_term[1][14:0]) | (high_term[0][14:0] & high_term[2][14:0]) | (high_term[1][14:0] & high_term[2][14:0]), 1'b0};
+    assign second_sum = first_sum ^ first_carry ^ high_term[3];
+    assign second_carry = {(first_sum[14:0] & first_carry[14:0]) | (first_sum[14:0] & high_term[3][14:0]) | (first_carry[14:0] & high_term[3][14:0]), 1'b0};
+
     always_ff @(posedge mac_clk) begin
       s4_low[sum] <= low_total;
-      s4_high[sum] <= high_total;
+      s4_high_sum[sum] <= second_sum;
+      s4_high_carry[sum] <= second_carry;
     end
 
     // ROUND AND SATURATE
     // The low sum's bits 3:0 carry nothing into bit 4, so the full sum is taken from bit 4 up.
-    logic signed [16:0] upper;
+    // Both sums are bounded well inside 16 bits, so the total wraps at 16 bits exactly like
+    // the carry-save pair and is then sign-extended.
+    logic signed [15:0] upper;
     logic signed [13:0] shifted;
     logic [11:0] offset;
 
-    assign upper = 17'($signed(s4_high[sum])) + 17'($signed(s4_low[sum][15:4]));
+    assign upper = $signed(s4_high_sum[sum] + s4_high_carry[sum] + 16'($signed(s4_low[sum][15:4])));
     assign shifted = 14'(upper >>> 3);
 
     always_comb begin
