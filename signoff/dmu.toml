@@ -29,3 +29,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; functional mode holds scan_en low"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_pix_tdata[30]", "s_pix_tdata[31]", "s_pix_tdata[62]", "s_pix_tdata[63]"]
+reason = "no register has fields above bit 15, and the spare bits of each input pixel are ignored by the interface specification"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.commit_req", "u_apb.clear_req", "u_cdc.commit_ack", "u_cdc.clear_ack", "u_cdc.cfg_valid", "u_cdc.core_flags", "u_cdc.drop_gray", "u_cdc.core_up", "u_fetch.loaded"]
+reason = "four-phase request and acknowledge levels, sticky flag levels, the Gray-coded drop count and status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.xfer_enable", "u_apb.xfer_width", "u_apb.xfer_height", "u_apb.xfer_level", "u_apb.xfer_recip"]
+reason = "the held transfer register, taken by the core only while the synchronized commit request is high and not yet acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.clear_mask"]
+reason = "the held clear mask, taken by the core only while the synchronized clear request is high and not yet acknowledged"
