@@ -189,7 +189,8 @@ equal its input codes, with the same latency.
   previous frame had started (a frame cut short). The coefficient unit has
   then prepared another line.
 * A parity error was found in the column-basis word of either of its pixels.
-  This also sets ``STATUS.PARITY``.
+  This also sets ``STATUS.PARITY`` when the beat would otherwise have been
+  corrected.
 
 Latency and flow control
 ------------------------
@@ -260,7 +261,9 @@ record the first line (32n) of its block row. A named line of the current frame
 that has started, or any line of the previous frame, makes the record stale. It
 is dropped whole and counted in ``DROP_COUNT``. A line of the current frame that
 has not started, or of the next frame, makes the record current. A record of
-frame F+2 (modulo 4) is dropped and counted too.
+frame F+2 (modulo 4) is dropped and counted too. A record accepted at the same
+edge as a line or frame start is judged against the position after that
+start.
 
 Checks. A record whose ``tlast`` comes on any beat other than its expected last
 beat is malformed and sets ``STATUS.MALFORMED``. Its beats up to ``tlast`` are
@@ -332,7 +335,9 @@ row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
 its weights were the later or incomplete (both when both are missing, or
 when both were completed at the same edge). When the line before started less
 than 9 cycles earlier and both inputs were already written, both flags are
-set. That needs a line shorter than 16 beats. Lines
+set. That needs a line shorter than 16 beats. After a line before of fewer than
+16 beats, a line may also be corrected with an input written one cycle later
+than the rule above gives. Lines
 that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
 not loaded or being loaded, at or beyond ``HEIGHT``, before the first frame
 start after a core reset, or line 0 of a frame cut short) set no flag.
@@ -485,7 +490,9 @@ with the reset, and no transfer is accepted after edge e+2 until the reset has
 ended.
 
 Until the first frame start after a core reset, the frame in progress counts
-as frame 3 with all its lines started, and its width and height as 0.
+as frame 3 with all its lines started, and its width and height as 0. Beats
+accepted in that time start no line, so they never make line 0 of the first
+frame late.
 
 After a core reset alone, the APB side sees ``CORE_UP`` fall and rise, and then
 sends the last committed configuration again by itself, if one was committed
