@@ -1,0 +1,62 @@
+# Sylvanite-DMU
+
+Sylvanite-DMU is the low-rank demura engine of an XR headset's display
+pipeline. It corrects 10-bit RGB pixels two at a time on 64-bit AXI4-Stream,
+adding to each subpixel an offset rebuilt from a rank-4 model of the panel at
+five calibration gray planes and blended between the two planes that bracket
+its code. The model arrives on a 128-bit fetch stream, and software sets it up
+over APB3. The block is one flat level, `dmu`, on ASAP7 at 1.4 GHz with 20 SRAMs
+of 256 x 128 bits.
+
+<img src="runs/r02_layout.png" width="320" alt="routed layout of dmu">
+
+**Status: not signed off.** The last full sign-off run ended SIGNOFF FAIL on
+the items listed in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup slack +6.2 ps | run 2, 0e803f0 |
+| hold at FF and SS, both modes | 0 ps or more | func +10.6 ps, shift -4.2 ps (open) | run 2, 0e803f0 |
+| skew within `clk` | 60 ps | 23.6 ps | run 2, 0e803f0 |
+| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | bench, run 2 |
+| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | bench, run 2 |
+| pixel in to pixel out | 11 cycles at most | 8 cycles | bench, run 2 |
+| outline | 1.2:1 at 66% | 1.201:1, 66.05% | run 2, 0e803f0 |
+| static IR drop per rail | 2% | 0.42% | run 2, 0e803f0 |
+| SLVT share | 35% of cells at most | 24.9% | flow check |
+| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | run 2, 0e803f0 |
+| router violations, DRC | 0, 0 | 0, 3 markers (open) | run 2, 0e803f0 |
+| coverage, lines and branches | 90% | 99.5%, 98.3% | run 2, 0e803f0 |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the sign-off command's lock, design, bench, coverage and
+mutant checks, the project's own checks on their planted faults, the flow at
+full size through detailed routing, the early sign-off on the placed design,
+the floorplan and scan target check, the layout health check, equivalence of
+the last netlist with the RTL and the rule check.
+
+`make signoff` rebuilds the block from a clean checkout to GDS and hand-off
+views and runs the whole sign-off and the project's own checks. `make handoff`
+builds the GDS, LEF, Liberty, netlist, SPEF and SDC alone.
+
+The project needs the machine's `signoff` command, which is the sign-off, and
+the synthesis, layout, simulation and equivalence programs named in
+`tools/README.rst`, with the ASAP7 platform of the installed flow scripts.
+
+## Contents
+
+| folder | what |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking bench, its reference model and simulation models |
+| `constraints/` | constraints by mode (`func`, `shift`) |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and final stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | interface specification, design plan, design review, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names a particular program |
