@@ -78,8 +78,14 @@ module dmu_fetch
   logic              push;
   logic              pop;
 
+  logic [1:0]        skid_count_kept;
+  logic [1:0]        skid_count_popped;
+
+  // Both counts are ready before pop, which only selects between them.
   assign push = s_fetch_tvalid & s_fetch_tready;
-  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  assign skid_count_kept = skid_count + 2'(push);
+  assign skid_count_popped = skid_count_kept - 2'd1;
+  assign skid_count_next = pop ? skid_count_popped : skid_count_kept;
 
   // Both slots stay full unless the head pops, which keeps pop at the last gate
   // before the tready register.
@@ -312,8 +318,11 @@ module dmu_fetch
     end
   end
 
-  assign st_query_frame = test_frame;
-  assign st_query_block_row = test_line[11:5];
+  // The store is asked about the head slot in every state, since only the
+  // first beat of a record waits for its answer. This keeps the state out of
+  // the path from the query to pop.
+  assign st_query_frame = slot_frame[read_slot];
+  assign st_query_block_row = slot_line[read_slot][11:5];
 
   // BEAT DECISION
   logic        at_last;
