@@ -31,6 +31,8 @@ module dmu_colbasis
   localparam int BASIS_BITS = TERMS * 10;
   localparam int PARITY_BITS = 8;
   localparam int PARITY_SPAN = BASIS_BITS / PARITY_BITS;
+  localparam int PARTS = 4;                             // partial parities per span
+  localparam int PART_BITS = (PARITY_SPAN + 1) / PARTS;
 
   // RESET
   logic reset_n;
@@ -71,17 +73,18 @@ module dmu_colbasis
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       localparam int GROUP = l * (BANKS / GROUP_BANKS) + b / GROUP_BANKS;
 
-      logic                   read_now;
-      logic                   write_now;
-      logic                   access;
-      logic [7:0]             addr;
-      logic [127:0]           rdata;
-      logic                   read_done;
-      logic [PARITY_BITS-1:0] span_even;
-      logic [BASIS_BITS-1:0]  word;
-      logic [PARITY_BITS-1:0] word_even;
-      logic                   bank_hit;
-      logic                   bank_selected;
+      logic                              read_now;
+      logic                              write_now;
+      logic                              access;
+      logic [7:0]                        addr;
+      logic [127:0]                      rdata;
+      logic                              read_done;
+      logic [PARITY_BITS-1:0][PARTS-1:0] span_part;
+      logic [BASIS_BITS-1:0]             word;
+      logic [PARITY_BITS-1:0][PARTS-1:0] word_part;
+      logic [PARITY_BITS-1:0]            word_even;
+      logic                              bank_hit;
+      logic                              bank_selected;
 
       assign read_now = read_enable & (pair_count[GROUP][10:8] == 3'(b));
       assign write_now = wr_valid & (wr_column[0] == 1'(l)) & (wr_column[11:9] == 3'(b));
@@ -99,10 +102,19 @@ module dmu_colbasis
       );
 
       // read capture
-      // Each parity span is reduced before the capture and the eight results are
-      // combined after it, which keeps the SRAM's late data to a short path.
+      // Each parity span is split into four parts of four bits, and only the
+      // parts are reduced before the capture. Two gate levels behind the SRAM
+      // pins leave no room for a weak three-input cell on the long wire there.
       for (genvar j = 0; j < PARITY_BITS; j++) begin : g_span
-        assign span_even[j] = ~^{rdata[BASIS_BITS + j], rdata[PARITY_SPAN * j +: PARITY_SPAN]};
+        logic [PARITY_SPAN:0] span_bits;
+
+        assign span_bits = {rdata[BASIS_BITS + j], rdata[PARITY_SPAN * j +: PARITY_SPAN]};
+
+        for (genvar k = 0; k < PARTS; k++) begin : g_part
+          assign span_part[j][k] = ^span_bits[PART_BITS * k +: PART_BITS];
+        end
+
+        assign word_even[j] = ~^word_part[j];
       end
 
       always_ff @(posedge clk) begin
@@ -116,7 +128,7 @@ module dmu_colbasis
       always_ff @(posedge clk) begin
         if (read_done) begin
           word <= rdata[BASIS_BITS-1:0];
-          word_even <= span_even;
+          word_part <= span_part;
         end
       end
 
