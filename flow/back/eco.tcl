@@ -27,7 +27,8 @@ if {$setup_before < 0 || $hold_before < 0} {
   check_placement
   global_route -end_incremental
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+# No wire on M1, as in the route stage.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64
 
 extract_parasitics -ext_model_file $rules -for_timing

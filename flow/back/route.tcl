@@ -38,7 +38,9 @@ if {$antenna_count > 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+# The router draws no wire on M1. One across a cell's pin widens the M1 over the cell's
+# own V0, which the deck forbids (V0.M1.AUX.3).
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 save_stage route
 write_def $build_dir/route.def
