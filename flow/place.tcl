@@ -27,8 +27,11 @@ write_db $build_dir/place_global.odb
 
 # REPAIR
 # Setup is repaired on the placement too, so that the tree starts from paths that are
-# already short where sizing and buffering can make them so.
+# already short where sizing and buffering can make them so. Every switching port gets
+# a buffer first. Both direction flags are given, since without them the ports whose
+# delay and driver the constraints give are left bare.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx6f_ASAP7_75t_L
 repair_design
 repair_timing -setup
 write_db $build_dir/place_repair.odb

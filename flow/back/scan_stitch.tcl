@@ -281,5 +281,14 @@ while {[llength $loads] > $scan_en_fanout} {
 }
 utl::info FLW 115 "scan_en tree: $buffers buffers on $level levels"
 
+# SCAN OUTPUT BUFFERS
+# The functional mode makes the scan outputs constant, so the port buffering of the
+# placement passes them by. Each gets its own buffer here, kept from the repairs.
+for {set c 0} {$c < $chain_count} {incr c} {
+  set out_buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets -of_objects [get_ports "scan_out\[$c\]"]] \
+    -buffer_name scan_out_buf_$c -net_name scan_out_$c]
+  set_dont_touch $out_buffer
+}
+
 # New gates and buffers join the supplies by the rules of the power grid.
 global_connect
