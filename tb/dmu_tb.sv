@@ -104,52 +104,52 @@ module dmu_tb;
 
   // BENCH DATA
   class config_c;
-    bit      enable;
-    int      width;
-    int      height;
-    levels_t level;
-    recips_t recip;
-    longint  committed;                          // clk cycle of the COMMIT write
+    bit      enable = 0;
+    int      width = 0;
+    int      height = 0;
+    levels_t level = '{default: 0};
+    recips_t recip = '{default: 0};
+    longint  committed = 0;                      // clk cycle of the COMMIT write
     longint  received = NEVER;                   // clk cycle by which the core holds it
-    bit      maybe_lost;                         // its transfer may have been cut by an APB reset
+    bit      maybe_lost = 0;                     // its transfer may have been cut by an APB reset
     longint  taken = NEVER;                      // start of the first frame that used it
   endclass
 
   class basis_c;
-    int width;
+    int width = 0;
     int value[];                                 // column * TERMS + e
     bit bad[];
   endclass
 
   class weights_c;
-    int blocks;
+    int blocks = 0;
     int value[];                                 // block * COEFS + i
   endclass
 
   class row_c;
-    terms_t value;
+    terms_t value = '{default: 0};
   endclass
 
   class record_c;
-    int       kind;
-    int       frame_number;
-    int       target;                            // line of a row basis, block row of weights
+    int       kind = 0;
+    int       frame_number = 0;
+    int       target = 0;                        // line of a row basis, block row of weights
     row_c     row;
     weights_c weights;
     basis_c   basis;
   endclass
 
   class frame_c;
-    int     index;
-    longint start;
+    int     index = 0;
+    longint start = 0;
     int     sets[$];                             // configuration candidates
   endclass
 
   class line_c;
     frame_c   frame;
-    int       number;
-    longint   start;
-    bit       counted;                           // tuser seen since the core reset
+    int       number = 0;
+    longint   start = 0;
+    bit       counted = 0;                       // tuser seen since the core reset
     weights_c weights;
     int       cand_set[$];
     bit       cand_correct[$];
@@ -159,27 +159,27 @@ module dmu_tb;
   endclass
 
   typedef struct {
-    logic [63:0] data;
-    bit          last;
-    bit          user;
-    longint      not_before;                     // earliest accepting edge
+    logic [63:0] data = '0;
+    bit          last = 0;
+    bit          user = 0;
+    longint      not_before = 0;                 // earliest accepting edge
   } pix_item_t;
 
   typedef struct {
-    logic [127:0] data;
-    logic [1:0]   user;
-    bit           last;
-    longint       not_before;
+    logic [127:0] data = '0;
+    logic [1:0]   user = '0;
+    bit           last = 0;
+    longint       not_before = 0;
     record_c      record;
   } fetch_item_t;
 
   typedef struct {
-    logic [63:0] data;
-    bit          last;
-    bit          user;
-    longint      accept;
+    logic [63:0] data = '0;
+    bit          last = 0;
+    bit          user = 0;
+    longint      accept = 0;
     line_c       line;
-    int          beat;
+    int          beat = 0;
   } expect_t;
 
   // RUN STATE
@@ -204,21 +204,21 @@ module dmu_tb;
   expect_t expect_queue[$];
   longint  offered_at = -1;                      // edge at which the head beat was first offered
   bit      out_shown = 1'b0;
-  logic [63:0] out_data_prev;
-  bit      out_last_prev;
-  bit      out_user_prev;
+  logic [63:0] out_data_prev = '0;
+  bit      out_last_prev = 0;
+  bit      out_user_prev = 0;
   longint  prev_leave = -1;
   longint  first_leave = -1;
   longint  last_leave = -1;
   longint  beats_out = 0;
   int      worst_latency = 0;
-  longint  ready_low_count[65536];               // cumulative count of edges with m_pix_tready low
+  longint  ready_low_count[65536] = '{default: 0}; // cumulative count of edges with m_pix_tready low
   longint  lows_total = 0;
 
   // CREDITS
   bit      credit_check = 1'b0;                  // set while no reset or commit can interfere
-  longint  accepted_count[65536];                // cumulative beats accepted by each edge
-  longint  left_count[65536];                    // cumulative beats that left by each edge
+  longint  accepted_count[65536] = '{default: 0}; // cumulative beats accepted by each edge
+  longint  left_count[65536] = '{default: 0};    // cumulative beats that left by each edge
   longint  accepted_total = 0;
   longint  edges_held = 0;                       // s_pix_tvalid high with s_pix_tready low
   longint  edges_idle = 0;                       // s_pix_tvalid low
@@ -226,43 +226,43 @@ module dmu_tb;
   longint  left_total = 0;
 
   // CORE MODEL: FRAMES AND LINES
-  bit     seen_tuser;
-  int     frame_index;                           // -1 before the first frame start
+  bit     seen_tuser = 0;
+  int     frame_index = -1;                      // -1 before the first frame start
   frame_c frame_now;
-  int     frame_height;
-  int     next_line;
-  bit     after_last;
+  int     frame_height = 0;
+  int     next_line = 0;
+  bit     after_last = 1;
   line_c  line_now;
-  int     beat_in_line;
-  longint prev_line_start;
+  int     beat_in_line = 0;
+  longint prev_line_start = -NEVER;
   longint beats_in = 0;
 
   // CORE MODEL: STORE
-  int       half_frame[2];
-  int       half_row[2];
+  int       half_frame[2] = '{default: 0};
+  int       half_row[2] = '{default: 0};
   weights_c half_weights[2];
-  int       half_weights_state[2];               // 0 empty, 1 writing, 2 complete, 3 incomplete
-  longint   half_weights_time[2];
-  int       half_weights_unc[2];
-  bit       half_row_valid[2][32];
-  longint   half_row_time[2][32];
-  int       half_row_unc[2][32];
+  int       half_weights_state[2] = '{default: 0}; // 0 empty, 1 writing, 2 complete, 3 incomplete
+  longint   half_weights_time[2] = '{default: 0};
+  int       half_weights_unc[2] = '{default: 0};
+  bit       half_row_valid[2][32] = '{default: '{default: 0}};
+  longint   half_row_time[2][32] = '{default: '{default: 0}};
+  int       half_row_unc[2][32] = '{default: '{default: 0}};
   row_c     half_row_data[2][32];
   row_c     half_row_old[2][32];
 
   // CORE MODEL: RECORD TRACKER
-  bit      rec_open;
-  int      rec_kind;
-  int      rec_beats;
-  int      rec_expected;
-  bit      rec_discard;
+  bit      rec_open = 0;
+  int      rec_kind = 0;
+  int      rec_beats = 0;
+  int      rec_expected = 0;
+  bit      rec_discard = 0;
   record_c rec;
-  int      rec_frame;                            // absolute frame of weights in progress
-  bit      rec_held;
-  int      rec_half;
-  longint  rec_assign;
-  int      rec_words;
-  bit      rec_checking;                         // weights length not yet judged, also for a dropped record
+  int      rec_frame = 0;                        // absolute frame of weights in progress
+  bit      rec_held = 0;
+  int      rec_half = 0;
+  longint  rec_assign = 0;
+  int      rec_words = 0;
+  bit      rec_checking = 0;                     // weights length not yet judged, also for a dropped record
   record_c held_rows[$];
   int      record_width = -1;                    // width a record takes, when the test knows the set received last
   longint  frame_start_edge = -NEVER;
@@ -271,18 +271,18 @@ module dmu_tb;
   int      held_rows_frame[$];
 
   // CORE MODEL: COLUMN BASIS
-  bit      loaded;
+  bit      loaded = 0;
   basis_c  basis_now;
-  bit      load_open;                            // record accepted and not ended
+  bit      load_open = 0;                        // record accepted and not ended
   basis_c  load_basis;
-  int      load_expected;
-  int      load_beats;
-  bit      load_bad;
-  longint  load_first;
+  int      load_expected = 0;
+  int      load_beats = 0;
+  bit      load_bad = 0;
+  longint  load_first = NEVER;
   longint  load_end = -NEVER;
   basis_c  load_prior;                           // basis before the load, or null
-  int      load_hyp_state[3];                    // 0 waits for its edge, 1 waits for tlast, 2 begun
-  longint  load_hyp_begin[3];
+  int      load_hyp_state[3] = '{default: 0};    // 0 waits for its edge, 1 waits for tlast, 2 begun
+  longint  load_hyp_begin[3] = '{default: 0};
   bit      load_quiet = 1'b1;
 
   // CORE MODEL: CONFIGURATION, FLAGS, COUNTS
@@ -293,15 +293,16 @@ module dmu_tb;
   bit      first_beat_after_reset = 1'b1;
   bit [4:0] flag_must = '0;
   bit [4:0] flag_may = '0;
-  longint  flag_time[5];
+  longint  flag_time[5] = '{default: 0};
   int      drop_count = 0;
   int      contention = 16;                      // cycles a store write may wait behind reads
 
   // RESETS
-  bit      rst_prev = 1'b0;
+  // Both resets start low, so the first edge counts as the first low sample and power-on settles like any reset
+  bit      rst_prev = 1'b1;
   longint  core_reset_edge = -NEVER;
   longint  core_release_edge = NEVER;
-  bit      preset_prev = 1'b0;
+  bit      preset_prev = 1'b1;
   longint  apb_reset_edge = -NEVER;
   longint  apb_release_edge = NEVER;
 
@@ -313,7 +314,6 @@ module dmu_tb;
   logic [31:0] shadow_recip[PLANES-1] = '{default: 0};
   logic [31:0] shadow_irq_enable = 0;
   bit          apb_committed_any = 1'b0;
-  longint      apb_done_cycle;
 
   // SOFTWARE
   bit      software_on = 1'b0;
@@ -332,11 +332,11 @@ module dmu_tb;
   // One process drives every access, so each call site stays small
   bit          apb_request = 0;
   bit          apb_answer = 0;
-  bit          apb_request_write;
-  logic [11:0] apb_request_address;
-  logic [31:0] apb_request_data;
-  logic [31:0] apb_answer_data;
-  bit          apb_answer_error;
+  bit          apb_request_write = 0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  logic [31:0] apb_answer_data = '0;
+  bit          apb_answer_error = 0;
 
   // BENCH PROCEDURES
   class bench_c;
@@ -366,7 +366,7 @@ module dmu_tb;
 
     // RANDOM DATA
     function int random_signed(int bits);
-      int half;
+      int half = 0;
       half = 1 << (bits - 1);
       if (value_scale == 1)
         half = half / 4;
@@ -403,7 +403,7 @@ module dmu_tb;
     endfunction
 
     function logic [63:0] random_pixels();
-      logic [63:0] data;
+      logic [63:0] data = '0;
       data = {$urandom, $urandom};
       // Codes near both ends exercise the clamp and the outer planes
       if ($urandom_range(7) == 0)
@@ -414,7 +414,7 @@ module dmu_tb;
 
     // CONFIGURATION CANDIDATES
     function void frame_sets(frame_c frame, longint start);
-      int known;
+      int known = 0;
       known = active_set;
       for (int j = 0; j < sets.size() + loop_offset; j++)
         if (sets[j].received < start && j > known)
@@ -470,7 +470,7 @@ module dmu_tb;
     endfunction
 
     function void write_row(int h, int line, row_c row, longint time_written, int uncertainty);
-      int slot;
+      int slot = 0;
       slot = line % 32;
       half_row_old[h][slot] = half_row_valid[h][slot] ? half_row_data[h][slot] : null;
       half_row_valid[h][slot] = 1'b1;
@@ -537,7 +537,7 @@ module dmu_tb;
 
     // Absolute frame of a record, or -1 when it is stale
     function int record_frame(int number, int line);
-      int current;
+      int current = 0;
       current = (frame_index + 4) % 4;
       if (number == (current + 1) % 4)
         return frame_index + 1;
@@ -592,8 +592,8 @@ module dmu_tb;
     endfunction
 
     function void row_record(fetch_item_t item, longint now);
-      int frame;
-      int h;
+      int frame = 0;
+      int h = 0;
       frame = record_frame(item.record.frame_number, item.record.target);
       if (frame < 0) begin
         drop_record($sformatf("row basis of frame number %0d line %0d", item.record.frame_number, item.record.target));
@@ -612,7 +612,7 @@ module dmu_tb;
     endfunction
 
     function void weights_start(fetch_item_t item, longint now);
-      int frame;
+      int frame = 0;
       rec_expected = 1 + (record_width >= 0 ? record_width : sets.size() > 0 ? sets[sets.size() - 1].width : 0) / 32 * WEIGHT_WORDS;
       header_edge = now;
       rec_checking = 1'b1;
@@ -634,8 +634,8 @@ module dmu_tb;
     endfunction
 
     function void weights_beat(fetch_item_t item, longint now);
-      longint written;
-      int uncertainty;
+      longint written = 0;
+      int uncertainty = 0;
       if (rec_held) begin
         // A data beat may sit in the skid buffer ahead of the half
         written = now + 2;
@@ -728,7 +728,7 @@ module dmu_tb;
 
     // 0 not affected, 1 uncorrected, 2 either; basis is what a corrected line reads
     function int load_effect(longint start, output basis_c basis);
-      int hits;
+      int hits = 0;
       basis = loaded ? basis_now : null;
       if (load_first == NEVER || (load_end != NEVER && start > load_end + 2))
         return basis == null ? 1 : 0;
@@ -752,13 +752,13 @@ module dmu_tb;
     function int readiness(int frame, int line, longint start, output bit row_must, output bit row_may,
                                      output bit weights_must, output bit weights_may, output row_c row, output row_c row_old,
                                      output weights_c weights);
-      int h;
-      bit row_ok;
-      bit weights_ok;
-      longint tr;
-      longint tw;
-      longint early;
-      longint late;
+      int h = 0;
+      bit row_ok = 0;
+      bit weights_ok = 0;
+      longint tr = 0;
+      longint tw = 0;
+      longint early = 0;
+      longint late = 0;
       row_must = 0;
       row_may = 0;
       weights_must = 0;
@@ -819,14 +819,14 @@ module dmu_tb;
       row_c row;
       row_c row_old;
       weights_c weights;
-      int load;
-      int ready;
-      bit row_must;
-      bit row_may;
-      bit weights_must;
-      bit weights_may;
-      bit all_plain;
-      bit any_plain;
+      int load = 0;
+      int ready = 0;
+      bit row_must = 0;
+      bit row_may = 0;
+      bit weights_must = 0;
+      bit weights_may = 0;
+      bit all_plain = 0;
+      bit any_plain = 0;
       line = new;
       line.frame = frame_now;
       line.number = next_line;
@@ -843,7 +843,7 @@ module dmu_tb;
       any_plain = 0;
       foreach (frame_now.sets[i]) begin
         config_c set;
-        bit plain;
+        bit plain = 0;
         set = sets[frame_now.sets[i]];
         plain = set.enable && next_line < set.height && !blocked;
         if (plain) any_plain = 1; else all_plain = 0;
@@ -866,7 +866,7 @@ module dmu_tb;
 
       // Lateness flags come only from lines that fail for no other reason
       if (ready != 1 && any_plain && load != 1) begin
-        bit certain;
+        bit certain = 0;
         certain = all_plain && load == 0 && ready == 0;
         if (row_must || row_may)
           note_flag(ROW_LATE, certain && row_must);
@@ -880,8 +880,8 @@ module dmu_tb;
     function logic [63:0] predict(line_c line, int c, int beat, logic [63:0] data, output bit parity_hit);
       config_c set;
       basis_c basis;
-      logic [63:0] result;
-      int column;
+      logic [63:0] result = '0;
+      int column = 0;
       coefs_t weights;
       coefs_t k;
       terms_t even;
@@ -915,11 +915,11 @@ module dmu_tb;
 
     function void check_beat(expect_t item, logic [63:0] data, bit last, bit user);
       line_c line;
-      bit any;
-      bit parity_all;
-      bit parity_any;
-      logic [63:0] first_prediction;
-      int first;
+      bit any = 0;
+      bit parity_all = 0;
+      bit parity_any = 0;
+      logic [63:0] first_prediction = '0;
+      int first = 0;
       line = item.line;
       if (last !== item.last || user !== item.user)
         fail($sformatf("beat %0d of line %0d: tlast/tuser %b%b, expected %b%b", item.beat, line.number, last, user, item.last, item.user));
@@ -930,12 +930,12 @@ module dmu_tb;
       parity_all = 1;
       parity_any = 0;
       foreach (line.cand_set[c]) begin
-        logic [63:0] prediction;
-        bit hit;
+        logic [63:0] prediction = '0;
+        bit hit = 0;
         if (!line.cand_alive[c])
           continue;
         if (line.cand_set[c] >= 0) begin
-          bit allowed;
+          bit allowed = 0;
           allowed = 0;
           foreach (line.frame.sets[s])
             if (line.frame.sets[s] == line.cand_set[c])
@@ -968,8 +968,8 @@ module dmu_tb;
       if (parity_any)
         note_flag(PARITY, parity_all);
       if (line.frame != null && line.frame.sets.size() > 1) begin
-        int chosen;
-        bit single;
+        int chosen = 0;
+        bit single = 0;
         chosen = -1;
         single = 1;
         foreach (line.cand_set[c])
@@ -1031,8 +1031,8 @@ module dmu_tb;
 
     // PIXEL INPUT MODEL
     function void pixel_beat(logic [63:0] data, bit last, bit user, longint now);
-      bit starts;
-      bit blocked;
+      bit starts = 0;
+      bit blocked = 0;
       expect_t item;
       if (first_beat_after_reset) begin
         first_beat_after_reset = 0;
@@ -1047,10 +1047,10 @@ module dmu_tb;
       blocked = 0;
       if (user) begin
         frame_c frame;
-        bit cut;
+        bit cut = 0;
         int h0;
-        int next_frame;
-        int next_row;
+        int next_frame = 0;
+        int next_row = 0;
         cut = seen_tuser && frame_now != null && next_line < frame_height;
         frame_start_edge = now;
         blocked = !after_last || cut;
@@ -1075,9 +1075,9 @@ module dmu_tb;
           assign_half(1 - h0, next_frame, next_row, now);
         drop_started();
       end else if (starts && seen_tuser && next_line > 0 && next_line % 32 == 0 && next_line < frame_height) begin
-        int h;
-        int next_frame;
-        int next_row;
+        int h = 0;
+        int next_frame = 0;
+        int next_row = 0;
         h = find_half(frame_index, next_line / 32 - 1);
         successor(frame_index, next_line / 32, frame_height, next_frame, next_row);
         if (h >= 0)
@@ -1119,7 +1119,7 @@ module dmu_tb;
 
     // Waits until the input queue is taken and every expected beat has left
     task drain(int limit);
-      int waited;
+      int waited = 0;
       waited = 0;
       while ((pix_queue.size() > 0 || expect_queue.size() > 0) && waited < limit) begin
         @(posedge clk);
@@ -1131,7 +1131,7 @@ module dmu_tb;
 
     // Starts two edges late, so that records the software process is about to queue are counted
     task wait_fetch_idle(int limit);
-      int waited;
+      int waited = 0;
       waited = 0;
       wait_cycles(2);
       while (fetch_queue.size() > 0 && waited < limit) begin
@@ -1143,7 +1143,7 @@ module dmu_tb;
     endtask
 
     task wait_input_line(int frame, int line, int limit);
-      int waited;
+      int waited = 0;
       waited = 0;
       while ((frame_index < frame || (frame_index == frame && next_line <= line)) && waited < limit) begin
         @(posedge clk);
@@ -1179,8 +1179,8 @@ module dmu_tb;
     endfunction
 
     task apb_write(logic [11:0] address, logic [31:0] data);
-      logic [31:0] rdata;
-      bit error;
+      logic [31:0] rdata = '0;
+      bit error = 0;
       apb_access(1, address, data, rdata, error);
       if (error !== !mapped(address))
         fail($sformatf("write to %h: pslverr %b", address, error));
@@ -1201,7 +1201,7 @@ module dmu_tb;
     endtask
 
     task apb_read(logic [11:0] address, output logic [31:0] data);
-      bit error;
+      bit error = 0;
       apb_access(0, address, 0, data, error);
       if (error !== !mapped(address))
         fail($sformatf("read of %h: pslverr %b", address, error));
@@ -1226,7 +1226,7 @@ module dmu_tb;
     endfunction
 
     task check_register(logic [11:0] address);
-      logic [31:0] data;
+      logic [31:0] data = '0;
       apb_read(address, data);
       if (data !== shadow_value(address))
         fail($sformatf("register %h reads %h, expected %h", address, data, shadow_value(address)));
@@ -1244,7 +1244,7 @@ module dmu_tb;
     // CONFIGURATION
     function void plane_levels(bit monotonic, output levels_t level, output recips_t recip);
       if (monotonic) begin
-        int g;
+        int g = 0;
         g = $urandom_range(120, 0);
         for (int p = 0; p < PLANES + loop_offset; p++) begin
           level[p] = g;
@@ -1275,7 +1275,7 @@ module dmu_tb;
     endtask
 
     task wait_not_busy(int limit = 400);
-      logic [31:0] data;
+      logic [31:0] data = '0;
       for (int i = 0; i < limit + loop_offset; i++) begin
         apb_read(ADDR_COMMIT, data);
         if (data[0] === 1'b0) begin
@@ -1309,7 +1309,7 @@ module dmu_tb;
     endtask
 
     task wait_valid(int limit = 400);
-      logic [31:0] data;
+      logic [31:0] data = '0;
       for (int i = 0; i < limit + loop_offset; i++) begin
         apb_read(ADDR_COMMIT, data);
         if (data[1] === 1'b1 && data[0] === 1'b0 && data[2] === 1'b1)
@@ -1320,8 +1320,8 @@ module dmu_tb;
 
     // STATUS
     task check_status(string where);
-      logic [31:0] data;
-      logic [31:0] count;
+      logic [31:0] data = '0;
+      logic [31:0] count = '0;
       wait_pclk(8);
       apb_read(ADDR_STATUS, data);
       if ((data[4:0] & flag_must) !== flag_must || (data[4:0] & ~(flag_must | flag_may)) !== 0)
@@ -1344,8 +1344,8 @@ module dmu_tb;
     endtask
 
     task clear_flags(logic [4:0] bits);
-      logic [31:0] data;
-      longint written;
+      logic [31:0] data = '0;
+      longint written = 0;
       apb_write(ADDR_STATUS, {27'd0, bits});
       written = cycle;
       for (int i = 0; i < 100 + loop_offset; i++) begin
@@ -1368,7 +1368,7 @@ module dmu_tb;
     endtask
 
     task wait_loaded(bit expected = 1);
-      logic [31:0] data;
+      logic [31:0] data = '0;
       for (int i = 0; i < 400 + loop_offset; i++) begin
         apb_read(ADDR_STATUS, data);
         if (data[8] === expected && load_quiet)
@@ -1402,7 +1402,7 @@ module dmu_tb;
         beats = basis.width;
       for (int x = 0; x < beats + loop_offset; x++) begin
         terms_t column;
-        logic [127:0] word;
+        logic [127:0] word = '0;
         for (int e = 0; e < TERMS + loop_offset; e++)
           column[e] = basis.value[(x % basis.width) * TERMS + e];
         word = column_word(column);
@@ -1437,7 +1437,7 @@ module dmu_tb;
       record_c record;
       logic [127:0] words[$];
       logic [1:0] users[$];
-      int blocks;
+      int blocks = 0;
       blocks = width / 32;
       record = new;
       record.kind = 2;
@@ -1450,7 +1450,7 @@ module dmu_tb;
       users.push_back(2'd2);
       for (int j = 0; j < data_beats + loop_offset; j++) begin
         coefs_t block;
-        int b;
+        int b = 0;
         b = (j / WEIGHT_WORDS) % blocks;
         for (int i = 0; i < COEFS + loop_offset; i++)
           block[i] = record.weights.value[b * COEFS + i];
@@ -1554,8 +1554,8 @@ module dmu_tb;
 
     // FIGURES
     task report_throughput(string name, real minimum);
-      real cycles;
-      real rate;
+      real cycles = 0.0;
+      real rate = 0.0;
       cycles = real'(last_leave - first_leave + 1);
       rate = 2.0 * real'(beats_out) * 1000.0 / (cycles * period_ns);
       $display("FIGURE %s %0.1f", name, rate);
@@ -1591,7 +1591,7 @@ module dmu_tb;
     endtask
 
     task wait_clearing_done();
-      logic [31:0] data;
+      logic [31:0] data = '0;
       for (int i = 0; i < 100 + loop_offset; i++) begin
         apb_read(ADDR_STATUS, data);
         if (data[16] === 1'b0)
@@ -1683,7 +1683,7 @@ module dmu_tb;
     endtask
 
     task test_lateness();
-      longint t;
+      longint t = 0;
       record_c record;
       start_up(3840, 64, 0);
       for (int y = 2; y <= 8 + loop_offset; y++)
@@ -1761,9 +1761,9 @@ module dmu_tb;
 
     // COLUMN-BASIS LOAD
     task test_load();
-      longint start;
-      longint next;
-      logic [31:0] data;
+      longint start = 0;
+      longint next = 0;
+      logic [31:0] data = '0;
       record_c record;
       start_up(32, 64);
       wait_fetch_idle(2000);
@@ -1773,7 +1773,7 @@ module dmu_tb;
       start = cycle + 600;
       push_frame(32, 16, start);
       for (int i = 0; i < 37 + loop_offset; i++) begin
-        int offset;
+        int offset = 0;
         offset = i - 18;
         next = start + 512 + ((i % 2 == 1) ? 4 : 0);
         while (cycle < next + offset - 30)
@@ -1929,7 +1929,7 @@ module dmu_tb;
 
     // CONFIGURATION
     task test_config();
-      logic [31:0] data;
+      logic [31:0] data = '0;
       start_up(32, 64);
       wait_fetch_idle(2000);
 
@@ -1977,7 +1977,7 @@ module dmu_tb;
       push_frame(64, 16);
       drain(4000);
       for (int i = 0; i < 14 + loop_offset; i++) begin
-        longint written;
+        longint written = 0;
         program_quick(i % 2);
         apb_write(ADDR_COMMIT, 1);
         begin
@@ -2010,7 +2010,7 @@ module dmu_tb;
 
     // REGISTERS
     task test_registers();
-      logic [31:0] data;
+      logic [31:0] data = '0;
       logic [11:0] unmapped[$] = '{12'h01C, 12'h020, 12'h03C, ADDR_LEVEL + 4 * PLANES, 12'h07C, ADDR_RECIP + 4 * (PLANES - 1),
                                    12'h0C0, 12'h100, 12'h800, 12'hFFC, 12'h002, ADDR_LEVEL + 4 * PLANES - 2};
       logic [11:0] writable[$] = '{ADDR_CTRL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_IRQ_ENABLE};
@@ -2171,8 +2171,8 @@ module dmu_tb;
     endtask
 
     task test_resets();
-      logic [31:0] data;
-      int count_before;
+      logic [31:0] data = '0;
+      int count_before = 0;
       start_up(32, 64);
       wait_fetch_idle(2000);
       push_frame(64, 16);
@@ -2322,7 +2322,7 @@ module dmu_tb;
       program_set(1, 64, 64);
       commit(0);
       begin
-        longint start;
+        longint start = 0;
         start = cycle + 40;
         record_width = 32;
         push_line(16, 0, start);
@@ -2340,7 +2340,7 @@ module dmu_tb;
 
     // RESETS AGAINST TRANSFERS
     task test_reset_sweep();
-      logic [31:0] data;
+      logic [31:0] data = '0;
       start_up(32, 64);
       wait_fetch_idle(2000);
 
@@ -2452,36 +2452,42 @@ module dmu_tb;
     if (!rst_n && rst_prev) begin
       core_reset_edge = cycle;
       core_release_edge = NEVER;
+      credit_check = 0;
     end
     if (rst_n && !rst_prev)
       core_release_edge = cycle;
     rst_prev = rst_n;
+
+    // Until the reset acts at e+2 the core may still show its old or power-on state, so edges e to e+2 are neither
+    // judged nor counted
     lost = cycle >= core_reset_edge && cycle <= core_reset_edge + 2;
 
     // Scan chains are cut in functional mode
-    if (checking && scan_out !== '0)
+    if (checking && !lost && scan_out !== '0)
       bench.fail($sformatf("scan_out %h with scan_en low", scan_out));
 
     // Credits: a beat that leaves at edge L frees a credit for a beat at L+2
-    if (credit_check) begin
+    if (credit_check && !lost) begin
       bit expected;
       expected = accepted_count[(cycle - 1) % 65536] - left_count[(cycle - 2) % 65536] < CREDITS;
       if (s_pix_tready !== expected)
         bench.fail($sformatf("s_pix_tready %b with %0d beats accepted and %0d credits returned", s_pix_tready,
                              accepted_count[(cycle - 1) % 65536], left_count[(cycle - 2) % 65536]));
     end
-    accepted_total += (s_pix_tvalid && s_pix_tready === 1'b1) ? 1 : 0;
-    edges_held += (s_pix_tvalid && s_pix_tready !== 1'b1) ? 1 : 0;
-    edges_idle += s_pix_tvalid ? 0 : 1;
-    edges_starved += (m_pix_tready && m_pix_tvalid !== 1'b1) ? 1 : 0;
-    left_total += (m_pix_tvalid === 1'b1 && m_pix_tready) ? 1 : 0;
+    if (!lost) begin
+      accepted_total += (s_pix_tvalid && s_pix_tready === 1'b1) ? 1 : 0;
+      edges_held += (s_pix_tvalid && s_pix_tready !== 1'b1) ? 1 : 0;
+      edges_idle += s_pix_tvalid ? 0 : 1;
+      edges_starved += (m_pix_tready && m_pix_tvalid !== 1'b1) ? 1 : 0;
+      left_total += (m_pix_tvalid === 1'b1 && m_pix_tready) ? 1 : 0;
+    end
     accepted_count[cycle % 65536] = accepted_total;
     left_count[cycle % 65536] = left_total;
 
     // Output side
     ready_low_count[cycle % 65536] = lows_total + (m_pix_tready ? 0 : 1);
     lows_total = ready_low_count[cycle % 65536];
-    if (checking) begin
+    if (checking && !lost) begin
       if (m_pix_tvalid === 1'b1) begin
         if (!out_shown)
           offered_at = cycle - 1;
@@ -2613,7 +2619,7 @@ module dmu_tb;
     if (presetn && !preset_prev)
       apb_release_edge = pcycle;
     preset_prev = presetn;
-    if (checking) begin
+    if (checking && !(pcycle >= apb_reset_edge && pcycle <= apb_reset_edge + 2)) begin
       if (pcycle > apb_reset_edge + 2 && pcycle <= apb_release_edge + 2) begin
         if (apb_pready !== 1'b0)
           bench.fail("apb_pready high during the APB reset");
@@ -2647,7 +2653,6 @@ module dmu_tb;
       end
       apb_answer_data = apb_prdata;
       apb_answer_error = apb_pslverr;
-      apb_done_cycle = cycle;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
       apb_answer = 1'b1;
