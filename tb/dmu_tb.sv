@@ -235,6 +235,7 @@ module dmu_tb;
   line_c  line_now;
   int     beat_in_line = 0;
   longint prev_line_start = -NEVER;
+  bit     short_before = 0;                      // the line before had fewer than 16 beats
   longint beats_in = 0;
 
   // CORE MODEL: STORE
@@ -591,6 +592,13 @@ module dmu_tb;
       end
     endfunction
 
+    function void fetch_edge(longint now, bit lost);
+      if (now > core_reset_edge + 2 && now <= core_release_edge + 2)
+        fail("fetch word accepted during core reset");
+      else if (!lost)
+        fetch_beat(fetch_queue[0], now);
+    endfunction
+
     function void row_record(fetch_item_t item, longint now);
       int frame = 0;
       int h = 0;
@@ -783,6 +791,9 @@ module dmu_tb;
       tr = half_row_time[h][line % 32];
       tw = half_weights_time[h];
       early = tr > tw ? tr : tw;
+      // After a line of fewer than 16 beats an input written one edge later may still be in time
+      if (short_before)
+        early = early - 1;
       if (prev_line_start > early)
         early = prev_line_start;
       early += FIRST_BLOCK_CYCLES;
@@ -997,6 +1008,7 @@ module dmu_tb;
       line_now = null;
       beat_in_line = 0;
       prev_line_start = -NEVER;
+      short_before = 0;
       rec_open = 0;
       held_rows.delete();
       held_rows_accept.delete();
@@ -1090,8 +1102,11 @@ module dmu_tb;
           drop_started();
           next_line = next_line - 1;
         end
+        // Beats before the first frame start start no line, so they are no line before for line 0
+        short_before = seen_tuser && line_now != null && line_now.counted && beat_in_line < 16;
         line_now = open_line(now, blocked);
-        prev_line_start = now;
+        if (seen_tuser)
+          prev_line_start = now;
         if (seen_tuser)
           next_line++;
         beat_in_line = 0;
@@ -2443,6 +2458,7 @@ module dmu_tb;
   always @(posedge clk) begin
     bit pix_accept;
     bit fetch_accept;
+    bit fetch_first;
     bit lost;
     bit shown;
     bit line_open_before;
@@ -2537,14 +2553,11 @@ module dmu_tb;
       out_user_prev = m_pix_tuser;
     end
 
-    // Fetch stream
+    // Fetch stream: later beats of a record go first, a first beat waits for a line start at this edge
     fetch_accept = s_fetch_tvalid && s_fetch_tready === 1'b1;
-    if (fetch_accept && checking) begin
-      if (cycle > core_reset_edge + 2 && cycle <= core_release_edge + 2)
-        bench.fail("fetch word accepted during core reset");
-      else if (!lost)
-        bench.fetch_beat(fetch_queue[0], cycle);
-    end
+    fetch_first = !rec_open;
+    if (fetch_accept && checking && !fetch_first)
+      bench.fetch_edge(cycle, lost);
 
     // Pixel input
     pix_accept = s_pix_tvalid && s_pix_tready === 1'b1;
@@ -2555,6 +2568,8 @@ module dmu_tb;
       else if (!lost)
         bench.pixel_beat(s_pix_tdata, s_pix_tlast, s_pix_tuser, cycle);
     end
+    if (fetch_accept && checking && fetch_first)
+      bench.fetch_edge(cycle, lost);
     if (checking && !lost)
       bench.load_tick(cycle, pix_accept && (line_open_before == 0 || s_pix_tuser), pix_accept && s_pix_tlast,
                 line_open_before && !(pix_accept && s_pix_tuser));
