@@ -47,3 +47,19 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
 }
+
+# CONSTRAINTS OF A PASS
+proc use_constraints {file} {
+  read_sdc $file
+  set_propagated_clock [all_clocks]
+}
+
+# SCAN ENABLE
+# The enable is constant in both modes, which hides its tree from the repairs, so
+# slew and load on it are repaired with the enable free.
+proc repair_scan_enable {margin} {
+  global sdc_file
+  unset_case_analysis [get_ports scan_en]
+  repair_design -case_ports -slew_margin $margin
+  use_constraints $sdc_file
+}

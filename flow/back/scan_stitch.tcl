@@ -281,6 +281,14 @@ while {[llength $loads] > $scan_en_fanout} {
 }
 utl::info FLW 115 "scan_en tree: $buffers buffers on $level levels"
 
+# SCAN ENABLE REPAIR
+# Both modes hold scan_en by case analysis, so the timer gives its nets no slew and no
+# repair sees them. The tree is repaired once with the enable free.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports
+read_sdc $::env(SDC_FILE)
+
 # SCAN OUTPUT BUFFERS
 # The functional mode makes the scan outputs constant, so the port buffering of the
 # placement passes them by. Each gets its own buffer here, kept from the repairs.
