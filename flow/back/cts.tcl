@@ -22,6 +22,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+use_constraints $shift_sdc_file
+repair_timing -hold -hold_margin 5
+use_constraints $sdc_file
 repair_scan_enable 0
 detailed_placement
 check_placement

@@ -49,6 +49,10 @@ proc save_stage {stage} {
 }
 
 # CONSTRAINTS OF A PASS
+# Stages time the functional mode, in which the scan inputs reach no flop. The shift
+# constraints replace them for a hold repair of their own.
+set shift_sdc_file constraints/dmu_shift.sdc
+
 proc use_constraints {file} {
   read_sdc $file
   set_propagated_clock [all_clocks]

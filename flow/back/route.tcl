@@ -18,6 +18,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
+use_constraints $shift_sdc_file
+repair_timing -hold -hold_margin 3
+use_constraints $sdc_file
 repair_scan_enable 5
 detailed_placement
 check_placement
