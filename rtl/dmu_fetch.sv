@@ -200,10 +200,10 @@ module dmu_fetch
   logic [1:0]           record_frame_next;
   logic [6:0]           record_row_next;
   stale_case_t          record_stale;
-  stale_case_t          head_stale;
   logic [1:0]           test_frame;
   logic [11:0]          test_line;
-  logic                 stale;
+  logic                 stale;                    // head slot, for a first beat
+  logic                 record_late;              // open record, for a data beat
 
   // Line compare as a two-level group tree, which keeps the late beat's
   // bits to a few gates, where a plain compare maps to a ripple chain.
@@ -295,17 +295,19 @@ module dmu_fetch
     record_stale <= stale_cases(record_frame_next, {record_row_next, 5'd0}, pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
   end
 
-  assign head_stale = (state == STATE_WEIGHTS) ? record_stale : slot_stale[read_slot];
-
-  always_comb begin
-    if (s0_frame_first) begin
-      stale = head_stale.frame_start;
-    end else if (s0_line_first) begin
-      stale = head_stale.line_start;
-    end else begin
-      stale = head_stale.none;
+  // The head slot and the open record are judged apart, and the state picks
+  // between them only in the beat decision, which keeps it off the path to pop.
+  function automatic logic stale_now(input stale_case_t cases, input logic frame_first, input logic line_first);
+    if (frame_first) begin
+      return cases.frame_start;
+    end else if (line_first) begin
+      return cases.line_start;
     end
-  end
+    return cases.none;
+  endfunction
+
+  assign stale = stale_now(slot_stale[read_slot], s0_frame_first, s0_line_first);
+  assign record_late = stale_now(record_stale, s0_frame_first, s0_line_first);
 
   // RECORD TAG
   always_comb begin
@@ -342,7 +344,7 @@ module dmu_fetch
   assign early_last = checking & head_last & ~at_last;
   assign long_record = checking & ~head_last & at_last;
   assign good_end = checking & head_last & at_last;
-  assign row_started = (state == STATE_WEIGHTS) & writing & stale;
+  assign row_started = (state == STATE_WEIGHTS) & writing & record_late;
   assign keep = writing & checking & ~early_last & ~row_started;
 
   assign first_bad = (head_user == REC_ROW) ? ~head_last : (head_user == REC_WEIGHTS) ? head_last : (head_user != REC_COLUMN);
