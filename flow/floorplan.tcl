@@ -39,8 +39,14 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {8 * round(sqrt($core_area / $aspect) / $row_height / 8)}]
-set sites [expr {round(sqrt($core_area * $aspect) / $site_width)}]
+set derived_rows [expr {8 * round(sqrt($core_area / $aspect) / $row_height / 8)}]
+set derived_sites [expr {round(sqrt($core_area * $aspect) / $site_width)}]
+puts "outline derived from this netlist: $derived_rows rows of $derived_sites sites"
+
+# The outline was frozen at RTL freeze (commit 282ffd2), where the derivation above gave
+# 832 rows of 5002 sites. Later netlists keep it, so utilization may drift from 66%.
+set rows 832
+set sites 5002
 set margin 2.160
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
