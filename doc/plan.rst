@@ -187,44 +187,44 @@ resets reach gated registers.
 Floorplan
 ---------
 
-The outline is computed at build time from the netlist, so that it follows the
-RTL without hand edits. The floorplan step sums the standard cells of the
+The outline was derived from the netlist at RTL freeze (commit 282ffd2) and
+has been fixed since. The floorplan step sums the standard cells of the
 synthesized netlist and counts each flop that scan will later swap at the area
 of its scan twin, which makes the sum that of the scan-inserted netlist. It adds
 the 20 SRAMs and divides by a utilization of 66%. The core is made 1.2 times as
 wide as tall. Its row count is rounded to a multiple of eight, because eight
 rows (2.16 um) are 45 M4 pitches. The core's top edge then lies on the M4
 pitch, and the north SRAMs, placed flush with it, keep their M4 pins on track.
-The die adds a margin of 2.16 um on each side.
-
-The figures below are from the build of commit bfec861, the first with five
-planes.
+The die adds a margin of 2.16 um on each side. Since the freeze the script
+still prints the derived figures, but lays the design out on the frozen 832
+rows of 5002 sites.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - quantity
-     - value
+     - value at RTL freeze
    * - synthesized netlist
-     - 67,444 cells, 12,881 registers
+     - 72,915 cells, 14,851 registers
    * - standard cells, scan twins counted
-     - 10,924.5 um2
+     - 12,037.6 um2
    * - SRAMs
      - 20 of 16.72 x 84.00 um, 28,089.6 um2
    * - core area at 66%
-     - 59,112 um2
+     - 60,793 um2
    * - rows
-     - 822.0 for 1.2:1, rounded to 824 (222.480 um)
+     - 832 (224.640 um)
    * - sites a row
-     - 4932 (266.328 um)
+     - 5002 (270.108 um)
    * - core
-     - 266.328 x 222.480 um, 1.197:1, 65.8% used
+     - 270.108 x 224.640 um, 1.202:1, 66.1% used, 60,677 um2
    * - die
-     - 270.648 x 226.800 um
+     - 274.428 x 228.960 um, 62,833 um2
 
-After taps, end caps and the buffers of placement repair, the legalizer of the
-same build counts 67.7% of the core.
+Taps, end caps, port buffers and the buffers of placement and hold repair come
+on top of this figure. Sign-off counted 70.1% of the core after routing in run
+2 (commit 0e803f0).
 
 Macros. The SRAMs are found by instance name, as a column-basis bank with its
 lane and bank number or as a store SRAM with its index. The step stops on an
