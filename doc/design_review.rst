@@ -47,7 +47,7 @@ First round
      - medium
      - A row basis counts only once written to the SRAM, and the lateness
        deadline counts from that write.
-     - ``late`` (row basis at the deadline and one cycle either side, and
+     - ``lateness`` (row basis at the deadline and one cycle either side, and
        during weight reads)
    * - O5
      - Settings taken at a frame start reached the previous frame's last
@@ -62,7 +62,7 @@ First round
      - high
      - Halves are released by the pixel line count and at frame start, and
        stale records are dropped and counted.
-     - ``late`` (last line's row basis delayed and dropped, widths 32 and
+     - ``lateness`` (last line's row basis delayed and dropped, widths 32 and
        3840)
    * - L2
      - A column-basis write met a pixel read on a single-port bank, and a
@@ -80,16 +80,17 @@ First round
      - Four-phase level handshakes, a configuration-valid bit that holds
        ``s_pix_tready`` low, a resend when ``CORE_UP`` rises, and a minimum
        ``rst_n`` of 3 ``pclk`` periods and 24 ``clk`` cycles.
-     - ``resets`` (minimum-length ``rst_n`` after odd and even commit
-       counts, access in the first cycle after)
+     - ``resets`` and ``reset_sweep`` (minimum-length ``rst_n`` after odd and
+       even commit counts, access in the first cycle after, resets in each
+       cycle of a transfer)
    * - L4
      - Clock gates that followed the frame enable froze beats in flight and
        kept synchronous resets out.
      - medium
      - Gate enables follow the valid bits at their own stage and OR in the
        reset.
-     - ``config`` (enable toggled between back-to-back frames); four-state
-       reset simulation with correction off
+     - ``config`` (enable toggled between back-to-back frames); the four-state
+       reset simulation (``make reset-x``) with correction off and on
    * - L5
      - Status toggles reset on one side raised or lost flags.
      - medium
@@ -102,31 +103,36 @@ First round
      - critical
      - Obstructions of minimum width on each reserved track; the rule check
        applies 0.032 or 0.072 um by the width of our shape.
-     - rule check on the routed layout, seen to fail on a planted shape
+     - rule check on the routed layout (``make rule-check``), seen to fail on
+       a planted shape in ``make test-checks``; run 2 reads 0, 0 and 0
    * - B2
      - The SRAM power was counted twice.
      - high
      - The Liberty's figure counts every clocked SRAM, and idle banks are
        clock-gated.
-     - sign-off power and IR drop on the routed layout
+     - sign-off power and IR drop on the routed layout; run 2 reads 80.4 mW
+       and 0.42%
    * - B3
      - The MAC array filled the middle band while the row ends stayed empty.
      - high
      - Macros in four corner groups, logic in a cross, MAC lanes over the
        full width.
-     - density and congestion maps at placement
+     - density and congestion maps at placement; the south-west channel
+       that overflowed was widened from 8 to 10 um before routing came clean
    * - B4
      - A fetch ``tready`` that depended on the same beat's ``tuser`` was a
        port-to-port path over the period.
      - medium
      - ``s_fetch_tready`` is a register with a two-entry skid buffer.
-     - timing of the fetch ports; ``records`` (fetch backpressure)
+     - timing of the fetch ports in sign-off; ``records`` (fetch
+       backpressure)
    * - B5
      - The 4 ns scan budget failed in functional mode at 0.714 ns.
      - medium
      - In ``func`` chain heads and ``scan_out`` are gated by ``scan_en``, held
        at 0; in ``shift`` the ports are timed at 4 ns.
-     - sign-off timing in both modes
+     - sign-off timing in both modes; run 2 met setup in both, and the
+       shift-mode hold miss it showed on a scan input is listed as open
 
 Second round
 ------------
