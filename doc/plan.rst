@@ -599,3 +599,10 @@ MAC array have the whole of the next cycle.
 In bfec861 the placed worst setup slack is -173.3 ps, on the blend path from
 stage 6 to stage 7 in the interpolator, after placement repair. The period is
 not yet met.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 282ffd2, and the outline with it. A later change
+to the RTL needs a reason from a report, a review or a failing test, and the
+design is laid out on the frozen outline.

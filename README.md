@@ -10,7 +10,8 @@ of 256 x 128 bits.
 
 <img src="runs/r02_layout.png" width="320" alt="routed layout of dmu">
 
-**Status: not signed off.** The last full sign-off run ended SIGNOFF FAIL on
+**Status: not signed off.** The RTL is frozen at commit 282ffd2, with the
+outline (274.428 x 228.960 um die). The last full sign-off run ended SIGNOFF FAIL on
 the items listed in `signoff/pending`.
 
 ## Targets and results
