@@ -225,14 +225,14 @@ ci:
 		else echo "FAIL  $$name" | tee -a $(CI_DIR)/results; tail -20 $(CI_DIR)/$$name.log; fi; }; \
 	run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	run own-checks-on-faults $(MAKE) --no-print-directory test-checks; \
-	run flow-to-detailed-route $(MAKE) --no-print-directory route; \
+	run flow-to-routed-eco $(MAKE) --no-print-directory final; \
 	run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
 	run floorplan-and-scan $(MAKE) --no-print-directory floorplan-check; \
 	run layout-health $(MAKE) --no-print-directory layout-check \
-		CHECK_STAGE=$$(if [ -f $(BUILD_DIR)/route.odb ]; then echo route; else echo placed; fi); \
+		CHECK_STAGE=$$(if [ -f $(BUILD_DIR)/eco.odb ]; then echo eco; elif [ -f $(BUILD_DIR)/route.odb ]; then echo route; else echo placed; fi); \
 	run equivalence $(MAKE) --no-print-directory equivalence; \
-	if [ -f $(BUILD_DIR)/route.def ]; then \
-		run rule-check $(MAKE) --no-print-directory rule-check RULE_DEF=$(BUILD_DIR)/route.def; fi; \
+	if [ -f $(BUILD_DIR)/final.def ] || [ -f $(BUILD_DIR)/route.def ]; then \
+		run rule-check $(MAKE) --no-print-directory rule-check; fi; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
