@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. In the
-build of commit bfec861 the die is 270.648 x 226.800 um, with 20 SRAMs in four
-corner groups and the logic in the cross between them. The block needs two
+Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
+is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2, with 20 SRAMs in
+four corner groups and the logic in the cross between them. The block needs two
 clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
@@ -72,7 +72,8 @@ Pins
 ----
 
 All signal pins are on M4 (west and east edges) or M5 (north and south edges).
-The regions below are from bfec861 and move with the outline.
+The regions below are those of run 3 (commit 282ffd2) and hold for the frozen
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -83,27 +84,27 @@ The regions below are from bfec861 and move with the outline.
      - ports
      - pins
    * - west
-     - y = 88.16 to 138.64 um
+     - y = 88.16 to 140.80 um
      - ``s_pix_tvalid``, ``s_pix_tready``, ``s_pix_tdata[63:0]``,
        ``s_pix_tlast``, ``s_pix_tuser``
      - 68
    * - east
-     - y = 88.16 to 138.64 um
+     - y = 88.16 to 140.80 um
      - ``m_pix_tvalid``, ``m_pix_tready``, ``m_pix_tdata[63:0]``,
        ``m_pix_tlast``, ``m_pix_tuser``
      - 68
    * - north
-     - x = 103.76 to 166.89 um
+     - x = 107.76 to 166.67 um
      - ``s_fetch_tvalid``, ``s_fetch_tready``, ``s_fetch_tdata[127:0]``,
        ``s_fetch_tuser[1:0]``, ``s_fetch_tlast``
      - 133
    * - south
-     - x = 103.76 to 166.89 um
+     - x = 107.76 to 166.67 um
      - ``apb_*`` (81), ``irq``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - 118
    * - south
-     - x = 135.32 um
+     - x = 137.20 um
      - ``clk``, at the middle of the edge
      - 1
 
@@ -166,10 +167,11 @@ Power
 -----
 
 The block has one domain, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its supply
-pins are the M9 straps, 1.6 um wide and running the full core height. In
-bfec861 there are 13 of each, ``VSS`` centred at x = 4.16 + 20.48k um and
-``VDD`` at x = 8.00 + 20.48k um, k = 0 to 12. The SoC connects its grid to
-these straps. M8 is filled with the block's straps and the abstract covers M9,
+pins are the M9 straps, 1.6 um wide and running the full core height. In run
+3 (commit 282ffd2) there are 14 ``VSS`` straps centred at x = 4.16 + 20.48k um,
+k = 0 to 13, and 13 ``VDD`` straps at x = 8.00 + 20.48k um, k = 0 to 12. The
+SoC connects its grid to these straps. Run 3 draws 81.9 mW for the bench
+workload, with a static drop of 0.30% against a budget of 2.0% on each rail. M8 is filled with the block's straps and the abstract covers M9,
 so the SoC routes signals over the block only on the reserved tracks.
 
 Reserved tracks
@@ -208,7 +210,7 @@ Outputs are written under ``build/dmu``.
    * - ``final.def``, ``final.v``
      - ``make final``
      - placed and routed layout, netlist without taps, fillers and decaps
-   * - ``final_slow.spef``, ``final_fast.spef``
+   * - ``final_slow.spef``, ``final_typical.spef``, ``final_fast.spef``
      - ``make final``
      - extracted parasitics
    * - ``views/dmu.lef``
@@ -216,9 +218,10 @@ Outputs are written under ``build/dmu``.
      - abstract, written from the ``func`` mode at the slow corner with
        every shape as laid out, so that the reserved tracks stay open
        (``make abstract-check``)
-   * - ``views/dmu_func_slow.lib`` and the other three
+   * - ``views/dmu_func_slow.lib`` and the other five
      - ``make views``
-     - timing models for ``func`` and ``shift`` at the slow and fast corners
+     - timing models for ``func`` and ``shift`` at the slow, typical and fast
+       corners
    * - ``views/dmu_func.sdc``, ``views/dmu_shift.sdc``
      - ``make views``
      - constraints of each mode
@@ -243,22 +246,24 @@ gives the order. The first stages of the synchronizers are not scanned.
 Known limits
 ------------
 
-* Nothing is signed off yet. The latest build (bfec861) reaches placement.
-  Its worst setup slack there is -173.3 ps, in the blend stage, and its
-  congestion estimate calls the layout crowded.
-* No clock tree, routing or final views exist yet for the five-plane netlist.
-  Insertion delay, skew, routed timing and the views above are not yet
-  available.
-* The SRAM has a typical timing view only. It is used at both corners with a
+* The block is not signed off. After routing, run 3 (commit 282ffd2) misses
+  setup in ``func`` at the slow corner by 25.7 ps, on 10 of 32,238 endpoints,
+  all on the staleness test of an incoming fetch beat. Hold is met in both
+  modes, and the clock skew within ``clk`` is 20.9 ps.
+* The global placement did not repeat between runs at a fixed thread count
+  (run 3). Layouts of one netlist therefore differ in their timing, and a
+  rebuild does not give the figures of a recorded run exactly.
+* The SRAM has a typical timing view only. It is used at all corners with a
   derate of 10%.
-* The kit has one set of extraction rules, so the slow and fast SPEF files
-  are the same extraction under two names.
+* The kit has one set of extraction rules, so the slow, typical and fast SPEF
+  files are the same extraction under three names.
+* The sign-off DRC deck checks a sample of windows only, so the clean result of
+  run 3 does not cover the whole die.
 * The SRAM abstracts have no layout, so ``final.gds`` leaves the 20 SRAMs
   empty. The SoC merges their layout.
-* The LEF abstract is not bloated, so it is large (about 145 MB and 3.4
-  million shapes for a routed build), and the SoC's router reads every shape.
-* The static IR drop of the block's layout is not yet analysed. The budget is
-  2.0% on each rail. bfec861 lacks 39 ``VSS`` via stacks from M5 to M8 along
-  the top edge of the south SRAMs.
+* The LEF abstract is not bloated, so it is large (about 160 MB and 3.8
+  million shapes at commit 8829846), and the SoC's router reads every shape.
+* The grid lacks 29 ``VSS`` via stacks from M5 to M8 along the top edge of the
+  south SRAMs (run 3). The static drop of 0.30% already counts their absence.
 * The constraints set no clock-path transition limit yet, and no scan capture
   mode or test patterns exist.

@@ -223,8 +223,8 @@ rows of 5002 sites.
      - 274.428 x 228.960 um, 62,833 um2
 
 Taps, end caps, port buffers and the buffers of placement and hold repair come
-on top of this figure. Sign-off counted 70.1% of the core after routing in run
-2 (commit 0e803f0).
+on top of this figure. Sign-off counted 70.5% of the core after routing in run
+3 (commit 282ffd2).
 
 Macros. The SRAMs are found by instance name, as a column-basis bank with its
 lane and bank number or as a store SRAM with its index. The step stops on an
@@ -265,11 +265,11 @@ multiplexer in the second pass over or below the SRAMs and all turn into the
 second channel at its end by the core edge, where the router left 10 shorts.
 The wider channel and the room at the pin edge cleared them.
 
-The logic fills the cross that the groups leave. In bfec861 the band between
-the rows runs from y = 86.16 to 140.64 um (54.48 um) over the full core width
-and meets the pixel ports at both ends. The column
-between the groups runs from x = 101.76 to 168.888 um (67.128 um) over the full
-height. Placement is not fenced by unit.
+The logic fills the cross that the groups leave. On the frozen outline (run 3,
+commit 282ffd2) the band between the rows runs from y = 86.16 to 142.80 um
+(56.64 um) over the full core width and meets the pixel ports at both ends. The
+column between the groups runs from x = 105.76 to 168.668 um (62.908 um) over
+the full height. Placement is not fenced by unit.
 
 Pins. Each interface is held to a region that starts 2 um inside the macro
 rows or groups. Pins on the west and east edges are on M4, those on the north
@@ -280,27 +280,27 @@ and south edges on M5.
    :widths: 12 28 46 14
 
    * - edge
-     - region in bfec861
+     - region in run 3
      - ports
      - pins
    * - west
-     - y = 88.16 to 138.64 um
+     - y = 88.16 to 140.80 um
      - ``s_pix_*``
      - 68
    * - east
-     - y = 88.16 to 138.64 um
+     - y = 88.16 to 140.80 um
      - ``m_pix_*``
      - 68
    * - north
-     - x = 103.76 to 166.89 um
+     - x = 107.76 to 166.67 um
      - ``s_fetch_*``
      - 133
    * - south
-     - x = 103.76 to 166.89 um
+     - x = 107.76 to 166.67 um
      - ``apb_*``, ``irq``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``
      - 118
    * - south
-     - middle of the edge, x = 135.32 um
+     - middle of the edge, x = 137.20 um
      - ``clk``
      - 1
 
@@ -343,9 +343,9 @@ The track period is five M7 pitches, 5 x 0.064 = 0.32 um, which is the repeat
 of the reserved tracks (see `Manufacturability rules`_). M5 and M8 pitches are
 whole multiples of it (8 and 2 periods), and a pattern set up at one strap
 holds at all of them. An M5 strap gets a via stack to M8 every 0.64 um. M8
-connects to M9 with a cut pitch of 0.114 um. In bfec861 the ``VSS`` straps of
-M9 are centred at x = 4.16 + 20.48k um and the ``VDD`` straps at
-x = 8.00 + 20.48k um, k = 0 to 12.
+connects to M9 with a cut pitch of 0.114 um. In run 3 (commit 282ffd2) the 14
+``VSS`` straps of M9 are centred at x = 4.16 + 20.48k um, k = 0 to 13, and the
+13 ``VDD`` straps at x = 8.00 + 20.48k um, k = 0 to 12.
 
 Landings. Each M5 strap is centred on the M7 track that is second after a
 reserved one, and each M8 strap on the M6 track that is second after a reserved
@@ -375,11 +375,12 @@ wholly over the pins. They connect down to M4 and up to M8 through the same
 single landings. No strap comes within 2 um of the SRAM's pin edge, so the
 wires that reach its pins from the channel have M5 to M7 free there.
 
-The IR budget is a static drop of 2.0% of the supply on each rail. The drop of
-the block's own layout has not yet been analysed. In bfec861 the grid reports
-39 ``VSS`` via stacks from M5 to M8 that could not be inserted, all along
-y = 86.12 to 86.16 um at the top edge of the south SRAMs. This is not yet
-resolved.
+The IR budget is a static drop of 2.0% of the supply on each rail. Run 3
+(commit 282ffd2) reads a static drop of 0.30% at 81.9 mW for the bench
+workload. On the frozen outline the grid reports 29 ``VSS`` via stacks from M5
+to M8 that could not be inserted, all along y = 86.12 to 86.16 um at the top
+edge of the south SRAMs. They are not yet mended, and the drop of run 3 already
+counts their absence.
 
 Manufacturability rules
 -----------------------
@@ -436,7 +437,9 @@ same step. Nets above the leaf buffers are estimated and routed on M6 and M7
 Once the tree stands, the constraints are read again. Port budgets then count
 from the mean clock arrival at the registers, and the tree's insertion delay is
 not charged to the ports. Setup and hold are then repaired with margins of 10
-and 5 ps.
+and 5 ps. The hold pass adds no buffer on a path with less than 30 ps of setup
+slack (20 ps after global routing), hold in ``shift`` is repaired only where it
+misses, and setup is repaired again behind both (commit 63d9be4).
 
 Each SRAM is clocked through its own clock gate, so its clock pin is one gate
 deeper than the registers around it. The SRAM clock pin is on M4 at the top
@@ -446,16 +449,19 @@ below the band, each beside a channel or the centre column. Clock gates and
 SRAMs are not counted in the mean arrival of the port budgets.
 
 Gating uses the kit's ICGx1 behind ``dmu_clock_gate``, with ``scan_en`` on the
-test enable, so that shift opens all gates. bfec861 has 22 of them: one per
-SRAM, one for the MAC array and one for the coefficient engines. An SRAM's
+test enable, so that shift opens all gates. The netlist at RTL freeze (commit
+282ffd2) has 22 of them: one per SRAM, one for the MAC array and one for the
+coefficient engines. In the layout of run 3 the repair has sized every one up
+to ICGx8DC. An SRAM's
 gate opens only in the cycles in which it reads or writes. The MAC and
 coefficient gates follow the valid bits of their stages and OR in the reset.
 
 The clock check (``make clock-check``) measures skew within ``clk`` over the
 register and SRAM clock pins on the final layout, for each mode and corner,
-with a limit of 60 ps. No tree has yet been built on the five-plane netlist,
-so latency and skew are not yet known. The constraints set no clock-path
-transition limit yet, so the check reports none.
+with a limit of 60 ps. Sign-off measured a skew of 20.9 ps within ``clk``, a
+clock slew of 30.6 ps and a ``clk`` arrival of 265 ps at the slow corner
+in run 3 (commit 282ffd2). The constraints set no clock-path transition limit
+yet, so the check reports none.
 
 Scan
 ----
@@ -463,8 +469,8 @@ Scan
 The block has 16 chains. Flops are swapped for scan flops on the floorplan
 database, before placement, with the scan twin of the same drive up to x4.
 The first stage of each synchronizer stays a plain flop, so that no scan path
-enters a crossing. In bfec861 12,861 flops were swapped and 20 first stages
-kept.
+enters a crossing. At RTL freeze (commit 282ffd2) 14,831 flops are swapped and
+20 first stages kept.
 
 Chains are formed per clock domain, found by tracing each flop's clock pin
 back through buffers, inverters and clock gates to its port. Each domain gets
@@ -481,10 +487,10 @@ build folder.
 
    * - chains
      - domain
-     - flops a chain in bfec861
+     - flops a chain at RTL freeze
    * - 0 to 14
      - ``clk``
-     - 833 or 834
+     - 965 or 966
    * - 15
      - ``pclk``
      - 353
@@ -494,7 +500,10 @@ AND2 of the last QN and ``scan_en`` into ``scan_out``. Functional mode holds
 ``scan_en`` at 0, so the chains are cut at both ends and ``scan_out`` reads 0.
 The 4 ns scan port budgets therefore time nothing in ``func`` (design review,
 B5). ``scan_en`` is buffered as a tree of BUFx4 leaves and BUFx8 trunk buffers
-with a fan-out of 24.
+with a fan-out of 24. Both modes hold ``scan_en`` constant, so no timing repair
+sees its nets. The tree is therefore repaired for slew and load with the
+enable free, after stitching and again in the tree and route stages. Run 3
+found no ``scan_en`` pin over the slew limit.
 
 Shift mode runs both clocks at 10 ns with ``scan_en`` held at 1. The scan ports
 are timed on the clock of their chain. A shift simulation of the final netlist
@@ -582,7 +591,7 @@ fetch budget is the tightest. At synthesis the latest path of the block was the
 Latency and credits. A beat accepted at edge t is in the output register at
 t+8. With the output free it leaves at t+9, and its credit is registered at
 the east end at the same edge. The credit then crosses the core width
-(266 um) in one cycle to the credit count at the west end at t+10. The credit
+(270 um) in one cycle to the credit count at the west end at t+10. The credit
 serves a beat at t+11, so the round trip is 11 cycles and 11 credits keep the
 input at one beat a cycle.
 
@@ -596,9 +605,13 @@ gate enable from the read-enable register of the pixel input, both a cycle
 ahead, and they meet the SRAM's 50 ps setup. The 8:1 mux and the bus to the
 MAC array have the whole of the next cycle.
 
-In bfec861 the placed worst setup slack is -173.3 ps, on the blend path from
-stage 6 to stage 7 in the interpolator, after placement repair. The period is
-not yet met.
+After routing, run 3 (commit 282ffd2) misses setup in ``func`` at the slow
+corner by 25.7 ps. The 10 failing endpoints of 32,238 are all on the staleness
+test of an incoming fetch beat (``s_fetch_tdata`` to ``u_fetch.slot_stale``),
+and they miss by 0.135 ns in all. The typical and fast corners have a setup
+slack of +75.7 and +125.2 ps. Hold is met in both modes, with a worst slack of
++9.7 ps at the fast corner and +27.6 ps at the slow corner. The miss came mostly from the global placement of
+that run, on which the hold passes had put buffers on the path.
 
 RTL freeze
 ----------
