@@ -609,9 +609,10 @@ After routing, run 3 (commit 282ffd2) misses setup in ``func`` at the slow
 corner by 25.7 ps. The 10 failing endpoints of 32,238 are all on the staleness
 test of an incoming fetch beat (``s_fetch_tdata`` to ``u_fetch.slot_stale``),
 and they miss by 0.135 ns in all. The typical and fast corners have a setup
-slack of +75.7 and +125.2 ps. Hold is met in both modes, with a worst slack of
-+9.7 ps at the fast corner and +27.6 ps at the slow corner. The miss came mostly from the global placement of
-that run, on which the hold passes had put buffers on the path.
+slack of +75.7 and +125.2 ps. Hold is met in both modes, with a worst slack
+of +9.7 ps at the fast corner and +27.6 ps at the slow corner. The miss came
+mostly from the global placement of that run, on which the hold passes had put
+buffers on the path.
 
 RTL freeze
 ----------
