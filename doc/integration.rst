@@ -171,7 +171,8 @@ pins are the M9 straps, 1.6 um wide and running the full core height. In run
 3 (commit 282ffd2) there are 14 ``VSS`` straps centred at x = 4.16 + 20.48k um,
 k = 0 to 13, and 13 ``VDD`` straps at x = 8.00 + 20.48k um, k = 0 to 12. The
 SoC connects its grid to these straps. Run 3 draws 81.9 mW for the bench
-workload, with a static drop of 0.30% against a budget of 2.0% on each rail. M8 is filled with the block's straps and the abstract covers M9,
+workload, with a static drop of 0.30% against a budget of 2.0% on each rail.
+M8 is filled with the block's straps and the abstract covers M9,
 so the SoC routes signals over the block only on the reserved tracks.
 
 Reserved tracks
