@@ -20,7 +20,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+# Setup repair removes no buffer, so the port buffers that sign-off asks for stay.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # Hold buffers keep off paths with less setup slack than the wires still to come take.
 # The shift pass sees a 10 ns period, so it would pad functional paths freely: it only
 # mends real misses, and setup is repaired once more behind both passes.
@@ -28,7 +29,7 @@ repair_timing -hold -hold_margin 5 -setup_margin 30
 use_constraints $shift_sdc_file
 repair_timing -hold -hold_margin 1
 use_constraints $sdc_file
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 15 -skip_buffer_removal
 repair_scan_enable 0
 detailed_placement
 check_placement

@@ -20,7 +20,7 @@ utl::info FLW 130 [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $h
 if {$setup_before < 0 || $hold_before < 0} {
   global_route -start_incremental
   if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 2
+    repair_timing -setup -setup_margin 2 -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 2
   detailed_placement

@@ -16,13 +16,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
+# Setup repair removes no buffer, so the port buffers that sign-off asks for stay.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # Hold is guarded as in the tree stage, with less setup kept in hand on the global routes.
 repair_timing -hold -hold_margin 3 -setup_margin 20
 use_constraints $shift_sdc_file
 repair_timing -hold -hold_margin 1
 use_constraints $sdc_file
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_scan_enable 5
 detailed_placement
 check_placement
