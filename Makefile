@@ -57,3 +57,9 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp
 $(BUILD_DIR)/place_layout.png: $(BUILD_DIR)/placed.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR)) openroad -exit -no_splash \
 		$(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# The README's small picture of the routed layout.
+final-picture: $(BUILD_DIR)/final_layout.png
+$(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.odb $(FLOW_DIR)/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR)) openroad -exit -no_splash \
+		$(FLOW_DIR)/picture_final.tcl > $(BUILD_DIR)/picture_final.log 2>&1
