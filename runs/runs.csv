@@ -3,3 +3,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 2,0e803f0,5,final,+6.2,0,-4.2 (shift),none,3,73939,62784,r02_first_signoff.rst
 3,282ffd2,5,final,-25.7,-0.135,+9.7,none,0,72895,62833,r03_freeze_signoff.rst
 4,63d9be4,5,final,+12.3,0,+10.9,none,0,72895,62833,r04_signoff.rst
+5,e41b759,5,final,-22.8,-0.040,+10.7,none,0,72895,62833,r05_signoff.rst
