@@ -8,28 +8,35 @@ its code. The model arrives on a 128-bit fetch stream, and software sets it up
 over APB3. The block is one flat level, `dmu`, on ASAP7 at 1.4 GHz with 20 SRAMs
 of 256 x 128 bits.
 
-<img src="runs/r02_layout.png" width="320" alt="routed layout of dmu">
+<img src="runs/r05_layout.png" width="320" alt="routed layout of dmu">
 
 **Status: not signed off.** The RTL is frozen at commit 282ffd2, with the
-outline (274.428 x 228.960 um die). The last full sign-off run ended SIGNOFF FAIL on
-the items listed in `signoff/pending`.
+outline (274.428 x 228.960 um die). The last full sign-off (run 5) passed 27
+checks and missed setup at the slow corner by 22.8 ps on six endpoints of the
+fetch input path. That miss stands in `signoff/pending` with its cause, and
+`runs/r05_signoff.rst` gives the attempts so far and the next step.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup slack +6.2 ps | run 2, 0e803f0 |
-| hold at FF and SS, both modes | 0 ps or more | func +10.6 ps, shift -4.2 ps (open) | run 2, 0e803f0 |
-| skew within `clk` | 60 ps | 23.6 ps | run 2, 0e803f0 |
-| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | bench, run 2 |
-| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | bench, run 2 |
-| pixel in to pixel out | 11 cycles at most | 8 cycles | bench, run 2 |
-| outline | 1.2:1 at 66% | 1.201:1, 66.05% | run 2, 0e803f0 |
-| static IR drop per rail | 2% | 0.42% | run 2, 0e803f0 |
-| SLVT share | 35% of cells at most | 24.9% | flow check |
-| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | run 2, 0e803f0 |
-| router violations, DRC | 0, 0 | 0, 3 markers (open) | run 2, 0e803f0 |
-| coverage, lines and branches | 90% | 99.5%, 98.3% | run 2, 0e803f0 |
+| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup -22.8 ps at SS (open), +77.2 ps at TT | run 5, e41b759 |
+| hold at FF and SS, both modes | 0 ps or more | +10.7 ps (FF), +30.3 ps (SS) | run 5, e41b759 |
+| skew within `clk` | 60 ps | 18.6 ps | run 5, e41b759 |
+| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | run 5, bench |
+| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | run 5, bench |
+| pixel in to pixel out | 11 cycles at most | 8 cycles | run 5, bench |
+| outline | 1.2:1 at 66% | 1.202:1, 66.1% at freeze | run 3, 282ffd2 |
+| static IR drop per rail | 2% | 0.30% at 80.9 mW | run 5, e41b759 |
+| SLVT share | 35% of cells at most | 19.9% of 101,829 cells | own check on run 5 |
+| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | own check on run 5 |
+| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | run 5, e41b759 |
+| coverage, lines and branches | 90% | 99.6%, 98.2% | run 5 |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | run 5 |
+
+Closed: function, coverage, mutants, equivalence, crossings, structure,
+electrical, hold, clocks, power, IR drop, DRC, LVS, routing and the goals.
+Open: setup at the slow corner in `func`.
 
 ## Building and testing
 
