@@ -58,3 +58,15 @@ Next. Register the incoming beat's line, frame and type in the skid buffer
 first and move the compare one cycle later, which keeps the two-edge write
 timing only if the write buffer takes the decision from the registered tag.
 That is an RTL change after freeze, justified by this report, and is not done.
+
+Mutants. Two of the 30 drawn mutants survive, within the bar, and each has no
+test yet: ``u_cdc.rst_n_local`` stuck at 1 in the logic of ``commit_ack`` (it
+only moves the fall of ``BUSY`` by one cycle around a core reset), and an
+inverted bit of ``u_fetch.slot_frame`` in the staleness test of the second
+skid slot (reached only when a record two frames ahead is first tested in the
+cycle of a frame start).
+
+Repeatability. A fresh clone of the final commit, run through CI's flow to
+the ECO and final stages, reproduced this layout's own setup estimate exactly
+(-84.9 ps). Between runs 3 and 4 the global placement did not repeat, and we
+have not found why.
