@@ -90,3 +90,16 @@ min = 2800
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles, worst beat, pixel in to pixel out
 max = 11
+
+[[goal]]
+figure = "bench_throughput_hhl_mpix_s"  # FIGURE throughput_hhl_mpix_s, sink ready high, high, low
+min = 1800                              # what the panel needs with blanking
+
+# OUTLINE
+# Frozen with the RTL: die 274.428 x 228.960 um (core 270.108 x 224.640 um,
+# 1.2:1 at 66% of standard cells and SRAMs). The outline does not move.
+
+[[goal]]
+figure = "die_area_um2"
+min = 62832
+max = 62834
