@@ -5,6 +5,7 @@ module dmu_tb;
 
   // CLOCKS
   real period_ns = 0.714;
+  localparam real PCLK_NS = 5.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
@@ -13,7 +14,7 @@ module dmu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  always #2.5 pclk = ~pclk;
+  always #(PCLK_NS / 2.0) pclk = ~pclk;
 
   // PORTS
   logic         rst_n = 1'b0;
@@ -265,6 +266,7 @@ module dmu_tb;
   int      rec_words = 0;
   bit      rec_checking = 0;                     // weights length not yet judged, also for a dropped record
   record_c held_rows[$];
+  fetch_item_t deferred_items[$];                // beats behind a column-basis record whose load has not begun
   int      record_width = -1;                    // width a record takes, when the test knows the set received last
   longint  frame_start_edge = -NEVER;
   longint  header_edge = -NEVER;
@@ -304,6 +306,11 @@ module dmu_tb;
   longint  core_reset_edge = -NEVER;
   longint  core_release_edge = NEVER;
   bit      preset_prev = 1'b1;
+  longint  reset_low_edge = -NEVER;              // rst_n is driven low right after this edge, for resets placed to the cycle
+  longint  reset_high_edge = -NEVER;
+  longint  tuser_edge = -NEVER;                  // last edge that accepted a beat with tuser, lost or not
+  realtime clk_rise = 0;
+  realtime pclk_rise = 0;
   longint  apb_reset_edge = -NEVER;
   longint  apb_release_edge = NEVER;
 
@@ -595,8 +602,38 @@ module dmu_tb;
     function void fetch_edge(longint now, bit lost);
       if (now > core_reset_edge + 2 && now <= core_release_edge + 2)
         fail("fetch word accepted during core reset");
-      else if (!lost)
-        fetch_beat(fetch_queue[0], now);
+      else if (!lost) begin
+        if (deferred_items.size() > 0 || (!rec_open && load_waiting()))
+          deferred_items.push_back(fetch_queue[0]);
+        else
+          fetch_beat(fetch_queue[0], now);
+      end
+    endfunction
+
+    // SKID BUFFER
+    // A first beat behind a one-beat column-basis record reaches the head only when that record leaves, one edge
+    // after its load begins, and is judged against the position after that edge.
+    function bit load_waiting();
+      if (load_first == NEVER)
+        return 0;
+      for (int i = 0; i < 3 + loop_offset; i++)
+        if (load_hyp_state[i] != 2)
+          return 1;
+      return 0;
+    endfunction
+
+    function void release_deferred(longint now);
+      longint begun = 0;
+      if (deferred_items.size() == 0 || load_waiting())
+        return;
+      begun = load_hyp_begin[0];
+      for (int i = 1; i < 3 + loop_offset; i++)
+        if (load_hyp_begin[i] > begun)
+          begun = load_hyp_begin[i];
+      if (now <= begun)
+        return;
+      while (deferred_items.size() > 0)
+        fetch_beat(deferred_items.pop_front(), now);
     endfunction
 
     function void row_record(fetch_item_t item, longint now);
@@ -720,7 +757,7 @@ module dmu_tb;
       if (load_end != NEVER && now > load_end + 3)
         load_quiet = 1'b1;
       for (int i = 0; i < 3 + loop_offset; i++) begin
-        if (load_hyp_state[i] == 0 && load_first != NEVER && now == load_first + 1 + i && load_end >= now) begin
+        if (load_hyp_state[i] == 0 && load_first != NEVER && now == load_first + 1 + i) begin
           if ((in_progress && !line_last) || (line_first && !line_last))
             load_hyp_state[i] = 1;
           else begin
@@ -1010,6 +1047,7 @@ module dmu_tb;
       prev_line_start = -NEVER;
       short_before = 0;
       rec_open = 0;
+      deferred_items.delete();
       held_rows.delete();
       held_rows_accept.delete();
       held_rows_frame.delete();
@@ -1935,6 +1973,40 @@ module dmu_tb;
       drain(4000);
       check_and_clear("basis with mixed tuser");
 
+      // A row basis two frames ahead queued behind a one-beat column-basis record, whose load waits for the end of
+      // the frame's last line. It reaches the head of the skid buffer at the next frame start and is then a record
+      // of the next frame. The reserved word moves the second pass to the other skid slot.
+      for (int pass = 0; pass < 2 + loop_offset; pass++) begin
+        longint start = 0;
+        int frame = 0;
+        while (pix_queue.size() > 0)
+          @(posedge clk);
+        drain(20000);
+        wait_fetch_idle(4000);
+        frame = frame_index + 1;
+        start = cycle + 30;
+        push_frame(64, 16, start);
+        push_frame(64, 16);
+        wait_input_line(frame, 40, 4000);
+        software_on = 0;
+        wait_fetch_idle(4000);
+        void'(send_basis(random_basis(32), start + 16 * 63 + 4, 1));
+        void'(send_row(frame + 2, 5));
+        drain(8000);
+        wait_fetch_idle(4000);
+        send_reserved(1);
+      end
+      check_and_clear("records behind a waiting load");
+      void'(send_basis(random_basis(32)));
+      wait_loaded();
+      sw_frame = frame_index + 1;
+      sw_row = 0;
+      software_on = 1;
+      records_frame();
+      records_frame();
+      drain(4000);
+      check_and_clear("after the waiting loads");
+
       // Enough stale records to wrap DROP_COUNT
       for (int i = 0; i < 300 + loop_offset; i++)
         void'(send_row(frame_index + 2, i % 64));
@@ -2354,10 +2426,75 @@ module dmu_tb;
     endtask
 
     // RESETS AGAINST TRANSFERS
+    // The frame start for a reset placed offset edges after it, chosen so that the first pclk edge after the reset
+    // acts falls in the middle of a clk cycle. The pclk edge before it then comes ahead of the frame start.
+    function longint take_frame_edge(int offset);
+      longint best = 0;
+      real best_error = 0.0;
+      best = -1;
+      for (longint edge_number = cycle + 30; edge_number < cycle + 37 + loop_offset; edge_number++) begin
+        realtime acts;
+        realtime next_pclk;
+        real error;
+        acts = clk_rise + real'(edge_number + offset + 2 - cycle) * period_ns;
+        next_pclk = pclk_rise + PCLK_NS * $ceil((acts - pclk_rise) / PCLK_NS);
+        error = (next_pclk - acts) / period_ns - 0.5;
+        if (error < 0.0)
+          error = -error;
+        if (best < 0 || error < best_error) begin
+          best = edge_number;
+          best_error = error;
+        end
+      end
+      return best;
+    endfunction
+
+    // A set waits behind another for a frame start, and the core reset is first sampled low offset edges after
+    // that start, up to 3. No pclk edge falls between the frame start and the edge at which the reset acts, so the
+    // APB side cannot have seen the core take the set, and BUSY must stay high until the core takes it after the reset.
+    task reset_at_take(int offset);
+      logic [31:0] data = '0;
+      longint frame_edge = 0;
+      bit down = 0;
+      int reads = 0;
+      software_on = 0;
+      program_quick(1);
+      commit();
+      program_quick(1);
+      commit(0);
+      frame_edge = take_frame_edge(offset);
+      push_line(16, 1, frame_edge);
+      reset_low_edge = frame_edge + offset - 1;
+      reset_high_edge = reset_low_edge + 100;
+      do begin
+        apb_read(ADDR_COMMIT, data);
+        reads++;
+        if (data[2] === 1'b0)
+          down = 1;
+      end while (data[0] === 1'b1 && reads < 100 + loop_offset);
+      if (tuser_edge != frame_edge || core_reset_edge != frame_edge + offset)
+        fail($sformatf("frame start at %0d and core reset at %0d, placed at %0d and %0d", tuser_edge, core_reset_edge,
+                       frame_edge, frame_edge + offset));
+      if (data[0] !== 1'b0)
+        fail("COMMIT.BUSY never fell after a core reset at the take of a waiting set");
+      else if (!down || data[2] !== 1'b1)
+        fail($sformatf("COMMIT.BUSY fell with CORE_UP %b %0s sampled %0d edges after the frame start that a waiting set needed",
+                       data[2], down ? "during a core reset" : "before a core reset", offset));
+      restart_core_traffic();
+      push_frame(4, 16);
+      drain(4000);
+    endtask
+
     task test_reset_sweep();
       logic [31:0] data = '0;
       start_up(32, 64);
       wait_fetch_idle(2000);
+
+      // Core reset at the take of a set that waited for a frame start
+      push_frame(4, 16);
+      drain(4000);
+      for (int offset = 0; offset < 4 + loop_offset; offset++)
+        reset_at_take(offset);
 
       // Core reset in each cycle of a configuration transfer
       for (int k = 0; k < 16 + loop_offset; k++) begin
@@ -2463,6 +2600,7 @@ module dmu_tb;
     bit shown;
     bit line_open_before;
     cycle = cycle + 1;
+    clk_rise = $realtime;
 
     // Core reset edges as the core samples them
     if (!rst_n && rst_prev) begin
@@ -2561,6 +2699,8 @@ module dmu_tb;
 
     // Pixel input
     pix_accept = s_pix_tvalid && s_pix_tready === 1'b1;
+    if (pix_accept && s_pix_tuser)
+      tuser_edge = cycle;
     line_open_before = !after_last;
     if (pix_accept && checking) begin
       if (cycle > core_reset_edge + 2 && cycle <= core_release_edge + 2)
@@ -2573,10 +2713,18 @@ module dmu_tb;
     if (checking && !lost)
       bench.load_tick(cycle, pix_accept && (line_open_before == 0 || s_pix_tuser), pix_accept && s_pix_tlast,
                 line_open_before && !(pix_accept && s_pix_tuser));
+    if (checking && !lost)
+      bench.release_deferred(cycle);
 
     // The logic behind the reset clears at e+2
     if (cycle == core_reset_edge + 2 && checking)
       bench.model_core_reset();
+
+    // Resets placed to the cycle
+    if (cycle == reset_low_edge)
+      rst_n <= 1'b0;
+    if (cycle == reset_high_edge)
+      rst_n <= 1'b1;
 
     // Drive the pixel source
     shown = s_pix_tvalid;
@@ -2627,6 +2775,7 @@ module dmu_tb;
   // APB SIDE CHECKS
   always @(posedge pclk) begin
     pcycle = pcycle + 1;
+    pclk_rise = $realtime;
     if (!presetn && preset_prev) begin
       apb_reset_edge = pcycle;
       apb_release_edge = NEVER;
