@@ -64,45 +64,78 @@ module dmu_fetch
     reset_n <= rst_n;
   end
 
-  // SKID BUFFER
-  // Two slots in a ring. A slot is written whenever tready is high, since the
-  // slot under the write pointer is free then, so no enable depends on the
-  // beat decision.
-  logic [1:0][127:0] slot_data;
-  logic [1:0][1:0]   slot_user;
-  logic [1:0]        slot_last;
-  logic              write_slot;
-  logic              read_slot;
-  logic [1:0]        skid_count;
-  logic [1:0]        skid_count_next;
-  logic              push;
-  logic              pop;
+  // INPUT REGISTER
+  // Taken at every edge, with no enable and no reset, so that the fetch ports
+  // see nothing but a flop. The accept is rebuilt behind it from the tready
+  // register's own copy.
+  logic         beat_valid;
+  logic         beat_ready;                 // tready at the edge that took the beat
+  logic [127:0] beat_data;
+  logic [1:0]   beat_user;
+  logic         beat_last;
+  logic [11:0]  beat_width;                 // newest width at the accepting edge
+  logic         beat_accepted;
 
-  logic [1:0]        skid_count_kept;
-  logic [1:0]        skid_count_popped;
+  always_ff @(posedge clk) begin
+    beat_valid <= s_fetch_tvalid;
+    beat_ready <= s_fetch_tready;
+    beat_data <= s_fetch_tdata;
+    beat_user <= s_fetch_tuser;
+    beat_last <= s_fetch_tlast;
+    beat_width <= cfg_newest_width;
+  end
+
+  assign beat_accepted = beat_valid & beat_ready;
+
+  // SKID BUFFER
+  // Three slots in a ring with one-hot pointers. A slot is written whenever
+  // tready was high at the edge before, since the slot under the write
+  // pointer is free then, so no enable depends on the beat decision.
+  localparam int SLOTS = 3;
+
+  logic [SLOTS-1:0][127:0] slot_data;
+  logic [SLOTS-1:0][1:0]   slot_user;
+  logic [SLOTS-1:0]        slot_last;
+  logic [SLOTS-1:0]        write_slot;
+  logic [SLOTS-1:0]        read_slot;
+  logic [1:0]              skid_count;
+  logic [1:0]              skid_count_next;
+  logic                    push;
+  logic                    pop;
+
+  logic [1:0]              skid_count_kept;
+  logic [1:0]              skid_count_popped;
 
   // Both counts are ready before pop, which only selects between them.
-  assign push = s_fetch_tvalid & s_fetch_tready;
+  assign push = beat_accepted;
   assign skid_count_kept = skid_count + 2'(push);
   assign skid_count_popped = skid_count_kept - 2'd1;
   assign skid_count_next = pop ? skid_count_popped : skid_count_kept;
 
-  // Both slots stay full unless the head pops, which keeps pop at the last gate
-  // before the tready register.
-  logic full_unless_pop;
+  // The beat in the input register and a beat that may be accepted at this
+  // edge are counted along with the slots, because both reach the ring before
+  // a lowered tready can hold them back. Pop stays the last gate before the
+  // tready register.
+  logic [2:0] committed;
+  logic       full_unless_pop;
 
-  assign full_unless_pop = (skid_count == 2'd2) | ((skid_count == 2'd1) & push);
+  assign committed = 3'(skid_count) + 3'(push) + 3'(s_fetch_tready);
+  assign full_unless_pop = committed >= 3'(SLOTS);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_count <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      write_slot <= SLOTS'(1);
+      read_slot <= SLOTS'(1);
       s_fetch_tready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      write_slot <= write_slot ^ push;
-      read_slot <= read_slot ^ pop;
+      if (push) begin
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+      end
+      if (pop) begin
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      end
       s_fetch_tready <= cfg_valid & (pop | ~full_unless_pop);
     end
   end
@@ -112,27 +145,29 @@ module dmu_fetch
   // the beat is written, so the store query sees only the slot select. The
   // record's length is fixed here as well, from the width of the set received
   // before the beat was accepted, since a newer set may arrive while it waits.
-  logic [1:0][1:0]   slot_frame;
-  logic [1:0][11:0]  slot_line;
-  logic [1:0][11:0]  slot_last_word;
-  logic [1:0]        incoming_frame;
-  logic [11:0]       incoming_line;
-  logic [11:0]       incoming_last_word;
-  logic [11:0]       weights_last_word;
+  logic [SLOTS-1:0][1:0]  slot_frame;
+  logic [SLOTS-1:0][11:0] slot_line;
+  logic [SLOTS-1:0][11:0] slot_last_word;
+  logic [1:0]             incoming_frame;
+  logic [11:0]            incoming_line;
+  logic [11:0]            incoming_last_word;
+  logic [11:0]            weights_last_word;
 
-  assign incoming_frame = (s_fetch_tuser == REC_WEIGHTS) ? s_fetch_tdata[9:8] : s_fetch_tdata[109:108];
-  assign incoming_line = (s_fetch_tuser == REC_WEIGHTS) ? {s_fetch_tdata[6:0], 5'd0} : s_fetch_tdata[107:96];
-  assign weights_last_word = 12'(cfg_newest_width[11:5] * WEIGHT_WORDS) - 12'd1;
-  assign incoming_last_word = (s_fetch_tuser == REC_COLUMN) ? cfg_newest_width - 12'd1 : weights_last_word;
+  assign incoming_frame = (beat_user == REC_WEIGHTS) ? beat_data[9:8] : beat_data[109:108];
+  assign incoming_line = (beat_user == REC_WEIGHTS) ? {beat_data[6:0], 5'd0} : beat_data[107:96];
+  assign weights_last_word = 12'(beat_width[11:5] * WEIGHT_WORDS) - 12'd1;
+  assign incoming_last_word = (beat_user == REC_COLUMN) ? beat_width - 12'd1 : weights_last_word;
 
-  always_ff @(posedge clk) begin
-    if (s_fetch_tready) begin
-      slot_data[write_slot] <= s_fetch_tdata;
-      slot_user[write_slot] <= s_fetch_tuser;
-      slot_last[write_slot] <= s_fetch_tlast;
-      slot_frame[write_slot] <= incoming_frame;
-      slot_line[write_slot] <= incoming_line;
-      slot_last_word[write_slot] <= incoming_last_word;
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (beat_ready & write_slot[i]) begin
+        slot_data[i] <= beat_data;
+        slot_user[i] <= beat_user;
+        slot_last[i] <= beat_last;
+        slot_frame[i] <= incoming_frame;
+        slot_line[i] <= incoming_line;
+        slot_last_word[i] <= incoming_last_word;
+      end
     end
   end
 
@@ -141,11 +176,30 @@ module dmu_fetch
   logic [127:0] head_data;
   logic [1:0]   head_user;
   logic         head_last;
+  logic [1:0]   head_frame;
+  logic [11:0]  head_line;
+  logic [11:0]  head_last_word;
 
   assign head_valid = skid_count != 2'd0;
-  assign head_data = slot_data[read_slot];
-  assign head_user = slot_user[read_slot];
-  assign head_last = slot_last[read_slot];
+
+  always_comb begin
+    head_data = '0;
+    head_user = '0;
+    head_last = 1'b0;
+    head_frame = '0;
+    head_line = '0;
+    head_last_word = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_slot[i]) begin
+        head_data = head_data | slot_data[i];
+        head_user = head_user | slot_user[i];
+        head_last = head_last | slot_last[i];
+        head_frame = head_frame | slot_frame[i];
+        head_line = head_line | slot_line[i];
+        head_last_word = head_last_word | slot_last_word[i];
+      end
+    end
+  end
 
   // RECORD STATE
   state_t      state;
@@ -195,99 +249,31 @@ module dmu_fetch
     return result;
   endfunction
 
-  stale_case_t [1:0]    held_stale;
-  stale_case_t [1:0]    slot_stale;
-  logic [1:0]           record_frame_next;
-  logic [6:0]           record_row_next;
-  stale_case_t          record_stale;
-  logic [1:0]           test_frame;
-  logic [11:0]          test_line;
-  logic                 stale;                    // head slot, for a first beat
-  logic                 record_late;              // open record, for a data beat
+  stale_case_t [SLOTS-1:0] slot_stale;
+  stale_case_t             incoming_stale;
+  stale_case_t             head_stale;
+  logic [1:0]              record_frame_next;
+  logic [6:0]              record_row_next;
+  stale_case_t             record_stale;
+  logic [1:0]              test_frame;
+  logic [11:0]             test_line;
+  logic                    stale;           // head slot, for a first beat
+  logic                    record_late;     // open record, for a data beat
 
-  // Line compare as a two-level group tree, which keeps the late beat's
-  // bits to a few gates, where a plain compare maps to a ripple chain.
-  function automatic logic [1:0] line_compare(input logic [11:0] line, input logic [11:0] next_line);
-    logic [11:0] below;
-    logic [11:0] same;
-    logic [2:0]  group_below;
-    logic [2:0]  group_same;
-    below = ~line & next_line;
-    same = ~(line ^ next_line);
-    for (int g = 0; g < 3; g++) begin
-      group_below[g] = below[4*g+3] | (same[4*g+3] & below[4*g+2]) | (same[4*g+3] & same[4*g+2] & below[4*g+1]) | (same[4*g+3] & same[4*g+2] & same[4*g+1] & below[4*g]);
-      group_same[g] = &same[4*g +: 4];
-    end
-    line_compare[1] = group_below[2] | (group_same[2] & group_below[1]) | (group_same[2] & group_same[1] & group_below[0]);
-    line_compare[0] = &group_same;
-  endfunction
-
-  // INCOMING BEAT TEST
-  // The beat arrives late in the cycle, so only its line compares sit in
-  // front of the final and-or. Type, frame relation and slot selects are
-  // folded into the terms beside them.
-  logic        incoming_header;
-  logic        row_earlier;
-  logic        row_equal;
-  logic        row_zero;
-  logic        row_same;
-  logic        row_following;
-  logic        row_second;
-  logic        header_earlier;
-  logic        header_equal;
-  logic        header_zero;
-  logic        header_same;
-  logic        header_following;
-  logic        header_second;
-
-  assign incoming_header = s_fetch_tuser == REC_WEIGHTS;
-  assign {row_earlier, row_equal} = line_compare(s_fetch_tdata[107:96], pos_next_line);
-  assign row_zero = s_fetch_tdata[107:96] == '0;
-  assign row_same = s_fetch_tdata[109:108] == pos_frame;
-  assign row_following = s_fetch_tdata[109:108] == frame_following;
-  assign row_second = s_fetch_tdata[109:108] == frame_second;
-  assign {header_earlier, header_equal} = line_compare({s_fetch_tdata[6:0], 5'd0}, pos_next_line);
-  assign header_zero = s_fetch_tdata[6:0] == '0;
-  assign header_same = s_fetch_tdata[9:8] == pos_frame;
-  assign header_following = s_fetch_tdata[9:8] == frame_following;
-  assign header_second = s_fetch_tdata[9:8] == frame_second;
+  // The registered beat is tested as it is written into its slot, and a
+  // waiting slot again in every cycle against the moving position.
+  assign incoming_stale = stale_cases(incoming_frame, incoming_line, pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
 
   assign record_frame_next = (state == STATE_IDLE) ? test_frame : record_frame;
   assign record_row_next = (state == STATE_IDLE) ? test_line[11:5] : record_row;
 
-  for (genvar i = 0; i < 2; i++) begin : g_slot_test
-    logic        write;
-    logic        header_compare;           // beat takes a line compare
-    logic        row_compare;
-    logic        header_start;             // beat takes the zero test
-    logic        row_start;
-    stale_case_t fixed;                    // all that needs no line compare
-
-    assign write = s_fetch_tready & (write_slot == 1'(i));
-    assign header_compare = write & incoming_header & header_same;
-    assign row_compare = write & ~incoming_header & row_same;
-    assign header_start = write & incoming_header & header_following;
-    assign row_start = write & ~incoming_header & row_following;
-    assign held_stale[i] = stale_cases(slot_frame[i], slot_line[i], pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
-
-    always_comb begin
-      if (!write) begin
-        fixed = held_stale[i];
-      end else if (incoming_header) begin
-        fixed.none = ~header_same & ~header_following;
-        fixed.line_start = ~header_same & ~header_following;
-        fixed.frame_start = ~header_following & ~header_second;
-      end else begin
-        fixed.none = ~row_same & ~row_following;
-        fixed.line_start = ~row_same & ~row_following;
-        fixed.frame_start = ~row_following & ~row_second;
-      end
-    end
-
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_test
     always_ff @(posedge clk) begin
-      slot_stale[i].none <= fixed.none | (header_compare & header_earlier) | (row_compare & row_earlier);
-      slot_stale[i].line_start <= fixed.line_start | (header_compare & header_earlier) | (row_compare & row_earlier) | (header_compare & ~next_line_last & header_equal) | (row_compare & ~next_line_last & row_equal);
-      slot_stale[i].frame_start <= fixed.frame_start | (header_start & header_zero) | (row_start & row_zero);
+      if (beat_ready & write_slot[i]) begin
+        slot_stale[i] <= incoming_stale;
+      end else begin
+        slot_stale[i] <= stale_cases(slot_frame[i], slot_line[i], pos_frame, frame_following, frame_second, pos_next_line, next_line_last);
+      end
     end
   end
 
@@ -306,7 +292,16 @@ module dmu_fetch
     return cases.none;
   endfunction
 
-  assign stale = stale_now(slot_stale[read_slot], s0_frame_first, s0_line_first);
+  always_comb begin
+    head_stale = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_slot[i]) begin
+        head_stale = head_stale | slot_stale[i];
+      end
+    end
+  end
+
+  assign stale = stale_now(head_stale, s0_frame_first, s0_line_first);
   assign record_late = stale_now(record_stale, s0_frame_first, s0_line_first);
 
   // RECORD TAG
@@ -315,16 +310,16 @@ module dmu_fetch
       test_frame = record_frame;
       test_line = {record_row, 5'd0};
     end else begin
-      test_frame = slot_frame[read_slot];
-      test_line = slot_line[read_slot];
+      test_frame = head_frame;
+      test_line = head_line;
     end
   end
 
   // The store is asked about the head slot in every state, since only the
   // first beat of a record waits for its answer. This keeps the state out of
   // the path from the query to pop.
-  assign st_query_frame = slot_frame[read_slot];
-  assign st_query_block_row = slot_line[read_slot][11:5];
+  assign st_query_frame = head_frame;
+  assign st_query_block_row = head_line[11:5];
 
   // BEAT DECISION
   logic        at_last;
@@ -445,7 +440,7 @@ module dmu_fetch
       word <= '0;
       record_frame <= test_frame;
       record_row <= test_line[11:5];
-      last_word <= slot_last_word[read_slot];
+      last_word <= head_last_word;
     end else if (pop) begin
       word <= word + 12'd1;
     end
