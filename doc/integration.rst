@@ -60,7 +60,7 @@ During frames the fetch stream carries, for each block row n, the weights
 record of block row n and then the row bases of lines 32n to 32n+31 in order,
 before moving on to block row n+1. With the store's port free, a line is
 corrected when its row basis and its block row's last weight word were
-accepted at least 11 ``clk`` cycles before the line's first beat. Late lines
+accepted at least 12 ``clk`` cycles before the line's first beat. Late lines
 pass uncorrected and set ``ROW_LATE`` or ``WEIGHTS_LATE``.
 
 A column-basis record may come between any two records. It starts at the end

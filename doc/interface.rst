@@ -105,7 +105,8 @@ asynchronous.
      - scan chains; ``scan_out`` reads 0 while ``scan_en`` is 0
 
 Every output is driven from a register, apart from ``scan_out`` and bits 31:30
-and 63:62 of ``m_pix_tdata``, which are tied to zero.
+and 63:62 of ``m_pix_tdata``, which are tied to zero. Every input of the fetch
+stream goes straight into a register, with no logic in front of it.
 
 Pixel format
 ------------
@@ -218,8 +219,10 @@ Fetch records
 
 The fetch stream carries records. A record is one or more beats with the same
 ``s_fetch_tuser``, the last of which has ``s_fetch_tlast``. The type is taken from
-the first beat. ``s_fetch_tready`` comes from a register, and the first beat of a
-record waits in a two-entry skid buffer.
+the first beat. An accepted beat is held in an input register for one cycle
+and then enters a skid buffer of three entries, where the first beat of a
+record waits. ``s_fetch_tready`` comes from a register (see `Fetch flow
+control`_).
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +264,15 @@ record the first line (32n) of its block row. A named line of the current frame
 that has started, or any line of the previous frame, makes the record stale. It
 is dropped whole and counted in ``DROP_COUNT``. A line of the current frame that
 has not started, or of the next frame, makes the record current. A record of
-frame F+2 (modulo 4) is dropped and counted too. A record accepted at the same
-edge as a line or frame start is judged against the position after that
-start.
+frame F+2 (modulo 4) is dropped and counted too.
+
+A record is judged when its first beat leaves the skid buffer, against the
+position after the edge before. A record accepted at edge t can leave at edge
+t+2 at the earliest, so a line or frame that starts at edge t or t+1 counts as
+started for it. A record that waits behind other beats, or for its block row
+to be held by the store, is judged again in every cycle until it leaves. The
+data beats of a weights record are judged in the same way, each as it leaves
+the skid buffer.
 
 Checks. A record whose ``tlast`` comes on any beat other than its expected last
 beat is malformed and sets ``STATUS.MALFORMED``. Its beats up to ``tlast`` are
@@ -289,6 +298,22 @@ follows the pixel line count alone, and the pixel input never waits for the
 fetch stream, no order can deadlock: a held record is written once its block
 row's turn comes, or dropped as stale once its line has started.
 
+Fetch flow control
+------------------
+
+A beat accepted at edge t is in the input register until edge t+1, when it
+enters the skid buffer. ``s_fetch_tready`` is high after edge e exactly when
+the core holds a configuration and the number of beats in the skid buffer after
+edge e, plus one if ``s_fetch_tready`` was high at edge e, is at most two. A
+beat that may have been accepted at edge e is counted in this way whether or
+not it came.
+
+While the store and the banks take every beat as it reaches the head of the
+skid buffer, ``s_fetch_tready`` stays high and the stream runs at one beat per
+cycle. When the head is held, at most two more beats are accepted behind it,
+which fills the skid buffer. ``s_fetch_tready`` then stays low, and rises at
+the edge at which the head leaves.
+
 Store
 -----
 
@@ -312,8 +337,8 @@ block row in the sequence.
 A current record whose block row is not held by either half waits until one
 is. The store gives its read port to the coefficient unit first. A fetch write
 waits in a one-word buffer for a cycle with no read of the same half. A write
-to the other half goes ahead in the same cycle as a read. When the port is free, a word is
-written two cycles after its beat is accepted on ``s_fetch``.
+to the other half goes ahead in the same cycle as a read. When the port is free,
+a word is written three cycles after its beat is accepted on ``s_fetch``.
 
 Lateness
 --------
@@ -325,9 +350,9 @@ are complete, and the line before has started, whichever comes last. It
 takes exactly 9 cycles with P = 5, whose blocks have four weight words (8
 cycles with P up to 4). So, with the store's port free, a line is corrected if
 its row basis and its weights' last word were written at least 9 cycles, and
-accepted on ``s_fetch`` at least 11 cycles, before the accepting edge of the
+accepted on ``s_fetch`` at least 12 cycles, before the accepting edge of the
 line's first beat (and the line before started at least 9 cycles earlier,
-which the 16 beats of any line ensure). A row basis accepted 10 cycles before
+which the 16 beats of any line ensure). A row basis accepted 11 cycles before
 is late.
 
 A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its
@@ -346,7 +371,8 @@ Column-basis load
 -----------------
 
 A column-basis record may come at any time. When its first beat reaches the
-head of the skid buffer, the load waits for the end of the line in progress
+head of the skid buffer (at the earliest at the edge after its accepting
+edge), the load waits for the end of the line in progress
 (the accepting edge of a beat with ``tlast``, or at once if no line is in
 progress). When a line's first beat is accepted at the edge where the load
 would begin, the load waits for the end of that line. From then until the record ends, the fetch unit owns the banks'

@@ -24,8 +24,9 @@ Units
        replicas per macro group, read capture beside each bank, 8:1 read
        mux per lane, parity check, the load's write port
    * - ``dmu_fetch``
-     - skid buffer, record decode and checks, stale and current tests, writes
-       to the store and the column-basis banks, load request
+     - input register, three-entry skid buffer, record decode and checks,
+       stale and current tests, writes to the store and the column-basis
+       banks, load request
    * - ``dmu_store``
      - four SRAMs as two halves, half assignment, contents flags (row basis
        per line, weights complete), read port for the coefficient unit and
@@ -95,6 +96,14 @@ The column counter holds the pair index of the next beat and advances only on
 an accepted beat, so a read issued in a cycle with no accepted beat is simply
 dropped with its valid bit low. The coefficient set changes on the beat's own
 block and line flags, never on a count of cycles.
+
+Fetch stream. A fetch beat accepted at edge t is taken into the input register
+at the north edge, with no logic in front of it. At t+1 it enters the skid
+buffer, and its record tag and its three stale cases are registered from the
+input register. It leaves the skid buffer at t+2 at the earliest, into the
+store's write buffer, and the store writes it at t+3. The tready count
+includes the beat in the input register, so the third skid entry keeps the
+stream at one beat per cycle.
 
 Latency. With the output free a beat is offered in cycle 8. The admission
 control holds 11 credits. A beat's credit is back at the west end at edge
@@ -553,7 +562,7 @@ Timing budgets
      - 373 ps inside
    * - ``s_fetch_*``
      - 355 ps outside
-     - 338 ps inside
+     - 338 ps inside, port buffer and wire to the input register
    * - ``rst_n``
      - 320 ps outside
      - 373 ps to the port reset register
@@ -585,8 +594,9 @@ a clock-to-output delay and the wire to its pin. The inputs are harder. A beat
 is accepted by ``s_pix_tvalid`` and the credit register in the same cycle, and
 ``pix_accept`` enables the pair-counter replicas of all four macro groups. That
 path crosses the core from the west pins to the east groups within 408 ps. The
-fetch budget is the tightest. At synthesis the latest path of the block was the
-``s_fetch_tready`` register to its port.
+fetch budget is the tightest, so every fetch input goes straight into the input
+register and nothing is decided in the cycle of the port. At synthesis the
+latest path of the block was the ``s_fetch_tready`` register to its port.
 
 Latency and credits. A beat accepted at edge t is in the output register at
 t+8. With the output free it leaves at t+9, and its credit is registered at
@@ -620,3 +630,26 @@ RTL freeze
 The RTL was frozen at commit 282ffd2, and the outline with it. A later change
 to the RTL needs a reason from a report, a review or a failing test, and the
 design is laid out on the frozen outline.
+
+The RTL was reopened once, on the sign-off report of run 5, which missed setup
+at the slow corner by 22.8 ps on the staleness test behind ``s_fetch_tdata``.
+Commit 53f5668 puts the fetch beat into an input register before any decision
+and adds the third skid entry. Synthesis of that commit gives the figures below.
+The outline stays as frozen. The new netlist is not yet laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - synthesis
+     - RTL freeze (282ffd2)
+     - input register (53f5668)
+   * - cells
+     - 72,915
+     - 73,727
+   * - registers
+     - 14,851
+     - 15,160
+   * - cell area (um2)
+     - 38,473.8
+     - 38,646.2
