@@ -12,7 +12,8 @@ package dmu_model;
 
   // First-block work of the coefficient unit, and the fetch-to-store delay with the port free
   localparam int FIRST_BLOCK_CYCLES = PLANES > 4 ? 9 : 8;
-  localparam int WRITE_DELAY = 2;
+  localparam int INPUT_REGISTER_CYCLES = 1;         // a fetch beat waits there before it enters the skid buffer
+  localparam int WRITE_DELAY = INPUT_REGISTER_CYCLES + 2;
 
   typedef int terms_t[TERMS];
   typedef int coefs_t[COEFS];

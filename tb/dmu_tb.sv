@@ -171,6 +171,7 @@ module dmu_tb;
     logic [1:0]   user = '0;
     bit           last = 0;
     longint       not_before = 0;
+    longint       accepted = 0;
     record_c      record;
   } fetch_item_t;
 
@@ -266,6 +267,7 @@ module dmu_tb;
   int      rec_words = 0;
   bit      rec_checking = 0;                     // weights length not yet judged, also for a dropped record
   record_c held_rows[$];
+  fetch_item_t input_register[$];                // beats accepted and not yet in the skid buffer
   fetch_item_t deferred_items[$];                // beats behind a column-basis record whose load has not begun
   int      record_width = -1;                    // width a record takes, when the test knows the set received last
   longint  frame_start_edge = -NEVER;
@@ -600,19 +602,31 @@ module dmu_tb;
     endfunction
 
     function void fetch_edge(longint now, bit lost);
+      fetch_item_t item;
       if (now > core_reset_edge + 2 && now <= core_release_edge + 2)
         fail("fetch word accepted during core reset");
       else if (!lost) begin
-        if (deferred_items.size() > 0 || (!rec_open && load_waiting()))
-          deferred_items.push_back(fetch_queue[0]);
-        else
-          fetch_beat(fetch_queue[0], now);
+        item = fetch_queue[0];
+        item.accepted = now;
+        input_register.push_back(item);
       end
     endfunction
 
     // SKID BUFFER
-    // A first beat behind a one-beat column-basis record reaches the head only when that record leaves, one edge
-    // after its load begins, and is judged against the position after that edge.
+    // A beat enters the skid buffer from the input register and, with nothing ahead of it, is judged against the
+    // position after that edge. A first beat behind a one-beat column-basis record reaches the head only when that
+    // record leaves, one edge after its load begins, and is judged against the position after that edge.
+    function void fetch_judge(longint now);
+      fetch_item_t item;
+      while (input_register.size() > 0 && input_register[0].accepted + INPUT_REGISTER_CYCLES <= now) begin
+        item = input_register.pop_front();
+        if (deferred_items.size() > 0 || (!rec_open && load_waiting()))
+          deferred_items.push_back(item);
+        else
+          fetch_beat(item, now);
+      end
+    endfunction
+
     function bit load_waiting();
       if (load_first == NEVER)
         return 0;
@@ -659,7 +673,7 @@ module dmu_tb;
     function void weights_start(fetch_item_t item, longint now);
       int frame = 0;
       rec_expected = 1 + (record_width >= 0 ? record_width : sets.size() > 0 ? sets[sets.size() - 1].width : 0) / 32 * WEIGHT_WORDS;
-      header_edge = now;
+      header_edge = item.accepted;
       rec_checking = 1'b1;
       frame = record_frame(item.record.frame_number, 32 * item.record.target);
       if (frame < 0) begin
@@ -1047,6 +1061,7 @@ module dmu_tb;
       prev_line_start = -NEVER;
       short_before = 0;
       rec_open = 0;
+      input_register.delete();
       deferred_items.delete();
       held_rows.delete();
       held_rows_accept.delete();
@@ -1750,6 +1765,10 @@ module dmu_tb;
       for (int f = 3; f <= 8 + loop_offset; f++)
         skip_weights[f * 256 + 1] = 1;
       skip_row[7 * 4096 + 40] = 1;
+      for (int d = 0; d < 3 + loop_offset; d++) begin
+        skip_row[9 * 4096 + 10 + 4 * d] = 1;
+        skip_weights[(10 + d) * 256 + 1] = 1;
+      end
       contention = 0;
       software_on = 1;
 
@@ -1807,7 +1826,24 @@ module dmu_tb;
       drain(4000);
       check_and_clear("weights cut");
 
+      // Row bases accepted two edges, one edge and no edge before their line starts
       lateness_frame(9, 64, 16, t);
+      for (int d = 0; d < 3 + loop_offset; d++)
+        void'(send_row(9, 10 + 4 * d, null, t + 16 * (10 + 4 * d) - 2 + d));
+      drain(4000);
+      check_and_clear("row bases at their line start");
+
+      // Weights whose last word is accepted two edges, one edge and no edge before their block row starts
+      for (int d = 0; d < 3 + loop_offset; d++) begin
+        lateness_frame(10 + d, 64, 16, t);
+        wait_input_line(10 + d, 1, 400);
+        record = send_weights(10 + d, 1, 32, t + 16 * 32 - 20);
+        fetch_queue[fetch_queue.size() - 1].not_before = t + 16 * 32 - 2 + d;
+        drain(4000);
+        check_and_clear($sformatf("weights ending %0d edges before their block row", 2 - d));
+      end
+
+      lateness_frame(13, 64, 16, t);
       drain(4000);
       check_and_clear("recovered");
     endtask
@@ -1975,8 +2011,8 @@ module dmu_tb;
 
       // A row basis two frames ahead queued behind a one-beat column-basis record, whose load waits for the end of
       // the frame's last line. It reaches the head of the skid buffer at the next frame start and is then a record
-      // of the next frame. The reserved word moves the second pass to the other skid slot.
-      for (int pass = 0; pass < 2 + loop_offset; pass++) begin
+      // of the next frame. The reserved record of three words moves each pass to another skid slot.
+      for (int pass = 0; pass < 3 + loop_offset; pass++) begin
         longint start = 0;
         int frame = 0;
         while (pix_queue.size() > 0)
@@ -1994,7 +2030,7 @@ module dmu_tb;
         void'(send_row(frame + 2, 5));
         drain(8000);
         wait_fetch_idle(4000);
-        send_reserved(1);
+        send_reserved(3);
       end
       check_and_clear("records behind a waiting load");
       void'(send_basis(random_basis(32)));
@@ -2595,7 +2631,6 @@ module dmu_tb;
   always @(posedge clk) begin
     bit pix_accept;
     bit fetch_accept;
-    bit fetch_first;
     bit lost;
     bit shown;
     bit line_open_before;
@@ -2691,10 +2726,9 @@ module dmu_tb;
       out_user_prev = m_pix_tuser;
     end
 
-    // Fetch stream: later beats of a record go first, a first beat waits for a line start at this edge
+    // Fetch stream into the input register
     fetch_accept = s_fetch_tvalid && s_fetch_tready === 1'b1;
-    fetch_first = !rec_open;
-    if (fetch_accept && checking && !fetch_first)
+    if (fetch_accept && checking)
       bench.fetch_edge(cycle, lost);
 
     // Pixel input
@@ -2708,8 +2742,9 @@ module dmu_tb;
       else if (!lost)
         bench.pixel_beat(s_pix_tdata, s_pix_tlast, s_pix_tuser, cycle);
     end
-    if (fetch_accept && checking && fetch_first)
-      bench.fetch_edge(cycle, lost);
+    // Beats leaving the input register are judged against the position after the pixel beat of this edge
+    if (checking && !lost)
+      bench.fetch_judge(cycle);
     if (checking && !lost)
       bench.load_tick(cycle, pix_accept && (line_open_before == 0 || s_pix_tuser), pix_accept && s_pix_tlast,
                 line_open_before && !(pix_accept && s_pix_tuser));
