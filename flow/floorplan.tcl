@@ -69,6 +69,9 @@ set core_uy [expr {$margin + $core_height}]
 # Four corner groups of five: two facing pairs of column-basis banks, whose pins share a
 # 10 um channel for the address and read-capture registers, then the group's store SRAM
 # with its pins toward the centre. Offsets count from the core edge inward.
+# The read pins lie at the lower end of the pin edge, so the south row is mirrored in y
+# to bring them to the band, as in the north row. Mirrored, its M4 pins fall on track
+# half a pitch above the core's bottom edge.
 set channel 10.0
 set sram_master [[ord::get_db] findMaster fakeram_256x128]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
@@ -94,7 +97,7 @@ proc place_group {side level names} {
     set offsets [list 0 [expr {$sram_width + $channel}] [expr {2 * $sram_width + $channel}] \
         [expr {3 * $sram_width + 2 * $channel}] [expr {4 * $sram_width + 2 * $channel}]]
     set inward {1 0 1 0 1}
-    set y [expr {$level eq "north" ? $core_uy - $sram_height : $core_ly}]
+    set y [expr {$level eq "north" ? $core_uy - $sram_height : $core_ly + 0.024}]
     foreach name $names offset $offsets faces_in $inward {
         if {$side eq "west"} {
             set x [expr {$core_lx + $offset}]
@@ -102,6 +105,9 @@ proc place_group {side level names} {
         } else {
             set x [expr {$core_ux - $offset - $sram_width}]
             set orient [expr {$faces_in ? "R0" : "MY"}]
+        }
+        if {$level eq "south"} {
+            set orient [dict get {R0 MX MY R180} $orient]
         }
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     }
