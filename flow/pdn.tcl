@@ -67,9 +67,9 @@ add_pdn_connect -grid core -layers {M5 M8} -ongrid {M6 M7} -fixed_vias {VIA56 VI
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRIDS
-# Each SRAM gets M5 straps across its M4 supply pins, in the same phase as the core's, and
-# only as many as lie wholly over the pins. Straps and their via stacks stay 2 um away from
-# the pin edge, where the channel's wires climb over the SRAM to reach its pins.
+# Each SRAM gets M5 straps across its M4 supply pins, and only as many as lie wholly over the
+# pins. Straps and their via stacks stay 2 um away from the pin edge, where the channel's wires
+# climb over the SRAM to reach its pins.
 proc pin_edge_west {inst} {
     set master [$inst getMaster]
     foreach term [$master getMTerms] {
@@ -83,6 +83,12 @@ proc pin_edge_west {inst} {
 }
 set sram_pitch [expr {4 * $track_period}]
 set pin_room 2.0
+
+# The south SRAMs' top edge (86.16 um) lies 0.036 um inside a VSS strap of M8, so their VSS
+# straps must run on past the edge to take a stack. A strap can do so only on a column that
+# no core strap uses, so SRAM straps sit two periods off the core's pairs on every SRAM.
+set sram_step [expr {round($sram_pitch * $dbu)}]
+set sram_phase [expr {round(($core_lx + $m5_offset + 2 * $track_period) * $dbu) % $sram_step}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -94,9 +100,11 @@ foreach inst [$block getInsts] {
     } else {
         set sram_ux [expr {$sram_ux - $pin_room}]
     }
-    set offset [expr {[strap_offset M7 $sram_lx $m5_width] + $track_period}]
-    set count [strap_count $sram_lx $sram_ux $offset $m5_width $sram_pitch]
-    set offset [expr {$offset + $sram_lx - double([$box xMin]) / $dbu}]
+    set low [expr {round($sram_lx * $dbu)}]
+    set first [expr {$low + round($m5_width * $dbu / 2)}]
+    set first [expr {$first + ($sram_phase - $first) % $sram_step}]
+    set count [strap_count $sram_lx $sram_ux [expr {double($first - $low) / $dbu}] $m5_width $sram_pitch]
+    set offset [expr {double($first - [$box xMin]) / $dbu}]
     regsub -all {[][\\.*+?(){}^$|]} $name {\\&} pattern
     define_pdn_grid -name $name -macro -instances [list ^$pattern\$] -halo {0 0 0 0} -voltage_domains CORE
     add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$track_period - $m5_width}] \
@@ -218,3 +226,4 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
 }
 puts "landings: $reshaped M6 pads made bars of [expr {2.0 * $m6_bar / $dbu}] um, $removed shapes of stacks near reserved tracks removed"
+
