@@ -38,7 +38,8 @@ $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	$(stamp)
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON_TCL) FORCE
 	$(stamp)
-$(BUILD_DIR)/place.stamp: $(PLACE_INPUT) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/pdn.tcl \
+$(BUILD_DIR)/place.stamp: $(PLACE_INPUT) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_check.tcl \
+		$(FLOW_DIR)/pdn_exceptions.tcl \
 		$(wildcard $(FLOW_DIR)/rules/*.tcl) $(COMMON_TCL) $(HOOKS) $(POST_GLOBAL_PLACE_TCL) FORCE
 	$(stamp)
 

@@ -179,6 +179,8 @@ ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(C
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
+STACK_CASE = STACK_TECH_LEF=$(TECH_LEF) $(OPENROAD) scripts/stack_check.tcl
+
 RESET_X_RTL = $(TEST_DIR)/reset_x_rtl
 RESET_X_CASE = cp -r rtl $(RESET_X_RTL) && patch -s -p2 -d $(RESET_X_RTL) < $(CASES)/reset_x_tlast.patch \
 	&& $(CHECK_RESET_X) $(TEST_DIR)/reset_x_tlast $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES))
@@ -207,6 +209,13 @@ test-checks:
 	$(call expect_fail,vt_slvt_heavy,$(PYTHON) scripts/vt_share.py --netlist $(CASES)/vt_heavy.v,SLVT on 55.6%)
 	$(call expect_pass,floorplan_clean,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def)
 	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
+	$(call expect_pass,stack_clean,STACK_DEF=$(CASES)/stack_good.def $(STACK_CASE))
+	$(call expect_fail,stack_missing,STACK_DEF=$(CASES)/stack_bad.def STACK_REPORT=$(CASES)/stack_failed_vias.rpt \
+		$(STACK_CASE),stack check: 2 failures)
+	$(call expect_pass,stack_excepted,STACK_DEF=$(CASES)/stack_bad.def STACK_REPORT=$(CASES)/stack_failed_vias.rpt \
+		STACK_EXCEPTIONS=$(CASES)/stack_exceptions.tcl $(STACK_CASE))
+	$(call expect_fail,stack_report_unread,STACK_DEF=$(CASES)/stack_good.def STACK_REPORT=$(CASES)/stack_garbled.rpt \
+		$(STACK_CASE),line 3 of $(CASES)/stack_garbled.rpt not understood)
 	$(call expect_pass,reset_x_clean,$(CHECK_RESET_X) $(TEST_DIR)/reset_x_clean $(RTL_FILES))
 	$(call expect_fail,reset_x_tlast,$(RESET_X_CASE),X on m_pix_tlast)
 

@@ -113,7 +113,10 @@ foreach inst [$block getInsts] {
     add_pdn_connect -grid $name -layers {M5 M8} -ongrid {M6 M7} -fixed_vias {VIA56 VIA67} -max_rows 1 -max_columns 1
 }
 
-pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+# The grid writes its report of failed vias only when it has one, so an old one is removed first.
+set stack_report $build_dir/pdn_failed_vias.rpt
+file delete $stack_report
+pdngen -failed_via_report $stack_report
 
 # LANDINGS
 # The grid pads each M6 landing to a 0.054 um square for the minimum area. A shape that wide
@@ -227,3 +230,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts "landings: $reshaped M6 pads made bars of [expr {2.0 * $m6_bar / $dbu}] um, $removed shapes of stacks near reserved tracks removed"
 
+# STACK CHECK
+# Every crossing of M5 and M8 straps of one net must hold a whole stack, and the grid may
+# report no failed via, apart from the stacks that the exceptions list with a reason.
+source [file join [file dirname [info script]] pdn_exceptions.tcl]
+source [file join [file dirname [info script]] pdn_check.tcl]
