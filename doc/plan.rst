@@ -343,9 +343,26 @@ The track period is five M7 pitches, 5 x 0.064 = 0.32 um, which is the repeat
 of the reserved tracks (see `Manufacturability rules`_). M5 and M8 pitches are
 whole multiples of it (8 and 2 periods), and a pattern set up at one strap
 holds at all of them. An M5 strap gets a via stack to M8 every 0.64 um. M8
-connects to M9 with a cut pitch of 0.114 um. In run 3 (commit 282ffd2) the 14
-``VSS`` straps of M9 are centred at x = 4.16 + 20.48k um, k = 0 to 13, and the
-13 ``VDD`` straps at x = 8.00 + 20.48k um, k = 0 to 12.
+connects to M9 with a cut pitch of 0.114 um. The layout of commit e878dcd has
+its straps centred as below, and the M9 straps stand where they stood in run 3
+(commit 282ffd2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - layer
+     - strap centres as built (um)
+   * - M5, core
+     - ``VSS`` at x = 2.384 + 2.56k, k = 0 to 105, ``VDD`` 0.32 to the right
+   * - M5, SRAM
+     - ``VSS`` at x = 3.024 + 1.28k over each SRAM's span, ``VDD`` 0.32 to the
+       right, 11 or 12 pairs an SRAM
+   * - M8
+     - ``VSS`` at y = 2.384 + 0.64k, k = 0 to 349, ``VDD`` 0.32 above
+   * - M9
+     - ``VSS`` at x = 4.16 + 20.48k, k = 0 to 13, ``VDD`` at 8.00 + 20.48k,
+       k = 0 to 12
 
 Landings. Each M5 strap is centred on the M7 track that is second after a
 reserved one, and each M8 strap on the M6 track that is second after a reserved
@@ -370,17 +387,34 @@ rule check, and a stack that comes too near is removed whole, so this holds
 for any outline.
 
 SRAMs. Each SRAM gets M5 straps over its M4 supply pins at 1.28 um (four
-periods), in the core's phase shifted by one period, and only as many as lie
-wholly over the pins. They connect down to M4 and up to M8 through the same
-single landings. No strap comes within 2 um of the SRAM's pin edge, so the
-wires that reach its pins from the channel have M5 to M7 free there.
+periods), and only as many as lie wholly over the pins. They connect down to M4
+and up to M8 through the same single landings. No strap comes within 2 um of
+the SRAM's pin edge, so the wires that reach its pins from the channel have M5
+to M7 free there.
 
-The IR budget is a static drop of 2.0% of the supply on each rail. Run 3
-(commit 282ffd2) reads a static drop of 0.30% at 81.9 mW for the bench
-workload. On the frozen outline the grid reports 29 ``VSS`` via stacks from M5
-to M8 that could not be inserted, all along y = 86.12 to 86.16 um at the top
-edge of the south SRAMs. They are not yet mended, and the drop of run 3 already
-counts their absence.
+The SRAM straps stand two periods off the core's pairs, so that none shares a
+column with a core strap. The top edge of the south SRAMs (y = 86.16 um) lies
+0.036 um inside a ``VSS`` strap of M8, and an SRAM's ``VSS`` strap reaches that
+strap's stack only by running on past the edge. The grid generator extends it
+so only where no core strap stands in the same column. Up to run 5 each SRAM
+took its phase from its own edge. On lane 1 banks 0, 2 and 6 and stores 2
+and 3 the ``VSS`` straps then shared columns with core ``VDD`` straps, and 29
+stacks along y = 86.12 to 86.16 um were not built.
+
+Stack check. The grid stage stops unless every crossing of an M5 and an M8
+strap of one net holds a VIA56, a VIA67 and a VIA78, and the grid generator
+reports no via that it could not insert, between any two layers. A stack may be
+missing only when the flow's exception list names it with its reason. The list
+is empty. The check was seen to fail on a planted layout with one bare crossing
+and on a report line that it could not read (``make test-checks``).
+
+The IR budget is a static drop of 2.0% of the supply on each rail. The layout
+of run 5, which lacks the 29 stacks, reads 0.304% on ``VDD`` and 0.301% on
+``VSS`` at 80.9 mW for the bench workload. The layout of commit e878dcd, with
+every stack built, reads 0.334% and 0.285% at 81.3 mW. The worst point of each
+rail is a clock buffer in an SRAM channel or beside a group, and it moves with
+the placement. The M5 straps around the worst ``VDD`` point of commit e878dcd
+(x = 202.1 to 212.1 um) are the same in both layouts.
 
 Manufacturability rules
 -----------------------
