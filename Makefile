@@ -18,7 +18,7 @@ export POST_GLOBAL_PLACE_TCL =
 -include flow/back.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place pictures FORCE
+.PHONY: synth floorplan place pictures unit-picture congestion-picture bus-picture FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -63,3 +63,31 @@ final-picture: $(BUILD_DIR)/final_layout.png
 $(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.odb $(FLOW_DIR)/picture_final.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR)) openroad -exit -no_splash \
 		$(FLOW_DIR)/picture_final.tcl > $(BUILD_DIR)/picture_final.log 2>&1
+
+# Placement coloured by unit, with the SRAMs outlined.
+PICTURE_PY = scripts/layout_read.py scripts/layout_draw.py
+
+unit-picture: $(BUILD_DIR)/unit_layout.png
+$(BUILD_DIR)/unit_layout.png: $(BUILD_DIR)/placed.def scripts/unit_picture.py $(PICTURE_PY)
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --lef $(CELL_LEFS) --out $@ \
+		--table $(BUILD_DIR)/unit_layout.txt --title "dmu placement by unit"
+
+# M6 and M7 usage over capacity per GCell after global routing. Usage counts the
+# reserved tracks and the capacity that the route stage's layer adjustment takes off.
+ROUTE_ADJUSTMENT = $(shell sed -n 's/^set_global_routing_layer_adjustment M2-M7 \([0-9.]*\).*/\1/p' \
+	$(FLOW_DIR)/back/route.tcl)
+
+congestion-picture: $(BUILD_DIR)/congestion_m6_m7.png
+$(BUILD_DIR)/grt_gcells.txt: $(BUILD_DIR)/grt.odb scripts/congestion_dump.tcl
+	DUMP_FILE=$@ $(LAYOUT) scripts/congestion_dump.tcl > $(BUILD_DIR)/congestion_dump.log 2>&1
+$(BUILD_DIR)/congestion_m6_m7.png: $(BUILD_DIR)/grt_gcells.txt scripts/congestion_picture.py $(PICTURE_PY)
+	@test -n "$(ROUTE_ADJUSTMENT)" || { echo "no layer adjustment in the route stage"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/congestion_picture.py --dump $< --adjustment $(ROUTE_ADJUSTMENT) \
+		--out $@ --report $(BUILD_DIR)/congestion_m6_m7.rpt --title "dmu global route, M6 and M7"
+
+# Routes of the column-basis and coefficient buses on the final layout.
+bus-picture: $(BUILD_DIR)/bus_routes.png
+$(BUILD_DIR)/bus_routes.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/grt_gcells.txt scripts/bus_trace.py \
+		scripts/congestion_picture.py $(PICTURE_PY)
+	$(KLAYOUT_PYTHON) scripts/bus_trace.py --def $< --lef $(CELL_LEFS) --gcells $(BUILD_DIR)/grt_gcells.txt \
+		--out $@ --report $(BUILD_DIR)/bus_routes.rpt --title "dmu basis and coefficient buses"
