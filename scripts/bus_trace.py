@@ -13,6 +13,8 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG", "fakeram")
 REPEATERS = ("BUF", "INV", "HB")
 SCAN_AND_CLOCK_PINS = {"CLK", "SE", "SI", "clk"}
+CAPTURE_REACH = 20000                  # nm from the SRAM pin edge
+BANK_SRAM = r"^u_colbasis\.g_lane\[\d\]\.g_bank\[\d\]\.u_sram\.u_ram$"
 ROUTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
 # BUSES
@@ -20,6 +22,8 @@ ROUTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 # repeaters to the logic. The lane mux is the cone in front of the stage-2
 # basis registers, back to the capture registers beside the banks.
 FANOUT_BUSES = [
+    ("read data lane 0", r"^u_colbasis\.g_lane\[0\]\.g_bank\[\d\]\.u_sram\.u_ram$"),
+    ("read data lane 1", r"^u_colbasis\.g_lane\[1\]\.g_bank\[\d\]\.u_sram\.u_ram$"),
     ("basis lane 0", r"^u_colbasis\.s2_basis0\["),
     ("basis lane 1", r"^u_colbasis\.s2_basis1\["),
     ("coefficients", r"^u_coef\.s2_coef\["),
@@ -29,6 +33,8 @@ CONE_BUSES = [
     ("lane mux 1", r"^u_colbasis\.s2_basis1\["),
 ]
 BUS_COLORS = {
+    "read data lane 0": 0x8c564b,
+    "read data lane 1": 0xe377c2,
     "basis lane 0": 0x1f77b4,
     "basis lane 1": 0x9467bd,
     "coefficients": 0x2ca02c,
@@ -292,6 +298,22 @@ def main():
                         and not design.cells[drivers[net]][0].startswith(REPEATERS)})
         places = [("capture registers", sources), ("mux gates", gates), ("stage-2 registers", ends)]
         drawn[name] = report_bus(name, nets, places, design, dump, out)
+
+    # READ CAPTURE
+    # The read data of each bank should end beside its pin edge, in the channel.
+    for sram in sorted(cell for cell in design.cells if re.match(BANK_SRAM, cell)):
+        nets = outputs.get(sram, ())
+        lengths = layer_lengths([s for net in nets for s in design.wires.get(net, ())])
+        _, x0, _, x1, _ = design.cells[sram]
+        edge = x0 if design.orients[sram] == "N" else x1
+        prefix = sram[:sram.index(".u_sram")]
+        words = [cell for cell in design.cells if cell.startswith(prefix + ".word[")]
+        far = [cell for cell in words
+               if abs((design.cells[cell][1] + design.cells[cell][3]) / 2 - edge) > CAPTURE_REACH]
+        out.append("read data %s: %d nets, routed %.0f um (M6 %.0f um, M7 %.0f um), capture "
+                   "registers beyond %.0f um of the pin edge %d of %d" % (
+                       prefix.replace("u_colbasis.", ""), len(nets), sum(lengths.values()),
+                       lengths["M6"], lengths["M7"], CAPTURE_REACH / 1000, len(far), len(words)))
 
     with open(args.report, "w") as stream:
         stream.write("\n".join(out) + "\n")

@@ -82,6 +82,40 @@ def draw_panel(picture, dump, classes, offset_x):
     picture.box(0x000000, offset_x + x0, y0, offset_x + x1, y1, pattern=HOLLOW, width=1)
 
 
+def clusters(mask):
+    """Groups of touching GCells, largest first, as (count, row and column bounds)."""
+    seen = np.zeros_like(mask, dtype=bool)
+    found = []
+    for start in zip(*np.nonzero(mask)):
+        if seen[start]:
+            continue
+        seen[start] = True
+        pending = [start]
+        cells = []
+        while pending:
+            row, column = pending.pop()
+            cells.append((row, column))
+            for step_row, step_column in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+                near = (row + step_row, column + step_column)
+                if 0 <= near[0] < mask.shape[0] and 0 <= near[1] < mask.shape[1] \
+                        and mask[near] and not seen[near]:
+                    seen[near] = True
+                    pending.append(near)
+        rows = [cell[0] for cell in cells]
+        columns = [cell[1] for cell in cells]
+        found.append((len(cells), min(rows), max(rows), min(columns), max(columns)))
+    return sorted(found, reverse=True)
+
+
+def macro_mask(dump, shape):
+    xs = dump["grid_x"][None, :] + 0 * np.zeros(shape)
+    ys = dump["grid_y"][:, None] + 0 * np.zeros(shape)
+    mask = np.zeros(shape, dtype=bool)
+    for x0, y0, x1, y1 in dump["macros"]:
+        mask |= (xs >= x0) & (xs < x1) & (ys >= y0) & (ys < y1)
+    return mask
+
+
 def figures(name, capacity, usage, reserved, adjusted, dump, worst):
     blocked = reserved + adjusted
     demand = usage - blocked
@@ -103,6 +137,14 @@ def figures(name, capacity, usage, reserved, adjusted, dump, worst):
     lines.append("%s GCells: %d, full %d, over %d (by %d tracks), at 0.9 or more %d" % (
         name, ratio.size, int((usage == capacity).sum()), int((usage > capacity).sum()),
         int(np.clip(usage - capacity, 0, None).sum()), int((ratio >= 0.9).sum())))
+    full = usage >= capacity
+    lines.append("%s full or over GCells over the macros: %d" % (
+        name, int((full & macro_mask(dump, full.shape)).sum())))
+    xs = np.append(dump["grid_x"], dump["die"][2]) / 1000
+    ys = np.append(dump["grid_y"], dump["die"][3]) / 1000
+    for count, row0, row1, column0, column1 in clusters(full)[:worst]:
+        lines.append("%s full area of %d GCells: x %.1f to %.1f, y %.1f to %.1f um" % (
+            name, count, xs[column0], xs[column1 + 1], ys[row0], ys[row1 + 1]))
     wire_ratio = demand / open_tracks
     lines.append("%s wires over open tracks per GCell: mean %.3f, 99th percentile %.3f, max %.3f" % (
         name, wire_ratio.mean(), np.percentile(wire_ratio, 99), wire_ratio.max()))

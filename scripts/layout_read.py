@@ -36,6 +36,7 @@ class Design:
     def __init__(self):
         self.die = None
         self.cells = {}           # name: (master, x0, y0, x1, y1)
+        self.orients = {}
         self.nets = {}            # name: list of (cell or None, pin)
         self.wires = {}           # name: list of (layer, x0, y0, x1, y1)
         self.uses = {}            # name: USE of the net
@@ -84,6 +85,7 @@ def add_component(design, text, masters, skip_masters):
     if orient in SWAPPED:
         width, height = height, width
     design.cells[name] = (master, x, y, x + width, y + height)
+    design.orients[name] = orient
 
 
 def add_net(design, text, routes):
