@@ -18,7 +18,7 @@ BANK_SRAM = r"^u_colbasis\.g_lane\[\d\]\.g_bank\[\d\]\.u_sram\.u_ram$"
 ROUTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
 # BUSES
-# Fan-out buses start at the output of their registers and run through
+# Fan-out buses start at the outputs of their registers or SRAMs and run through
 # repeaters to the logic. The lane mux is the cone in front of the stage-2
 # basis registers, back to the capture registers beside the banks.
 FANOUT_BUSES = [

@@ -108,8 +108,8 @@ def clusters(mask):
 
 
 def macro_mask(dump, shape):
-    xs = dump["grid_x"][None, :] + 0 * np.zeros(shape)
-    ys = dump["grid_y"][:, None] + 0 * np.zeros(shape)
+    xs = np.broadcast_to(dump["grid_x"][None, :], shape)
+    ys = np.broadcast_to(dump["grid_y"][:, None], shape)
     mask = np.zeros(shape, dtype=bool)
     for x0, y0, x1, y1 in dump["macros"]:
         mask |= (xs >= x0) & (xs < x1) & (ys >= y0) & (ys < y1)
