@@ -19,7 +19,8 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
-	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x
+	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x \
+	timing-report
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -111,6 +112,19 @@ clock-check: $(BUILD_DIR)/final.def
 		CHECK_SDC=constraints/dmu_$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$${mode}_$$corner.rpt \
 		$(OPENROAD) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 		echo "$$mode $$corner:"; cat $(CHECK_DIR)/clock_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+# ROUTED TIMING
+# Worst setup and hold slack and the worst endpoints of the final layout, for each
+# mode and corner in a session of its own, from parasitics extracted as sign-off does.
+timing-report: $(BUILD_DIR)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		report=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt; rm -f $$report; \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DESIGN=$(BUILD_DIR)/final.odb REPORT_FILE=$$report \
+			$(LAYOUT) scripts/timing_report.tcl > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 \
+			&& test -s $$report || { status=1; tail -3 $(CHECK_DIR)/timing_$${mode}_$$corner.log; }; \
+		grep "^TIMING REPORT" $(CHECK_DIR)/timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # SCAN SHIFT
