@@ -8,6 +8,7 @@ PYTHON = python3
 KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CORNERS = slow typical fast
 MODES = func shift
+FINAL_SPEF = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final_$(corner).spef)
 
 # SCAN
 # Flops become scan flops on the floorplan, and placement starts from that
@@ -26,7 +27,7 @@ scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
-final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(FINAL_SPEF)
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.stamp
 handoff: final views
@@ -38,7 +39,8 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/placed.odb $(BACK_DIR)/cts.tcl $(BACK_TCL) 
 	$(stamp)
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb $(BACK_DIR)/route.tcl $(BACK_TCL) FORCE
 	$(stamp)
-$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb $(BACK_DIR)/eco.tcl $(BACK_TCL) FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BACK_DIR)/eco.tcl \
+		$(BACK_DIR)/parasitics.tcl $(BACK_TCL) FORCE
 	$(stamp)
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(BACK_DIR)/final.tcl $(BACK_TCL) FORCE
 	$(stamp)
@@ -61,6 +63,20 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.stamp
 	$(LAYOUT) $(BACK_DIR)/final.tcl > $(BUILD_DIR)/final.log 2>&1
 
+# ROUTED PARASITICS
+# OpenROAD extracts every routed DEF with sign-off's settings, and the routed stages and
+# reports time these files. The layout tool's own extraction read run 5's wires 9% heavier
+# than sign-off's, up to 9 fF more on the SRAM read nets, so its fast-corner setup slack
+# came out 21 ps short.
+$(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(BACK_DIR)/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/$*.def EXTRACT_SPEF=$@ $(OPENROAD) $(BACK_DIR)/extract.tcl \
+		> $(BUILD_DIR)/$*_extract.log 2>&1
+
+# The kit has one set of rules, so each corner gets the same file.
+$(FINAL_SPEF) &: $(BUILD_DIR)/final.def $(BACK_DIR)/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF="$(FINAL_SPEF)" $(OPENROAD) $(BACK_DIR)/extract.tcl \
+		> $(BUILD_DIR)/final_extract.log 2>&1
+
 # GDS
 # Cell layouts of every threshold voltage. The SRAM abstracts have none.
 CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -74,7 +90,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty for each mode and corner, and the constraints.
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BACK_DIR)/views.tcl $(BACK_TCL)
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(FINAL_SPEF) $(BACK_DIR)/views.tcl $(BACK_TCL)
 	@mkdir -p $(BUILD_DIR)/views
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) $(BACK_DIR)/views.tcl \
@@ -105,7 +121,7 @@ abstract-check: $(BUILD_DIR)/views.stamp
 # CLOCK CHECK
 # Skew within clk, and clock-path slew where the constraints limit it, for
 # each mode and corner on the final layout.
-clock-check: $(BUILD_DIR)/final.def
+clock-check: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 		CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
@@ -116,12 +132,13 @@ clock-check: $(BUILD_DIR)/final.def
 
 # ROUTED TIMING
 # Worst setup and hold slack and the worst endpoints of the final layout, for each
-# mode and corner in a session of its own, from parasitics extracted as sign-off does.
-timing-report: $(BUILD_DIR)/final.odb
+# mode and corner in a session of its own, as sign-off times them.
+timing-report: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 		report=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt; rm -f $$report; \
-		REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DESIGN=$(BUILD_DIR)/final.odb REPORT_FILE=$$report \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DESIGN=$(BUILD_DIR)/final.odb \
+			REPORT_SPEF=$(BUILD_DIR)/final_$$corner.spef REPORT_FILE=$$report \
 			$(LAYOUT) scripts/timing_report.tcl > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 \
 			&& test -s $$report || { status=1; tail -3 $(CHECK_DIR)/timing_$${mode}_$$corner.log; }; \
 		grep "^TIMING REPORT" $(CHECK_DIR)/timing_$${mode}_$$corner.log; \
@@ -157,7 +174,7 @@ floorplan-check: $(BUILD_DIR)/placed.def
 CHECK_STAGE = $(notdir $(basename $(lastword $(wildcard $(BUILD_DIR)/placed.odb $(BUILD_DIR)/route.odb \
 	$(BUILD_DIR)/eco.odb))))
 
-layout-check:
+layout-check: $(if $(filter route eco,$(CHECK_STAGE)),$(BUILD_DIR)/$(CHECK_STAGE).spef)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/route_check.tcl > $(CHECK_DIR)/layout_$(CHECK_STAGE).log 2>&1; \
 		status=$$?; grep -E "^(pass|FAIL)|CHECK" $(CHECK_DIR)/layout_$(CHECK_STAGE).log; exit $$status
@@ -193,6 +210,8 @@ ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(C
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
+TIMING_CASE = REPORT_MODE=case REPORT_CORNER=slow REPORT_DESIGN=$(CASES)/clock_good.def $(LAYOUT) scripts/timing_report.tcl
+
 RESET_X_RTL = $(TEST_DIR)/reset_x_rtl
 RESET_X_CASE = cp -r rtl $(RESET_X_RTL) && patch -s -p2 -d $(RESET_X_RTL) < $(CASES)/reset_x_tlast.patch \
 	&& $(CHECK_RESET_X) $(TEST_DIR)/reset_x_tlast $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES))
@@ -221,6 +240,8 @@ test-checks:
 	$(call expect_fail,vt_slvt_heavy,$(PYTHON) scripts/vt_share.py --netlist $(CASES)/vt_heavy.v,SLVT on 55.6%)
 	$(call expect_pass,floorplan_clean,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def)
 	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
+	$(call expect_pass,timing_clean,REPORT_SDC=$(CASES)/clock_case.sdc REPORT_FILE=$(TEST_DIR)/timing_good.rpt $(TIMING_CASE))
+	$(call expect_fail,timing_unclocked,REPORT_SDC=$(CASES)/timing_unclocked.sdc REPORT_FILE=$(TEST_DIR)/timing_bad.rpt $(TIMING_CASE),no timed setup endpoint)
 	$(call expect_pass,reset_x_clean,$(CHECK_RESET_X) $(TEST_DIR)/reset_x_clean $(RTL_FILES))
 	$(call expect_fail,reset_x_tlast,$(RESET_X_CASE),X on m_pix_tlast)
 

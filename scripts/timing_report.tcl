@@ -30,9 +30,12 @@ if {[file extension $design] == ".def"} {
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
-set spef [file rootname $report_file].spef
-read_routed_parasitics $spef $corner $constraints
-file delete $spef
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_routed_parasitics $::env(REPORT_SPEF) $corner $constraints
+} else {
+  set ::clock_tree_built 1
+  use_constraints $constraints
+}
 
 # WORST ENDPOINTS
 proc worst_endpoints {side count} {
@@ -57,7 +60,20 @@ foreach {side check} {max setup min hold} {
     puts "TIMING REPORT FAIL: no timed $check endpoint in $mode at the $corner corner"
     exit 1
   }
-  append text [format "worst %s slack %.2f ps\n" $check $worst]
+  set missed 0
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![info exists missing($check,$endpoint)] || $slack < $missing($check,$endpoint)} {
+      set missing($check,$endpoint) $slack
+    }
+  }
+  foreach key [array names missing $check,*] {
+    incr missed
+    set total [expr {$total + $missing($key)}]
+  }
+  append text [format "worst %s slack %.2f ps, %d endpoints under 0 by %.2f ps in all\n" $check $worst $missed [expr {abs($total)}]]
   lappend tables $check $rows
 }
 foreach {check rows} $tables {

@@ -1,7 +1,7 @@
 source flow/back/load.tcl
+source flow/back/parasitics.tcl
 load_stage route
 set_propagated_clock [all_clocks]
-set rules $platform/rcx_patterns.rules
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 source flow/back/clock_nets.tcl
@@ -9,7 +9,9 @@ source tools/hooks/net_layers.tcl
 keep_nets_on_layers [clock_trunk_nets {clk pclk}] M6-M7
 
 # TIMING ON THE ROUTED LAYOUT
-extract_parasitics -ext_model_file $rules -for_timing
+# Setup is repaired at the slow corner and hold at the fast one, on the routed
+# layout's SPEF as sign-off extracts it.
+read_routed_parasitics $build_dir/route.spef {slow fast} $sdc_file
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 utl::info FLW 130 [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -20,6 +22,12 @@ utl::info FLW 130 [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $h
 if {$setup_before < 0 || $hold_before < 0} {
   global_route -start_incremental
   if {$setup_before < 0} {
+    # The repair stops at the worst path when no move gains there. A port path that sizing
+    # can't mend (the fetch staleness test of run 5) thus left 60 other ends failing, so the
+    # first pass sets the input ports aside and the second takes them back.
+    set_false_path -setup -from [all_inputs]
+    repair_timing -setup -setup_margin 2 -skip_buffer_removal
+    unset_path_exceptions -setup -from [all_inputs]
     repair_timing -setup -setup_margin 2 -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 2
@@ -30,9 +38,6 @@ if {$setup_before < 0 || $hold_before < 0} {
 # No wire on M1, as in the route stage.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64
-
-extract_parasitics -ext_model_file $rules -for_timing
-utl::info FLW 131 [format "after the ECO: setup %.1f ps, hold %.1f ps" \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
 global_connect
 save_stage eco
+write_def $build_dir/eco.def

@@ -20,15 +20,3 @@ check_placement
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
-
-# PARASITICS
-# The platform has one set of extraction rules, so every corner gets the same
-# extracted file under their own names.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow typical fast} {
-  write_spef $build_dir/final_$corner.spef
-}
-read_spef $build_dir/final_slow.spef
-report_checks -path_delay max -format full_clock_expanded -corner slow > $build_dir/final_setup.rpt
-report_checks -path_delay min -format full_clock_expanded -corner fast > $build_dir/final_hold.rpt
-utl::info FLW 140 [format "final: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

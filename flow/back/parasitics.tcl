@@ -1,17 +1,8 @@
 # ROUTED PARASITICS
-# Extracted as sign-off does it: the per-cut resistances of its drop analysis on the via
-# layers and the platform's rules. The platform has one set of rules, so one SPEF serves
-# every corner, each reading it by read_spef -corner.
-set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-
+# A routed stage's SPEF comes from flow/back/extract.tcl, which extracts as sign-off does.
+# The platform has one set of rules, so the one file is read for each corner.
 proc read_routed_parasitics {spef corners constraints} {
-  global platform cut_resistances
   source tools/hooks/routed_timing.tcl
-  foreach {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
