@@ -3,6 +3,7 @@ set stage $::env(CHECK_STAGE)
 set pending_file signoff/pending
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/back/load.tcl
+source flow/back/parasitics.tcl
 load_stage $stage
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -120,20 +121,20 @@ if {$stage != "placed" && $stage != "cts"} {
     result "router violations" [expr {$violations == 0 || $key != ""}] \
       "$violations in $report[expr {$violations && $key != "" ? ", pending as $key" : ""}]"
   }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_routed_parasitics $build_dir/$stage.spef {slow fast} $sdc_file
 } else {
   estimate_parasitics -placement
 }
 
 # SLACK
-# Setup at the slow corner and hold at the fast one, unless signoff/pending lists the miss.
-# route_setup is the project's own key for the flow's estimate after routing, which
-# reads below sign-off's and moves with the global placement.
-foreach {side patterns corner} {max {dmu:slack dmu:slack:setup* route_setup} slow min {dmu:slack dmu:slack:*hold*} fast} {
-  set slack [sta::worst_slack -$side]
-  set key [excused $patterns]
+# Setup at the slow corner and hold at the fast one. A routed stage is timed as sign-off
+# times it, so a miss there always fails. Placement estimates may miss where
+# signoff/pending lists the miss.
+foreach {side patterns corner} {max {dmu:slack dmu:slack:setup*} slow min {dmu:slack dmu:slack:*hold*} fast} {
+  set slack [sta::worst_slack -$side -corner $corner]
+  set key [expr {$stage in {placed cts} ? [excused $patterns] : ""}]
   result [expr {$side == "max" ? "setup" : "hold"}] [expr {$slack >= 0 || $key != ""}] \
-    [format "worst slack %.1f ps%s" $slack [expr {$slack < 0 && $key != "" ? ", pending as $key" : ""}]]
+    [format "worst slack %.1f ps at the %s corner%s" $slack $corner [expr {$slack < 0 && $key != "" ? ", pending as $key" : ""}]]
 }
 
 if {$failures > 0} {
