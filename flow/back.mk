@@ -21,7 +21,7 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
 	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x \
-	timing-report
+	timing-report port-slack
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -143,6 +143,16 @@ timing-report: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
 			&& test -s $$report || { status=1; tail -3 $(CHECK_DIR)/timing_$${mode}_$$corner.log; }; \
 		grep "^TIMING REPORT" $(CHECK_DIR)/timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# INPUT PORT GROUPS
+# Worst setup slack at the slow corner from each group of input ports to its first
+# register, with the logic depth of that path and the whole path where the slack is
+# under 30 ps.
+port-slack: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	PORT_DESIGN=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final_slow.spef PORT_REPORT=$(CHECK_DIR)/port_slack.rpt \
+		$(LAYOUT) scripts/port_slack.tcl > $(CHECK_DIR)/port_slack.log 2>&1 || { tail -3 $(CHECK_DIR)/port_slack.log; exit 1; }
+	@sed -n '1,/^$$/p' $(CHECK_DIR)/port_slack.rpt
 
 # SCAN SHIFT
 scan-sim: $(BUILD_DIR)/final.v
