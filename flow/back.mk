@@ -8,6 +8,7 @@ PYTHON = python3
 KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CORNERS = slow typical fast
 MODES = func shift
+FINAL_SPEF = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final_$(corner).spef)
 
 # SCAN
 # Flops become scan flops on the floorplan, and placement starts from that
@@ -19,13 +20,14 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
-	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x
+	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x \
+	timing-report port-slack
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
-final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(FINAL_SPEF)
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.stamp
 handoff: final views
@@ -37,7 +39,8 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/placed.odb $(BACK_DIR)/cts.tcl $(BACK_TCL) 
 	$(stamp)
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb $(BACK_DIR)/route.tcl $(BACK_TCL) FORCE
 	$(stamp)
-$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb $(BACK_DIR)/eco.tcl $(BACK_TCL) FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BACK_DIR)/eco.tcl \
+		$(BACK_DIR)/parasitics.tcl $(BACK_TCL) FORCE
 	$(stamp)
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(BACK_DIR)/final.tcl $(BACK_TCL) FORCE
 	$(stamp)
@@ -60,6 +63,20 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.stamp
 	$(LAYOUT) $(BACK_DIR)/final.tcl > $(BUILD_DIR)/final.log 2>&1
 
+# ROUTED PARASITICS
+# OpenROAD extracts every routed DEF with sign-off's settings, and the routed stages and
+# reports time these files. The layout tool's own extraction read run 5's wires 9% heavier
+# than sign-off's, up to 9 fF more on the SRAM read nets, so its fast-corner setup slack
+# came out 21 ps short.
+$(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(BACK_DIR)/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/$*.def EXTRACT_SPEF=$@ $(OPENROAD) $(BACK_DIR)/extract.tcl \
+		> $(BUILD_DIR)/$*_extract.log 2>&1
+
+# The kit has one set of rules, so each corner gets the same file.
+$(FINAL_SPEF) &: $(BUILD_DIR)/final.def $(BACK_DIR)/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF="$(FINAL_SPEF)" $(OPENROAD) $(BACK_DIR)/extract.tcl \
+		> $(BUILD_DIR)/final_extract.log 2>&1
+
 # GDS
 # Cell layouts of every threshold voltage. The SRAM abstracts have none.
 CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -73,7 +90,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty for each mode and corner, and the constraints.
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BACK_DIR)/views.tcl $(BACK_TCL)
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(FINAL_SPEF) $(BACK_DIR)/views.tcl $(BACK_TCL)
 	@mkdir -p $(BUILD_DIR)/views
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) $(BACK_DIR)/views.tcl \
@@ -104,7 +121,7 @@ abstract-check: $(BUILD_DIR)/views.stamp
 # CLOCK CHECK
 # Skew within clk, and clock-path slew where the constraints limit it, for
 # each mode and corner on the final layout.
-clock-check: $(BUILD_DIR)/final.def
+clock-check: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 		CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
@@ -112,6 +129,30 @@ clock-check: $(BUILD_DIR)/final.def
 		$(OPENROAD) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 		echo "$$mode $$corner:"; cat $(CHECK_DIR)/clock_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
+
+# ROUTED TIMING
+# Worst setup and hold slack and the worst endpoints of the final layout, for each
+# mode and corner in a session of its own, as sign-off times them.
+timing-report: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		report=$(CHECK_DIR)/timing_$${mode}_$$corner.rpt; rm -f $$report; \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DESIGN=$(BUILD_DIR)/final.odb \
+			REPORT_SPEF=$(BUILD_DIR)/final_$$corner.spef REPORT_FILE=$$report \
+			$(LAYOUT) scripts/timing_report.tcl > $(CHECK_DIR)/timing_$${mode}_$$corner.log 2>&1 \
+			&& test -s $$report || { status=1; tail -3 $(CHECK_DIR)/timing_$${mode}_$$corner.log; }; \
+		grep "^TIMING REPORT" $(CHECK_DIR)/timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# INPUT PORT GROUPS
+# Worst setup slack at the slow corner from each group of input ports to its first
+# register, with the logic depth of that path and the whole path where the slack is
+# under 30 ps.
+port-slack: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	PORT_DESIGN=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final_slow.spef PORT_REPORT=$(CHECK_DIR)/port_slack.rpt \
+		$(LAYOUT) scripts/port_slack.tcl > $(CHECK_DIR)/port_slack.log 2>&1 || { tail -3 $(CHECK_DIR)/port_slack.log; exit 1; }
+	@sed -n '1,/^$$/p' $(CHECK_DIR)/port_slack.rpt
 
 # SCAN SHIFT
 scan-sim: $(BUILD_DIR)/final.v
@@ -143,7 +184,7 @@ floorplan-check: $(BUILD_DIR)/placed.def
 CHECK_STAGE = $(notdir $(basename $(lastword $(wildcard $(BUILD_DIR)/placed.odb $(BUILD_DIR)/route.odb \
 	$(BUILD_DIR)/eco.odb))))
 
-layout-check:
+layout-check: $(if $(filter route eco,$(CHECK_STAGE)),$(BUILD_DIR)/$(CHECK_STAGE).spef)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/route_check.tcl > $(CHECK_DIR)/layout_$(CHECK_STAGE).log 2>&1; \
 		status=$$?; grep -E "^(pass|FAIL)|CHECK" $(CHECK_DIR)/layout_$(CHECK_STAGE).log; exit $$status
@@ -180,6 +221,7 @@ FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
 STACK_CASE = STACK_TECH_LEF=$(TECH_LEF) $(OPENROAD) scripts/stack_check.tcl
+TIMING_CASE = REPORT_MODE=case REPORT_CORNER=slow REPORT_DESIGN=$(CASES)/clock_good.def $(LAYOUT) scripts/timing_report.tcl
 
 RESET_X_RTL = $(TEST_DIR)/reset_x_rtl
 RESET_X_CASE = cp -r rtl $(RESET_X_RTL) && patch -s -p2 -d $(RESET_X_RTL) < $(CASES)/reset_x_tlast.patch \
@@ -216,6 +258,8 @@ test-checks:
 		STACK_EXCEPTIONS=$(CASES)/stack_exceptions.tcl $(STACK_CASE))
 	$(call expect_fail,stack_report_unread,STACK_DEF=$(CASES)/stack_good.def STACK_REPORT=$(CASES)/stack_garbled.rpt \
 		$(STACK_CASE),line 3 of $(CASES)/stack_garbled.rpt not understood)
+	$(call expect_pass,timing_clean,REPORT_SDC=$(CASES)/clock_case.sdc REPORT_FILE=$(TEST_DIR)/timing_good.rpt $(TIMING_CASE))
+	$(call expect_fail,timing_unclocked,REPORT_SDC=$(CASES)/timing_unclocked.sdc REPORT_FILE=$(TEST_DIR)/timing_bad.rpt $(TIMING_CASE),no timed setup endpoint)
 	$(call expect_pass,reset_x_clean,$(CHECK_RESET_X) $(TEST_DIR)/reset_x_clean $(RTL_FILES))
 	$(call expect_fail,reset_x_tlast,$(RESET_X_CASE),X on m_pix_tlast)
 
