@@ -1,3 +1,6 @@
 # Programs behind each step; see tools/README.rst.
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
+
+# Their versions, which every stage stamp holds.
+PROGRAM_VERSIONS = gatesyn --version && laypnr --version
