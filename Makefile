@@ -28,11 +28,20 @@ pictures: $(BUILD_DIR)/place_layout.png
 # HASH STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten only
 # when a hash changes, so a stage reruns when the content of an input changes, not its date.
+# Every stamp also holds the kit's files, the sign-off helper that the constraints source and
+# the programs' versions, which lie outside the repository. The thread count is left out,
+# since layouts at 4 and 8 threads were the same to the byte at every stage.
+KIT = $(FLOW_HOME)/platforms/asap7
+OUTSIDE_INPUTS = $(wildcard $(KIT)/lib/NLDM/*.lib*) $(wildcard $(KIT)/lef/*.lef) $(KIT)/setRC.tcl \
+	$(KIT)/openRoad/make_tracks.tcl $(KIT)/rcx_patterns.rules /opt/signoff/sdc.tcl
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(OUTSIDE_INPUTS) && $(PROGRAM_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# A stage that fails after writing its database leaves none, so the next run starts it again.
+.DELETE_ON_ERROR:
 
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
 	$(stamp)
