@@ -52,7 +52,7 @@ def main():
     # WRITE
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
-    save.write_timestamps = False
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds_merge: {args.out}, top cell {top.name}, {layout.cells()} cells")
 
