@@ -102,8 +102,9 @@ abstract-check: $(BUILD_DIR)/views.stamp
 		--def $(BUILD_DIR)/final.def
 
 # CLOCK CHECK
-# Skew within clk, and clock-path slew where the constraints limit it, for
-# each mode and corner on the final layout.
+# Insertion delay and skew of clk and pclk, and the worst clock-path slew
+# against the limit of the constraints, for each mode and corner on the final
+# layout. Each corner is read in a session of its own.
 clock-check: $(BUILD_DIR)/final.def
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -199,6 +200,10 @@ test-checks:
 		CHECK_REPORT=$(TEST_DIR)/clock_bad.rpt $(CLOCK_CASE),skew 141)
 	$(call expect_fail,clock_slew,CHECK_DEF=$(CASES)/clock_good.def CHECK_SDC=$(CASES)/clock_tight.sdc \
 		CHECK_REPORT=$(TEST_DIR)/clock_tight.rpt $(CLOCK_CASE),3 over 5 ps)
+	$(call expect_pass,clock_gated_clean,CHECK_DEF=$(CASES)/clock_gated.def CHECK_SDC=$(CASES)/clock_shift.sdc \
+		CHECK_REPORT=$(TEST_DIR)/clock_gated.rpt $(CLOCK_CASE))
+	$(call expect_fail,clock_gated_slew,CHECK_DEF=$(CASES)/clock_gated_heavy.def CHECK_SDC=$(CASES)/clock_shift.sdc \
+		CHECK_REPORT=$(TEST_DIR)/clock_gated_heavy.rpt $(CLOCK_CASE),10 over 25 ps)
 	$(call expect_pass,scan_clean,$(SCAN_CASE) --netlist $(CASES)/scan_good.v --out $(TEST_DIR)/scan_good \
 		&& cd $(TEST_DIR)/scan_good && $(SIMULATE) -f files.f --top scan_shift_tb -nospecify)
 	$(call expect_fail,scan_broken_chain,$(SCAN_CASE) --netlist $(CASES)/scan_broken.v --out $(TEST_DIR)/scan_broken \

@@ -11,6 +11,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # READ
+# One corner a session, so that no figure mixes the libraries of two corners.
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef] {
   read_lef $platform/lef/$lef
@@ -35,76 +36,54 @@ if {$spef != ""} {
 set report [open $report_file w]
 set failures 0
 
-# SKEW WITHIN CLK
-# Sinks are the clock pins of registers and SRAMs; clock gates are passed through.
-set sinks [all_registers -clock clk -clock_pins]
-if {[llength $sinks] == 0} {
-  error "no register clock pins on clk"
-}
-# OpenSTA passes no edge through a clock gate whose test enable is held high,
-# so in shift mode the gated sinks have no arrival and are counted apart.
-set earliest ""
-set latest ""
-set unclocked 0
-foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival == "" || [string is double -strict $arrival] == 0 || abs($arrival) > 1e6} {
-    incr unclocked
-    continue
-  }
-  if {$earliest == "" || $arrival < [lindex $earliest 0]} {
-    set earliest [list $arrival [get_full_name $pin]]
-  }
-  if {$latest == "" || $arrival > [lindex $latest 0]} {
-    set latest [list $arrival [get_full_name $pin]]
-  }
-}
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-puts $report [format "corner %s: %d sinks on clk, latency %.1f to %.1f ps, skew %.1f ps (limit %.0f)%s" \
-  $corner [llength $sinks] [lindex $earliest 0] [lindex $latest 0] $skew $skew_limit \
-  [expr {$unclocked ? ", $unclocked sinks without an arrival" : ""}]]
-puts $report "  earliest [lindex $earliest 1]"
-puts $report "  latest   [lindex $latest 1]"
-if {$skew > $skew_limit} {
-  incr failures
-}
-
-# CLOCK-PATH SLEW
-# Only where the constraints set a clock-path limit: every pin of the clock
-# network, from each clock port through buffers and clock gates to the sinks.
-set limit ""
-set stream [open $sdc]
-set text [read $stream]
-close $stream
-foreach file [regexp -all -inline {source\s+\[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
-  if {[file exists [file join [file dirname $sdc] $file]]} {
-    set stream [open [file join [file dirname $sdc] $file]]
-    append text "\n" [read $stream]
-    close $stream
-  }
-}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> value]} {
-    set limit $value
-  }
-}
-if {$limit == ""} {
-  puts $report "corner $corner: the constraints set no clock-path transition limit"
-} else {
-  set block [ord::get_db_block]
-  set pending {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set bterm [$block findBTerm [get_full_name $source]]
-      if {$bterm != "NULL"} {
-        lappend pending [$bterm getNet]
-      }
+# CONSTRAINT TEXT
+# The mode's file and the files that it sources, which hold the clock-path
+# limit and the case analysis.
+proc constraint_text {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pattern {source\s+\[file join \[file dirname \[info script\]\] (\S+)\]}
+  foreach {match name} [regexp -all -inline $pattern $text] {
+    set path [file join [file dirname $file] $name]
+    if {[file exists $path]} {
+      append text "\n" [constraint_text $path]
     }
   }
+  return $text
+}
+set text [constraint_text $sdc]
+
+set slew_limits [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path\s+(.*)$} $line -> value objects]} {
+    continue
+  }
+  if {![regexp {get_clocks\s+\{?([^\]\}]+)} $objects -> names]} {
+    set names [get_full_name [all_clocks]]
+  }
+  foreach name $names {
+    dict set slew_limits $name $value
+  }
+}
+
+# CLOCK NETWORK
+# Pins from a clock port through buffers, inverters, muxes and clock gates. A
+# register or SRAM clock pin ends a branch and is a sink. The walk follows the
+# cells' own arcs, so it needs no list of cell names.
+proc clock_network {clock} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach source [get_property [get_clocks $clock] sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+      error "clock $clock: no net on its source [get_full_name $source]"
+    }
+    lappend pending [$bterm getNet]
+  }
   array set seen {}
-  set worst ""
-  set over 0
-  set checked 0
+  set pins {}
+  set sinks {}
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -113,40 +92,165 @@ if {$limit == ""} {
     }
     set seen([$net getId]) 1
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 0} {
         continue
       }
-      set slew [get_property $pin slew_max]
-      incr checked
-      if {$worst == "" || $slew > [lindex $worst 0]} {
-        set worst [list $slew $name]
+      lappend pins $pin
+      if {[get_property $pin direction] != "input"} {
+        continue
       }
-      if {$slew > $limit} {
-        incr over
-        puts $report [format "  slew %.1f ps at %s" $slew $name]
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+        continue
       }
-      if {[[$iterm getMTerm] getIoType] == "INPUT"} {
-        set master [[$inst getMaster] getName]
-        set output ""
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-          set output Y
-        } elseif {[regexp {^ICG} $master]} {
-          set output GCLK
+      foreach edge [get_timing_edges -from $pin] {
+        set to [get_property $edge to_pin]
+        if {[get_property $to direction] != "output"} {
+          continue
         }
-        if {$output != "" && [[$inst findITerm $output] getNet] != "NULL"} {
-          lappend pending [[$inst findITerm $output] getNet]
+        set next [[[$iterm getInst] findITerm [get_property $to lib_pin_name]] getNet]
+        if {$next != "NULL"} {
+          lappend pending $next
         }
       }
     }
   }
-  puts $report [format "corner %s: clock-path slew at %d pins, worst %.1f ps at %s, %d over %s ps" \
-    $corner $checked [lindex $worst 0] [lindex $worst 1] $over $limit]
+  return [list $pins $sinks]
+}
+
+# ARRIVALS
+# OpenSTA passes no edge through a clock gate whose test enable is held high,
+# so in shift mode the pins behind the gates have no arrival. Those are read
+# again with the case analysis of the constraints released, which leaves the
+# tree and its delays unchanged.
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value == "" || ![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+set networks [dict create]
+set blocked 0
+foreach clock {clk pclk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    continue
+  }
+  lassign [clock_network $clock] pins sinks
+  if {[llength $sinks] == 0} {
+    error "no register clock pins on $clock"
+  }
+  set figures [dict create]
+  foreach pin [concat $pins $sinks] {
+    set name [get_full_name $pin]
+    if {[dict exists $figures $name]} {
+      continue
+    }
+    set value [arrival $pin]
+    if {$value == ""} {
+      incr blocked
+    }
+    dict set figures $name [list $value [get_property $pin slew_max]]
+  }
+  dict set networks $clock [list $pins $sinks $figures]
+}
+
+set released 0
+if {$blocked > 0} {
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+\S+\s+(.+)$} $line -> objects]} {
+      eval unset_case_analysis $objects
+    }
+  }
+  dict for {clock network} $networks {
+    lassign $network pins sinks figures
+    dict for {name values} $figures {
+      if {[lindex $values 0] != ""} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set value [arrival $pin]
+      if {$value == ""} {
+        error "$name on $clock has no arrival, even with the case analysis released"
+      }
+      dict set figures $name [list $value [get_property $pin slew_max]]
+      incr released
+    }
+    dict set networks $clock [list $pins $sinks $figures]
+  }
+}
+
+# INSERTION DELAY AND SKEW
+# Late arrivals at the sinks, with the derates of the constraints.
+puts $report "mode [file rootname [file tail $sdc]], corner $corner"
+dict for {clock network} $networks {
+  lassign $network pins sinks figures
+  set earliest ""
+  set latest ""
+  set total 0.0
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set value [lindex [dict get $figures $name] 0]
+    set total [expr {$total + $value}]
+    if {$earliest == "" || $value < [lindex $earliest 0]} {
+      set earliest [list $value $name]
+    }
+    if {$latest == "" || $value > [lindex $latest 0]} {
+      set latest [list $value $name]
+    }
+  }
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  set verdict ""
+  if {$clock == "clk"} {
+    set verdict [format " (limit %.0f)" $skew_limit]
+    if {$skew > $skew_limit} {
+      incr failures
+      append verdict " OVER"
+    }
+  }
+  puts $report [format "%s: %d sinks, insertion %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps%s" \
+    $clock [llength $sinks] [lindex $earliest 0] [expr {$total / [llength $sinks]}] [lindex $latest 0] \
+    $skew $verdict]
+  puts $report "  earliest [lindex $earliest 1]"
+  puts $report "  latest   [lindex $latest 1]"
+}
+
+# CLOCK-PATH SLEW
+# Every pin of the network, against the limit that the constraints set for its clock.
+dict for {clock network} $networks {
+  lassign $network pins sinks figures
+  set worst ""
+  set over 0
+  set limit ""
+  if {[dict exists $slew_limits $clock]} {
+    set limit [dict get $slew_limits $clock]
+  }
+  dict for {name values} $figures {
+    set slew [lindex $values 1]
+    if {$worst == "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew $name]
+    }
+    if {$limit != "" && $slew > $limit} {
+      incr over
+      puts $report [format "  slew %.1f ps at %s" $slew $name]
+    }
+  }
+  if {$limit == ""} {
+    puts $report [format "%s: clock-path slew at %d pins, worst %.1f ps at %s, no limit in the constraints" \
+      $clock [dict size $figures] [lindex $worst 0] [lindex $worst 1]]
+  } else {
+    puts $report [format "%s: clock-path slew at %d pins, worst %.1f ps at %s, %d over %s ps" \
+      $clock [dict size $figures] [lindex $worst 0] [lindex $worst 1] $over $limit]
+  }
   if {$over > 0} {
     incr failures
   }
+}
+if {$released > 0} {
+  puts $report "$released pins behind clock gates read with the case analysis released"
 }
 
 close $report
