@@ -4,6 +4,10 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK-PATH SLEW
+# Held at the slow corner, 10 ps under the 60 ps that register clock pins may take at the typical one.
+set_max_transition 50 -clock_path [get_clocks {clk pclk}]
+
 # CROSSINGS
 # Status levels reach the APB side through synchronizers, so only the wire is bounded, to one core period.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -7,6 +7,9 @@ set_routing_layers -signal M1-M7 -clock M6-M7
 set_wire_rc -clock -layers {M6 M7}
 
 # TREE
+# The tree is built to a tighter clock-path slew than the constraints ask, since the
+# routed trunk nets come out slower than the tree's estimate at the slow corner.
+set_max_transition 42 -clock_path [all_clocks]
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
