@@ -266,5 +266,4 @@ Known limits
   million shapes at commit 8829846), and the SoC's router reads every shape.
 * The grid lacks 29 ``VSS`` via stacks from M5 to M8 along the top edge of the
   south SRAMs (run 3). The static drop of 0.30% already counts their absence.
-* The constraints set no clock-path transition limit yet, and no scan capture
-  mode or test patterns exist.
+* No scan capture mode or test patterns exist.

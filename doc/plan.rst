@@ -429,10 +429,35 @@ Clock tree
 
 ``clk`` enters on M5 at the middle of the south edge and drives a BUFx16f root
 buffer. The tree is built from BUFx4, BUFx6f, BUFx8 and BUFx12f, with clusters
-of at most 20 sinks and 40 um across, to a skew target of 35 ps and with no
-non-default rule. ``pclk`` enters in the south pin column and is built by the
-same step. Nets above the leaf buffers are estimated and routed on M6 and M7
-(see `Manufacturability rules`_).
+of at most 20 sinks and 40 um across, to a skew target of 35 ps and a
+clock-path slew of 42 ps. ``pclk`` enters in the south pin column and is built
+by the same step. Nets above the leaf buffers are estimated and routed on M6 and
+M7 (see `Manufacturability rules`_).
+
+The constraints limit the clock-path slew of both clocks to 50 ps. The kit's
+tables are characterized from 5 to 320 ps of input slew, and sign-off allows
+60 ps at register clock pins at the typical corner. The limit stays 10 ps under
+that and is met at the slow corner. The tree is built to the tighter 42 ps
+because routed trunk nets come out slower than the tree's estimate. Built to
+50 ps, the tree on the same placement read 49.9 ps at the slow corner after
+routing.
+
+The trunk (the nets above the leaf buffers) takes no non-default rule:
+
+* M6 and M7 allow wires of 0.032 um and then 0.160 um only, so double width
+  cannot be drawn. A 0.160 um wire with its 0.072 um spacing does not fit
+  between two reserved tracks.
+* Double spacing routed without violations on run 5's placement, but the router
+  then changed M6 tracks through short jogs on M5. That left 306 um of trunk
+  wire (2,412 shapes) beyond pin access, against the clock layer rule. The
+  worst slew at the slow corner also rose from 49.8 to 58.3 ps and the skew
+  from 31.2 to 40.4 ps.
+* In run 5 the trunk has 137 nets with 3,970 um on M6 and 4,152 um on M7,
+  about 0.5% of the free track length of each layer. 28% of its wire
+  capacitance couples to neighbours.
+* The largest trunk net (40.6 fF at the fast corner) draws 44 uA on average
+  (C V f at 0.77 V and 1.4 GHz). The kit's LEF gives no current-density limit,
+  so electromigration is not checked.
 
 Once the tree stands, the constraints are read again. Port budgets then count
 from the mean clock arrival at the registers, and the tree's insertion delay is
@@ -456,12 +481,39 @@ to ICGx8DC. An SRAM's
 gate opens only in the cycles in which it reads or writes. The MAC and
 coefficient gates follow the valid bits of their stages and OR in the reset.
 
-The clock check (``make clock-check``) measures skew within ``clk`` over the
-register and SRAM clock pins on the final layout, for each mode and corner,
-with a limit of 60 ps. Sign-off measured a skew of 20.9 ps within ``clk``, a
-clock slew of 30.6 ps and a ``clk`` arrival of 265 ps at the slow corner
-in run 3 (commit 282ffd2). The constraints set no clock-path transition limit
-yet, so the check reports none.
+The clock check (``make clock-check``) reads the final layout in one session
+for each mode and corner. It reports the insertion delay (least, mean and
+largest arrival at the register and SRAM clock pins) and the skew of ``clk``
+and ``pclk``, and the worst clock-path slew with its pin. It walks the tree from
+each clock port along the cells' timing arcs, so buffers, inverters, muxes and
+clock gates are all read. It fails where the skew within ``clk`` exceeds 60 ps
+or a pin exceeds the slew limit of the constraints. OpenSTA passes no edge
+through a clock gate whose test enable is held high, so in ``shift`` the pins
+behind the gates are read with the case analysis released. Arrivals include
+the late derate.
+
+At the slow corner the check reads the figures below, the same in both modes.
+The layout of commit 1807f8a was rebuilt from synthesis, and its placement
+differs from run 5's because the constraints changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - run 5
+     - commit 1807f8a
+   * - ``clk`` insertion, least / mean / largest (ps)
+     - 273.0 / 284.6 / 294.6
+     - 304.9 / 315.1 / 325.9
+   * - ``clk`` skew (ps)
+     - 21.5
+     - 21.0
+   * - ``pclk`` insertion, least / mean / largest (ps)
+     - 143.3 / 146.3 / 147.6
+     - 150.3 / 152.5 / 155.8
+   * - worst clock-path slew (ps)
+     - 55.6, 26 pins over 50
+     - 47.5
 
 Scan
 ----
