@@ -264,5 +264,4 @@ Known limits
   empty. The SoC merges their layout.
 * The LEF abstract is not bloated, so it is large (about 160 MB and 3.8
   million shapes at commit 8829846), and the SoC's router reads every shape.
-* The constraints set no clock-path transition limit yet, and no scan capture
-  mode or test patterns exist.
+* No scan capture mode or test patterns exist.
