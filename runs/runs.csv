@@ -6,3 +6,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 5,e41b759,5,final,-22.8,-0.040,+10.7,none,0,72895,62833,r05_signoff.rst
 6,22270c9,5,final,+58.3,0,+8.7,none,,73727,62833,r06_fetch_register.rst
 7,d49283b,5,final,+64.1,0,+9.1,none,,73727,62833,r07_south_row_mirrored.rst
+8,0041510,5,final,+57.0,0,+8.9,none,,73727,62833,r08_routed_timing.rst
