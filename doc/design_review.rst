@@ -182,3 +182,88 @@ Second round
      - A received set waits while beats that use the target copy are in the
        pipeline, or while an earlier set waits for its frame start.
      - ``config`` (second commit right after a frame start)
+
+Closure
+-------
+
+Later work that changed the architecture or the floorplan was read against the
+same cases before it went in. Each row names the sign-off or own check that
+covers it, with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The staleness test of an incoming fetch beat was computed from
+       ``s_fetch_tdata`` itself, so the 355 ps outside budget, the port
+       buffer and the compare shared one cycle (-22.8 ps at SS, run 5).
+     - high
+     - The fetch beat is registered at the north edge before any decision,
+       with a third skid entry for full rate. The write delay becomes three
+       cycles, the acceptance deadline 12 cycles, and a record is judged one
+       edge after its accepting edge.
+     - sign-off ``slack`` (runs 6 to 9); ``lateness`` (deadline at 11, 12
+       and 13 cycles, staleness edges), ``load`` (load edges one cycle later)
+   * - C2
+     - An input port group with little slack to its first register, such as
+       ``pix_accept`` to the counter replicas of all four SRAM groups.
+     - medium
+     - Every group keeps more than 30 ps at SS; no change needed beyond C1.
+     - ``make port-slack`` (run 8: 74.1 ps worst, on ``s_pix_*``)
+   * - C3
+     - The flow's routed timing read 50 to 60 ps below sign-off's, so the ECO
+       repaired paths that met and missed ones that failed.
+     - high
+     - Routed stages extract as sign-off does, end the layout tool's sign-off
+       aim, and read the constraints again after the parasitics.
+     - ``make timing-report`` against sign-off on one layout (run 8: within
+       4.3 ps); the layout check judges routed slack with no excuse
+   * - C4
+     - A rebuild of a recorded run could give other figures.
+     - medium
+     - None was needed: the placement repeats. Stamps now also hash the kit
+       files, the sign-off constraint helper and the programs' versions, and
+       the GDS no longer carries its write time.
+     - two clean builds of one commit, equal to the byte at every stage
+       (integration notes)
+   * - C5
+     - 29 ``VSS`` via stacks from M5 to M8 were missing where SRAM straps
+       shared a column with core straps at the south SRAMs' top edge.
+     - medium
+     - SRAM straps are set two track periods off the core pairs, and the
+       grid stage fails on any stack it cannot insert unless it is listed
+       with a reason.
+     - stack check in the grid stage (0 of 97,848 crossings missing), seen to
+       fail in ``make test-checks``; sign-off ``grid`` and ``ir``
+   * - C6
+     - The constraints set no clock-path transition limit, so a long trunk
+       wire could exceed the register pins' slew bar unseen.
+     - medium
+     - 50 ps on ``clk`` and ``pclk`` clock paths, the tree built to 42 ps;
+       no trunk rule (double width does not fit between reserved tracks, and
+       double spacing pushed trunk wire onto M5).
+     - ``make clock-check`` (every mode and corner), seen to fail on planted
+       cases; sign-off ``clocks`` and ``electrical``
+   * - C7
+     - Two mutants survived with no test: ``u_cdc.rst_n_local`` stuck at 1
+       in ``commit_ack``, and a frame bit of the second skid slot's
+       staleness test.
+     - low
+     - Directed phases: a core reset at the take of a waiting set, and a
+       record queued behind a waiting load that reaches the head at a frame
+       start. The second kept its test after C1 removed the logic it sat in.
+     - ``reset_sweep`` and ``records``; sign-off ``mutants`` (30 of 30)
+   * - C8
+     - Lane 1's 960 read bits left the south SRAMs at the core's south edge
+       and crossed to the multiplexer on M6 over the macros, the largest M6
+       hot spot.
+     - medium
+     - The south row is mirrored in y, so both rows' read pins face the band.
+     - unit picture and M6/M7 map (runs 7 and 9); route stage worst setup
+       before repair -381 to -99 ps
