@@ -72,13 +72,21 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 		--gds $(CELL_GDS) --tech $(PLATFORM)/KLayout/asap7.lyt --out $@ > $(BUILD_DIR)/gds.log 2>&1
 
 # HAND-OFF VIEWS
-# LEF abstract, Liberty for each mode and corner, and the constraints.
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BACK_DIR)/views.tcl $(BACK_TCL)
+# LEF abstract, Liberty for each mode and corner, and the constraints. Their
+# headers name the last commit that changed the flow's inputs, so that a commit
+# that only adds views leaves the rebuilt ones as they are.
+VIEW_INPUTS = rtl constraints flow tools scripts
+VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
+
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BACK_DIR)/views.tcl $(BACK_TCL) \
+		scripts/abstract_lef.py
 	@mkdir -p $(BUILD_DIR)/views
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) $(BACK_DIR)/views.tcl \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(LAYOUT) $(BACK_DIR)/views.tcl \
 			> $(BUILD_DIR)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
+	$(PYTHON) scripts/abstract_lef.py --def $(BUILD_DIR)/final.def --tech $(TECH_LEF) --source $(VIEW_SOURCE) \
+		--out $(BUILD_DIR)/views/dmu.lef
 	touch $@
 
 # RULE CHECK
@@ -94,7 +102,8 @@ rule-check:
 	@tail -4 $(CHECK_DIR)/rule_check.log
 
 # ABSTRACT CHECK
-# Shapes of the hand-off LEF against the reserved tracks of the final layout.
+# The hand-off LEF against the final layout: reserved tracks left free, every
+# routed shape under an obstruction or a pin, and the pins as laid out.
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 abstract-check: $(BUILD_DIR)/views.stamp
@@ -175,7 +184,7 @@ endef
 RULE_CASE = RULE_CLOCKS=clk RULE_LEFS="$(CELL_LEFS)" $(OPENROAD) scripts/rule_check.tcl
 CLOCK_CASE = CHECK_CORNER=slow $(OPENROAD) scripts/clock_check.tcl
 SCAN_CASE = $(PYTHON) scripts/scan_shift.py --top scan_case --chains $(CASES)/scan_chains.txt
-ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(CASES)/rule_good.def
+ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(CASES)/abstract_case.def
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
@@ -192,7 +201,11 @@ test-checks:
 		|| { echo "FAIL rule_reserved_padding: the planted shapes and cell are not counted"; exit 1; }
 	@echo "pass rule_reserved_padding: two shapes near reserved tracks and one unpadded cell counted"
 	$(call expect_pass,abstract_clean,$(ABSTRACT_CASE) --lef $(CASES)/abstract_good.lef)
-	$(call expect_fail,abstract_reserved,$(ABSTRACT_CASE) --lef $(CASES)/abstract_bad.lef,shapes_near_reserved_tracks 2 )
+	$(call expect_pass,abstract_written,$(PYTHON) scripts/abstract_lef.py --def $(CASES)/abstract_case.def \
+		--tech $(TECH_LEF) --source test --out $(TEST_DIR)/abstract_case.lef && $(ABSTRACT_CASE) --lef $(TEST_DIR)/abstract_case.lef)
+	$(call expect_fail,abstract_reserved,$(ABSTRACT_CASE) --lef $(CASES)/abstract_reserved.lef,shapes_near_reserved_tracks 2 )
+	$(call expect_fail,abstract_uncovered,$(ABSTRACT_CASE) --lef $(CASES)/abstract_uncovered.lef,uncovered_shapes 3 )
+	$(call expect_fail,abstract_pins,$(ABSTRACT_CASE) --lef $(CASES)/abstract_pins.lef,pin_mismatches 3 )
 	$(call expect_pass,clock_clean,CHECK_DEF=$(CASES)/clock_good.def CHECK_SDC=$(CASES)/clock_case.sdc \
 		CHECK_REPORT=$(TEST_DIR)/clock_good.rpt $(CLOCK_CASE))
 	$(call expect_fail,clock_skew,CHECK_DEF=$(CASES)/clock_bad.def CHECK_SDC=$(CASES)/clock_case.sdc \

@@ -2,29 +2,68 @@
 # delays of two corners.
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-source flow/back/load.tcl
-load_stage final [list $corner] constraints/dmu_$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $build_dir/final_$corner.spef
+set source_commit $::env(VIEW_SOURCE)
+set build_dir $::env(BUILD_DIR)
 set views $build_dir/views
 file mkdir $views
-write_sdc $views/dmu_$mode.sdc
 
-# The ports' driving cells are the block's surroundings, not its own arcs, so
-# they are dropped before the model is written.
-set_drive 0 [all_inputs]
-write_timing_model -library_name dmu_${mode}_$corner $views/dmu_${mode}_$corner.lib
-
-# LEF ABSTRACT
-# Shapes are written as they are, so that the reserved M6 and M7 tracks stay open to the SoC.
-# Bloating would merge them over those tracks. The reserved-track obstructions are the SoC's
-# own wires and leave the abstract too.
-if {$mode == "func" && $corner == "slow"} {
-  set block [ord::get_db_block]
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} {
-      odb::dbObstruction_destroy $obstruction
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# The models leave the ports' drivers to the SoC. Once a driving cell is set,
+# set_drive 0 is refused, so the session reads a copy of the constraints
+# without set_driving_cell.
+set plain_sdc_dir $views/sdc_${mode}_$corner
+file mkdir $plain_sdc_dir
+set drivers {}
+foreach file [glob constraints/*.sdc] {
+  set stream [open $file]
+  set kept {}
+  foreach line [split [read $stream] \n] {
+    if {[string match "set_driving_cell *" [string trim $line]]} {
+      lappend drivers $line
+    } else {
+      lappend kept $line
     }
   }
-  write_abstract_lef -bloat_factor 0 $views/dmu.lef
+  close $stream
+  set stream [open $plain_sdc_dir/[file tail $file] w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
 }
+if {$drivers == {}} {
+  error "views: no set_driving_cell in constraints/*.sdc"
+}
+
+source flow/back/load.tcl
+load_stage final [list $corner] $plain_sdc_dir/dmu_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final_$corner.spef
+
+# TIMING MODEL
+set library $views/dmu_${mode}_$corner.lib
+write_timing_model -library_name dmu_${mode}_$corner $library
+set stream [open $library]
+set text [read $stream]
+close $stream
+regsub {^/\*[^\n]*\*/\n} $text {} text
+set stream [open $library w]
+puts $stream "/* Timing model of dmu, mode $mode, $corner corner, written by flow/back/views.tcl from commit $source_commit */"
+puts -nonewline $stream $text
+close $stream
+
+# CONSTRAINTS
+# The slow corner writes each mode's file, with the port drivers put back.
+if {$corner == "slow"} {
+  set constraints $views/dmu_$mode.sdc
+  write_sdc $constraints
+  set stream [open $constraints]
+  set text [read $stream]
+  close $stream
+  regsub {^(#[^\n]*\n)+} $text {} text
+  set stream [open $constraints w]
+  puts $stream "# Constraints of dmu, mode $mode, written by flow/back/views.tcl from commit $source_commit"
+  puts -nonewline $stream $text
+  puts $stream "\n# Port drivers of the block's own runs, left out of the timing models"
+  puts $stream [join $drivers \n]
+  close $stream
+}
+file delete -force $plain_sdc_dir
