@@ -1,3 +1,7 @@
+# Check of the three layout rules on a routed layout: reserved tracks, clock layers and
+# padding. Reads pitch, width, offset and spacing table of M6 and M7 from the text of the
+# kit's technology LEF, pin shapes from its cell and SRAM LEFs, and the site width.
+
 set design $::env(RULE_DESIGN)
 set lefs $::env(RULE_LEFS)
 set report_file $::env(RULE_REPORT)

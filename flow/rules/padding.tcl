@@ -1,3 +1,6 @@
+# Padding rule of the layout. Reads the masters and their signal pins from the kit's cell
+# LEFs and the clock gate flag from its Liberty.
+
 # Scan flops, clock gates and every cell with six or more signal pins keep one free site on
 # each side. Set by master, so cells that later steps add or resize are covered too.
 set padded_masters {}

@@ -1,3 +1,6 @@
+# Reserved-track rule of the layout. Reads the minimum width and direction of M6 and M7
+# from the kit's technology LEF, and their tracks from the layout's track grid.
+
 # Every fifth M6 and M7 track, counted from the die origin, is kept for the SoC's own routing.
 # Each gets an obstruction of the layer's minimum width, exactly on the track. The router's
 # width-dependent spacing to that wire then keeps the other four tracks legal.
