@@ -4,6 +4,7 @@ BACK_DIR = $(FLOW_DIR)/back
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_DIR = $(BUILD_DIR)/checks
 OPENROAD = openroad -exit -no_splash
+STA = sta -no_splash -exit
 PYTHON = python3
 KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CORNERS = slow typical fast
@@ -19,7 +20,8 @@ BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
-	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x
+	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x \
+	model-check sram-check manifest
 
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -29,6 +31,7 @@ final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.stamp
 handoff: final views
+	@$(MAKE) --no-print-directory manifest
 
 # STAGE STAMPS
 $(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/floorplan.odb $(BACK_DIR)/scan_swap.tcl $(BACK_TCL) FORCE
@@ -74,20 +77,41 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # HAND-OFF VIEWS
 # LEF abstract, Liberty for each mode and corner, and the constraints. Their
 # headers name the last commit that changed the flow's inputs, so that a commit
-# that only adds views leaves the rebuilt ones as they are.
+# that only adds views leaves the rebuilt ones as they are. The models are
+# written from the final netlist and parasitics.
 VIEW_INPUTS = rtl constraints flow tools scripts
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
 
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BACK_DIR)/views.tcl $(BACK_TCL) \
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BACK_DIR)/views.tcl $(BACK_TCL) \
 		scripts/abstract_lef.py
 	@mkdir -p $(BUILD_DIR)/views
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-		VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(LAYOUT) $(BACK_DIR)/views.tcl \
-			> $(BUILD_DIR)/views/$${mode}_$$corner.log 2>&1 || exit 1; \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(STA) $(BACK_DIR)/views.tcl \
+			> $(BUILD_DIR)/views_$${mode}_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	$(PYTHON) scripts/abstract_lef.py --def $(BUILD_DIR)/final.def --tech $(TECH_LEF) --source $(VIEW_SOURCE) \
 		--out $(BUILD_DIR)/views/dmu.lef
 	touch $@
+
+# HAND-OFF MANIFEST
+# SHA-256 of every hand-off file and the commit of the flow's inputs that made them.
+HANDOFF_FILES = final.gds final.odb final.def final.v $(foreach corner,$(CORNERS),final_$(corner).spef) views/*
+
+manifest:
+	@mkdir -p $(BUILD_DIR)/handoff
+	cd $(BUILD_DIR) && { echo "# Hand-off files of dmu from commit $(VIEW_SOURCE), written by make manifest"; \
+		sha256sum $(HANDOFF_FILES); } > handoff/MANIFEST.new
+	mv $(BUILD_DIR)/handoff/MANIFEST.new $(BUILD_DIR)/handoff/MANIFEST
+	@cat $(BUILD_DIR)/handoff/MANIFEST
+
+# SRAM REFERENCES
+# The SRAM abstracts have no layout, so the GDS holds an empty cell for each,
+# into which the SoC merges the SRAM's own layout. Every SRAM of the layout must
+# be referenced there with its cell name, placement and orientation.
+SRAM_LEF = $(PLATFORM)/lef/fakeram_256x128.lef
+
+sram-check:
+	$(KLAYOUT_PYTHON) scripts/sram_check.py --def $(BUILD_DIR)/final.def --gds $(BUILD_DIR)/final.gds --lef $(SRAM_LEF)
 
 # RULE CHECK
 # Reads the latest routed layout: the final one when it exists, else the
@@ -109,6 +133,34 @@ TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 abstract-check: $(BUILD_DIR)/views.stamp
 	$(PYTHON) scripts/abstract_check.py --lef $(BUILD_DIR)/views/dmu.lef --tech $(TECH_LEF) \
 		--def $(BUILD_DIR)/final.def
+
+# MODEL CHECK
+# Each timing model against flat timing of the routed block with the same
+# netlist, parasitics, constraints and corner. Both sides take the mode's
+# clocks, case analysis, derates and loads, with probes in place of the port
+# budgets and without uncertainty. The tolerance is 2 ps, a tenth of the setup
+# uncertainty, or 2% of the figure for long clock-to-output paths, where the
+# model interpolates between the points of its tables.
+MODEL_DIR = $(CHECK_DIR)/model
+
+# lib, mode constraints, folder, corner, netlist, top, parasitics, label
+define model_run
+	$(PYTHON) scripts/model_check.py prepare --lib $(1) --sdc $(2) --out $(3) && \
+	for side in flat model; do \
+		MODEL_SIDE=$$side MODEL_CORNER=$(4) MODEL_NETLIST=$(5) MODEL_TOP=$(6) MODEL_SPEF=$(7) MODEL_LIB=$(1) \
+		MODEL_SDC=$(3)/sdc/$(notdir $(2)) MODEL_PROBES=$(3)/probes.txt MODEL_OUT=$(3)/$$side.txt \
+		$(STA) scripts/model_timing.tcl > $(3)/$$side.log 2>&1 || { tail -5 $(3)/$$side.log; exit 1; }; \
+	done && \
+	$(PYTHON) scripts/model_check.py compare --lib $(1) --dir $(3) --label "$(8)"
+endef
+
+model-check: $(BUILD_DIR)/views.stamp
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		( $(call model_run,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(MODEL_DIR)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$$mode $$corner) ) \
+			> $(MODEL_DIR)_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -v "^[a-z_]*\[[0-9]*\] " $(MODEL_DIR)_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # CLOCK CHECK
 # Skew within clk, and clock-path slew where the constraints limit it, for
@@ -188,6 +240,11 @@ ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(C
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
 	--flow $(FLOW_DIR) --limits signoff/dmu.limits.toml
 
+MODEL_PERTURB = /setup_rising/,/}/ s/values("/values("1/
+# The GDS merge reads every LEF beside its DEF, so the SRAM case is merged from
+# a copy away from the abstract cases.
+SRAM_CASE = $(KLAYOUT_PYTHON) scripts/sram_check.py --gds $(TEST_DIR)/sram/sram_case.gds --lef $(SRAM_LEF)
+
 RESET_X_RTL = $(TEST_DIR)/reset_x_rtl
 RESET_X_CASE = cp -r rtl $(RESET_X_RTL) && patch -s -p2 -d $(RESET_X_RTL) < $(CASES)/reset_x_tlast.patch \
 	&& $(CHECK_RESET_X) $(TEST_DIR)/reset_x_tlast $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES))
@@ -206,6 +263,17 @@ test-checks:
 	$(call expect_fail,abstract_reserved,$(ABSTRACT_CASE) --lef $(CASES)/abstract_reserved.lef,shapes_near_reserved_tracks 2 )
 	$(call expect_fail,abstract_uncovered,$(ABSTRACT_CASE) --lef $(CASES)/abstract_uncovered.lef,uncovered_shapes 3 )
 	$(call expect_fail,abstract_pins,$(ABSTRACT_CASE) --lef $(CASES)/abstract_pins.lef,pin_mismatches 3 )
+	$(call expect_pass,model_written,MODEL_CASE_SDC=$(CASES)/model_case.sdc MODEL_CASE_LIB=$(TEST_DIR)/model_case.lib \
+		$(STA) $(CASES)/model_case.tcl)
+	$(call expect_pass,model_clean,$(call model_run,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_clean,slow,$(CASES)/model_case.v,model_case,,case))
+	$(call expect_fail,model_perturbed,sed -e '$(MODEL_PERTURB)' $(TEST_DIR)/model_case.lib > $(TEST_DIR)/model_perturbed.lib \
+		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 2 )
+	@mkdir -p $(TEST_DIR)/sram
+	@cp $(CASES)/sram_case.def $(TEST_DIR)/sram
+	$(call expect_pass,sram_merged,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(TEST_DIR)/sram/sram_case.def \
+		--lef $(TECH_LEF) $(SRAM_LEF) --gds $(CELL_GDS) --tech $(PLATFORM)/KLayout/asap7.lyt --out $(TEST_DIR)/sram/sram_case.gds)
+	$(call expect_pass,sram_clean,$(SRAM_CASE) --def $(CASES)/sram_case.def)
+	$(call expect_fail,sram_moved,$(SRAM_CASE) --def $(CASES)/sram_moved.def,sram_mismatches 4 )
 	$(call expect_pass,clock_clean,CHECK_DEF=$(CASES)/clock_good.def CHECK_SDC=$(CASES)/clock_case.sdc \
 		CHECK_REPORT=$(TEST_DIR)/clock_good.rpt $(CLOCK_CASE))
 	$(call expect_fail,clock_skew,CHECK_DEF=$(CASES)/clock_bad.def CHECK_SDC=$(CASES)/clock_case.sdc \

@@ -8,9 +8,8 @@ set views $build_dir/views
 file mkdir $views
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
-# The models leave the ports' drivers to the SoC. Once a driving cell is set,
-# set_drive 0 is refused, so the session reads a copy of the constraints
-# without set_driving_cell.
+# The models leave the ports' drivers to the SoC, so the session reads a copy
+# of the constraints without set_driving_cell.
 set plain_sdc_dir $views/sdc_${mode}_$corner
 file mkdir $plain_sdc_dir
 set drivers {}
@@ -33,10 +32,20 @@ if {$drivers == {}} {
   error "views: no set_driving_cell in constraints/*.sdc"
 }
 
+# ROUTED BLOCK
+# The timer of sign-off writes the models from the final netlist and the
+# corner's parasitics. The layout tool's own models differed from flat timing
+# by up to 372 ps at the APB inputs (model check, func at the slow corner).
 source flow/back/load.tcl
-load_stage final [list $corner] $plain_sdc_dir/dmu_$mode.sdc
-set_propagated_clock [all_clocks]
+foreach library [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty $library
+}
+read_verilog $build_dir/final.v
+link_design dmu
+set ::clock_tree_built 1
+read_sdc $plain_sdc_dir/dmu_$mode.sdc
 read_spef $build_dir/final_$corner.spef
+set_propagated_clock [all_clocks]
 
 # TIMING MODEL
 set library $views/dmu_${mode}_$corner.lib

@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+PORT_DELAYS = ("set_driving_cell", "set_input_delay", "set_output_delay")
+KINDS = {"input": ("setup", "hold"), "output": ("out_max", "out_min")}
+
+
+def fail(message):
+    print(f"MODEL CHECK FAIL: {message}")
+    sys.exit(1)
+
+
+def read_model(path):
+    """Direction and arcs of each pin, and the clock tree paths of the clock pins."""
+    text = open(path).read()
+    pins = {}
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)]
+    for (start, name), (end, _) in zip(starts, starts[1:] + [(len(text), None)]):
+        body = text[start:end]
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        arcs = re.findall(r'related_pin\s*:\s*"?(\w+)"?\s*;\s*timing_type\s*:\s*(\w+)', body)
+        tree = {}
+        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            match = re.search(rf"timing_type\s*:\s*{kind};\s*cell_rise\([^)]*\)\s*\{{\s*values\(\"([-0-9.eE]+)", body)
+            if match:
+                tree[kind] = float(match.group(1))
+        pins[name] = {"direction": direction.group(1) if direction else None, "arcs": arcs, "tree": tree}
+    if not pins:
+        fail(f"no pins in {path}")
+    return pins
+
+
+def prepare(args):
+    pins = read_model(args.lib)
+    clocks = {clock for pin in pins.values() for clock, _ in pin["arcs"]}
+    os.makedirs(os.path.join(args.out, "sdc"), exist_ok=True)
+
+    # PROBES
+    # Each port is probed on the clock of its arcs. A port without arcs is
+    # probed on every clock, so that paths left out of the model show.
+    lines = []
+    for name, pin in sorted(pins.items()):
+        if name in clocks or pin["direction"] not in KINDS:
+            continue
+        own = sorted({clock for clock, kind in pin["arcs"] if kind in ("setup_rising", "hold_rising", "rising_edge")})
+        if len(own) > 1:
+            fail(f"{name} has arcs on {', '.join(own)}")
+        lines.append(f"{name} {pin['direction']} {own[0] if own else '-'}")
+    with open(os.path.join(args.out, "probes.txt"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    # CONSTRAINTS WITHOUT PORT DRIVERS AND BUDGETS
+    folder = os.path.dirname(args.sdc) or "."
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith(".sdc"):
+            continue
+        kept = [line for line in open(os.path.join(folder, name))
+                if not line.strip().startswith(PORT_DELAYS)]
+        with open(os.path.join(args.out, "sdc", name), "w") as stream:
+            stream.writelines(kept)
+    print(f"model_check: {len(lines)} ports probed on {', '.join(sorted(clocks))}")
+
+
+def read_results(path):
+    values = {}
+    insertion = {}
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    for line in open(path):
+        words = line.split()
+        if len(words) == 5 and words[1] == "insertion":
+            insertion[words[0]] = tuple(float(word) for word in words[2:])
+        elif len(words) == 3:
+            values[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
+        else:
+            fail(f"unread line in {path}: {line.strip()}")
+    if not values:
+        fail(f"no port timing in {path}")
+    return values, insertion
+
+
+def group_of(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def compare(args):
+    pins = read_model(args.lib)
+    flat, flat_insertion = read_results(os.path.join(args.dir, "flat.txt"))
+    model, _ = read_results(os.path.join(args.dir, "model.txt"))
+    if set(flat) != set(model):
+        fail("the two sides probed different ports")
+
+    # PORTS
+    failures = []
+    groups = defaultdict(lambda: {"ports": 0, "flat": None, "model": None, "diff": 0.0, "fails": 0})
+    for (port, kind), flat_value in sorted(flat.items()):
+        model_value = model[(port, kind)]
+        if kind == "constrained":
+            if flat_value:
+                failures.append(f"{port} has timed paths in the flat block but no arc in the model")
+            continue
+        group = groups[(group_of(port), kind)]
+        group["ports"] += 1
+        if (flat_value is None) != (model_value is None):
+            failures.append(f"{port} {kind}: flat {flat_value}, model {model_value}")
+            group["fails"] += 1
+            continue
+        if flat_value is None:
+            continue
+        worst = min if kind == "out_min" else max
+        group["flat"] = flat_value if group["flat"] is None else worst(group["flat"], flat_value)
+        group["model"] = model_value if group["model"] is None else worst(group["model"], model_value)
+        difference = model_value - flat_value
+        allowed = max(args.tolerance_ps, args.tolerance_percent / 100 * abs(flat_value))
+        if abs(difference) > abs(group["diff"]):
+            group["diff"] = difference
+        if abs(difference) > allowed:
+            group["fails"] += 1
+            failures.append(f"{port} {kind}: model {model_value:.1f} ps, flat {flat_value:.1f} ps, "
+                            f"{difference:+.1f} ps beyond {allowed:.1f} ps")
+
+    print(f"{args.label}: tolerance {args.tolerance_ps:g} ps or {args.tolerance_percent:g}% of the flat figure")
+    print(f"{'group':18} {'kind':8} {'ports':>5} {'flat ps':>9} {'model ps':>9} {'worst diff':>10}  verdict")
+    for (group, kind), row in sorted(groups.items()):
+        flat_text = "none" if row["flat"] is None else f"{row['flat']:.1f}"
+        model_text = "none" if row["model"] is None else f"{row['model']:.1f}"
+        verdict = "ok" if row["fails"] == 0 else f"{row['fails']} out"
+        print(f"{group:18} {kind:8} {row['ports']:5d} {flat_text:>9} {model_text:>9} {row['diff']:+10.1f}  {verdict}")
+
+    # CLOCK INSERTION
+    for clock in sorted(flat_insertion):
+        low, high, mean = flat_insertion[clock]
+        tree = pins.get(clock, {}).get("tree", {})
+        carried = (f"model {tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f} ps"
+                   if len(tree) == 2 else "no clock tree path in the model")
+        print(f"insertion {clock}: flat {low:.1f} to {high:.1f} ps, mean {mean:.1f} ps; {carried}")
+
+    for message in failures[:20]:
+        print(message)
+    print(f"model_mismatches {len(failures)} (of {len(flat)} port figures)")
+    if failures:
+        print("MODEL CHECK FAIL")
+        sys.exit(1)
+    print("MODEL CHECK PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    step = commands.add_parser("prepare", help="probes and constraints for both sides")
+    step.add_argument("--lib", required=True, help="timing model")
+    step.add_argument("--sdc", required=True, help="constraints of the mode")
+    step.add_argument("--out", required=True)
+    step = commands.add_parser("compare", help="model against flat timing")
+    step.add_argument("--lib", required=True, help="timing model")
+    step.add_argument("--dir", required=True, help="folder with flat.txt and model.txt")
+    step.add_argument("--label", default="")
+    step.add_argument("--tolerance-ps", type=float, default=2.0)
+    step.add_argument("--tolerance-percent", type=float, default=2.0)
+    args = parser.parse_args()
+    prepare(args) if args.command == "prepare" else compare(args)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,131 @@
+set side $::env(MODEL_SIDE)
+set corner $::env(MODEL_CORNER)
+set netlist $::env(MODEL_NETLIST)
+set top $::env(MODEL_TOP)
+set sdc $::env(MODEL_SDC)
+set probes_file $::env(MODEL_PROBES)
+set out_file $::env(MODEL_OUT)
+set work_dir [file dirname $out_file]
+
+# DESIGN
+# The flat side is the routed netlist with its parasitics, the other side a
+# wrapper around the timing model, with the same ports.
+if {$side == "flat"} {
+  source flow/back/load.tcl
+  foreach library [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
+    read_liberty $library
+  }
+  read_verilog $netlist
+  link_design $top
+} else {
+  read_liberty $::env(MODEL_LIB)
+  set stream [open $netlist]
+  set ports {}
+  set declarations {}
+  set in_module 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp "^\\s*module\\s+$top\\M" $line]} {
+      set in_module 1
+    } elseif {$in_module && [regexp {^\s*(input|output|inout)\s*(\[[0-9]+:[0-9]+\])?\s*(\S+)\s*;} $line -> direction range name]} {
+      lappend ports $name
+      lappend declarations "  $direction $range $name;"
+    } elseif {$in_module && [regexp {^\s*(wire|endmodule|[A-Za-z_]\S*\s+\S+\s*\()} $line] && $ports != {}} {
+      break
+    }
+  }
+  close $stream
+  if {$ports == {}} {
+    error "model_timing: no ports of $top in $netlist"
+  }
+  set connections [lmap name $ports { string cat ".$name" "($name)" }]
+  set wrapper $work_dir/model_top.v
+  set stream [open $wrapper w]
+  puts $stream "module model_top ([join $ports {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  $top u_model ([join $connections {, }]);"
+  puts $stream "endmodule"
+  close $stream
+  read_verilog $wrapper
+  link_design model_top
+}
+
+# CONSTRAINTS
+# Clocks, case analysis, derates and loads of the mode on both sides, so that
+# the model is timed as a SoC with the same on-chip variation would time it.
+# The probes replace the port budgets, and uncertainty is left out.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_clock_uncertainty 0 [all_clocks]
+if {$side == "flat" && [info exists ::env(MODEL_SPEF)] && $::env(MODEL_SPEF) != ""} {
+  read_spef $::env(MODEL_SPEF)
+}
+set_propagated_clock [all_clocks]
+
+# PROBES
+set stream [open $probes_file]
+set probes [split [string trim [read $stream]] \n]
+close $stream
+foreach probe $probes {
+  lassign $probe port direction clock
+  set object [get_ports $port]
+  set clocks [expr {$clock == "-" ? [all_clocks] : [get_clocks $clock]}]
+  set option {}
+  foreach clock_object $clocks {
+    if {$direction == "input"} {
+      set_input_delay 0 -clock $clock_object {*}$option $object
+    } else {
+      set_output_delay 0 -clock $clock_object {*}$option $object
+    }
+    set option -add_delay
+  }
+}
+
+# PORT TIMING
+# Input ports give setup and hold times at the clock port, outputs the latest
+# and earliest clock-to-output delay, all in ps. An unconstrained port reads none.
+proc port_slack {port kind} {
+  set value [get_property [get_ports $port] $kind]
+  if {$value == "" || $value == "INF" || abs($value) > 1e20} {
+    return none
+  }
+  return $value
+}
+
+set stream [open $out_file w]
+foreach probe $probes {
+  lassign $probe port direction clock
+  set setup [port_slack $port slack_max]
+  set hold [port_slack $port slack_min]
+  if {$clock == "-"} {
+    puts $stream "$port constrained [expr {$setup != "none" || $hold != "none"}]"
+    continue
+  }
+  set period [get_property [get_clocks $clock] period]
+  if {$direction == "input"} {
+    puts $stream "$port setup [expr {$setup == "none" ? "none" : $period - $setup}]"
+    puts $stream "$port hold [expr {$hold == "none" ? "none" : -$hold}]"
+  } else {
+    puts $stream "$port out_max [expr {$setup == "none" ? "none" : $period - $setup}]"
+    puts $stream "$port out_min $hold"
+  }
+}
+
+# CLOCK INSERTION
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latencies {}
+  if {$side == "flat"} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival != "" && abs($arrival) < 1e20} {
+        lappend latencies $arrival
+      }
+    }
+  }
+  if {$latencies != {}} {
+    set sorted [lsort -real $latencies]
+    puts $stream "$name insertion [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]"
+  }
+}
+close $stream
+puts "model_timing: [llength $probes] ports of the $side side written to $out_file"
