@@ -54,14 +54,18 @@ def prepare(args):
         stream.write("\n".join(lines) + "\n")
 
     # CONSTRAINTS WITHOUT PORT DRIVERS AND BUDGETS
+    # The drivers are kept apart for the second pass.
     folder = os.path.dirname(args.sdc) or "."
+    drivers = []
     for name in sorted(os.listdir(folder)):
         if not name.endswith(".sdc"):
             continue
-        kept = [line for line in open(os.path.join(folder, name))
-                if not line.strip().startswith(PORT_DELAYS)]
+        text = open(os.path.join(folder, name)).readlines()
+        drivers += [line for line in text if line.strip().startswith("set_driving_cell")]
         with open(os.path.join(args.out, "sdc", name), "w") as stream:
-            stream.writelines(kept)
+            stream.writelines(line for line in text if not line.strip().startswith(PORT_DELAYS))
+    with open(os.path.join(args.out, "drivers.sdc"), "w") as stream:
+        stream.writelines(drivers)
     print(f"model_check: {len(lines)} ports probed on {', '.join(sorted(clocks))}")
 
 
@@ -99,7 +103,7 @@ def compare(args):
     groups = defaultdict(lambda: {"ports": 0, "flat": None, "model": None, "diff": 0.0, "fails": 0})
     for (port, kind), flat_value in sorted(flat.items()):
         model_value = model[(port, kind)]
-        if kind == "constrained":
+        if kind.startswith("constrained"):
             if flat_value:
                 failures.append(f"{port} has timed paths in the flat block but no arc in the model")
             continue
@@ -111,7 +115,7 @@ def compare(args):
             continue
         if flat_value is None:
             continue
-        worst = min if kind == "out_min" else max
+        worst = min if kind.startswith("out_min") else max
         group["flat"] = flat_value if group["flat"] is None else worst(group["flat"], flat_value)
         group["model"] = model_value if group["model"] is None else worst(group["model"], model_value)
         difference = model_value - flat_value
@@ -124,22 +128,23 @@ def compare(args):
                             f"{difference:+.1f} ps beyond {allowed:.1f} ps")
 
     print(f"{args.label}: tolerance {args.tolerance_ps:g} ps or {args.tolerance_percent:g}% of the flat figure")
-    print(f"{'group':18} {'kind':8} {'ports':>5} {'flat ps':>9} {'model ps':>9} {'worst diff':>10}  verdict")
-    for (group, kind), row in sorted(groups.items()):
+    print(f"{'group':18} {'kind':15} {'ports':>5} {'flat ps':>9} {'model ps':>9} {'worst diff':>10}  verdict")
+    for (group, kind), row in sorted(groups.items(), key=lambda item: (item[0][1].endswith("_driven"), item[0])):
         flat_text = "none" if row["flat"] is None else f"{row['flat']:.1f}"
         model_text = "none" if row["model"] is None else f"{row['model']:.1f}"
         verdict = "ok" if row["fails"] == 0 else f"{row['fails']} out"
-        print(f"{group:18} {kind:8} {row['ports']:5d} {flat_text:>9} {model_text:>9} {row['diff']:+10.1f}  {verdict}")
+        print(f"{group:18} {kind:15} {row['ports']:5d} {flat_text:>9} {model_text:>9} {row['diff']:+10.1f}  {verdict}")
 
     # CLOCK INSERTION
     for clock in sorted(flat_insertion):
-        low, high, mean = flat_insertion[clock]
+        early, late, mean = flat_insertion[clock]
         tree = pins.get(clock, {}).get("tree", {})
-        carried = (f"model {tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f} ps"
+        carried = (f"model clock tree paths {tree['min_clock_tree_path']:.1f} and {tree['max_clock_tree_path']:.1f} ps"
                    if len(tree) == 2 else "no clock tree path in the model")
-        print(f"insertion {clock}: flat {low:.1f} to {high:.1f} ps, mean {mean:.1f} ps; {carried}")
+        print(f"insertion {clock}: flat earliest {early:.1f}, latest {late:.1f}, mean of latest {mean:.1f} ps; "
+              f"{carried}")
 
-    for message in failures[:20]:
+    for message in failures[:40]:
         print(message)
     print(f"model_mismatches {len(failures)} (of {len(flat)} port figures)")
     if failures:

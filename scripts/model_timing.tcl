@@ -9,12 +9,13 @@ set work_dir [file dirname $out_file]
 
 # DESIGN
 # The flat side is the routed netlist with its parasitics, the other side a
-# wrapper around the timing model, with the same ports.
+# wrapper around the timing model, with the same ports. Both read the cells of
+# the corner, which hold the port drivers of the second pass.
+source flow/back/load.tcl
+foreach library [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty $library
+}
 if {$side == "flat"} {
-  source flow/back/load.tcl
-  foreach library [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
-    read_liberty $library
-  }
   read_verilog $netlist
   link_design $top
 } else {
@@ -50,14 +51,18 @@ if {$side == "flat"} {
 }
 
 # CONSTRAINTS
-# Clocks, case analysis, derates and loads of the mode on both sides, so that
-# the model is timed as a SoC with the same on-chip variation would time it.
-# The probes replace the port budgets, and uncertainty is left out.
+# Clocks, case analysis, derates and loads of the mode. The probes replace the
+# port budgets, and uncertainty is left out. The hand-off models carry the
+# block's derates in their arcs, so the wrapper is not derated again.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_clock_uncertainty 0 [all_clocks]
-if {$side == "flat" && [info exists ::env(MODEL_SPEF)] && $::env(MODEL_SPEF) != ""} {
-  read_spef $::env(MODEL_SPEF)
+if {$side == "flat"} {
+  if {[info exists ::env(MODEL_SPEF)] && $::env(MODEL_SPEF) != ""} {
+    read_spef $::env(MODEL_SPEF)
+  }
+} else {
+  unset_timing_derate
 }
 set_propagated_clock [all_clocks]
 
@@ -83,49 +88,72 @@ foreach probe $probes {
 # PORT TIMING
 # Input ports give setup and hold times at the clock port, outputs the latest
 # and earliest clock-to-output delay, all in ps. An unconstrained port reads none.
-proc port_slack {port kind} {
-  set value [get_property [get_ports $port] $kind]
+# The slack property of a port reads 0 when no path starts there, so the
+# worst path is looked up instead.
+proc port_slack {port direction delay} {
+  set side [expr {$direction == "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1]
+  if {$paths == {}} {
+    return none
+  }
+  set value [get_property [lindex $paths 0] slack]
   if {$value == "" || $value == "INF" || abs($value) > 1e20} {
     return none
   }
   return $value
 }
 
-set stream [open $out_file w]
-foreach probe $probes {
-  lassign $probe port direction clock
-  set setup [port_slack $port slack_max]
-  set hold [port_slack $port slack_min]
-  if {$clock == "-"} {
-    puts $stream "$port constrained [expr {$setup != "none" || $hold != "none"}]"
-    continue
-  }
-  set period [get_property [get_clocks $clock] period]
-  if {$direction == "input"} {
-    puts $stream "$port setup [expr {$setup == "none" ? "none" : $period - $setup}]"
-    puts $stream "$port hold [expr {$hold == "none" ? "none" : -$hold}]"
-  } else {
-    puts $stream "$port out_max [expr {$setup == "none" ? "none" : $period - $setup}]"
-    puts $stream "$port out_min $hold"
+proc write_ports {stream probes suffix} {
+  foreach probe $probes {
+    lassign $probe port direction clock
+    set setup [port_slack $port $direction max]
+    set hold [port_slack $port $direction min]
+    if {$clock == "-"} {
+      puts $stream "$port constrained$suffix [expr {$setup != "none" || $hold != "none"}]"
+      continue
+    }
+    set period [get_property [get_clocks $clock] period]
+    if {$direction == "input"} {
+      puts $stream "$port setup$suffix [expr {$setup == "none" ? "none" : $period - $setup}]"
+      puts $stream "$port hold$suffix [expr {$hold == "none" ? "none" : -$hold}]"
+    } else {
+      puts $stream "$port out_max$suffix [expr {$setup == "none" ? "none" : $period - $setup}]"
+      puts $stream "$port out_min$suffix $hold"
+    }
   }
 }
 
+set stream [open $out_file w]
+write_ports $stream $probes ""
+
 # CLOCK INSERTION
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set latencies {}
-  if {$side == "flat"} {
+# Earliest arrival at any register and latest arrival, with the mean of the
+# latest arrivals.
+if {$side == "flat"} {
+  foreach clock [all_clocks] {
+    set early {}
+    set late {}
     foreach pin [all_registers -clock $clock -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival != "" && abs($arrival) < 1e20} {
-        lappend latencies $arrival
+        lappend late $arrival
+        lappend early [get_property $pin arrival_min_rise]
       }
     }
+    if {$late == {}} {
+      error "model_timing: no register of [get_name $clock] has an arrival"
+    }
+    puts $stream "[get_name $clock] insertion [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]\
+      [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]"
   }
-  if {$latencies != {}} {
-    set sorted [lsort -real $latencies]
-    puts $stream "$name insertion [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]"
-  }
+}
+
+# DRIVEN PORTS
+# The same figures once more with the block's own port drivers, so that the
+# model is also read away from the ideal slew of the first pass.
+if {[info exists ::env(MODEL_DRIVERS)] && [file size $::env(MODEL_DRIVERS)] > 0} {
+  read_sdc $::env(MODEL_DRIVERS)
+  write_ports $stream $probes _driven
 }
 close $stream
 puts "model_timing: [llength $probes] ports of the $side side written to $out_file"

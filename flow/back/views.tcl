@@ -48,7 +48,7 @@ read_spef $build_dir/final_$corner.spef
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-set library $views/dmu_${mode}_$corner.lib
+set library $::env(VIEW_LIB)
 write_timing_model -library_name dmu_${mode}_$corner $library
 set stream [open $library]
 set text [read $stream]
