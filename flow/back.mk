@@ -144,11 +144,13 @@ abstract-check: $(BUILD_DIR)/views.stamp
 
 # MODEL CHECK
 # Each timing model against flat timing of the routed block with the same
-# netlist, parasitics, constraints and corner. Both sides take the mode's
-# clocks, case analysis, derates and loads, with probes in place of the port
-# budgets and without uncertainty. The tolerance is 2 ps, a tenth of the setup
-# uncertainty, or 2% of the figure for long clock-to-output paths, where the
-# model interpolates between the points of its tables.
+# netlist, parasitics, constraints and corner. The flat block takes the mode's
+# clocks, case analysis, derates and loads, the model the same without the
+# derates, which its arcs carry. Probes stand in for the port budgets, first
+# with ideal slews and then with the block's own port drivers, and uncertainty
+# is left out. The tolerance is 2 ps, a tenth of the setup uncertainty, or 2%
+# of the figure for long clock-to-output paths, where the model interpolates
+# between the points of its tables.
 MODEL_DIR = $(CHECK_DIR)/model
 
 # Probes of the flat block and of a model: lib, mode constraints, folder,
