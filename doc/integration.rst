@@ -192,6 +192,17 @@ These rules bind the SoC's routing over the block:
 * Place the block without rotation or mirroring, at an origin that is a
   multiple of 0.064 um in both axes, so that the reserved tracks fall on the
   SoC's M6 and M7 tracks.
+* Cross the block on the reserved tracks without ending or turning a wire over
+  it. A line end needs end-of-line spacing from the block's wires on the
+  neighbouring tracks, which the abstract does not show.
+
+The abstract obstructs M6 and M7 between the reserved tracks. Each stripe
+stops 0.048 um from a reserved track's centre, which is half the minimum width
+plus the minimum spacing, and carries a design-rule width of 0.032 um. At its
+drawn width of 0.224 um the spacing table would ask 0.072 um of the SoC's wire
+and close the track. The block's shapes next to a reserved track end exactly
+at the stripe's edge (74,655 on M6 and 35,304 on M7 in run 5), and every
+routed shape of the block lies under an obstruction or a pin.
 
 Hand-off views
 --------------
@@ -216,23 +227,85 @@ Outputs are written under ``build/dmu``.
      - extracted parasitics
    * - ``views/dmu.lef``
      - ``make views``
-     - abstract, written from the ``func`` mode at the slow corner with
-       every shape as laid out, so that the reserved tracks stay open
-       (``make abstract-check``)
+     - abstract with the pins as laid out, M1 to M5 and M8 obstructed whole,
+       M6 and M7 obstructed between the reserved tracks and the M9 straps as
+       supply pins (``make abstract-check``)
    * - ``views/dmu_func_slow.lib`` and the other five
      - ``make views``
      - timing models for ``func`` and ``shift`` at the slow, typical and fast
-       corners
+       corners (``make model-check``)
    * - ``views/dmu_func.sdc``, ``views/dmu_shift.sdc``
      - ``make views``
-     - constraints of each mode
+     - constraints of each mode, written at the slow corner
+   * - ``handoff/MANIFEST``
+     - ``make manifest``
+     - SHA-256 of the files above and the commit of the flow's inputs
    * - ``scan_chains.txt``
      - ``make place``
      - chain number, domain, length and the flops in shift order
 
-``make handoff`` builds the final layout, the GDS and the views.
-``make signoff`` adds the sign-off run and the project's own checks (rules, the
-abstract, clock skew, scan shift, threshold voltages, floorplan).
+``make handoff`` builds the final layout, the GDS and the views, and writes
+the manifest. ``make signoff`` adds the sign-off run and the project's own
+checks (rules, the abstract, the timing models, the SRAM references, clock
+skew, scan shift, threshold voltages, floorplan).
+
+Timing models
+-------------
+
+The models are written by the sign-off timer from the final netlist and
+parasitics, in one session for each mode and corner, from the constraints
+without their port drivers. The timer leaves the derates out of the arcs and
+writes a single clock-to-output table. The flow therefore moves every setup,
+hold and clock-to-output arc and the clock tree paths by the difference between
+the flat block and the model at a probe with ideal port slews and the 5 fF
+load, and adds an arc for the earliest clock-to-output. The models carry the
+block's derates, so the SoC must not derate their arcs again. They carry no
+clock uncertainty.
+
+The models carry the clock insertion delay inside every arc and as minimum
+and maximum clock tree paths, which are the earliest and latest arrival at the
+block's registers with the derates (run 5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - ``clk`` earliest (ps)
+     - ``clk`` latest (ps)
+     - ``pclk`` earliest (ps)
+     - ``pclk`` latest (ps)
+   * - slow
+     - 227.5
+     - 284.4
+     - 115.8
+     - 138.0
+   * - typical
+     - 168.8
+     - 213.3
+     - 87.2
+     - 105.1
+   * - fast
+     - 135.5
+     - 172.8
+     - 71.2
+     - 87.4
+
+These are the figures of ``func``. In ``shift`` the earliest ``clk`` arrival is
+0.8 to 1.9 ps later, and the rest is the same.
+
+The model check (``make model-check``) times each model against the flat
+block at the same probe and once more with the block's own port drivers
+(BUFx4), whose slews the fold does not see. Its tolerance is 2 ps or 2% of the
+flat figure, whichever is larger. 2 ps is a tenth of the setup uncertainty,
+and 2% covers the interpolation in the tables of long clock-to-output arcs.
+In run 5 the models meet the tolerance at the probe in every mode and corner.
+With the port drivers, 78 of the 4,368 figures fall outside it, by at most
+8.4 ps (setup of ``scan_in[10]`` in ``shift`` at the slow corner), and the
+latest clock-to-output of every output reads about 5 ps early. The timer's
+own model differs from the flat block without derates by up to 6.1 ps at those
+slews (``func``, slow corner), so the spread comes from its tables rather than
+from the fold.
 
 Scan
 ----
@@ -260,10 +333,14 @@ Known limits
   files are the same extraction under three names.
 * The sign-off DRC deck checks a sample of windows only, so the clean result of
   run 3 does not cover the whole die.
-* The SRAM abstracts have no layout, so ``final.gds`` leaves the 20 SRAMs
-  empty. The SoC merges their layout.
-* The LEF abstract is not bloated, so it is large (about 160 MB and 3.8
-  million shapes at commit 8829846), and the SoC's router reads every shape.
+* The SRAM abstracts have no layout, so ``final.gds`` holds an empty cell
+  ``fakeram_256x128``, referenced at each of the 20 SRAMs' placements. The SoC
+  merges the SRAM's layout into that cell. ``make sram-check`` lists the
+  references and checks them against the DEF.
+* The timing models fail the model check with the block's port drivers, by up
+  to 8.4 ps on 78 of 4,368 figures (run 5), and meet it at ideal port slews.
+* The abstract has no obstructions on the cut layers. Every cut of the block
+  lies under metal that is obstructed or a pin.
 * The grid lacks 29 ``VSS`` via stacks from M5 to M8 along the top edge of the
   south SRAMs (run 3). The static drop of 0.30% already counts their absence.
 * The constraints set no clock-path transition limit yet, and no scan capture

@@ -49,7 +49,8 @@ the last netlist with the RTL and the rule check.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and hand-off
 views and runs the whole sign-off and the project's own checks. `make handoff`
-builds the GDS, LEF, Liberty, netlist, SPEF and SDC alone.
+builds the GDS, LEF, Liberty, netlist, SPEF and SDC alone, with a manifest of
+their SHA-256 sums.
 
 The project needs the machine's `signoff` command, which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs named in
