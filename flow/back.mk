@@ -104,15 +104,17 @@ VIEW_WORK = $(BUILD_DIR)/views_work
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final_slow.spef $(BACK_DIR)/views.tcl \
 		$(BACK_TCL) scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py
 	@mkdir -p $(BUILD_DIR)/views $(VIEW_WORK)
-	for mode in $(MODES); do for corner in $(CORNERS); do \
-		VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_LIB=$(VIEW_WORK)/dmu_$${mode}_$$corner.lib \
+	@status=0; pids=; for mode in $(MODES); do for corner in $(CORNERS); do \
+		( VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_LIB=$(VIEW_WORK)/dmu_$${mode}_$$corner.lib \
 			$(STA) $(BACK_DIR)/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
 		$(call model_sides,$(VIEW_WORK)/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(VIEW_WORK)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef) \
 			|| exit 1; \
 		$(PYTHON) scripts/fold_model.py --lib $(VIEW_WORK)/dmu_$${mode}_$$corner.lib --flat $(VIEW_WORK)/$${mode}_$$corner/flat.txt \
-			--model $(VIEW_WORK)/$${mode}_$$corner/model.txt --out $(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib || exit 1; \
-	done; done
+			--model $(VIEW_WORK)/$${mode}_$$corner/model.txt --out $(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib ) & \
+		pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(PYTHON) scripts/abstract_lef.py --def $(BUILD_DIR)/final.def --tech $(TECH_LEF) --source $(VIEW_SOURCE) \
 		--out $(BUILD_DIR)/views/dmu.lef
 	touch $@
@@ -188,9 +190,13 @@ endef
 
 model-check: $(BUILD_DIR)/views.stamp
 	@mkdir -p $(CHECK_DIR)
-	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	@status=0; pids=; for mode in $(MODES); do for corner in $(CORNERS); do \
 		( $(call model_run,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(MODEL_DIR)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$$mode $$corner) ) \
-			> $(MODEL_DIR)_$${mode}_$$corner.log 2>&1 || status=1; \
+			> $(MODEL_DIR)_$${mode}_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
 		grep -v "^[a-z_]*\[[0-9]*\] " $(MODEL_DIR)_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
