@@ -53,3 +53,17 @@ reason = "the held transfer register, taken by the core only while the synchroni
 scheme = "qualified"
 from = ["u_apb.clear_mask"]
 reason = "the held clear mask, taken by the core only while the synchronized clear request is high and not yet acknowledged"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "handoff/dmu.lef"
+built = "build/dmu/views/dmu.lef"
+
+[[rebuilt]]
+committed = "handoff/dmu_*.lib"
+built = "build/dmu/views/dmu_*.lib"
+
+[[rebuilt]]
+committed = "handoff/dmu_*.sdc"
+built = "build/dmu/views/dmu_*.sdc"
