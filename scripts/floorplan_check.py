@@ -12,7 +12,9 @@ ASPECT = 1.2                           # core width over height
 ASPECT_TOLERANCE = 0.01
 RESERVED_EVERY = 5
 MAX_CHAIN = 1500
-MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+# The SRAM's read pins lie at the lower end of its pin edge, so the north row stands
+# upright and the south row mirrored in y, both with their read pins toward the band.
+MACRO_ORIENTS = {"north": {"N": "R0", "FN": "MY"}, "south": {"S": "R180", "FS": "MX"}}
 PIN_SIDES = [
     (r"^s_pix_", "west"),
     (r"^m_pix_", "east"),
@@ -298,10 +300,16 @@ def check_macros(check, design, macros):
         if not master or not master["class"].startswith("BLOCK"):
             continue
         count += 1
-        if component["placed"] is None or component["placed"][2] not in MACRO_ORIENTS:
-            wrong.append(f"{name} {component['placed'][2] if component['placed'] else 'unplaced'}")
+        if component["placed"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y, orient = component["placed"]
+        row = "south" if 2 * y + master["height"] * design["units"] < design["die"][1] + design["die"][3] else "north"
+        if orient not in MACRO_ORIENTS[row]:
+            wrong.append(f"{name} {orient} in the {row} row")
     check.result("macro orientation", not wrong,
-                 f"{count} macros" + (f", {len(wrong)} not in R0 or MY: {', '.join(wrong[:4])}" if wrong else ""))
+                 f"{count} macros, read pins toward the band" +
+                 (f"; {len(wrong)} not in R0 or MY (north) or MX or R180 (south): {', '.join(wrong[:4])}" if wrong else ""))
 
 
 # SCAN CHAINS
