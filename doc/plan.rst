@@ -255,12 +255,19 @@ locations and fixed. The north row holds lane 0 and the south row lane 1.
      - R0, MY, R0, MY, R0
    * - south-west
      - lane 1 banks 0, 1, 2, 3, store 2
-     - MY, R0, MY, R0, MY
+     - R180, MX, R180, MX, R180
    * - south-east
      - lane 1 banks 7, 6, 5, 4, store 3
-     - R0, MY, R0, MY, R0
+     - MX, R180, MX, R180, MX
 
-The SRAM has all its signal pins on one long edge, the west edge in R0. In
+The SRAM has all its signal pins on one long edge, the west edge in R0, with
+the read data at the lower end of that edge and address, enables and clock at
+the upper end. The south row is mirrored in y, so that both rows bring their
+read data to the band. It stands 0.024 um above the core's bottom edge, which
+puts its mirrored M4 pins on track. Up to run 6 the south row stood like the
+north one, and lane 1's 960 read bits left at the core's south edge and crossed
+to the lane multiplexer on M6 over the SRAMs, the largest M6 hot spot of the
+layout (run 7). In
 each group the first and second banks face each other across a 10 um channel
 that holds their address and read-capture registers, and so do the third and
 fourth. The second and third banks stand back to back, as do the fourth bank
@@ -512,8 +519,8 @@ misses, and setup is repaired again behind both (commit 63d9be4).
 Each SRAM is clocked through its own clock gate, so its clock pin is one gate
 deeper than the registers around it. The SRAM clock pin is on M4 at the top
 corner of the pin edge, 83.568 um above the macro's lower edge. The pins of the
-north row therefore lie at the core's top edge and those of the south row just
-below the band, each beside a channel or the centre column. Clock gates and
+north row therefore lie at the core's top edge and those of the south row at
+the core's bottom edge, each beside a channel or the centre column. Clock gates and
 SRAMs are not counted in the mean arrival of the port budgets.
 
 Gating uses the kit's ICGx1 behind ``dmu_clock_gate``, with ``scan_en`` on the
