@@ -2,8 +2,10 @@ Integration notes
 =================
 
 Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
-is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2, with 20 SRAMs in
-four corner groups and the logic in the cross between them. The block needs two
+is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2 and kept since,
+with 20 SRAMs in four corner groups and the logic in the cross between them.
+Release 1.0 is the layout that ``make signoff`` builds from commit RELEASE_COMMIT,
+signed off in run 9. The block needs two
 clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
@@ -37,6 +39,35 @@ itself. Both resets are synchronous, so their clocks must run while they are
 asserted. Either reset may be asserted alone. A reset is registered at
 its port, and the logic behind it is in reset two edges after the port register
 first samples it low.
+
+The clock trees of release 1.0 reach the registers and SRAMs with these
+arrivals from the clock ports, with the derates of the constraints (``make
+clock-check``, run 9). The figures are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``clk`` min / mean / max (ps)
+     - ``pclk`` min / mean / max (ps)
+     - ``clk`` skew, worst clock-path slew (ps)
+   * - slow
+     - 300.8 / 318.8 / 329.8
+     - 102.8 / 104.5 / 106.3
+     - 29.0, 45.1
+   * - typical
+     - 225.4 / 237.7 / 248.9
+     - 75.3 / 76.5 / 79.3
+     - 23.5, 40.0
+   * - fast
+     - 181.9 / 191.5 / 202.7
+     - 59.5 / 60.7 / 63.9
+     - 20.8, 38.8
+
+The earliest ``clk`` arrival is at an SRAM clock pin, one clock gate deeper
+than the registers. The slew limit of the constraints is 50 ps on every clock
+path, and sign-off's bar at register clock pins is 60 ps.
 
 Bring-up
 --------
@@ -72,8 +103,8 @@ Pins
 ----
 
 All signal pins are on M4 (west and east edges) or M5 (north and south edges).
-The regions below are those of run 3 (commit 282ffd2) and hold for the frozen
-outline.
+The regions below were set at the frozen outline (run 3, commit 282ffd2) and
+are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +147,8 @@ both use a setup uncertainty of 21 ps, a hold uncertainty of 8 ps, a derate of
 5% on cells and nets and of 10% on the SRAM. In both, the paths between the
 clocks are bounded to 714 ps of data path with no hold check. Setup is timed
 at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF,
-0.77 V, 0 C).
+0.77 V, 0 C), and both at every corner in sign-off. Clock paths of ``clk`` and
+``pclk`` are limited to a transition of 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +199,15 @@ Power
 -----
 
 The block has one domain, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its supply
-pins are the M9 straps, 1.6 um wide and running the full core height. In run
-3 (commit 282ffd2) there are 14 ``VSS`` straps centred at x = 4.16 + 20.48k um,
-k = 0 to 13, and 13 ``VDD`` straps at x = 8.00 + 20.48k um, k = 0 to 12. The
-SoC connects its grid to these straps. Run 3 draws 81.9 mW for the bench
-workload, with a static drop of 0.30% against a budget of 2.0% on each rail.
-M8 is filled with the block's straps and the abstract covers M9,
+pins are the M9 straps, 1.6 um wide and running the full core height: 14
+``VSS`` straps centred at x = 4.16 + 20.48k um, k = 0 to 13, and 13 ``VDD``
+straps at x = 8.00 + 20.48k um, k = 0 to 12. The SoC connects its grid to these
+straps. Every crossing of M5 and M8 straps of one net holds a full via stack,
+which the grid stage checks. Release 1.0 draws 83.0 mW at the typical corner for
+the bench workload, with a static drop of 0.30% on ``VDD`` and 0.27% on ``VSS``
+against a budget of 2.0% on each rail (run 9). The drop is the block's own, fed
+over all its M9 straps, so the SoC's grid adds its share on top. M8 is filled
+with the block's straps and the abstract covers M9 apart from the supply pins,
 so the SoC routes signals over the block only on the reserved tracks.
 
 Reserved tracks
@@ -317,22 +352,57 @@ clocks at 100 MHz or slower. ``scan_en`` also opens the clock gates. Each link
 runs from QN to SI, so a bit is inverted at each stage, and the chain file
 gives the order. The first stages of the synchronizers are not scanned.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - chains
+     - clock
+     - ports
+     - flops in each (release 1.0)
+   * - 0 to 14
+     - ``clk``
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - 985 or 986 (14,785 in all)
+   * - 15
+     - ``pclk``
+     - ``scan_in[15]`` to ``scan_out[15]``
+     - 353
+
+To load or unload the chains:
+
+1. Hold ``rst_n`` and ``presetn`` high and ``scan_en`` at 1, and run ``clk``
+   and ``pclk`` at 100 MHz or slower.
+2. Shift 986 cycles to fill chains 0 to 14; chain 15 is full after 353
+   ``pclk`` cycles. Each bit is inverted at every link of its chain.
+3. Return ``scan_en`` to 0 before functional use, and apply both resets, since
+   shifting leaves the registers in any state.
+
+``make scan-sim`` shifts a pattern through every chain of the final netlist in
+the simulator and checks it at each ``scan_out``.
+
+Rebuilding
+----------
+
+Two builds from clean checkouts of one commit give the same databases, to the
+byte, at every stage from synthesis to the final DEF, SPEF and GDS. This was
+seen at 8 threads, at 4 threads and on one core, over a leftover build of
+older RTL, and for release 1.0 itself, whose clean build equals the layout of
+run 9. Each stage's stamp hashes the repository files it reads, the kit's
+libraries and LEFs, the sign-off constraint helper and the programs' versions,
+so a stage reruns exactly when one of them changes. Runs 3 to 5, whose timing
+differed, shared one placement, and their figures moved only with the changes
+to the clock tree, route and ECO stages between them.
+
 Known limits
 ------------
 
-* The block is not signed off. After routing, run 3 (commit 282ffd2) misses
-  setup in ``func`` at the slow corner by 25.7 ps, on 10 of 32,238 endpoints,
-  all on the staleness test of an incoming fetch beat. Hold is met in both
-  modes, and the clock skew within ``clk`` is 20.9 ps.
-* The global placement did not repeat between runs at a fixed thread count
-  (run 3). Layouts of one netlist therefore differ in their timing, and a
-  rebuild does not give the figures of a recorded run exactly.
 * The SRAM has a typical timing view only. It is used at all corners with a
   derate of 10%.
 * The kit has one set of extraction rules, so the slow, typical and fast SPEF
   files are the same extraction under three names.
 * The sign-off DRC deck checks a sample of windows only, so the clean result of
-  run 3 does not cover the whole die.
+  run 9 does not cover the whole die.
 * The SRAM abstracts have no layout, so ``final.gds`` holds an empty cell
   ``fakeram_256x128``, referenced at each of the 20 SRAMs' placements. The SoC
   merges the SRAM's layout into that cell. ``make sram-check`` lists the

@@ -7,3 +7,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 6,22270c9,5,final,+58.3,0,+8.7,none,,73727,62833,r06_fetch_register.rst
 7,d49283b,5,final,+64.1,0,+9.1,none,,73727,62833,r07_south_row_mirrored.rst
 8,0041510,5,final,+57.0,0,+8.9,none,,73727,62833,r08_routed_timing.rst
+9,ef2ee73,5,final,+11.3,0,+10.2,none,0,73707,62833,r09_closing.rst
