@@ -17,7 +17,7 @@ FINAL_SPEF = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final_$(corner).spef)
 export PLACE_INPUT = $(BUILD_DIR)/scan.odb
 export POST_GLOBAL_PLACE_TCL = $(BACK_DIR)/scan_stitch.tcl
 
-BACK_TCL = $(BACK_DIR)/load.tcl $(BACK_DIR)/clock_nets.tcl $(wildcard $(FLOW_DIR)/rules/*.tcl) \
+BACK_TCL = $(BACK_DIR)/load.tcl $(wildcard $(FLOW_DIR)/rules/*.tcl) \
 	$(SDC_FILES) $(HOOKS)
 
 .PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \

@@ -4,7 +4,7 @@ load_stage route
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M7 -clock M6-M7
-source flow/back/clock_nets.tcl
+source flow/rules/clock_layers.tcl
 source tools/hooks/net_layers.tcl
 keep_nets_on_layers [clock_trunk_nets {clk pclk}] M6-M7
 

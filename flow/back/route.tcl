@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 # Signals stay on M2 to M7, with M1 for pin access only. Clock nets that
 # reach no register or macro clock pin keep to M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
-source flow/back/clock_nets.tcl
+source flow/rules/clock_layers.tcl
 source tools/hooks/net_layers.tcl
 set trunk_nets [clock_trunk_nets {clk pclk}]
 keep_nets_on_layers $trunk_nets M6-M7

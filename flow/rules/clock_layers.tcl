@@ -1,3 +1,7 @@
+# Clock-layer rule of the layout. Reads no kit file: it traces the clock nets through the
+# design's own buffers, inverters and clock gates, and the route stages keep the nets it
+# returns on M6 and M7, with pin access below.
+
 # CLOCK TRUNK NETS
 # Clock nets traced from the clock ports through buffers, inverters and clock
 # gates. A net that reaches no register or macro clock pin lies above the
