@@ -58,7 +58,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set name [$inst getName]
   lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[$inst getOrient] ni {R0 MY}} {
+  # Each row's read pins face the band: the north row upright, the south row mirrored in y.
+  set faces_band [expr {[$box yMin] + [$box yMax] < [$die yMin] + [$die yMax] ? {MX R180} : {R0 MY}}]
+  if {[$inst getOrient] ni $faces_band} {
     lappend bad_macros "$name in [$inst getOrient]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

@@ -8,35 +8,42 @@ its code. The model arrives on a 128-bit fetch stream, and software sets it up
 over APB3. The block is one flat level, `dmu`, on ASAP7 at 1.4 GHz with 20 SRAMs
 of 256 x 128 bits.
 
-<img src="runs/r05_layout.png" width="320" alt="routed layout of dmu">
+<img src="runs/r09_layout.png" width="320" alt="routed layout of dmu">
 
-**Status: not signed off.** The RTL is frozen at commit 282ffd2, with the
-outline (274.428 x 228.960 um die). The last full sign-off (run 5) passed 27
-checks and missed setup at the slow corner by 22.8 ps on six endpoints of the
-fetch input path. That miss stands in `signoff/pending` with its cause, and
-`runs/r05_signoff.rst` gives the attempts so far and the next step.
+**Status: release 1.0, signed off.** The layout of run 9 reads SIGNOFF PASS
+in both modes at the slow, typical and fast corners, and the release run
+(`signoff run signoff/dmu.toml --release`) on the layout that `make signoff`
+builds from a clean checkout of commit RELEASE_COMMIT reads SIGNOFF PASS
+(`runs/r10_release.rst`). The outline has not moved since RTL freeze (274.428 x
+228.960 um die). The RTL was reopened once after freeze, on the report of run
+5, to register the fetch beat at the north edge (commit 53f5668).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup -22.8 ps at SS (open), +77.2 ps at TT | run 5, e41b759 |
-| hold at FF and SS, both modes | 0 ps or more | +10.7 ps (FF), +30.3 ps (SS) | run 5, e41b759 |
-| skew within `clk` | 60 ps | 18.6 ps | run 5, e41b759 |
-| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | run 5, bench |
-| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | run 5, bench |
-| pixel in to pixel out | 11 cycles at most | 8 cycles | run 5, bench |
-| outline | 1.2:1 at 66% | 1.202:1, 66.1% at freeze | run 3, 282ffd2 |
-| static IR drop per rail | 2% | 0.30% at 80.9 mW | run 5, e41b759 |
-| SLVT share | 35% of cells at most | 19.9% of 101,829 cells | own check on run 5 |
-| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | own check on run 5 |
-| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | run 5, e41b759 |
-| coverage, lines and branches | 90% | 99.6%, 98.2% | run 5 |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | run 5 |
+| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup +11.3 ps at SS, +135.7 ps at TT, +183.2 ps at FF | run 9, ef2ee73 |
+| hold at SS, TT and FF, both modes | 0 ps or more | +10.2 ps (FF), +30.7 ps (SS) | run 9, ef2ee73 |
+| skew within `clk` | 60 ps | 20.5 ps (sign-off), 29.0 ps at SS with SRAM clock pins (own check) | run 9 |
+| clock-path slew | 50 ps (constraints), 60 ps at register pins | 45.1 ps at SS on any tree pin, 23.9 ps at register pins (TT) | run 9 |
+| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | run 9, bench |
+| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | run 9, bench |
+| pixel in to pixel out | 11 cycles at most | 8 cycles | run 9, bench |
+| outline | 1.2:1 at 66%, frozen | 1.202:1, 62,833 um2 die, 66.5% of the scan netlist and SRAMs | run 9 |
+| static IR drop per rail | 2% | VDD 0.30%, VSS 0.27% at 83.0 mW | run 9, ef2ee73 |
+| SLVT share | 35% of cells at most | 18.6% of 102,139 cells | own check on run 9 |
+| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | own check on run 9 |
+| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | run 9, ef2ee73 |
+| coverage, lines and branches | 90% | 99.6%, 98.3% | run 9 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | run 9 |
+| flow's routed timing against sign-off | within about 10 ps | within 3.8 ps of worst slack, every mode and corner | run 9 |
+| repeatability | two clean builds equal | equal to the byte at every stage | runs 8 and 9 |
 
-Closed: function, coverage, mutants, equivalence, crossings, structure,
-electrical, hold, clocks, power, IR drop, DRC, LVS, routing and the goals.
-Open: setup at the slow corner in `func`.
+Closed: every sign-off check, the rule check, the outline, the flow's timing
+agreement with sign-off and the repeatability of the build. Open: see the
+known limits in `doc/integration.rst` (a typical-only SRAM timing view, one
+extraction rule set for all corners, sampled DRC windows, no scan capture
+mode).
 
 ## Building and testing
 
@@ -50,7 +57,9 @@ the last netlist with the RTL and the rule check.
 `make signoff` rebuilds the block from a clean checkout to GDS and hand-off
 views and runs the whole sign-off and the project's own checks. `make handoff`
 builds the GDS, LEF, Liberty, netlist, SPEF and SDC alone, with a manifest of
-their SHA-256 sums.
+their SHA-256 sums. The abstract, the six timing models and the two mode
+constraints of the release are committed in `handoff/`, and sign-off checks
+that they equal the ones just built.
 
 The project needs the machine's `signoff` command, which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs named in
@@ -67,5 +76,6 @@ the synthesis, layout, simulation and equivalence programs named in
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | interface specification, design plan, design review, integration notes |
+| `handoff/` | the release's abstract, timing models and constraints, as `make views` wrote them |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular program |
