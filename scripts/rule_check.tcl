@@ -38,6 +38,37 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $dbu}]]
 }
 
+# NEAREST CASES
+# Each rule keeps its 20 cases with the smallest key. Candidates are pruned
+# in batches, so a full layout costs one sort per thousand shapes.
+set nearest_count 20
+array unset nearest
+array unset nearest_cutoff
+
+proc note_case {rule key line} {
+  global nearest nearest_cutoff nearest_count
+  if {[info exists nearest_cutoff($rule)] && $key > $nearest_cutoff($rule)} {
+    return
+  }
+  lappend nearest($rule) [list $key $line]
+  if {[llength $nearest($rule)] >= 1000} {
+    set nearest($rule) [lrange [lsort -real -index 0 $nearest($rule)] 0 [expr {$nearest_count - 1}]]
+    set nearest_cutoff($rule) [lindex $nearest($rule) end 0]
+  }
+}
+
+proc nearest_cases {rule} {
+  global nearest nearest_count
+  if {![info exists nearest($rule)]} {
+    return {}
+  }
+  set cases {}
+  foreach item [lrange [lsort -real -index 0 $nearest($rule)] 0 [expr {$nearest_count - 1}]] {
+    lappend cases [lindex $item 1]
+  }
+  return $cases
+}
+
 # TECHNOLOGY LEF
 # Pitch, width, offset and the spacing table of the reserved layers are read
 # from the LEF text, so that the check does not take them from the layout.
@@ -136,6 +167,32 @@ proc reserved_conflict {name low high shape_width} {
   return ""
 }
 
+# Distance from the shape's nearer edge to the nearest reserved track centre,
+# negative when the centre lies inside the shape
+proc note_reserved {what name x0 y0 x1 y1 low high shape_width} {
+  global reserved
+  set required [expr {$reserved($name,half) + [needed_spacing $name $shape_width]}]
+  set first $reserved($name,first)
+  set step $reserved($name,step)
+  set below [expr {max(0, int(floor(double($low - $first) / $step)))}]
+  set distance ""
+  foreach k [list $below [expr {$below + 1}] [expr {$below + 2}]] {
+    set centre [expr {$first + $k * $step}]
+    set reach [expr {max($low - $centre, $centre - $high)}]
+    if {$distance == "" || $reach < $distance} {
+      set distance $reach
+      set nearest_centre $centre
+    }
+    if {$centre >= $high} {
+      break
+    }
+  }
+  set slack [expr {$distance - $required}]
+  note_case reserved $slack [format "%-5s %9s %9s %9s %9s  %9s %9s %9s %9s  %s" \
+    $name [um $x0] [um $y0] [um $x1] [um $y1] \
+    [um $nearest_centre] [um $distance] [um $required] [um $slack] $what]
+}
+
 set reserved_count 0
 proc check_reserved {what name x0 y0 x1 y1} {
   global reserved reserved_layers reserved_count report
@@ -145,8 +202,10 @@ proc check_reserved {what name x0 y0 x1 y1} {
   set shape_width [expr {min($x1 - $x0, $y1 - $y0)}]
   if {$reserved($name,horizontal)} {
     set centre [reserved_conflict $name $y0 $y1 $shape_width]
+    note_reserved $what $name $x0 $y0 $x1 $y1 $y0 $y1 $shape_width
   } else {
     set centre [reserved_conflict $name $x0 $x1 $shape_width]
+    note_reserved $what $name $x0 $y0 $x1 $y1 $x0 $x1 $shape_width
   }
   if {$centre != ""} {
     incr reserved_count
@@ -368,16 +427,23 @@ foreach net $trunk_nets {
     if {[lsearch -exact $access_layers $name] < 0} {
       continue
     }
-    set access 0
+    set reach ""
     foreach pin $pins {
       lassign $pin px0 py0 px1 py1
-      if {$x0 >= $px0 - $stub_limit && $x1 <= $px1 + $stub_limit && \
-          $y0 >= $py0 - $stub_limit && $y1 <= $py1 + $stub_limit} {
-        set access 1
-        break
+      set overhang [expr {max(0, $px0 - $x0, $x1 - $px1, $py0 - $y0, $y1 - $py1)}]
+      if {$reach == "" || $overhang < $reach} {
+        set reach $overhang
       }
     }
-    if {!$access} {
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    if {$reach == ""} {
+      note_case clock [expr {-$length}] [format "%-40s %-5s %9s %9s %9s %9s" \
+        [$net getName] $name [um $length] "no pin" [um $stub_limit] "no pin"]
+    } else {
+      note_case clock [expr {-$length}] [format "%-40s %-5s %9s %9s %9s %9s" \
+        [$net getName] $name [um $length] [um $reach] [um $stub_limit] [um [expr {$stub_limit - $reach}]]]
+    }
+    if {$reach == "" || $reach > $stub_limit} {
       incr access_count
       incr access_length [expr {max($x1 - $x0, $y1 - $y0)}]
       if {$access_count <= 200} {
@@ -417,6 +483,15 @@ foreach inst [$block getInsts] {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pad [expr {$padding_sites * $site_width}]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+
+proc sites {distance} {
+  global site_width
+  if {$distance % $site_width == 0} {
+    return [expr {$distance / $site_width}]
+  }
+  return [format %.2f [expr {double($distance) / $site_width}]]
+}
 set padding_count 0
 set padded_total 0
 foreach y [array names row_cells] {
@@ -434,18 +509,36 @@ foreach y [array names row_cells] {
     }
     incr padded_total
     set short ""
+    set gaps {}
+    set left_gap "row end"
+    set right_gap "row end"
     if {$i > 0} {
       set left_edge [lindex [lindex $cells [expr {$i - 1}]] 1]
       if {$x0 - $left_edge < $pad} {
         set short left
       }
+      lappend gaps [expr {$x0 - $left_edge}]
+      set left_gap [sites [expr {$x0 - $left_edge}]]
     }
     if {$i < $count - 1} {
       set right_edge [lindex [lindex $cells [expr {$i + 1}]] 0]
       if {$right_edge - $x1 < $pad} {
         set short "$short right"
       }
+      lappend gaps [expr {$right_edge - $x1}]
+      set right_gap [sites [expr {$right_edge - $x1}]]
     }
+
+    # A cell alone in its row sorts last and shows no margin
+    if {$gaps == {}} {
+      set key [expr {$die_width + 1}]
+      set margin "-"
+    } else {
+      set key [tcl::mathfunc::min {*}$gaps]
+      set margin [sites [expr {$key - $pad}]]
+    }
+    note_case padding $key [format "%-50s %-26s %12s %9s %9s %9s %9s" \
+      [$inst getName] $name "[um $x0] [um $y]" $left_gap $right_gap $padding_sites $margin]
     if {$short != ""} {
       incr padding_count
       if {$padding_count <= 200} {
@@ -453,6 +546,37 @@ foreach y [array names row_cells] {
       }
     }
   }
+}
+
+# NEAREST CASES BY RULE
+# Written ahead of the counts, which stay the last lines of the report. A rule
+# whose list comes out empty fails the check, because an empty list means
+# that its shapes or cells were not found.
+set unlisted {}
+set sections [list \
+  clock "clock layers: the $nearest_count longest clock pieces on [join $access_layers ,] of the [llength $trunk_nets] nets above the leaves, by length (um). Reach is how far a piece extends past the nearest of its net's pin shapes, margin is the stub bound less the reach." \
+  [format "%-40s %-5s %9s %9s %9s %9s" net layer length reach bound margin] \
+  reserved "reserved tracks: the $nearest_count shapes on [join $reserved_layers ,] nearest a reserved track's keep-out (um). Track is the reserved track centre (y on horizontal, x on vertical layers), distance runs from the shape's nearer edge to it, required is half the reserved wire plus the spacing for the shape's width, margin is distance less required." \
+  [format "%-5s %9s %9s %9s %9s  %9s %9s %9s %9s  %s" layer x0 y0 x1 y1 track distance required margin shape] \
+  padding "padding: the $nearest_count padded cells with the least free space beside them, in sites of [um $site_width] um. Margin is the smaller gap less the $padding_sites site required. Fillers and decaps do not count as neighbours." \
+  [format "%-50s %-26s %12s %9s %9s %9s %9s" cell master "x y (um)" left right required margin]]
+foreach {rule title heading} $sections {
+  set cases [nearest_cases $rule]
+  puts $report ""
+  puts $report "nearest $title"
+  if {$cases == {}} {
+    puts $report "no cases found"
+    lappend unlisted $rule
+    continue
+  }
+  puts $report $heading
+  foreach line $cases {
+    puts $report $line
+  }
+}
+puts $report ""
+if {$unlisted != {}} {
+  puts "nearest cases not found for: [join $unlisted {, }]"
 }
 
 # SUMMARY
@@ -465,7 +589,7 @@ foreach line $lines {
   puts $line
 }
 close $report
-if {$access_count + $reserved_count + $padding_count > 0} {
+if {$access_count + $reserved_count + $padding_count > 0 || $unlisted != {}} {
   puts "RULE CHECK FAIL"
   exit 1
 }
