@@ -279,6 +279,13 @@ Outputs are written under ``build/dmu``.
      - ``make place``
      - chain number, domain, length and the flops in shift order
 
+The abstract, the six timing models and the two mode constraints of release
+1.0 are committed in ``handoff/``, with ``handoff/MANIFEST``, which gives the
+SHA-256 sum of every hand-off file of the release build and the commit of the
+flow's inputs that made them. Each view names its generator and that commit in
+its first line. Sign-off's ``rebuilt`` check compares the committed views with
+the ones ``make views`` has just built.
+
 ``make handoff`` builds the final layout, the GDS and the views, and writes
 the manifest. ``make signoff`` adds the sign-off run and the project's own
 checks (rules, the abstract, the timing models, the SRAM references, clock

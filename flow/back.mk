@@ -322,6 +322,7 @@ test-checks:
 	@grep -q "shapes_near_reserved_tracks 2" $(TEST_DIR)/rule_bad.rpt && grep -q "unpadded_cells 1 " $(TEST_DIR)/rule_bad.rpt \
 		|| { echo "FAIL rule_reserved_padding: the planted shapes and cell are not counted"; exit 1; }
 	@echo "pass rule_reserved_padding: two shapes near reserved tracks and one unpadded cell counted"
+	$(call expect_fail,rule_unlisted,RULE_DESIGN=$(CASES)/rule_unlisted.def RULE_REPORT=$(TEST_DIR)/rule_unlisted.rpt $(RULE_CASE),nearest cases not found for: padding)
 	$(call expect_pass,abstract_clean,$(ABSTRACT_CASE) --lef $(CASES)/abstract_good.lef)
 	$(call expect_pass,abstract_written,$(PYTHON) scripts/abstract_lef.py --def $(CASES)/abstract_case.def \
 		--tech $(TECH_LEF) --source test --out $(TEST_DIR)/abstract_case.lef && $(ABSTRACT_CASE) --lef $(TEST_DIR)/abstract_case.lef)
