@@ -165,19 +165,23 @@ abstract-check: $(BUILD_DIR)/views.stamp
 # netlist, parasitics, constraints and corner. The flat block takes the mode's
 # clocks, case analysis, derates and loads, the model the same without the
 # derates, which its arcs carry. Probes stand in for the port budgets, first
-# with ideal slews and then with the block's own port drivers, and uncertainty
-# is left out. The tolerance is 2 ps, a tenth of the setup uncertainty, or 2%
-# of the figure for long clock-to-output paths, where the model interpolates
-# between the points of its tables.
+# with ideal slews, then with the block's own port drivers and last with a
+# weaker driver of the library, and uncertainty is left out. The models are
+# folded at the first two probes only, so the third stays independent. The
+# tolerance is 2 ps, a tenth of the setup uncertainty, or 2% of the figure for
+# long clock-to-output paths, where the model interpolates between the points
+# of its tables.
 MODEL_DIR = $(CHECK_DIR)/model
+MODEL_CHECK_DRIVER = BUFx2_ASAP7_75t_L
 
 # Probes of the flat block and of a model: lib, mode constraints, folder,
 # corner, netlist, top, parasitics
 define model_sides
-	$(PYTHON) scripts/model_check.py prepare --lib $(1) --sdc $(2) --out $(3) && \
+	$(PYTHON) scripts/model_check.py prepare --lib $(1) --sdc $(2) --out $(3) --check-driver $(MODEL_CHECK_DRIVER) && \
 	for side in flat model; do \
 		MODEL_SIDE=$$side MODEL_CORNER=$(4) MODEL_NETLIST=$(5) MODEL_TOP=$(6) MODEL_SPEF=$(7) MODEL_LIB=$(1) \
 		MODEL_SDC=$(3)/sdc/$(notdir $(2)) MODEL_PROBES=$(3)/probes.txt MODEL_OUT=$(3)/$$side.txt MODEL_DRIVERS=$(3)/drivers.sdc \
+		MODEL_CHECK_DRIVERS=$(3)/check_drivers.sdc \
 		$(STA) scripts/model_timing.tcl > $(3)/$$side.log 2>&1 || { tail -5 $(3)/$$side.log; exit 1; }; \
 	done
 endef
@@ -305,7 +309,8 @@ FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan
 
 STACK_CASE = STACK_TECH_LEF=$(TECH_LEF) $(OPENROAD) scripts/stack_check.tcl
 TIMING_CASE = REPORT_MODE=case REPORT_CORNER=slow REPORT_DESIGN=$(CASES)/clock_good.def $(LAYOUT) scripts/timing_report.tcl
-MODEL_PERTURB = /setup_rising/,/}/ s/values("/values("1/
+# A leading 1 on every setup time of the folded case
+MODEL_PERTURB = /setup_rising/,/}/ { /values/ s/\("\|, \)\([0-9]\)/\11\2/g }
 # The GDS merge reads every LEF beside its DEF, so the SRAM case is merged from
 # a copy away from the abstract cases.
 SRAM_CASE = $(KLAYOUT_PYTHON) scripts/sram_check.py --gds $(TEST_DIR)/sram/sram_case.gds --lef $(SRAM_LEF)
@@ -330,13 +335,13 @@ test-checks:
 	$(call expect_fail,abstract_pins,$(ABSTRACT_CASE) --lef $(CASES)/abstract_pins.lef,pin_mismatches 3 )
 	$(call expect_pass,model_written,MODEL_CASE_SDC=$(CASES)/model_case.sdc MODEL_CASE_LIB=$(TEST_DIR)/model_case.lib \
 		$(STA) $(CASES)/model_case.tcl)
-	$(call expect_pass,model_clean,$(call model_run,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_clean,slow,$(CASES)/model_case.v,model_case,,case))
-	$(call expect_pass,model_folded,$(call model_sides,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_fold,slow,$(CASES)/model_case.v,model_case,) \
+	$(call expect_pass,model_clean,$(call model_sides,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_fold,slow,$(CASES)/model_case.v,model_case,) \
 		&& $(PYTHON) scripts/fold_model.py --lib $(TEST_DIR)/model_case.lib --flat $(TEST_DIR)/model_fold/flat.txt \
 			--model $(TEST_DIR)/model_fold/model.txt --out $(TEST_DIR)/model_folded.lib \
-		&& $(call model_run,$(TEST_DIR)/model_folded.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_folded,slow,$(CASES)/model_case.v,model_case,,case))
-	$(call expect_fail,model_perturbed,sed -e '$(MODEL_PERTURB)' $(TEST_DIR)/model_case.lib > $(TEST_DIR)/model_perturbed.lib \
-		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 2 )
+		&& $(call model_run,$(TEST_DIR)/model_folded.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_clean,slow,$(CASES)/model_case.v,model_case,,case))
+	$(call expect_fail,model_unfolded,$(call model_run,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_unfolded,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 6 )
+	$(call expect_fail,model_perturbed,sed -e '$(MODEL_PERTURB)' $(TEST_DIR)/model_folded.lib > $(TEST_DIR)/model_perturbed.lib \
+		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 6 )
 	@mkdir -p $(TEST_DIR)/sram
 	@cp $(CASES)/sram_case.def $(TEST_DIR)/sram
 	$(call expect_pass,sram_merged,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(TEST_DIR)/sram/sram_case.def \

@@ -7,6 +7,11 @@ from collections import defaultdict
 
 PORT_DELAYS = ("set_driving_cell", "set_input_delay", "set_output_delay")
 KINDS = {"input": ("setup", "hold"), "output": ("out_max", "out_min")}
+PASSES = (("", None), ("_driven", "drivers.sdc"), ("_check", "check_drivers.sdc"))
+
+
+def pass_of(kind):
+    return next(suffix for suffix, _ in reversed(PASSES) if kind.endswith(suffix))
 
 
 def fail(message):
@@ -54,7 +59,8 @@ def prepare(args):
         stream.write("\n".join(lines) + "\n")
 
     # CONSTRAINTS WITHOUT PORT DRIVERS AND BUDGETS
-    # The drivers are kept apart for the second pass.
+    # The drivers are kept apart for the second pass, and the third pass puts
+    # another cell of the library in their place.
     folder = os.path.dirname(args.sdc) or "."
     drivers = []
     for name in sorted(os.listdir(folder)):
@@ -66,6 +72,8 @@ def prepare(args):
             stream.writelines(line for line in text if not line.strip().startswith(PORT_DELAYS))
     with open(os.path.join(args.out, "drivers.sdc"), "w") as stream:
         stream.writelines(drivers)
+    with open(os.path.join(args.out, "check_drivers.sdc"), "w") as stream:
+        stream.writelines(re.sub(r"(-lib_cell\s+)\S+", rf"\g<1>{args.check_driver}", line) for line in drivers)
     print(f"model_check: {len(lines)} ports probed on {', '.join(sorted(clocks))}")
 
 
@@ -78,6 +86,8 @@ def read_results(path):
         words = line.split()
         if len(words) == 5 and words[1] == "insertion":
             insertion[words[0]] = tuple(float(word) for word in words[2:])
+        elif len(words) == 6 and words[1].startswith("slew"):
+            continue
         elif len(words) == 3:
             values[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
         else:
@@ -97,9 +107,16 @@ def compare(args):
     model, _ = read_results(os.path.join(args.dir, "model.txt"))
     if set(flat) != set(model):
         fail("the two sides probed different ports")
+    for suffix, name in PASSES[1:]:
+        drivers = os.path.join(args.dir, name)
+        if not os.path.exists(drivers):
+            fail(f"{drivers} is missing")
+        if os.path.getsize(drivers) and not any(kind.endswith(suffix) for _, kind in flat):
+            fail(f"no figures of the pass with the drivers of {name}")
 
     # PORTS
     failures = []
+    passes = defaultdict(lambda: {"figures": 0, "fails": 0, "diff": 0.0})
     groups = defaultdict(lambda: {"ports": 0, "flat": None, "model": None, "diff": 0.0, "fails": 0})
     for (port, kind), flat_value in sorted(flat.items()):
         model_value = model[(port, kind)]
@@ -109,9 +126,12 @@ def compare(args):
             continue
         group = groups[(group_of(port), kind)]
         group["ports"] += 1
+        totals = passes[pass_of(kind)]
+        totals["figures"] += 1
         if (flat_value is None) != (model_value is None):
             failures.append(f"{port} {kind}: flat {flat_value}, model {model_value}")
             group["fails"] += 1
+            totals["fails"] += 1
             continue
         if flat_value is None:
             continue
@@ -122,14 +142,18 @@ def compare(args):
         allowed = max(args.tolerance_ps, args.tolerance_percent / 100 * abs(flat_value))
         if abs(difference) > abs(group["diff"]):
             group["diff"] = difference
+        if abs(difference) > abs(totals["diff"]):
+            totals["diff"] = difference
         if abs(difference) > allowed:
             group["fails"] += 1
+            totals["fails"] += 1
             failures.append(f"{port} {kind}: model {model_value:.1f} ps, flat {flat_value:.1f} ps, "
                             f"{difference:+.1f} ps beyond {allowed:.1f} ps")
 
     print(f"{args.label}: tolerance {args.tolerance_ps:g} ps or {args.tolerance_percent:g}% of the flat figure")
     print(f"{'group':18} {'kind':15} {'ports':>5} {'flat ps':>9} {'model ps':>9} {'worst diff':>10}  verdict")
-    for (group, kind), row in sorted(groups.items(), key=lambda item: (item[0][1].endswith("_driven"), item[0])):
+    order = [suffix for suffix, _ in PASSES]
+    for (group, kind), row in sorted(groups.items(), key=lambda item: (order.index(pass_of(item[0][1])), item[0])):
         flat_text = "none" if row["flat"] is None else f"{row['flat']:.1f}"
         model_text = "none" if row["model"] is None else f"{row['model']:.1f}"
         verdict = "ok" if row["fails"] == 0 else f"{row['fails']} out"
@@ -143,6 +167,13 @@ def compare(args):
                    if len(tree) == 2 else "no clock tree path in the model")
         print(f"insertion {clock}: flat earliest {early:.1f}, latest {late:.1f}, mean of latest {mean:.1f} ps; "
               f"{carried}")
+
+    # PASSES
+    names = {"": "ideal slews", "_driven": "port drivers", "_check": "check drivers"}
+    for suffix, _ in PASSES:
+        if suffix in passes:
+            row = passes[suffix]
+            print(f"pass {names[suffix]}: {row['fails']} of {row['figures']} figures out, worst difference {row['diff']:+.1f} ps")
 
     for message in failures[:40]:
         print(message)
@@ -160,6 +191,7 @@ def main():
     step.add_argument("--lib", required=True, help="timing model")
     step.add_argument("--sdc", required=True, help="constraints of the mode")
     step.add_argument("--out", required=True)
+    step.add_argument("--check-driver", required=True, help="library cell driving the ports in the third pass")
     step = commands.add_parser("compare", help="model against flat timing")
     step.add_argument("--lib", required=True, help="timing model")
     step.add_argument("--dir", required=True, help="folder with flat.txt and model.txt")

@@ -123,8 +123,19 @@ proc write_ports {stream probes suffix} {
   }
 }
 
+# The fold reads the slews at the model's pins, the same as at the ports
+proc write_slews {stream suffix} {
+  foreach port [all_inputs] {
+    set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      get_property $port $property
+    }]
+    puts $stream "[get_full_name $port] slew$suffix [join $slews]"
+  }
+}
+
 set stream [open $out_file w]
 write_ports $stream $probes ""
+write_slews $stream ""
 
 # CLOCK INSERTION
 # Earliest arrival at any register and latest arrival, with the mean of the
@@ -149,11 +160,14 @@ if {$side == "flat"} {
 }
 
 # DRIVEN PORTS
-# The same figures once more with the block's own port drivers, so that the
-# model is also read away from the ideal slew of the first pass.
-if {[info exists ::env(MODEL_DRIVERS)] && [file size $::env(MODEL_DRIVERS)] > 0} {
-  read_sdc $::env(MODEL_DRIVERS)
-  write_ports $stream $probes _driven
+# The same figures once more with the block's own port drivers, which the fold
+# reads, and then with the check's drivers, which it never sees.
+foreach {variable suffix} {MODEL_DRIVERS _driven MODEL_CHECK_DRIVERS _check} {
+  if {[info exists ::env($variable)] && [file size $::env($variable)] > 0} {
+    read_sdc $::env($variable)
+    write_ports $stream $probes $suffix
+    write_slews $stream $suffix
+  }
 }
 close $stream
 puts "model_timing: [llength $probes] ports of the $side side written to $out_file"
