@@ -165,12 +165,12 @@ abstract-check: $(BUILD_DIR)/views.stamp
 # netlist, parasitics, constraints and corner. The flat block takes the mode's
 # clocks, case analysis, derates and loads, the model the same without the
 # derates, which its arcs carry. Probes stand in for the port budgets, first
-# with ideal slews, then with the block's own port drivers and last with a
-# weaker driver of the library, and uncertainty is left out. The models are
-# folded at the first two probes only, so the third stays independent. The
-# tolerance is 2 ps, a tenth of the setup uncertainty, or 2% of the figure for
-# long clock-to-output paths, where the model interpolates between the points
-# of its tables.
+# with ideal slews, then with the block's own port drivers on the clock ports
+# and on every input, and last with a weaker driver of the library, and
+# uncertainty is left out. The models are folded at the first three probes
+# only, so the last stays independent. The tolerance is 2 ps, a tenth of the
+# setup uncertainty, or 2% of the figure for long clock-to-output paths, where
+# the model interpolates between the points of its tables.
 MODEL_DIR = $(CHECK_DIR)/model
 MODEL_CHECK_DRIVER = BUFx2_ASAP7_75t_L
 
@@ -181,7 +181,7 @@ define model_sides
 	for side in flat model; do \
 		MODEL_SIDE=$$side MODEL_CORNER=$(4) MODEL_NETLIST=$(5) MODEL_TOP=$(6) MODEL_SPEF=$(7) MODEL_LIB=$(1) \
 		MODEL_SDC=$(3)/sdc/$(notdir $(2)) MODEL_PROBES=$(3)/probes.txt MODEL_OUT=$(3)/$$side.txt MODEL_DRIVERS=$(3)/drivers.sdc \
-		MODEL_CHECK_DRIVERS=$(3)/check_drivers.sdc \
+		MODEL_CLOCK_DRIVERS=$(3)/clock_drivers.sdc MODEL_CHECK_DRIVERS=$(3)/check_drivers.sdc \
 		$(STA) scripts/model_timing.tcl > $(3)/$$side.log 2>&1 || { tail -5 $(3)/$$side.log; exit 1; }; \
 	done
 endef
@@ -339,9 +339,9 @@ test-checks:
 		&& $(PYTHON) scripts/fold_model.py --lib $(TEST_DIR)/model_case.lib --flat $(TEST_DIR)/model_fold/flat.txt \
 			--model $(TEST_DIR)/model_fold/model.txt --out $(TEST_DIR)/model_folded.lib \
 		&& $(call model_run,$(TEST_DIR)/model_folded.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_clean,slow,$(CASES)/model_case.v,model_case,,case))
-	$(call expect_fail,model_unfolded,$(call model_run,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_unfolded,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 6 )
+	$(call expect_fail,model_unfolded,$(call model_run,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_unfolded,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 14 )
 	$(call expect_fail,model_perturbed,sed -e '$(MODEL_PERTURB)' $(TEST_DIR)/model_folded.lib > $(TEST_DIR)/model_perturbed.lib \
-		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 6 )
+		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 8 )
 	@mkdir -p $(TEST_DIR)/sram
 	@cp $(CASES)/sram_case.def $(TEST_DIR)/sram
 	$(call expect_pass,sram_merged,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(TEST_DIR)/sram/sram_case.def \

@@ -8,8 +8,10 @@ DATA_SLEW = "fold_data_slew"
 CLOCK_SLEW = "fold_clock_slew"
 CLOCK_SLEW_LOAD = "fold_clock_slew_load"
 TEMPLATES = f"""  lu_table_template({DATA_SLEW}) {{
-    variable_1 : constrained_pin_transition;
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
     index_1("0, 100");
+    index_2("0, 100");
   }}
   lu_table_template({CLOCK_SLEW}) {{
     variable_1 : input_net_transition;
@@ -72,36 +74,43 @@ def quoted(numbers):
     return '"' + ", ".join(f"{number:.5f}" for number in numbers) + '"'
 
 
-def spread_tables(group, corrections, templates):
-    """Give each named table a slew axis of two points, at which its values move
-    by the two offsets. A scalar table takes the template of the first name in
-    templates, a table over the load the second. Corrections map a table name
-    to the slews of the two points and the two offsets."""
+def spread_tables(group, corrections):
+    """Give each named table the slew axes of the probes, at whose points its
+    values move by the offsets found there. A correction is the template, the
+    points of each new axis and the offsets, one row for each point of the
+    first axis, and a template for a scalar table and one for a table over the
+    load, which keeps the load as its last axis."""
     def spread(match):
         name, template, body = match.group(1), match.group(2).strip(), match.group(3)
-        (slow, fast), (first, second) = corrections[name]
+        templates, axes, offsets = corrections[name]
         values = [float(value) for value in NUMBER.findall(re.search(r"values\s*\(([^;]*)\)", body).group(1))]
-        if fast - slow < 0.01:
-            moved = re.sub(r"values\s*\([^;]*\)", lambda _: "values(" + quoted(value + first for value in values) + ")", body)
-            return f"{name}({template}) {{{moved}}}"
         index = re.search(r"index_1\s*\(\s*(\"[^\"]*\")\s*\)", body)
         indent = re.search(r"\n([ \t]*)\S", body)
         indent = indent.group(1) if indent else "          "
-        if template == "scalar":
-            if len(values) != 1:
-                fail(f"scalar {name} table with {len(values)} values")
-            lines = [f"index_1({quoted((slow, fast))});", f"values({quoted((values[0] + first, values[0] + second))});"]
-            template = templates[0]
-        elif templates[1] and index and "index_2" not in body:
-            rows = ", ".join(quoted(value + offset for value in values) for offset in (first, second))
-            lines = [f"index_1({quoted((slow, fast))});", f"index_2({index.group(1)});", f"values({rows});"]
-            template = templates[1]
+        lines = [f"index_{number + 1}({quoted(axis)});" for number, axis in enumerate(axes)]
+        if template == "scalar" and len(values) == 1 and len(axes) == 1:
+            new_template = templates[0]
+            rows = [quoted(values[0] + row[0] for row in offsets)]
+        elif template == "scalar" and len(values) == 1:
+            new_template = templates[0]
+            rows = [quoted(values[0] + offset for offset in row) for row in offsets]
+        elif template != "scalar" and templates[1] and index and "index_2" not in body and len(axes) == 1:
+            new_template = templates[1]
+            lines.append(f"index_2({index.group(1)});")
+            rows = [quoted(value + row[0] for value in values) for row in offsets]
         else:
             fail(f"{name}({template}) table is neither scalar nor indexed by the load alone")
-        return f"{name}({template}) {{\n" + "".join(f"{indent}{line}\n" for line in lines) + indent[:-2] + "}"
+        lines.append(f"values({', '.join(rows)});")
+        return f"{name}({new_template}) {{\n" + "".join(f"{indent}{line}\n" for line in lines) + indent[:-2] + "}"
 
     pattern = rf"\b({'|'.join(corrections)})\s*\(([^)]*)\)\s*\{{([^}}]*)\}}"
     return re.sub(pattern, spread, group)
+
+
+def axis(slew):
+    """Points of a slew axis from zero, and the slew they stand for. A probe
+    slew too small to divide by gives an axis along which nothing changes."""
+    return ((0.0, slew), slew) if slew >= 0.01 else ((0.0, 1.0), None)
 
 
 def at_zero_slew(group, name):
@@ -135,26 +144,32 @@ def main():
             return None
         return flat[(pin, kind)] - model[(pin, kind)]
 
-    def correction(pin, kind, slew_pin, column):
-        """Slews at the two probes and the offsets there. Without a figure at
-        the driven probe the offset of the ideal one holds at every slew."""
-        ideal, driven = offset(pin, kind), offset(pin, kind + "_driven")
-        if (slew_pin, "") not in slews:
-            fail(f"no slew of {slew_pin} in {args.model}")
-        slow = slews[(slew_pin, "")][column]
-        if driven is None:
-            return (slow, slow), (ideal, ideal)
-        return (slow, slews[(slew_pin, "_driven")][column]), (ideal, driven)
+    def slew(port, suffix, column):
+        if (port, suffix) not in slews:
+            fail(f"no slew of {port} at the {suffix or 'ideal'} probe in {args.model}")
+        if any(slews[(port, "")]):
+            fail(f"{port} has a slew at the ideal probe")
+        return slews[(port, suffix)][column]
+
+    def offsets(pin, kind):
+        """Offsets at the ideal, the clock driver and the port driver probes.
+        Without a figure at a driven probe the one before it holds."""
+        ideal = offset(pin, kind)
+        clock = offset(pin, kind + "_clock")
+        clock = ideal if clock is None else clock
+        driven = offset(pin, kind + "_driven")
+        return ideal, clock, clock if driven is None else driven
 
     # ARCS
     # Setup, hold and the latest clock-to-output arcs move by the difference
-    # between the flat block and the model, found at two probes: ideal port
-    # slews and the block's own port drivers. In between, and beyond, the
-    # difference is taken as linear in the slew of the data pin for setup and
-    # hold, and of the clock pin for clock-to-output, the two probes being the
-    # points of a new slew axis of each table. The earliest clock-to-output
-    # stands in a copy of the arc ahead of it, told apart by an sdf_cond,
-    # which the timer takes as an arc of its own.
+    # between the flat block and the model, found at three probes: ideal port
+    # slews, the block's own driver on the clock ports and the same on every
+    # input. The difference is taken as linear in the clock pin slew and, for
+    # setup and hold, in the data pin slew, and the probes become the points
+    # of new slew axes of each table. The clock and data slews must be told
+    # apart because a weaker driver can raise the one and lower the other. The
+    # earliest clock-to-output stands in a copy of the arc ahead of it, told
+    # apart by an sdf_cond, which the timer takes as an arc of its own.
     pieces = []
     done = 0
     counts = {"setup_rising": 0, "hold_rising": 0, "rising_edge": 0, "clock_tree_path": 0}
@@ -177,22 +192,35 @@ def main():
                 check = kind.split("_")[0]
                 if offset(pin, check) is None:
                     continue
+                clock = re.search(r'related_pin\s*:\s*"?(\w+)"?', group).group(1)
                 late = 0 if check == "setup" else 2
-                new = spread_tables(group, {"rise_constraint": correction(pin, check, pin, late),
-                                            "fall_constraint": correction(pin, check, pin, late + 1)},
-                                    (DATA_SLEW, None))
+                ideal, clock_driven, driven = offsets(pin, check)
+                clock_points, clock_slew = axis(slew(clock, "_driven", late))
+                clock_slope = 0.0 if clock_slew is None else (clock_driven - ideal) / clock_slew
+                corrections = {}
+                for table, column in (("rise_constraint", late), ("fall_constraint", late + 1)):
+                    data_points, data_slew = axis(slew(pin, "_driven", column))
+                    data_slope = 0.0 if data_slew is None else (driven - clock_driven) / data_slew
+                    rows = [[ideal + clock_slope * clock_point + data_slope * data_point for data_point in data_points]
+                            for clock_point in clock_points]
+                    corrections[table] = ((DATA_SLEW, None), (clock_points, data_points), rows)
+                new = spread_tables(group, corrections)
             elif kind == "rising_edge":
                 if offset(pin, "out_max") is None or offset(pin, "out_min") is None:
                     continue
                 clock = re.search(r'related_pin\s*:\s*"?(\w+)"?', group).group(1)
-                (slow, fast), latest = correction(pin, "out_max", clock, 0)
-                slews_early, earliest = correction(pin, "out_min", clock, 2)
-                if abs(slews_early[1] - fast) > 0.01:
-                    fail(f"{clock} has two slews at the driven probe, {slews_early[1]} and {fast} ps")
-                earliest = tuple(min(pair) for pair in zip(earliest, latest))
+                points, clock_slew = axis(slew(clock, "_driven", 0))
+                if abs(slew(clock, "_driven", 2) - slew(clock, "_driven", 0)) > 0.01:
+                    fail(f"{clock} has two slews at the driven probe")
+                rows = {}
+                for kind_name in ("out_max", "out_min"):
+                    ideal, _, driven = offsets(pin, kind_name)
+                    slope = 0.0 if clock_slew is None else (driven - ideal) / clock_slew
+                    rows[kind_name] = [[ideal + slope * point] for point in points]
+                rows["out_min"] = [[min(early[0], late[0])] for early, late in zip(rows["out_min"], rows["out_max"])]
                 templates = (CLOCK_SLEW, CLOCK_SLEW_LOAD)
-                new = spread_tables(group, {"cell_rise": ((slow, fast), latest), "cell_fall": ((slow, fast), latest)}, templates)
-                copy = spread_tables(group, {"cell_rise": ((slow, fast), earliest), "cell_fall": ((slow, fast), earliest)}, templates)
+                new = spread_tables(group, {table: (templates, (points,), rows["out_max"]) for table in ("cell_rise", "cell_fall")})
+                copy = spread_tables(group, {table: (templates, (points,), rows["out_min"]) for table in ("cell_rise", "cell_fall")})
                 copy = re.sub(r"(timing_type\s*:\s*rising_edge\s*;)", "\\1\n        sdf_cond : \"1'b1\";", copy)
                 new = copy + "\n      " + new
             elif kind in ("min_clock_tree_path", "max_clock_tree_path") and pin in insertion:

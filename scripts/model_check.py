@@ -7,7 +7,7 @@ from collections import defaultdict
 
 PORT_DELAYS = ("set_driving_cell", "set_input_delay", "set_output_delay")
 KINDS = {"input": ("setup", "hold"), "output": ("out_max", "out_min")}
-PASSES = (("", None), ("_driven", "drivers.sdc"), ("_check", "check_drivers.sdc"))
+PASSES = (("", None), ("_clock", "clock_drivers.sdc"), ("_driven", "drivers.sdc"), ("_check", "check_drivers.sdc"))
 
 
 def pass_of(kind):
@@ -59,8 +59,9 @@ def prepare(args):
         stream.write("\n".join(lines) + "\n")
 
     # CONSTRAINTS WITHOUT PORT DRIVERS AND BUDGETS
-    # The drivers are kept apart for the second pass, and the third pass puts
-    # another cell of the library in their place.
+    # The drivers are kept apart. The second pass puts them on the clock ports
+    # only, the third on every input, and the fourth puts another cell of the
+    # library in their place.
     folder = os.path.dirname(args.sdc) or "."
     drivers = []
     for name in sorted(os.listdir(folder)):
@@ -72,6 +73,12 @@ def prepare(args):
             stream.writelines(line for line in text if not line.strip().startswith(PORT_DELAYS))
     with open(os.path.join(args.out, "drivers.sdc"), "w") as stream:
         stream.writelines(drivers)
+    clock_ports = " ".join(sorted(clocks))
+    with open(os.path.join(args.out, "clock_drivers.sdc"), "w") as stream:
+        for line in drivers:
+            if not line.rstrip().endswith("[all_inputs]"):
+                fail(f"cannot tell the clock ports' driver from: {line.strip()}")
+            stream.write(line.rstrip()[:-len("[all_inputs]")] + f"[get_ports {{{clock_ports}}}]\n")
     with open(os.path.join(args.out, "check_drivers.sdc"), "w") as stream:
         stream.writelines(re.sub(r"(-lib_cell\s+)\S+", rf"\g<1>{args.check_driver}", line) for line in drivers)
     print(f"model_check: {len(lines)} ports probed on {', '.join(sorted(clocks))}")
@@ -169,7 +176,7 @@ def compare(args):
               f"{carried}")
 
     # PASSES
-    names = {"": "ideal slews", "_driven": "port drivers", "_check": "check drivers"}
+    names = {"": "ideal slews", "_clock": "clock drivers", "_driven": "port drivers", "_check": "check drivers"}
     for suffix, _ in PASSES:
         if suffix in passes:
             row = passes[suffix]

@@ -160,9 +160,10 @@ if {$side == "flat"} {
 }
 
 # DRIVEN PORTS
-# The same figures once more with the block's own port drivers, which the fold
-# reads, and then with the check's drivers, which it never sees.
-foreach {variable suffix} {MODEL_DRIVERS _driven MODEL_CHECK_DRIVERS _check} {
+# The same figures once more with the block's own drivers on the clock ports,
+# then on every input port, which the fold reads, and last with the check's
+# drivers, which it never sees.
+foreach {variable suffix} {MODEL_CLOCK_DRIVERS _clock MODEL_DRIVERS _driven MODEL_CHECK_DRIVERS _check} {
   if {[info exists ::env($variable)] && [file size $::env($variable)] > 0} {
     read_sdc $::env($variable)
     write_ports $stream $probes $suffix
