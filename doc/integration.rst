@@ -254,13 +254,20 @@ Timing models
 
 The models are written by the sign-off timer from the final netlist and
 parasitics, in one session for each mode and corner, from the constraints
-without their port drivers. The timer leaves the derates out of the arcs and
-writes a single clock-to-output table. The flow therefore moves every setup,
-hold and clock-to-output arc and the clock tree paths by the difference between
-the flat block and the model at a probe with ideal port slews and the 5 fF
-load, and adds an arc for the earliest clock-to-output. The models carry the
-block's derates, so the SoC must not derate their arcs again. They carry no
-clock uncertainty.
+without their port drivers. The timer leaves the derates out of the arcs,
+writes a single clock-to-output table and gives the arcs no dependence on the
+port slews. The flow therefore times the flat block and the model at three
+probes with the 5 fF load: ideal port slews, the block's own port driver
+(BUFx4) on the clock ports only, and the same driver on every input. Each
+setup and hold arc then gets a table over the clock and data pin slews, and
+each clock-to-output arc a table over the clock pin slew and the load, whose
+values move by the flat-minus-model difference at the probes. Between and
+beyond the probes the difference is taken as linear in each slew. The clock
+and data slews are kept apart because a weaker driver can raise the one and
+lower the other. The flow also adds an arc for the earliest clock-to-output
+and moves the clock tree paths to the flat insertion delays. The models carry
+the block's derates, so the SoC must not derate their arcs again. They carry
+no clock uncertainty.
 
 The models carry the clock insertion delay inside every arc and as minimum
 and maximum clock tree paths, which are the earliest and latest arrival at the
@@ -295,17 +302,54 @@ These are the figures of ``func``. In ``shift`` the earliest ``clk`` arrival is
 0.8 to 1.9 ps later, and the rest is the same.
 
 The model check (``make model-check``) times each model against the flat
-block at the same probe and once more with the block's own port drivers
-(BUFx4), whose slews the fold does not see. Its tolerance is 2 ps or 2% of the
-flat figure, whichever is larger. 2 ps is a tenth of the setup uncertainty,
-and 2% covers the interpolation in the tables of long clock-to-output arcs.
-In run 5 the models meet the tolerance at the probe in every mode and corner.
-With the port drivers, 78 of the 4,368 figures fall outside it, by at most
-8.4 ps (setup of ``scan_in[10]`` in ``shift`` at the slow corner), and the
-latest clock-to-output of every output reads about 5 ps early. The timer's
-own model differs from the flat block without derates by up to 6.1 ps at those
-slews (``func``, slow corner), so the spread comes from its tables rather than
-from the fold.
+block at the three probes of the fold and once more with BUFx2 drivers on
+every input, which the fold does not see. At the slow corner BUFx2 gives a
+clock slew of 31.5 ps at ``clk`` against 22.4 ps with BUFx4, and data slews
+of about 10 ps against 12 to 13 ps. Its tolerance is 2 ps or 2% of the flat figure,
+whichever is larger. 2 ps is a tenth of the setup uncertainty, and 2% covers
+the interpolation in the tables of long clock-to-output arcs. On the run 5
+layout the three folded probes agree to within 0.05 ps in every mode and
+corner, and the BUFx2 pass gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - figures out of tolerance
+     - worst difference (ps)
+   * - ``func``
+     - slow
+     - 0 of 666
+     - +1.3
+   * - ``func``
+     - typical
+     - 0 of 666
+     - -1.6
+   * - ``func``
+     - fast
+     - 0 of 666
+     - -1.4
+   * - ``shift``
+     - slow
+     - 4 of 712
+     - -3.5
+   * - ``shift``
+     - typical
+     - 0 of 712
+     - -2.0
+   * - ``shift``
+     - fast
+     - 0 of 712
+     - -1.9
+
+The four figures out are setup and hold of ``scan_in[11]``, ``scan_in[12]``
+and ``scan_in[14]`` in ``shift`` at the slow corner, where the flat block's
+setup of ``scan_in[12]`` is 124.9 ps and the model's 121.5 ps. The model check
+therefore still fails there. Before the slew tables, with one offset per
+arc found at the ideal probe, the pass with BUFx4 drivers alone had 78
+figures out by up to 8.4 ps.
 
 Scan
 ----
