@@ -458,8 +458,11 @@ Known limits
   ``fakeram_256x128``, referenced at each of the 20 SRAMs' placements. The SoC
   merges the SRAM's layout into that cell. ``make sram-check`` lists the
   references and checks them against the DEF.
-* The timing models fail the model check with the block's port drivers, by up
-  to 8.4 ps on 78 of 4,368 figures (run 5), and meet it at ideal port slews.
+* The timing models miss the model check's tolerance on a few ``scan_in``
+  figures in ``shift`` at the slow corner with BUFx2 drivers (see Timing
+  models), so ``make model-check`` and with it ``make signoff`` fail. The
+  ports concerned have over 5 ns of slack in ``shift``. The miss stands in
+  ``signoff/pending`` as the project's own row ``model_check``.
 * The abstract has no obstructions on the cut layers. Every cut of the block
   lies under metal that is obstructed or a pin.
 * No scan capture mode or test patterns exist.
