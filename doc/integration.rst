@@ -4,8 +4,8 @@ Integration notes
 Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
 is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2 and kept since,
 with 20 SRAMs in four corner groups and the logic in the cross between them.
-Release 1.0 is the layout that ``make signoff`` builds from commit RELEASE_COMMIT,
-signed off in run 9. The block needs two
+Release 1.0 is the layout that ``make signoff`` builds from commit 56bab64,
+signed off in runs 9 and 10. The block needs two
 clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
@@ -40,8 +40,9 @@ asserted. Either reset may be asserted alone. A reset is registered at
 its port, and the logic behind it is in reset two edges after the port register
 first samples it low.
 
-The clock trees of release 1.0 reach the registers and SRAMs with these
-arrivals from the clock ports, with the derates of the constraints (``make
+The clock trees of release 1.0 reach the registers and SRAMs with these late
+arrivals from the clock ports, with the derates of the constraints and the
+BUFx4 that they put on every input, clock ports included (``make
 clock-check``, run 9). The figures are the same in both modes.
 
 .. list-table::
@@ -313,7 +314,8 @@ no clock uncertainty.
 
 The models carry the clock insertion delay inside every arc and as minimum
 and maximum clock tree paths, which are the earliest and latest arrival at the
-block's registers with the derates (run 5):
+block's registers with the derates and an ideal clock port (release 1.0,
+``make model-check``):
 
 .. list-table::
    :header-rows: 1
@@ -325,23 +327,24 @@ block's registers with the derates (run 5):
      - ``pclk`` earliest (ps)
      - ``pclk`` latest (ps)
    * - slow
-     - 227.5
-     - 284.4
-     - 115.8
-     - 138.0
+     - 250.4
+     - 315.6
+     - 71.1
+     - 87.3
    * - typical
-     - 168.8
-     - 213.3
-     - 87.2
-     - 105.1
+     - 189.0
+     - 239.5
+     - 53.7
+     - 66.9
    * - fast
-     - 135.5
-     - 172.8
-     - 71.2
-     - 87.4
+     - 153.6
+     - 196.1
+     - 43.7
+     - 55.4
 
 These are the figures of ``func``. In ``shift`` the earliest ``clk`` arrival is
-0.8 to 1.9 ps later, and the rest is the same.
+0.3 to 4.6 ps later, and the rest is the same. They lie below the clock
+check's figures because the port's driving cell is left to the SoC.
 
 The model check (``make model-check``) times each model against the flat
 block at the three probes of the fold and once more with BUFx2 drivers on
@@ -349,7 +352,7 @@ every input, which the fold does not see. At the slow corner BUFx2 gives a
 clock slew of 31.5 ps at ``clk`` against 22.4 ps with BUFx4, and data slews
 of about 10 ps against 12 to 13 ps. Its tolerance is 2 ps or 2% of the flat figure,
 whichever is larger. 2 ps is a tenth of the setup uncertainty, and 2% covers
-the interpolation in the tables of long clock-to-output arcs. On the run 5
+the interpolation in the tables of long clock-to-output arcs. On the release
 layout the three folded probes agree to within 0.05 ps in every mode and
 corner, and the BUFx2 pass gives:
 

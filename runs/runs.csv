@@ -8,3 +8,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 7,d49283b,5,final,+64.1,0,+9.1,none,,73727,62833,r07_south_row_mirrored.rst
 8,0041510,5,final,+57.0,0,+8.9,none,,73727,62833,r08_routed_timing.rst
 9,ef2ee73,5,final,+11.3,0,+10.2,none,0,73707,62833,r09_closing.rst
+10,56bab64,5,final,+11.3,0,+10.2,none,0,73707,62833,r10_release.rst

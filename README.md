@@ -13,7 +13,7 @@ of 256 x 128 bits.
 **Status: release 1.0, signed off.** The layout of run 9 reads SIGNOFF PASS
 in both modes at the slow, typical and fast corners, and the release run
 (`signoff run signoff/dmu.toml --release`) on the layout that `make signoff`
-builds from a clean checkout of commit RELEASE_COMMIT reads SIGNOFF PASS
+builds from a clean checkout of commit 56bab64 reads SIGNOFF PASS
 (`runs/r10_release.rst`). The outline has not moved since RTL freeze (274.428 x
 228.960 um die). The RTL was reopened once after freeze, on the report of run
 5, to register the fetch beat at the north edge (commit 53f5668).
