@@ -40,10 +40,13 @@ builds from a clean checkout of commit 56bab64 reads SIGNOFF PASS
 | repeatability | two clean builds equal | equal to the byte at every stage | runs 8 and 9 |
 
 Closed: every sign-off check, the rule check, the outline, the flow's timing
-agreement with sign-off and the repeatability of the build. Open: see the
-known limits in `doc/integration.rst` (a typical-only SRAM timing view, one
-extraction rule set for all corners, sampled DRC windows, no scan capture
-mode).
+agreement with sign-off and the repeatability of the build. Open: the timing
+models miss the project's own model check on four `scan_in` figures in
+`shift` at the slow corner, by up to 3.5 ps against a tolerance of 2 ps or 2%,
+so `make signoff` still fails on its own checks (`signoff/pending`,
+`runs/r10_release.rst`). The known limits of the kit and the views are in
+`doc/integration.rst` (a typical-only SRAM timing view, one extraction rule
+set for all corners, sampled DRC windows, no scan capture mode).
 
 ## Building and testing
 
