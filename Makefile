@@ -16,6 +16,7 @@ export PLACE_INPUT = $(BUILD_DIR)/floorplan.odb
 export POST_GLOBAL_PLACE_TCL =
 
 -include flow/back.mk
+-include flow/eco1.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place pictures unit-picture congestion-picture bus-picture FORCE

@@ -367,6 +367,14 @@ that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
 not loaded or being loaded, at or beyond ``HEIGHT``, before the first frame
 start after a core reset, or line 0 of a frame cut short) set no flag.
 
+Lateness is judged only for a line that would otherwise be corrected. Each
+line that sets ``ROW_LATE``, ``WEIGHTS_LATE`` or both adds one to
+``LATE_COUNT`` (bits 15:8 of ``DROP_COUNT``, new in release 1.1), modulo 256.
+The count follows the event, not the flags, so a line that is late while its
+flag is already set still counts, and clearing the flags leaves the count as
+it is. Lines that pass uncorrected for the other reasons above are not
+counted.
+
 Column-basis load
 -----------------
 
@@ -437,7 +445,9 @@ Writes to read-only fields are ignored. Reserved bits read zero.
      - ``DROP_COUNT``
      - RO
      - 0
-     - bits 7:0, records dropped as stale, modulo 256
+     - bits 7:0, records dropped as stale, modulo 256; bits 15:8
+       ``LATE_COUNT``, lines passed uncorrected for lateness, modulo 256
+       (new in release 1.1)
    * - 0x040 + 4p
      - ``LEVEL[p]``
      - RW
@@ -481,7 +491,22 @@ synchronizers, so a flag appears there 2 to 4 ``pclk`` cycles after its event.
 Writing ones to bits 4:0 of ``STATUS`` asks the core to clear those flags. While
 the request is in progress ``CLEARING`` reads 1. Ones written during a clear
 are sent after it. An event in the same cycle as the clear of its flag leaves
-the flag set. ``DROP_COUNT`` is Gray coded across the clock boundary.
+the flag set.
+
+Counts. Both fields of ``DROP_COUNT`` are counted in the core and Gray coded
+across the clock boundary, each on its own. A count appears 2 to 4 ``pclk``
+cycles after its event, like a flag. Outside the two windows below, a read
+returns a value that the core's count held at some edge at most 4 ``pclk``
+cycles before the read's setup cycle and not before the previous read of the
+same field. So, modulo 256, a field read twice never runs backwards, and a
+read never counts an event that has not happened. Writing ``STATUS`` clears
+neither count. In release 1.0 bits 15:8 read zero.
+
+Two windows are excepted. From a core reset until 4 ``pclk`` cycles after it
+ends, a read may return any value, because every bit of a count falls at once.
+After an APB reset, reads whose setup cycle ends at one of the first two
+``pclk`` edges with ``apb_pready`` high return 0 in both fields and in the
+sticky flags of ``STATUS``, because the synchronizers restart from 0.
 
 Resets
 ------
@@ -498,15 +523,18 @@ Each reset is synchronous to its own clock and may be asserted alone.
    * - ``rst_n``
      - 3 ``pclk`` periods and 24 ``clk`` cycles
      - clears the pixel path, counters, FIFO, credits, coefficient sets,
-       the store's contents flags, the fetch unit, the core's sticky flags and
-       drop count, the configuration-valid bit and ``STATUS.LOADED``.
+       the store's contents flags, the fetch unit, the core's sticky flags,
+       drop count and late count, the configuration-valid bit and
+       ``STATUS.LOADED``.
        ``s_pix_tready`` and ``s_fetch_tready`` are low in reset and until the
        core holds a configuration. APB keeps working.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - returns every register to its reset value and ends any transfer or
        clear in progress on the APB side. ``apb_pready`` is low during the
-       reset. The core keeps its configuration, flags and data.
+       reset. The core keeps its configuration, flags, counts and data.
+       ``DROP_COUNT`` and the flags of ``STATUS`` read 0 at first and then
+       the core's values again (see Counts under Registers).
 
 Each reset is sampled by a register at its port and then by replicated
 registers in the units. If the reset is first sampled low at edge e, the logic
@@ -552,6 +580,10 @@ Requests that meet
      - the second set waits in the transfer until that frame start
    * - a sticky event and the clear of its flag in the same cycle
      - the flag stays set
+   * - a late line while its late flag is set, or in the cycle of its clear
+     - the line is counted in ``LATE_COUNT`` either way
+   * - a read of ``DROP_COUNT`` while a count changes
+     - the read returns the count before or after the change; which is free
    * - a record for a line that has started
      - dropped and counted
    * - a weights record whose block row starts while it is written
