@@ -15,3 +15,13 @@ $(ECO1_SRC)/stamp: $(ECO1_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wi
 	cp -r rtl tb $(ECO1_SRC)
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
 	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist that the ECO's layout must equal, and the reference of its checks.
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO1_DIR)/synth.stamp: $(ECO1_SRC)/stamp $(SDC_FILES) tools/synth.tcl FORCE
+	$(stamp)
+
+$(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.stamp
+	$(SYNTHESIZE) $(ECO1_DIR) $(SDC_FILE) $(ECO1_RTL) > $(ECO1_DIR)/synth.log 2>&1
