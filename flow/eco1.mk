@@ -4,6 +4,13 @@
 ECO1_DIR = build/dmu_eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1_*.patch))
+RELEASE_DIR = build/dmu
+
+# The release's back-end targets serve the ECO's layout too, in a make of its own
+# whose final stage is the ECO's.
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp
+
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
 
 .PHONY: eco1-sources
 
@@ -25,3 +32,35 @@ $(ECO1_DIR)/synth.stamp: $(ECO1_SRC)/stamp $(SDC_FILES) tools/synth.tcl FORCE
 
 $(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.stamp
 	$(SYNTHESIZE) $(ECO1_DIR) $(SDC_FILE) $(ECO1_RTL) > $(ECO1_DIR)/synth.log 2>&1
+
+# PATCH CELLS
+# The cells that the ECO adds, synthesized from eco/ on the release's register and port nets.
+ECO1_LOGIC = eco/dmu_eco1_logic.sv eco/dmu_eco1_count.sv eco/dmu_eco1_read.sv
+ECO1_LOGIC_SDC = eco/dmu_eco1_logic.sdc
+
+$(ECO1_DIR)/logic.stamp: $(ECO1_LOGIC) $(ECO1_LOGIC_SDC) rtl/dmu_pkg.sv rtl/dmu_sync.sv tools/eco_synth.tcl FORCE
+	$(stamp)
+
+$(ECO1_DIR)/logic.v: $(ECO1_DIR)/logic.stamp
+	$(SYNTHESIZE_PATCH) $@ dmu_eco1_logic $(ECO1_LOGIC_SDC) rtl/dmu_pkg.sv rtl/dmu_sync.sv $(ECO1_LOGIC) > $(ECO1_DIR)/logic.log 2>&1
+$(ECO1_DIR)/logic_cells.tcl: $(ECO1_DIR)/logic.v $(ECO1_DIR)/synth.v scripts/eco_cells.py
+	$(PYTHON) scripts/eco_cells.py --netlist $< --reference $(ECO1_DIR)/synth.v --out $@
+
+# STAGES ON THE RELEASE DATABASE
+$(ECO1_DIR)/start.odb: $(RELEASE_DIR)/final.odb
+	cp $< $@
+
+$(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(RELEASE_DIR)/scan_chains.txt \
+		$(BACK_DIR)/eco1.tcl $(BACK_TCL) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp
+	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) $(LAYOUT) $(BACK_DIR)/eco1.tcl > $(ECO1_DIR)/final.log 2>&1
+
+.PHONY: eco1 eco1-timing
+eco1: $(ECO1_DIR)/final.odb
+	$(ECO1_MAKE) final
+
+eco1-timing: eco1
+	$(ECO1_MAKE) timing-report
+endif
