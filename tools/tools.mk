@@ -4,3 +4,4 @@ LAYOUT = laypnr -exit
 
 # Their versions, which every stage stamp holds.
 PROGRAM_VERSIONS = gatesyn --version && laypnr --version
+SYNTHESIZE_PATCH = gatesyn tools/eco_synth.tcl
