@@ -14,7 +14,8 @@ keep_nets_on_layers [clock_trunk_nets {clk pclk}] M6-M7
 
 # The router follows the edits below from here on.
 set_propagated_clock [all_clocks]
-follow_edits
+source tools/hooks/eco_route.tcl
+eco_route_open
 
 # Database names escape the brackets of a Verilog name.
 proc db_name {name} {
@@ -549,8 +550,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}]
-utl::info FLW 212 "follow_edits: $result"
+set result [eco_route_changed {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}]
+utl::info FLW 212 "routed: $result"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
