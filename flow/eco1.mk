@@ -57,10 +57,23 @@ $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(REL
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp
 	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) $(LAYOUT) $(BACK_DIR)/eco1.tcl > $(ECO1_DIR)/final.log 2>&1
 
-.PHONY: eco1 eco1-timing
+.PHONY: eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x
 eco1: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) final
 
 eco1-timing: eco1
 	$(ECO1_MAKE) timing-report
+
+eco1-views: eco1
+	$(ECO1_MAKE) views
+
+# The own checks of the release, on the ECO's layout and patched RTL
+eco1-equivalence: eco1
+	$(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence
+
+eco1-reset-x: $(ECO1_SRC)/stamp
+	$(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" reset-x
+
+eco1-own-checks: eco1-views
+	$(ECO1_MAKE) -k RTL_FILES="$(ECO1_RTL)" own-checks
 endif

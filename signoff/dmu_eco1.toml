@@ -60,8 +60,29 @@ reason = "the held clear mask, taken by the core only while the synchronized cle
 [frozen]
 start = "build/dmu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*", "u_cdc.late_*", "u_apb.g_late_sync*"]
-reason = "fillers and decaps give way to the new cells; the new flops of the late count hang on existing leaf clock nets"
+except = ["u_cdc.late_*", "u_apb.g_late_sync*"]
+reason = "the 32 flops of the late count and its synchronizers hang on existing leaf clock nets"
+
+# ECO TARGETS
+# Bounds derived in the record of ECO 1: the patch's 112 cells with room for a few
+# repair buffers, no release cell moved, and the touched nets with room for those
+# that the router reopens.
+
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 # HAND-OFF VIEWS
 

@@ -488,6 +488,13 @@ foreach inst $new_insts {
     }
   }
 }
+set release_touched 0
+dict for {net one} $touched_nets {
+  if {![string match eco1_* [$net getName]]} {
+    incr release_touched
+  }
+}
+utl::info FLW 214 "ECO 1 touches [dict size $touched_nets] nets, $release_touched of them release nets"
 set held_insts {}
 foreach inst [$block getInsts] {
   if {$inst ni $new_insts} {
