@@ -51,7 +51,7 @@ $(ECO1_DIR)/start.odb: $(RELEASE_DIR)/final.odb
 	cp $< $@
 
 $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(RELEASE_DIR)/scan_chains.txt \
-		$(BACK_DIR)/eco1.tcl $(BACK_TCL) FORCE
+		$(BACK_DIR)/eco1.tcl $(BACK_TCL) $(wildcard tools/hooks/eco/*.tcl) FORCE
 	$(stamp)
 
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp

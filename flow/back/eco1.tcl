@@ -14,7 +14,7 @@ keep_nets_on_layers [clock_trunk_nets {clk pclk}] M6-M7
 
 # The router follows the edits below from here on.
 set_propagated_clock [all_clocks]
-source tools/hooks/eco_route.tcl
+source tools/hooks/eco/route.tcl
 eco_route_open
 
 # Database names escape the brackets of a Verilog name.
