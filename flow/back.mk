@@ -385,6 +385,7 @@ own-checks: rule-check abstract-check model-check sram-check clock-check scan-si
 # Every step runs even after a failure, so that one run shows all that fails.
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/dmu.toml
+SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -402,6 +403,11 @@ ci:
 	run equivalence $(MAKE) --no-print-directory equivalence; \
 	if [ -f $(BUILD_DIR)/final.def ] || [ -f $(BUILD_DIR)/route.def ]; then \
 		run rule-check $(MAKE) --no-print-directory rule-check; fi; \
+	run eco1-flow $(MAKE) --no-print-directory eco1; \
+	run eco1-signoff $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants,frozen --out $(CI_DIR)/signoff_eco1; \
+	run eco1-layout-health $(MAKE) --no-print-directory eco1-layout-check; \
+	run eco1-equivalence $(MAKE) --no-print-directory eco1-equivalence; \
+	run eco1-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp rule-check; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -10,6 +10,10 @@ RELEASE_DIR = build/dmu
 # whose final stage is the ECO's.
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp
 
+# The layout health check reads one routed SPEF, as the kit has one set of rules.
+$(ECO1_DIR)/final.spef: $(ECO1_DIR)/final_slow.spef
+	cp $< $@
+
 ifneq ($(BUILD_DIR),$(ECO1_DIR))
 
 .PHONY: eco1-sources
@@ -57,7 +61,7 @@ $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(REL
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp
 	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) $(LAYOUT) $(BACK_DIR)/eco1.tcl > $(ECO1_DIR)/final.log 2>&1
 
-.PHONY: eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x
+.PHONY: eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
 eco1: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) final
 
@@ -68,6 +72,10 @@ eco1-views: eco1
 	$(ECO1_MAKE) views
 
 # The own checks of the release, on the ECO's layout and patched RTL
+eco1-layout-check: eco1
+	$(ECO1_MAKE) $(ECO1_DIR)/final.spef
+	$(ECO1_MAKE) CHECK_STAGE=final layout-check
+
 eco1-equivalence: eco1
 	$(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence
 

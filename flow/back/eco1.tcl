@@ -557,7 +557,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set result [eco_route_changed {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}]
+set result [eco_route_changed [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  -output_drc $build_dir/final_drc.rpt]]
 utl::info FLW 212 "routed: $result"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
