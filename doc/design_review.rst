@@ -267,3 +267,70 @@ covers it, with the run that shows it.
      - The south row is mirrored in y, so both rows' read pins face the band.
      - unit picture and M6/M7 map (runs 7 and 9); route stage worst setup
        before repair -381 to -99 ps
+
+Release 1.1
+-----------
+
+The late-line count (``LATE_COUNT``, bits 15:8 of ``DROP_COUNT``) was read
+against the specification and the plan before its patch was written, hunting
+faults between the parts: the crossing, each reset alone and in mid-count,
+reads while counting, scan, the padding rule and timing on both clocks. Five
+findings came out. The counter itself was found sound: a late line sets one
+or both late events in the same cycle, so it counts once, and the count moves
+by at most one Gray step per ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The first reads after an APB reset alone returned 0 from synchronizers
+       that restart from 0, so a count of 37 read 37, 0, 37 and seemed to run
+       backwards; the text promised monotonic reads outside a core reset.
+       Bits 7:0 and the flags behave the same way since release 1.0.
+     - medium
+     - The specification excepts the reads whose setup cycle ends at one of
+       the first two ``pclk`` edges with ``apb_pready`` high, which may return
+       0 in both fields and in the flags. The RTL is unchanged, so the
+       release's cells stay.
+     - ``late_count`` (APB reset alone in mid-count, reads from the first
+       cycle after it)
+   * - E2
+     - A core reset clears every set bit of the Gray register at one edge, so
+       a ``pclk`` edge between their arrivals can capture a value the count
+       never held (128 read as 127 or 255).
+     - low
+     - The specification lets a read return any value from a core reset
+       until 4 ``pclk`` cycles after it ends.
+     - not simulated: a bench without delays cannot show the mixed capture;
+       ``late_count`` checks the count after that window
+   * - E3
+     - Hanging all 16 new core flops on the nearest leaf clock net would give
+       it 34 sinks against the tree's 20, with no buffer allowed to mend it.
+     - medium
+     - The ECO hangs each new flop on the nearest ungated leaf net with room
+       for it, at most 20 sinks, and the eight Gray bits on one leaf.
+     - ``make clock-check`` on the ECO layout; sign-off ``clocks`` and
+       ``frozen`` (clock tree changed only by the 32 new flops)
+   * - E4
+     - Copying the new read-data logic from the resynthesized netlist would
+       leave the release's logic of ``apb_prdata[15:8]`` dead, and removing it
+       would remove release cells.
+     - low
+     - The release's logic stays, and one patch gate per bit ORs the count
+       onto its next state at ``DROP_COUNT``, where the release reads 0.
+     - sign-off ``frozen`` (no cell removed or moved) and ``equiv`` against
+       the resynthesized patched RTL
+   * - E5
+     - The text did not say whether a line that is late and also uncorrected
+       for another reason (a column-basis load in progress, ``ENABLE`` at 0)
+       counts.
+     - low
+     - The specification says lateness is judged only for a line that would
+       otherwise be corrected, so such a line neither sets a flag nor counts.
+     - ``late_count`` (a late line during a load and with ``ENABLE`` at 0)

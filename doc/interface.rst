@@ -360,7 +360,8 @@ row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
 its weights were the later or incomplete (both when both are missing, or
 when both were completed at the same edge). When the line before started less
 than 9 cycles earlier and both inputs were already written, both flags are
-set. That needs a line shorter than 16 beats. After a line before of fewer than
+set, and it may set both when one input was missing too. That needs a line
+shorter than 16 beats. After a line before of fewer than
 16 beats, a line may also be corrected with an input written one cycle later
 than the rule above gives. Lines
 that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
@@ -505,7 +506,7 @@ neither count. In release 1.0 bits 15:8 read zero.
 Two windows are excepted. From a core reset until 4 ``pclk`` cycles after it
 ends, a read may return any value, because every bit of a count falls at once.
 After an APB reset, reads whose setup cycle ends at one of the first two
-``pclk`` edges with ``apb_pready`` high return 0 in both fields and in the
+``pclk`` edges with ``apb_pready`` high may return 0 in both fields and in the
 sticky flags of ``STATUS``, because the synchronizers restart from 0.
 
 Resets
