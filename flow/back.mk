@@ -414,7 +414,13 @@ ci:
 # SIGN-OFF
 # The flow to GDS and views, the sign-off command, then the own scripts. Both
 # run to their end, and either failing fails the target.
+# Release 1.0 and ECO 1 are built and judged one after the other, each sign-off run
+# alone, since one takes most of the machine's memory. SIGNOFF_ARGS=--release
+# applies the release bars to both.
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
-	@status=0; $(SIGNOFF) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; tail -3 $(BUILD_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	@status=0; $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; tail -3 $(BUILD_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
+	$(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || status=1; tail -3 $(ECO1_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status

@@ -82,6 +82,12 @@ eco1-equivalence: eco1
 eco1-reset-x: $(ECO1_SRC)/stamp
 	$(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" reset-x
 
+# The floorplan and scan targets are held on the ECO's final layout, since it has no
+# placement stage of its own.
 eco1-own-checks: eco1-views
-	$(ECO1_MAKE) -k RTL_FILES="$(ECO1_RTL)" own-checks
+	@status=0; $(ECO1_MAKE) -k RTL_FILES="$(ECO1_RTL)" rule-check abstract-check model-check sram-check \
+		clock-check scan-sim vt-check reset-x || status=1; \
+	$(PYTHON) scripts/floorplan_check.py --def $(ECO1_DIR)/final.def --synth $(ECO1_DIR)/synth.v \
+		--lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml || status=1; \
+	exit $$status
 endif
