@@ -8,7 +8,7 @@ RELEASE_DIR = build/dmu
 
 # The release's back-end targets serve the ECO's layout too, in a make of its own
 # whose final stage is the ECO's.
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp VIEW_INPUTS="$(VIEW_INPUTS) eco"
 
 # The layout health check reads one routed SPEF, as the kit has one set of rules.
 $(ECO1_DIR)/final.spef: $(ECO1_DIR)/final_slow.spef
