@@ -61,12 +61,22 @@ $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(REL
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp
 	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) $(LAYOUT) $(BACK_DIR)/eco1.tcl > $(ECO1_DIR)/final.log 2>&1
 
-.PHONY: eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
+.PHONY: eco1-paths eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
 eco1: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) final
 
 eco1-timing: eco1
 	$(ECO1_MAKE) timing-report
+
+# Slack of the paths into the ECO's registers, each mode and corner in a session of its own
+eco1-paths: eco1
+	@mkdir -p $(ECO1_DIR)/checks
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DESIGN=$(ECO1_DIR)/final.odb \
+		REPORT_SPEF=$(ECO1_DIR)/final_$$corner.spef BUILD_DIR=$(ECO1_DIR) \
+		$(LAYOUT) scripts/eco_paths.tcl > $(ECO1_DIR)/checks/paths_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep "^ECO PATHS" $(ECO1_DIR)/checks/paths_$${mode}_$$corner.log || { status=1; tail -3 $(ECO1_DIR)/checks/paths_$${mode}_$$corner.log; }; \
+	done; done; exit $$status
 
 eco1-views: eco1
 	$(ECO1_MAKE) views

@@ -1,0 +1,43 @@
+# Worst setup and hold slack of the paths into the ECO's registers, at one mode and corner.
+set mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+source flow/back/load.tcl
+source flow/back/parasitics.tcl
+define_corners $corner
+foreach file [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty -corner $corner $file
+}
+read_db $::env(REPORT_DESIGN)
+read_routed_parasitics $::env(REPORT_SPEF) $corner constraints/dmu_$mode.sdc
+
+# ENDPOINTS
+set groups {
+  "late count"           {u_cdc.late_count*}
+  "late Gray register"   {u_cdc.late_gray*}
+  "late synchronizers"   {u_apb.g_late_sync*}
+  "read data 15:8"       {u_apb.apb_prdata\[8\]* u_apb.apb_prdata\[9\]* u_apb.apb_prdata\[1?\]*}
+}
+foreach {label patterns} $groups {
+  set pins {}
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $pattern/D] {
+      lappend pins $pin
+    }
+    foreach pin [get_pins -quiet $pattern/SI] {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no endpoint matches $label"
+  }
+  set line [format "%-6s %-8s %-20s %3d pins" $mode $corner $label [llength $pins]]
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -to $pins -path_delay $side -group_path_count 1] 0]
+    if {$path == ""} {
+      append line [format "  %s none" $side]
+    } else {
+      append line [format "  %s %8.2f ps" [expr {$side == "max" ? "setup" : "hold"}] [get_property $path slack]]
+    }
+  }
+  puts "ECO PATHS $line"
+}
