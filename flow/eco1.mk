@@ -61,7 +61,7 @@ $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(REL
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp
 	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) $(LAYOUT) $(BACK_DIR)/eco1.tcl > $(ECO1_DIR)/final.log 2>&1
 
-.PHONY: eco1-paths eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
+.PHONY: eco1-picture eco1-paths eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
 eco1: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) final
 
@@ -77,6 +77,11 @@ eco1-paths: eco1
 		$(LAYOUT) scripts/eco_paths.tcl > $(ECO1_DIR)/checks/paths_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep "^ECO PATHS" $(ECO1_DIR)/checks/paths_$${mode}_$$corner.log || { status=1; tail -3 $(ECO1_DIR)/checks/paths_$${mode}_$$corner.log; }; \
 	done; done; exit $$status
+
+# The ECO's cells on its layout: the whole block, and the region around them
+eco1-picture: eco1
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(ECO1_DIR)/final.def --start $(RELEASE_DIR)/final.def \
+		--lef $(CELL_LEFS) --out $(ECO1_DIR)/eco1_layout.png --zoom $(ECO1_DIR)/eco1_zoom.png --title "dmu ECO 1"
 
 eco1-views: eco1
 	$(ECO1_MAKE) views
