@@ -94,12 +94,34 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # LEF abstract, Liberty for each mode and corner, and the constraints. Their
 # headers name the last commit that changed the flow's inputs, so that a commit
 # that only adds views leaves the rebuilt ones as they are. The timer's models
-# carry neither the derates nor an earliest clock-to-output, so the flat
-# block's figures at the model check's probes are folded into their arcs.
+# carry neither the derates nor an earliest clock-to-output, and their arcs do
+# not follow the port slews, so each table is filled from flat timing of the
+# block at a grid of its own: the ideal edge, the block's own driver and the
+# cells below on the clock ports and on the data ports, and the loads below on
+# the outputs. The cells span the port slews from strong drivers to well past
+# the check driver's, which stays off the grid.
 VIEW_INPUTS = rtl constraints flow tools scripts
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
 
 VIEW_WORK = $(BUILD_DIR)/views_work
+MODEL_GRID_DRIVERS = BUFx10_ASAP7_75t_L BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R
+MODEL_GRID_LOADS = 0 2 5 10 20 40 80 160
+
+# Grid figures of the flat block and of a model, and the model filled from
+# them: lib, mode constraints, folder, corner, netlist, top, parasitics,
+# filled lib, grid cells
+define model_fold
+	$(PYTHON) scripts/model_check.py prepare --lib $(1) --sdc $(2) --out $(3) --check-driver $(MODEL_CHECK_DRIVER) \
+		--grid-drivers $(9) --grid-loads $(MODEL_GRID_LOADS) && \
+	for side in flat model; do for ideal in clock data; do \
+		MODEL_SIDE=$$side MODEL_CORNER=$(4) MODEL_NETLIST=$(5) MODEL_TOP=$(6) MODEL_SPEF=$(7) MODEL_LIB=$(1) \
+		MODEL_SDC=$(3)/sdc/$(notdir $(2)) MODEL_PROBES=$(3)/probes.txt MODEL_GRID=$(3)/grid.txt MODEL_GRID_IDEAL=$$ideal \
+		MODEL_OUT=$(3)/grid_$${side}_$$ideal.txt \
+		$(STA) scripts/model_timing.tcl > $(3)/grid_$${side}_$$ideal.log 2>&1 || { tail -5 $(3)/grid_$${side}_$$ideal.log; exit 1; }; \
+	done; done && \
+	$(PYTHON) scripts/fold_model.py --lib $(1) --grid $(3)/grid.txt --flat $(3)/grid_flat_clock.txt $(3)/grid_flat_data.txt \
+		--model $(3)/grid_model_clock.txt $(3)/grid_model_data.txt --out $(8)
+endef
 
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final_slow.spef $(BACK_DIR)/views.tcl \
 		$(BACK_TCL) scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py
@@ -108,10 +130,7 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DI
 		( VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_LIB=$(VIEW_WORK)/dmu_$${mode}_$$corner.lib \
 			$(STA) $(BACK_DIR)/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
-		$(call model_sides,$(VIEW_WORK)/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(VIEW_WORK)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef) \
-			|| exit 1; \
-		$(PYTHON) scripts/fold_model.py --lib $(VIEW_WORK)/dmu_$${mode}_$$corner.lib --flat $(VIEW_WORK)/$${mode}_$$corner/flat.txt \
-			--model $(VIEW_WORK)/$${mode}_$$corner/model.txt --out $(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib ) & \
+		$(call model_fold,$(VIEW_WORK)/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(VIEW_WORK)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,$(MODEL_GRID_DRIVERS)) ) & \
 		pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
@@ -167,10 +186,13 @@ abstract-check: $(BUILD_DIR)/views.stamp
 # derates, which its arcs carry. Probes stand in for the port budgets, first
 # with ideal slews, then with the block's own port drivers on the clock ports
 # and on every input, and last with a weaker driver of the library, and
-# uncertainty is left out. The models are folded at the first three probes
-# only, so the last stays independent. The tolerance is 2 ps, a tenth of the
-# setup uncertainty, or 2% of the figure for long clock-to-output paths, where
-# the model interpolates between the points of its tables.
+# uncertainty is left out. The first three probes lie on points of the fold's
+# grid. The last lies between them and is timed apart, by the worst path from
+# or to each port rather than the port slacks that the grid reads, and the
+# check fails where its slews fall on a point of the model's tables. The
+# tolerance is 2 ps, a tenth of the setup uncertainty, or 2% of the figure for
+# long clock-to-output paths, where the model interpolates between the points
+# of its tables.
 MODEL_DIR = $(CHECK_DIR)/model
 MODEL_CHECK_DRIVER = BUFx2_ASAP7_75t_L
 
@@ -336,13 +358,13 @@ test-checks:
 	$(call expect_fail,abstract_pins,$(ABSTRACT_CASE) --lef $(CASES)/abstract_pins.lef,pin_mismatches 3 )
 	$(call expect_pass,model_written,MODEL_CASE_SDC=$(CASES)/model_case.sdc MODEL_CASE_LIB=$(TEST_DIR)/model_case.lib \
 		$(STA) $(CASES)/model_case.tcl)
-	$(call expect_pass,model_clean,$(call model_sides,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_fold,slow,$(CASES)/model_case.v,model_case,) \
-		&& $(PYTHON) scripts/fold_model.py --lib $(TEST_DIR)/model_case.lib --flat $(TEST_DIR)/model_fold/flat.txt \
-			--model $(TEST_DIR)/model_fold/model.txt --out $(TEST_DIR)/model_folded.lib \
+	$(call expect_pass,model_clean,$(call model_fold,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_fold,slow,$(CASES)/model_case.v,model_case,,$(TEST_DIR)/model_folded.lib,$(MODEL_GRID_DRIVERS)) \
 		&& $(call model_run,$(TEST_DIR)/model_folded.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_clean,slow,$(CASES)/model_case.v,model_case,,case))
 	$(call expect_fail,model_unfolded,$(call model_run,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_unfolded,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 14 )
 	$(call expect_fail,model_perturbed,sed -e '$(MODEL_PERTURB)' $(TEST_DIR)/model_folded.lib > $(TEST_DIR)/model_perturbed.lib \
 		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 8 )
+	$(call expect_fail,model_grid_check_driver,$(call model_fold,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_fold_shared,slow,$(CASES)/model_case.v,model_case,,$(TEST_DIR)/model_shared.lib,$(MODEL_GRID_DRIVERS) $(MODEL_CHECK_DRIVER)) \
+		&& $(call model_run,$(TEST_DIR)/model_shared.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_shared,slow,$(CASES)/model_case.v,model_case,,case),model_shared_points 4 )
 	@mkdir -p $(TEST_DIR)/sram
 	@cp $(CASES)/sram_case.def $(TEST_DIR)/sram
 	$(call expect_pass,sram_merged,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(TEST_DIR)/sram/sram_case.def \

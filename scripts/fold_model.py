@@ -1,49 +1,70 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import re
 import sys
 
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
-DATA_SLEW = "fold_data_slew"
-CLOCK_SLEW = "fold_clock_slew"
-CLOCK_SLEW_LOAD = "fold_clock_slew_load"
-TEMPLATES = f"""  lu_table_template({DATA_SLEW}) {{
+CLOCK_DATA = "fold_clock_data"
+CLOCK_LOAD = "fold_clock_load"
+TEMPLATES = f"""  lu_table_template({CLOCK_DATA}) {{
     variable_1 : related_pin_transition;
     variable_2 : constrained_pin_transition;
     index_1("0, 100");
     index_2("0, 100");
   }}
-  lu_table_template({CLOCK_SLEW}) {{
-    variable_1 : input_net_transition;
-    index_1("0, 100");
-  }}
-  lu_table_template({CLOCK_SLEW_LOAD}) {{
+  lu_table_template({CLOCK_LOAD}) {{
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0, 100");
     index_2("1, 10");
   }}"""
 
+# Two grid points whose slews at a pin lie closer than this give one index
+# point, the one earlier in the grid, so that no table gets a steep step
+# between near neighbours that the timer would extend beyond its last point.
+MINIMUM_GAP = 0.5
+
 
 def fail(message):
     sys.exit(f"fold_model: {message}")
 
 
-def read_figures(path):
-    figures = {}
-    insertion = {}
-    slews = {}
+def read_grid(path):
+    grid = {}
     for line in open(path):
         words = line.split()
-        if len(words) == 5 and words[1] == "insertion":
-            insertion[words[0]] = (float(words[2]), float(words[3]))
-        elif len(words) == 6 and words[1].startswith("slew"):
-            slews[(words[0], words[1][len("slew"):])] = [float(word) for word in words[2:]]
-        elif len(words) == 3:
-            figures[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
-        else:
-            fail(f"unread line in {path}: {line.strip()}")
-    return figures, insertion, slews
+        if words:
+            grid[words[0]] = words[1:]
+    for key in ("clocks", "drivers", "loads"):
+        if not grid.get(key):
+            fail(f"no {key} in {path}")
+    return grid
+
+
+def read_figures(paths):
+    """Figures by clock point, data point, load, port and quantity, each a
+    rise and a fall value, and the clock insertion of the flat side."""
+    figures = {}
+    insertion = {}
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if len(words) == 5 and words[1] == "insertion":
+                insertion[words[0]] = (float(words[2]), float(words[3]))
+            elif len(words) == 7:
+                key = tuple(words[:5])
+                value = tuple(None if word == "none" else float(word) for word in words[5:])
+                known = figures.get(key)
+                if known and any((old is None) != (new is None) or (old is not None and abs(old - new) > 0.01)
+                                 for old, new in zip(known, value)):
+                    fail(f"the two sessions differ at {' '.join(key)}: {known} and {value}")
+                figures[key] = value
+            else:
+                fail(f"unread line in {path}: {line.strip()}")
+    if not figures:
+        fail(f"no figures in {', '.join(paths)}")
+    return figures, insertion
 
 
 def block_end(text, start):
@@ -59,58 +80,37 @@ def block_end(text, start):
     fail("unbalanced braces")
 
 
-def shift_tables(group, names, offset):
-    def shift_values(match):
-        return NUMBER.sub(lambda number: f"{float(number.group(0)) + offset:.5f}", match.group(0))
-
-    def shift_table(match):
-        return re.sub(r"values\s*\([^;]*\)", shift_values, match.group(0))
-
-    pattern = rf"\b({'|'.join(names)})\s*\([^)]*\)\s*\{{[^}}]*\}}"
-    return re.sub(pattern, shift_table, group)
+def numbers(text):
+    return [float(value) for value in NUMBER.findall(text)]
 
 
-def quoted(numbers):
-    return '"' + ", ".join(f"{number:.5f}" for number in numbers) + '"'
+def quoted(values):
+    return '"' + ", ".join(f"{value:.5f}" for value in values) + '"'
 
 
-def spread_tables(group, corrections):
-    """Give each named table the slew axes of the probes, at whose points its
-    values move by the offsets found there. A correction is the template, the
-    points of each new axis and the offsets, one row for each point of the
-    first axis, and a template for a scalar table and one for a table over the
-    load, which keeps the load as its last axis."""
-    def spread(match):
-        name, template, body = match.group(1), match.group(2).strip(), match.group(3)
-        templates, axes, offsets = corrections[name]
-        values = [float(value) for value in NUMBER.findall(re.search(r"values\s*\(([^;]*)\)", body).group(1))]
-        index = re.search(r"index_1\s*\(\s*(\"[^\"]*\")\s*\)", body)
-        indent = re.search(r"\n([ \t]*)\S", body)
-        indent = indent.group(1) if indent else "          "
-        lines = [f"index_{number + 1}({quoted(axis)});" for number, axis in enumerate(axes)]
-        if template == "scalar" and len(values) == 1 and len(axes) == 1:
-            new_template = templates[0]
-            rows = [quoted(values[0] + row[0] for row in offsets)]
-        elif template == "scalar" and len(values) == 1:
-            new_template = templates[0]
-            rows = [quoted(values[0] + offset for offset in row) for row in offsets]
-        elif template != "scalar" and templates[1] and index and "index_2" not in body and len(axes) == 1:
-            new_template = templates[1]
-            lines.append(f"index_2({index.group(1)});")
-            rows = [quoted(value + row[0] for value in values) for row in offsets]
-        else:
-            fail(f"{name}({template}) table is neither scalar nor indexed by the load alone")
-        lines.append(f"values({', '.join(rows)});")
-        return f"{name}({new_template}) {{\n" + "".join(f"{indent}{line}\n" for line in lines) + indent[:-2] + "}"
-
-    pattern = rf"\b({'|'.join(corrections)})\s*\(([^)]*)\)\s*\{{([^}}]*)\}}"
-    return re.sub(pattern, spread, group)
+def interpolate(points, values, x):
+    """A one-dimensional table read at x as the timer reads it, straight
+    through its two nearest points, beyond its ends too."""
+    if len(points) == 1:
+        return values[0]
+    index = min(max(bisect.bisect_left(points, x), 1), len(points) - 1)
+    x0, x1 = points[index - 1], points[index]
+    return values[index - 1] + (values[index] - values[index - 1]) * (x - x0) / (x1 - x0)
 
 
-def axis(slew):
-    """Points of a slew axis from zero, and the slew they stand for. A probe
-    slew too small to divide by gives an axis along which nothing changes."""
-    return ((0.0, slew), slew) if slew >= 0.01 else ((0.0, 1.0), None)
+def axis(points, slews):
+    """Grid points and their slews in rising order, without near neighbours."""
+    kept = []
+    for point, slew in zip(points, slews):
+        if all(abs(slew - other) >= MINIMUM_GAP for _, other in kept):
+            kept.append((point, slew))
+    return sorted(kept, key=lambda item: item[1])
+
+
+def table_text(name, template, indent, axes, rows):
+    lines = [f"index_{number + 1}({quoted(points)});" for number, points in enumerate(axes)]
+    lines.append(f"values({', '.join(quoted(row) for row in rows)});")
+    return f"{name}({template}) {{\n" + "".join(f"{indent}{line}\n" for line in lines) + indent[:-2] + "}"
 
 
 def at_zero_slew(group, name):
@@ -119,63 +119,95 @@ def at_zero_slew(group, name):
     if not match:
         fail(f"no {name} table")
     index = re.search(r"index_1\s*\(\s*\"([^\"]*)\"", match.group(1))
-    values = [float(value) for value in NUMBER.findall(re.search(r"values\s*\(([^;]*)\)", match.group(1)).group(1))]
+    values = numbers(re.search(r"values\s*\(([^;]*)\)", match.group(1)).group(1))
     if not index or len(values) < 2:
         return values[0]
-    points = [float(value) for value in index.group(1).split(",")]
-    return values[0] - (values[1] - values[0]) * points[0] / (points[1] - points[0])
+    return interpolate([float(value) for value in index.group(1).split(",")], values, 0.0)
+
+
+def shift_tables(group, names, offset):
+    def shift_table(match):
+        return re.sub(r"values\s*\([^;]*\)",
+                      lambda values: NUMBER.sub(lambda number: f"{float(number.group(0)) + offset:.5f}", values.group(0)),
+                      match.group(0))
+
+    return re.sub(rf"\b({'|'.join(names)})\s*\([^)]*\)\s*\{{[^}}]*\}}", shift_table, group)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True, help="model as written by the timer")
-    parser.add_argument("--flat", required=True, help="figures of the flat block")
-    parser.add_argument("--model", required=True, help="figures of the model as written")
+    parser.add_argument("--grid", required=True, help="points of the grid")
+    parser.add_argument("--flat", required=True, nargs="+", help="grid figures of the flat block")
+    parser.add_argument("--model", required=True, nargs="+", help="grid figures of the model as written")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    flat, insertion, _ = read_figures(args.flat)
-    model, _, slews = read_figures(args.model)
+    grid = read_grid(args.grid)
+    flat, insertion = read_figures(args.flat)
+    model, _ = read_figures(args.model)
     text = open(args.lib).read()
-    pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)]
+    points = ["ideal"] + grid["drivers"]
+    loads = grid["loads"]
 
-    def offset(pin, kind):
-        if flat.get((pin, kind)) is None or model.get((pin, kind)) is None:
-            return None
-        return flat[(pin, kind)] - model[(pin, kind)]
+    templates = {match.group(1): re.findall(r"variable_\d\s*:\s*(\w+)", match.group(2))
+                 for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text)}
 
-    def slew(port, suffix, column):
-        if (port, suffix) not in slews:
-            fail(f"no slew of {port} at the {suffix or 'ideal'} probe in {args.model}")
-        if any(slews[(port, "")]):
-            fail(f"{port} has a slew at the ideal probe")
-        return slews[(port, suffix)][column]
+    def slews(clock_point, data_point, port):
+        value = model.get((clock_point, data_point, "-", port, "slew"))
+        if value is None or None in value:
+            fail(f"no slew of {port} at {clock_point} on the clock ports and {data_point} on the data ports")
+        return value
 
-    def offsets(pin, kind):
-        """Offsets at the ideal, the clock driver and the port driver probes.
-        Without a figure at a driven probe the one before it holds."""
-        ideal = offset(pin, kind)
-        clock = offset(pin, kind + "_clock")
-        clock = ideal if clock is None else clock
-        driven = offset(pin, kind + "_driven")
-        return ideal, clock, clock if driven is None else driven
+    clock_axes = {clock: axis(points, [slews(point, "ideal", clock)[0] for point in points]) for clock in grid["clocks"]}
+
+    def offsets(clock_axis, columns, pin, quantity, edge):
+        """Flat minus model at each point of the table, or None where neither
+        side has a path for this edge."""
+        rows = []
+        missing = 0
+        for clock_point, _ in clock_axis:
+            row = []
+            for data_point, load in columns:
+                key = (clock_point, data_point, load, pin, quantity)
+                if key not in flat or key not in model:
+                    fail(f"no grid figure {' '.join(key)}")
+                flat_value, model_value = flat[key][edge], model[key][edge]
+                if flat_value is None and model_value is None:
+                    missing += 1
+                    row.append(0.0)
+                elif flat_value is None or model_value is None:
+                    fail(f"{' '.join(key)}: flat {flat_value}, model {model_value}")
+                else:
+                    row.append(flat_value - model_value)
+            rows.append(row)
+        if missing and missing < len(rows) * len(columns):
+            fail(f"{pin} {quantity}: some grid points have no path")
+        return None if missing else rows
+
+    def table_parts(match):
+        body = match.group(3)
+        indent = re.search(r"\n([ \t]*)\S", body)
+        return (match.group(1), match.group(2).strip(), body, indent.group(1) if indent else "          ",
+                numbers(re.search(r"values\s*\(([^;]*)\)", body).group(1)))
 
     # ARCS
-    # Setup, hold and the latest clock-to-output arcs move by the difference
-    # between the flat block and the model, found at three probes: ideal port
-    # slews, the block's own driver on the clock ports and the same on every
-    # input. The difference is taken as linear in the clock pin slew and, for
-    # setup and hold, in the data pin slew, and the probes become the points
-    # of new slew axes of each table. The clock and data slews must be told
-    # apart because a weaker driver can raise the one and lower the other. The
-    # earliest clock-to-output stands in a copy of the arc ahead of it, told
-    # apart by an sdf_cond, which the timer takes as an arc of its own.
-    pieces = []
-    done = 0
+    # Each setup and hold table is filled at its own grid of index points,
+    # the slews at the model's pins with the ideal edge and with each cell of
+    # the grid driving the clock ports and the data ports, and each value is
+    # the model's own plus the flat-minus-model difference timed there. Each
+    # clock-to-output table is filled the same way over the clock slew and the
+    # output load. The earliest clock-to-output stands in a copy of the arc
+    # ahead of it, told apart by an sdf_cond, which the timer takes as an arc
+    # of its own.
+    pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)]
     counts = {"setup_rising": 0, "hold_rising": 0, "rising_edge": 0, "clock_tree_path": 0}
+    index_points = 0
+    pieces = []
     for start, pin in reversed(pins):
         end = block_end(text, start)
         body = text[start:end]
+        capacitance = re.search(r"\bcapacitance\s*:\s*([-0-9.eE]+)", body)
         groups = []
         position = 0
         while True:
@@ -188,39 +220,59 @@ def main():
         for group_start, group_end in reversed(groups):
             group = body[group_start:group_end]
             kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
             if kind in ("setup_rising", "hold_rising"):
                 check = kind.split("_")[0]
-                if offset(pin, check) is None:
-                    continue
-                clock = re.search(r'related_pin\s*:\s*"?(\w+)"?', group).group(1)
-                late = 0 if check == "setup" else 2
-                ideal, clock_driven, driven = offsets(pin, check)
-                clock_points, clock_slew = axis(slew(clock, "_driven", late))
-                clock_slope = 0.0 if clock_slew is None else (clock_driven - ideal) / clock_slew
-                corrections = {}
-                for table, column in (("rise_constraint", late), ("fall_constraint", late + 1)):
-                    data_points, data_slew = axis(slew(pin, "_driven", column))
-                    data_slope = 0.0 if data_slew is None else (driven - clock_driven) / data_slew
-                    rows = [[ideal + clock_slope * clock_point + data_slope * data_point for data_point in data_points]
-                            for clock_point in clock_points]
-                    corrections[table] = ((DATA_SLEW, None), (clock_points, data_points), rows)
-                new = spread_tables(group, corrections)
+                clock_axis = clock_axes.get(related.group(1))
+                if clock_axis is None:
+                    fail(f"{pin} is checked on {related.group(1)}, which is no clock of the grid")
+
+                def fill_constraint(match):
+                    nonlocal index_points
+                    name, template, _, indent, values = table_parts(match)
+                    if template != "scalar" or len(values) != 1:
+                        fail(f"{pin} {name}({template}) is not a scalar table")
+                    edge = 0 if name == "rise_constraint" else 1
+                    data_axis = axis(points, [slews("ideal", point, pin)[edge] for point in points])
+                    rows = offsets(clock_axis, [(point, "-") for point, _ in data_axis], pin, check, edge)
+                    if rows is None:
+                        return match.group(0)
+                    index_points += len(clock_axis) * len(data_axis)
+                    return table_text(name, CLOCK_DATA, indent, ([slew for _, slew in clock_axis],
+                                      [slew for _, slew in data_axis]), [[values[0] + offset for offset in row] for row in rows])
+
+                new = re.sub(r"\b(rise_constraint|fall_constraint)\s*\(([^)]*)\)\s*\{([^}]*)\}", fill_constraint, group)
             elif kind == "rising_edge":
-                if offset(pin, "out_max") is None or offset(pin, "out_min") is None:
-                    continue
-                clock = re.search(r'related_pin\s*:\s*"?(\w+)"?', group).group(1)
-                points, clock_slew = axis(slew(clock, "_driven", 0))
-                if abs(slew(clock, "_driven", 2) - slew(clock, "_driven", 0)) > 0.01:
-                    fail(f"{clock} has two slews at the driven probe")
-                rows = {}
-                for kind_name in ("out_max", "out_min"):
-                    ideal, _, driven = offsets(pin, kind_name)
-                    slope = 0.0 if clock_slew is None else (driven - ideal) / clock_slew
-                    rows[kind_name] = [[ideal + slope * point] for point in points]
-                rows["out_min"] = [[min(early[0], late[0])] for early, late in zip(rows["out_min"], rows["out_max"])]
-                templates = (CLOCK_SLEW, CLOCK_SLEW_LOAD)
-                new = spread_tables(group, {table: (templates, (points,), rows["out_max"]) for table in ("cell_rise", "cell_fall")})
-                copy = spread_tables(group, {table: (templates, (points,), rows["out_min"]) for table in ("cell_rise", "cell_fall")})
+                clock_axis = clock_axes.get(related.group(1))
+                if clock_axis is None or not capacitance:
+                    fail(f"{pin} has no grid clock or no capacitance")
+                loads_at_pin = [float(capacitance.group(1)) + float(load) for load in loads]
+                tables = {}
+
+                def fill_output(quantity):
+                    def fill(match):
+                        nonlocal index_points
+                        name, template, body, indent, values = table_parts(match)
+                        index = re.search(r'index_1\s*\(\s*"([^"]*)"', body)
+                        if templates.get(template) != ["total_output_net_capacitance"] or not index:
+                            fail(f"{pin} {name}({template}) is not a table over the output load")
+                        base = [interpolate(numbers(index.group(1)), values, load) for load in loads_at_pin]
+                        edge = 0 if name == "cell_rise" else 1
+                        rows = offsets(clock_axis, [("-", load) for load in loads], pin, quantity, edge)
+                        if rows is None:
+                            fail(f"{pin} {quantity} has no path on the {name} edge")
+                        rows = [[value + offset for value, offset in zip(base, row)] for row in rows]
+                        tables[(quantity, name)] = rows
+                        if quantity == "out_min":
+                            rows = [[min(early, late) for early, late in zip(row, other)]
+                                    for row, other in zip(rows, tables[("out_max", name)])]
+                        index_points += len(clock_axis) * len(loads)
+                        return table_text(name, CLOCK_LOAD, indent, ([slew for _, slew in clock_axis], loads_at_pin), rows)
+                    return fill
+
+                pattern = r"\b(cell_rise|cell_fall)\s*\(([^)]*)\)\s*\{([^}]*)\}"
+                new = re.sub(pattern, fill_output("out_max"), group)
+                copy = re.sub(pattern, fill_output("out_min"), group)
                 copy = re.sub(r"(timing_type\s*:\s*rising_edge\s*;)", "\\1\n        sdf_cond : \"1'b1\";", copy)
                 new = copy + "\n      " + new
             elif kind in ("min_clock_tree_path", "max_clock_tree_path") and pin in insertion:
@@ -232,11 +284,10 @@ def main():
             counts[kind] += 1
             body = body[:group_start] + new + body[group_end:]
         pieces.append((start, end, body))
-        done += 1
     for start, end, body in pieces:
         text = text[:start] + body + text[end:]
 
-    # SLEW TEMPLATES
+    # GRID TEMPLATES
     found = re.search(r"\n[ \t]*(lu_table_template|type|cell)\s*\(", text)
     if not found:
         fail(f"no templates, types or cells in {args.lib}")
@@ -246,7 +297,8 @@ def main():
     with open(args.out, "w") as stream:
         stream.write(text)
     print(f"fold_model: {args.out}, {counts['setup_rising']} setup, {counts['hold_rising']} hold, "
-          f"{counts['rising_edge']} clock-to-output and {counts['clock_tree_path']} clock tree arcs moved")
+          f"{counts['rising_edge']} clock-to-output and {counts['clock_tree_path']} clock tree arcs filled, "
+          f"{index_points} table points from {len(points)} port points and {len(loads)} loads")
 
 
 if __name__ == "__main__":

@@ -82,11 +82,53 @@ def prepare(args):
     with open(os.path.join(args.out, "check_drivers.sdc"), "w") as stream:
         stream.writelines(re.sub(r"(-lib_cell\s+)\S+", rf"\g<1>{args.check_driver}", line) for line in drivers)
     print(f"model_check: {len(lines)} ports probed on {', '.join(sorted(clocks))}")
+    if args.grid_drivers:
+        write_grid(args, drivers, clocks)
+
+
+def write_grid(args, drivers, clocks):
+    """Points of the fold: the ideal edge, the block's own driver and the
+    grid's cells, on the clock ports and on the data ports, and output loads."""
+    cells = {match.group(1): match.group(2) for match in
+             (re.search(r"-lib_cell\s+(\S+)\s+-pin\s+(\S+)", line) for line in drivers) if match}
+    if len(cells) != 1:
+        fail(f"cannot tell the block's own port driver from {len(drivers)} set_driving_cell lines")
+    own, pin = next(iter(cells.items()))
+    grid = {"clocks": sorted(clocks), "pin": [pin], "drivers": [own] + [cell for cell in args.grid_drivers if cell != own],
+            "loads": [f"{load:g}" for load in sorted(set(args.grid_loads))]}
+    with open(os.path.join(args.out, "grid.txt"), "w") as stream:
+        stream.writelines(f"{key} {' '.join(values)}\n" for key, values in grid.items())
+    print(f"model_check: fold grid of the ideal edge and {len(grid['drivers'])} drivers, {len(grid['loads'])} loads")
+
+
+def read_points(path):
+    """Slew points of each table of the model: pin, related pin, table, the
+    points on the related pin's slew and those on the pin's own slew."""
+    text = open(path).read()
+    variables = {match.group(1): re.findall(r"variable_\d\s*:\s*(\w+)", match.group(2))
+                 for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text)}
+    points = []
+    for pin in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
+        body = text[pin.end():]
+        body = body[:re.search(r'\bpin\s*\(|\Z', body).start()]
+        for group in re.finditer(r'related_pin\s*:\s*"?(\w+)"?\s*;(.*?)(?=\btiming\s*\(\s*\)|\Z)', body, re.S):
+            for table in re.finditer(r"\b(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}",
+                                     group.group(2)):
+                axes = {"related": [], "own": []}
+                for number, index in re.findall(r'index_(\d)\s*\(\s*"([^"]*)"', table.group(3)):
+                    variable = variables.get(table.group(2), [])[int(number) - 1:int(number)]
+                    side = {"related_pin_transition": "related", "input_net_transition": "related",
+                            "constrained_pin_transition": "own"}.get(variable[0] if variable else None)
+                    if side:
+                        axes[side] += [float(value) for value in index.split(",")]
+                points.append((pin.group(1), group.group(1), table.group(1), axes["related"], axes["own"]))
+    return points
 
 
 def read_results(path):
     values = {}
     insertion = {}
+    slews = {}
     if not os.path.exists(path):
         fail(f"{path} is missing")
     for line in open(path):
@@ -94,14 +136,14 @@ def read_results(path):
         if len(words) == 5 and words[1] == "insertion":
             insertion[words[0]] = tuple(float(word) for word in words[2:])
         elif len(words) == 6 and words[1].startswith("slew"):
-            continue
+            slews[(words[0], words[1][len("slew"):])] = [float(word) for word in words[2:]]
         elif len(words) == 3:
             values[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
         else:
             fail(f"unread line in {path}: {line.strip()}")
     if not values:
         fail(f"no port timing in {path}")
-    return values, insertion
+    return values, insertion, slews
 
 
 def group_of(port):
@@ -110,8 +152,8 @@ def group_of(port):
 
 def compare(args):
     pins = read_model(args.lib)
-    flat, flat_insertion = read_results(os.path.join(args.dir, "flat.txt"))
-    model, _ = read_results(os.path.join(args.dir, "model.txt"))
+    flat, flat_insertion, _ = read_results(os.path.join(args.dir, "flat.txt"))
+    model, _, model_slews = read_results(os.path.join(args.dir, "model.txt"))
     if set(flat) != set(model):
         fail("the two sides probed different ports")
     for suffix, name in PASSES[1:]:
@@ -182,6 +224,25 @@ def compare(args):
             row = passes[suffix]
             print(f"pass {names[suffix]}: {row['fails']} of {row['figures']} figures out, worst difference {row['diff']:+.1f} ps")
 
+    # INDEPENDENT LAST PASS
+    # The check drivers' slews at the model's pins must fall between the
+    # points of its tables, never on one, or the last pass would only repeat
+    # a point that the fold was fitted to. Another cell of the grid can come
+    # within a few femtoseconds of a check slew, so only the same value as
+    # written counts.
+    shared = 0
+    tables = read_points(args.lib)
+    for pin, related, table, related_points, own_points in tables:
+        columns = (0, 2) if table in ("rise_constraint", "cell_rise") else (1, 3)
+        for port, points, columns in ((related, related_points, (0, 2)), (pin, own_points, columns)):
+            check_slews = model_slews.get((port, "_check"))
+            if not points or not check_slews:
+                continue
+            if any(abs(point - check_slews[column]) < 0.0005 for point in points for column in columns):
+                shared += 1
+                failures.append(f"{pin} {table}: the check drivers' slew at {port} is a point of the table")
+    print(f"model_shared_points {shared} (of {len(tables)} tables)")
+
     for message in failures[:40]:
         print(message)
     print(f"model_mismatches {len(failures)} (of {len(flat)} port figures)")
@@ -198,7 +259,9 @@ def main():
     step.add_argument("--lib", required=True, help="timing model")
     step.add_argument("--sdc", required=True, help="constraints of the mode")
     step.add_argument("--out", required=True)
-    step.add_argument("--check-driver", required=True, help="library cell driving the ports in the third pass")
+    step.add_argument("--check-driver", required=True, help="library cell driving the ports in the last pass")
+    step.add_argument("--grid-drivers", nargs="*", default=[], help="library cells of the fold's grid")
+    step.add_argument("--grid-loads", nargs="*", type=float, default=[], help="output loads of the fold's grid, fF")
     step = commands.add_parser("compare", help="model against flat timing")
     step.add_argument("--lib", required=True, help="timing model")
     step.add_argument("--dir", required=True, help="folder with flat.txt and model.txt")

@@ -123,7 +123,7 @@ proc write_ports {stream probes suffix} {
   }
 }
 
-# The fold reads the slews at the model's pins, the same as at the ports
+# The check reads the slews at the model's pins, the same as at the ports
 proc write_slews {stream suffix} {
   foreach port [all_inputs] {
     set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
@@ -133,14 +133,10 @@ proc write_slews {stream suffix} {
   }
 }
 
-set stream [open $out_file w]
-write_ports $stream $probes ""
-write_slews $stream ""
-
 # CLOCK INSERTION
 # Earliest arrival at any register and latest arrival, with the mean of the
 # latest arrivals.
-if {$side == "flat"} {
+proc write_insertion {stream} {
   foreach clock [all_clocks] {
     set early {}
     set late {}
@@ -159,16 +155,131 @@ if {$side == "flat"} {
   }
 }
 
-# DRIVEN PORTS
-# The same figures once more with the block's own drivers on the clock ports,
-# then on every input port, which the fold reads, and last with the check's
-# drivers, which it never sees.
-foreach {variable suffix} {MODEL_CLOCK_DRIVERS _clock MODEL_DRIVERS _driven MODEL_CHECK_DRIVERS _check} {
-  if {[info exists ::env($variable)] && [file size $::env($variable)] > 0} {
-    read_sdc $::env($variable)
-    write_ports $stream $probes $suffix
-    write_slews $stream $suffix
+# GRID FIGURES
+# Rise and fall of each port, from the slack of the port for that edge, which
+# reads INF where no path starts or ends there. Reading the slacks takes a
+# fraction of a second for each grid point, where the worst paths take a
+# minute and a half on the block.
+proc edge_figures {port delay offset sign} {
+  lmap edge {rise fall} {
+    set slack [get_property [get_ports $port] slack_${delay}_$edge]
+    expr {$slack == "" || [string match *INF* $slack] || abs($slack) > 1e20 ? "none" : $offset + $sign * $slack}
   }
 }
-close $stream
-puts "model_timing: [llength $probes] ports of the $side side written to $out_file"
+
+proc write_grid_inputs {stream probes clock_point data_point} {
+  foreach port [all_inputs] {
+    puts $stream "$clock_point $data_point - [get_full_name $port] slew\
+      [get_property $port slew_max_rise] [get_property $port slew_max_fall]"
+  }
+  foreach probe $probes {
+    lassign $probe port direction clock
+    if {$direction != "input" || $clock == "-"} {
+      continue
+    }
+    set period [get_property [get_clocks $clock] period]
+    puts $stream "$clock_point $data_point - $port setup [join [edge_figures $port max $period -1]]"
+    puts $stream "$clock_point $data_point - $port hold [join [edge_figures $port min 0 -1]]"
+  }
+}
+
+proc write_grid_outputs {stream probes clock_point load} {
+  foreach probe $probes {
+    lassign $probe port direction clock
+    if {$direction != "output" || $clock == "-"} {
+      continue
+    }
+    set period [get_property [get_clocks $clock] period]
+    puts $stream "$clock_point - $load $port out_max [join [edge_figures $port max $period -1]]"
+    puts $stream "$clock_point - $load $port out_min [join [edge_figures $port min 0 1]]"
+  }
+}
+
+set stream [open $out_file w]
+if {$side == "flat"} {
+  write_insertion $stream
+}
+
+if {[info exists ::env(MODEL_GRID)]} {
+  # FOLD GRID
+  # Setup and hold of every input at each pair of a clock port point and a
+  # data port point, and clock-to-output at each clock port point and output
+  # load. A point is the ideal edge or a driving cell on the ports. The timer
+  # cannot take a driving cell off a port again, so one session starts with
+  # ideal clock ports and the other keeps the data ports ideal throughout.
+  set grid_file [open $::env(MODEL_GRID)]
+  set grid [dict create]
+  foreach line [split [string trim [read $grid_file]] \n] {
+    dict set grid [lindex $line 0] [lrange $line 1 end]
+  }
+  close $grid_file
+  set clock_names [dict get $grid clocks]
+  set clock_ports [get_ports $clock_names]
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_names} {
+      lappend data_ports $port
+    }
+  }
+  set points [concat ideal [dict get $grid drivers]]
+
+  proc drive {ports point} {
+    global grid
+    if {$point == "ideal"} {
+      set_input_transition 0 $ports
+    } else {
+      set_driving_cell -lib_cell $point -pin [dict get $grid pin] $ports
+    }
+  }
+
+  if {$::env(MODEL_GRID_IDEAL) == "clock"} {
+    foreach clock_point $points {
+      drive $clock_ports $clock_point
+      foreach data_point $points {
+        if {$clock_point != "ideal" && $data_point == "ideal"} {
+          continue
+        }
+        drive $data_ports $data_point
+        write_grid_inputs $stream $probes $clock_point $data_point
+      }
+    }
+  } else {
+    # The loads of the constraints are put back after each sweep, as the
+    # timer writes them.
+    set written $work_dir/[file rootname [file tail $out_file]].sdc
+    write_sdc $written
+    set sdc_file [open $written]
+    set load_lines [lsearch -all -inline -glob [split [read $sdc_file] \n] "set_load *"]
+    close $sdc_file
+    foreach clock_point $points {
+      drive $clock_ports $clock_point
+      write_grid_inputs $stream $probes $clock_point ideal
+      foreach load [dict get $grid loads] {
+        set_load $load [all_outputs]
+        write_grid_outputs $stream $probes $clock_point $load
+      }
+      foreach line $load_lines {
+        eval $line
+      }
+    }
+  }
+  close $stream
+  puts "model_timing: [llength $points] points of the $side side, [dict get $grid loads] fF, written to $out_file"
+} else {
+  write_ports $stream $probes ""
+  write_slews $stream ""
+
+  # DRIVEN PORTS
+  # The same figures once more with the block's own drivers on the clock ports,
+  # then on every input port, and last with the check's drivers, which the
+  # fold's grid leaves out.
+  foreach {variable suffix} {MODEL_CLOCK_DRIVERS _clock MODEL_DRIVERS _driven MODEL_CHECK_DRIVERS _check} {
+    if {[info exists ::env($variable)] && [file size $::env($variable)] > 0} {
+      read_sdc $::env($variable)
+      write_ports $stream $probes $suffix
+      write_slews $stream $suffix
+    }
+  }
+  close $stream
+  puts "model_timing: [llength $probes] ports of the $side side written to $out_file"
+}
