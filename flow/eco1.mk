@@ -61,7 +61,7 @@ $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(REL
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp
 	BUILD_DIR=$(ECO1_DIR) RELEASE_DIR=$(RELEASE_DIR) $(LAYOUT) $(BACK_DIR)/eco1.tcl > $(ECO1_DIR)/final.log 2>&1
 
-.PHONY: eco1-picture eco1-paths eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
+.PHONY: eco1-handoff eco1-picture eco1-paths eco1 eco1-timing eco1-views eco1-own-checks eco1-equivalence eco1-reset-x eco1-layout-check
 eco1: $(ECO1_DIR)/final.odb
 	$(ECO1_MAKE) final
 
@@ -85,6 +85,9 @@ eco1-picture: eco1
 
 eco1-views: eco1
 	$(ECO1_MAKE) views
+
+eco1-handoff: eco1-views
+	$(ECO1_MAKE) manifest
 
 # The own checks of the release, on the ECO's layout and patched RTL
 eco1-layout-check: eco1
