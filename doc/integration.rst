@@ -4,12 +4,32 @@ Integration notes
 Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
 is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2 and kept since,
 with 20 SRAMs in four corner groups and the logic in the cross between them.
-Release 1.0 is the layout that ``make signoff`` builds from commit 56bab64,
-signed off in runs 9 and 10. The block needs two
-clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
+Release 1.1 is release 1.0 with ECO 1, which adds the late-line count
+(``LATE_COUNT``, bits 15:8 of ``DROP_COUNT``) to the routed release 1.0 layout
+without moving any of its cells (run 11). Release 1.0 is the layout that
+``make signoff`` builds from commit 56bab64, signed off in runs 9 and 10, and
+``make signoff`` still builds and judges it beside release 1.1. The block needs
+two clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
+
+Changes in release 1.1
+----------------------
+
+* ``DROP_COUNT`` bits 15:8 read ``LATE_COUNT``, the lines passed uncorrected
+  for lateness, modulo 256. Software that read the register as an 8-bit drop
+  count must mask bits 15:8. Every other register, port, pin and constraint is
+  unchanged.
+* The outline, the pins, the supply straps and the reserved tracks are those
+  of release 1.0, and no release cell has moved. 112 cells were added beside
+  the crossing and APB logic in the south column.
+* Scan chain 0 gained 16 flops and chain 15 gained 8 (see Scan).
+* The timing models are filled from flat timing at a grid of port slews and
+  loads, for both releases (see Timing models). Release 1.1's views are in
+  ``handoff/eco1/``, release 1.0's in ``handoff/``.
+* ``pclk`` has 16 more sinks, and its skew at the slow corner rose from 3.5 to
+  6.5 ps. ``clk`` arrivals and skew are unchanged.
 
 Clocks and resets
 -----------------
@@ -206,7 +226,8 @@ straps at x = 8.00 + 20.48k um, k = 0 to 12. The SoC connects its grid to these
 straps. Every crossing of M5 and M8 straps of one net holds a full via stack,
 which the grid stage checks. Release 1.0 draws 83.0 mW at the typical corner for
 the bench workload, with a static drop of 0.30% on ``VDD`` and 0.27% on ``VSS``
-against a budget of 2.0% on each rail (run 9). The drop is the block's own, fed
+against a budget of 2.0% on each rail (run 9). Release 1.1 draws 83.1 mW with
+the same drops (run 11). The drop is the block's own, fed
 over all its M9 straps, so the SoC's grid adds its share on top. M8 is filled
 with the block's straps and the abstract covers M9 apart from the supply pins,
 so the SoC routes signals over the block only on the reserved tracks.
@@ -280,17 +301,22 @@ Outputs are written under ``build/dmu``.
      - ``make place``
      - chain number, domain, length and the flops in shift order
 
-The abstract, the six timing models and the two mode constraints of release
-1.0 are committed in ``handoff/``, with ``handoff/MANIFEST``, which gives the
-SHA-256 sum of every hand-off file of the release build and the commit of the
-flow's inputs that made them. Each view names its generator and that commit in
-its first line. Sign-off's ``rebuilt`` check compares the committed views with
-the ones ``make views`` has just built.
+Release 1.1 writes the same files under ``build/dmu_eco1`` through ``make
+eco1``, ``make eco1-views`` and ``make eco1-handoff``, with the chain file
+written by the ECO stage.
+
+The abstract, the six timing models and the two mode constraints are
+committed for each release, release 1.0's in ``handoff/`` and release 1.1's in
+``handoff/eco1/``, each with a ``MANIFEST`` that gives the SHA-256 sum of every
+hand-off file of its build and the commit of the inputs that made them, and
+with the rule-check and clock-check reports of its layout. Each view names its
+generator and that commit in its first line. Sign-off's ``rebuilt`` check
+compares the committed views with the ones just built.
 
 ``make handoff`` builds the final layout, the GDS and the views, and writes
-the manifest. ``make signoff`` adds the sign-off run and the project's own
-checks (rules, the abstract, the timing models, the SRAM references, clock
-skew, scan shift, threshold voltages, floorplan).
+the manifest. ``make signoff`` adds, for each release, the sign-off run and the
+project's own checks (rules, the abstract, the timing models, the SRAM
+references, clock skew, scan shift, threshold voltages, floorplan).
 
 Timing models
 -------------
@@ -299,18 +325,31 @@ The models are written by the sign-off timer from the final netlist and
 parasitics, in one session for each mode and corner, from the constraints
 without their port drivers. The timer leaves the derates out of the arcs,
 writes a single clock-to-output table and gives the arcs no dependence on the
-port slews. The flow therefore times the flat block and the model at three
-probes with the 5 fF load: ideal port slews, the block's own port driver
-(BUFx4) on the clock ports only, and the same driver on every input. Each
-setup and hold arc then gets a table over the clock and data pin slews, and
-each clock-to-output arc a table over the clock pin slew and the load, whose
-values move by the flat-minus-model difference at the probes. Between and
-beyond the probes the difference is taken as linear in each slew. The clock
-and data slews are kept apart because a weaker driver can raise the one and
-lower the other. The flow also adds an arc for the earliest clock-to-output
-and moves the clock tree paths to the flat insertion delays. The models carry
-the block's derates, so the SoC must not derate their arcs again. They carry
-no clock uncertainty.
+port slews. The flow therefore fills every table from flat timing of the
+routed block at a grid of its own:
+
+* On the clock ports and on the data ports, six driver points each: an ideal
+  edge, the block's own port driver (BUFx4_ASAP7_75t_L), and BUFx10_L,
+  BUFx3_R, HB1xp67_SL and HB4xp67_R. They span the port slews from strong
+  drivers to two to four times those of BUFx2.
+* On the outputs, eight loads from 0 to 160 fF.
+
+Each setup and hold table takes as its index the model pin's slews at the
+grid points, and as its values the model's own figure plus the flat-minus-model
+difference timed there. Each clock-to-output table is filled the same way over
+the clock pin slew and the load. The clock and data slews are kept on separate
+axes because a weaker driver can raise the one and lower the other. The flow
+also adds an arc for the earliest clock-to-output and moves the clock tree
+paths to the flat insertion delays. The models carry the block's derates, so
+the SoC must not derate their arcs again. They carry no clock uncertainty.
+
+The earlier folds took the difference as linear in port slew from two or
+three probes, and the ``scan_in`` ports of ``shift`` at the slow corner showed
+why that misses. Their long port wires (8 to 11 fF) feed weak repeaters ahead
+of the chain heads, so the flat-minus-model difference is convex in the data
+pin slew (for ``scan_in[12]`` it rises 0.33 ps per ps up to BUFx4's slew and
+0.49 ps per ps beyond), and a line through the ideal and BUFx4 points fell
+2.8 ps short at BUFx2.
 
 The models carry the clock insertion delay inside every arc and as minimum
 and maximum clock tree paths, which are the earliest and latest arrival at the
@@ -408,27 +447,42 @@ gives the order. The first stages of the synchronizers are not scanned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 10 10 30 25 25
 
    * - chains
      - clock
      - ports
-     - flops in each (release 1.0)
-   * - 0 to 14
+     - flops in each, release 1.0
+     - flops in each, release 1.1
+   * - 0
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 985
+     - 1001
+   * - 1 to 14
      - ``clk``
      - ``scan_in[i]`` to ``scan_out[i]``
-     - 985 or 986 (14,785 in all)
+     - 985 or 986
+     - 985 or 986
    * - 15
      - ``pclk``
      - ``scan_in[15]`` to ``scan_out[15]``
      - 353
+     - 361
+
+Release 1.1 added the 16 scan flops of the late count and its Gray register to
+chain 0, right behind ``u_cdc.drop_count[5]``, and the 8 second stages of its
+synchronizers to chain 15, right behind the second stage of
+``u_apb.g_drop_sync[6]``. Their first stages are not scanned, as in release
+1.0. No other chain changed, and each chain file gives the order.
 
 To load or unload the chains:
 
 1. Hold ``rst_n`` and ``presetn`` high and ``scan_en`` at 1, and run ``clk``
    and ``pclk`` at 100 MHz or slower.
-2. Shift 986 cycles to fill chains 0 to 14; chain 15 is full after 353
-   ``pclk`` cycles. Each bit is inverted at every link of its chain.
+2. Shift 986 cycles to fill chains 0 to 14 (1,001 in release 1.1); chain 15
+   is full after 353 ``pclk`` cycles (361 in release 1.1). Each bit is
+   inverted at every link of its chain.
 3. Return ``scan_en`` to 0 before functional use, and apply both resets, since
    shifting leaves the registers in any state.
 
