@@ -52,6 +52,7 @@ $(ECO1_DIR)/logic_cells.tcl: $(ECO1_DIR)/logic.v $(ECO1_DIR)/synth.v scripts/eco
 
 # STAGES ON THE RELEASE DATABASE
 $(ECO1_DIR)/start.odb: $(RELEASE_DIR)/final.odb
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/start.odb $(ECO1_DIR)/logic_cells.tcl $(RELEASE_DIR)/scan_chains.txt \
