@@ -746,3 +746,30 @@ The outline stays as frozen. The new netlist is not yet laid out.
    * - cell area (um2)
      - 38,473.8
      - 38,646.2
+
+ECO 1
+-----
+
+Release 1.1 adds the late-line count as a functional ECO on the routed
+database of release 1.0. The outline, pins, grid and every release cell stay
+where they are, and the release's own stages still rebuild release 1.0. The
+change has two halves, one on each side of the crossing.
+
+* Core side: an 8-bit count and its Gray register (16 flops, about 40 gates)
+  beside ``drop_count`` and ``drop_gray`` in the south column. The late events
+  come from ``u_pix_in`` in the middle band, about 130 um away, over the wire
+  that already carries them to the sticky flags. That path has 714 ps less the
+  21 ps of uncertainty, and the routed layout leaves it 27 ps (run 11).
+* APB side: eight two-flop synchronizers beside ``g_drop_sync``, the Gray
+  decode and one gate per bit onto the next state of ``apb_prdata[15:8]``.
+  The wire from the Gray register to the first stages is about 3 um against
+  the 714 ps bound of the crossings.
+
+The new cells are synthesized as a patch module on the release's register and
+port nets, then placed from the position of their release counterparts, or
+the mean of what they connect to, into free sites with every release cell
+locked. Fillers and decaps within 2.5 um of a first place give way. The new
+flops hang on the nearest ungated leaf clock net that stays within the tree's
+cluster size of 20 sinks, the eight Gray bits on one leaf so that they launch
+together. New scan flops take the enable net of their nearest release scan
+flop and join the chain of their clock right behind the nearest release flop.
