@@ -1,4 +1,4 @@
-# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 9dc15a3
+# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 4c82d50
 current_design dmu
 ###############################################################################
 # Timing Constraints
