@@ -386,14 +386,18 @@ These are the figures of ``func``. In ``shift`` the earliest ``clk`` arrival is
 check's figures because the port's driving cell is left to the SoC.
 
 The model check (``make model-check``) times each model against the flat
-block at the three probes of the fold and once more with BUFx2 drivers on
-every input, which the fold does not see. At the slow corner BUFx2 gives a
-clock slew of 31.5 ps at ``clk`` against 22.4 ps with BUFx4, and data slews
-of about 10 ps against 12 to 13 ps. Its tolerance is 2 ps or 2% of the flat figure,
-whichever is larger. 2 ps is a tenth of the setup uncertainty, and 2% covers
-the interpolation in the tables of long clock-to-output arcs. On the release
-layout the three folded probes agree to within 0.05 ps in every mode and
-corner, and the BUFx2 pass gives:
+block at the ideal edge, with BUFx4 on the clock ports, and with BUFx4 on
+every input, all of them points of the grid, and once more with BUFx2 on
+every input, which lies between the grid points and is timed apart, by the
+worst path from or to each port. At the slow corner BUFx2 gives a clock slew
+of 31.5 ps at ``clk`` against 22.4 ps with BUFx4, and data slews of about 10 ps
+against 12 to 13 ps. The check also fails where a BUFx2 slew falls on a point
+of a model's table, so that the last pass stays independent of the fill. Its
+tolerance is 2 ps or 2% of the flat figure, whichever is larger. 2 ps is a
+tenth of the setup uncertainty, and 2% covers the interpolation in the tables
+of long clock-to-output arcs. The three grid passes agree to within 0.05 ps in
+every mode and corner, and the BUFx2 pass gives the same figures on both
+releases' layouts (run 12):
 
 .. list-table::
    :header-rows: 1
@@ -406,34 +410,33 @@ corner, and the BUFx2 pass gives:
    * - ``func``
      - slow
      - 0 of 666
-     - +1.3
+     - -1.0
    * - ``func``
      - typical
      - 0 of 666
-     - -1.6
+     - -0.6
    * - ``func``
      - fast
      - 0 of 666
-     - -1.4
+     - +0.7
    * - ``shift``
      - slow
-     - 4 of 712
-     - -3.5
+     - 0 of 712
+     - -1.0
    * - ``shift``
      - typical
      - 0 of 712
-     - -2.0
+     - -0.6
    * - ``shift``
      - fast
      - 0 of 712
-     - -1.9
+     - +0.7
 
-The four figures out are setup and hold of ``scan_in[11]``, ``scan_in[12]``
-and ``scan_in[14]`` in ``shift`` at the slow corner, where the flat block's
-setup of ``scan_in[12]`` is 124.9 ps and the model's 121.5 ps. The model check
-therefore still fails there. Before the slew tables, with one offset per
-arc found at the ideal probe, the pass with BUFx4 drivers alone had 78
-figures out by up to 8.4 ps.
+Release 1.0 left four figures out of tolerance in ``shift`` at the slow corner,
+by up to 3.5 ps beyond it, after two folds that were linear in port slew (one
+offset per arc, then tables from three probes). The filled tables bring those
+four within 0.6 ps. Clock-to-output is checked at the 5 fF load, which is a
+point of the grid, so the loads between grid points are not checked.
 
 Scan
 ----

@@ -15,3 +15,19 @@ dmu,setup_slack_ns,0.011342
 dmu,synth_cells,73707
 dmu,timed_endpoints,65952
 dmu,wire_length_um,878164
+dmu_eco1,bench_latency_cycles,8
+dmu_eco1,bench_throughput_hhl_mpix_s,1867.6
+dmu_eco1,bench_throughput_mpix_s,2801.1
+dmu_eco1,cell_area_um2,14633.6
+dmu_eco1,core_area_um2,60677.1
+dmu_eco1,die_area_um2,62833
+dmu_eco1,excepted_endpoints,1292
+dmu_eco1,exceptions,6
+dmu_eco1,hold_slack_ns,0.010166
+dmu_eco1,max_delays_ns,0.714
+dmu_eco1,period_ns,0.714
+dmu_eco1,power_mw,83.0664
+dmu_eco1,setup_slack_ns,0.011349
+dmu_eco1,synth_cells,73898
+dmu_eco1,timed_endpoints,66064
+dmu_eco1,wire_length_um,879492
