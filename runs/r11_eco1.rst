@@ -160,7 +160,12 @@ views were committed::
     SIGNOFF FAIL dmu_eco1 (not signed off): 29 passed; failed: rebuilt, record
 
 The two errors were the missing committed views and the missing row of
-``runs/signoff.csv``, which the release run then supplied. Own checks on the
+``runs/signoff.csv``. With the views of commit 4c82d50 committed in
+``handoff/eco1/``, the run with ``--record`` on the same layout read::
+
+    PASS  rebuilt      9 of 9 items passed
+    PASS  frozen       7 of 7 items passed
+    SIGNOFF PASS dmu_eco1: 30 passed; not applicable: antenna, levels, faults, record Own checks on the
 same layout: ``RULE CHECK PASS`` (0 / 0 / 0, 28,787 padded cells),
 ``SCAN SHIFT PASS`` (16 chains, 1,065 cycles), ``VT CHECK PASS`` (18.6%),
 ``FLOORPLAN CHECK PASS`` on the final layout, ``LAYOUT CHECK PASS`` and
