@@ -120,6 +120,10 @@ block.
      - 45.1
      -
      - 45.1
+   * - worst register clock-pin slew TT (ps)
+     - 23.9
+     -
+     - 27.3, at ``u_cdc.late_gray[7]`` (sign-off ``clocks``)
    * - power at TT (mW), static drop
      - 83.0, 0.30%
      -
@@ -132,6 +136,10 @@ block.
      - 0 / 0 / 0
      -
      - 0 / 0 / 0
+
+The eight Gray bits share one leaf, whose net now reaches further, so the
+worst slew at a register's clock pin rose by 3.4 ps to 27.3 ps, against a bar
+of 60 ps.
 
 The worst path of the block is the release's own (the MAC coefficient fan-out
 into ``u_mac.s3_high[1258]``), unchanged by the edit. The worst new path,
