@@ -298,8 +298,8 @@ by at most one Gray step per ``clk`` cycle.
        the first two ``pclk`` edges with ``apb_pready`` high, which may return
        0 in both fields and in the flags. The RTL is unchanged, so the
        release's cells stay.
-     - ``late_count`` (APB reset alone in mid-count, reads from the first
-       cycle after it)
+     - ``late_count`` (APB reset alone in mid-count, an access in the first
+       cycle after it, then reads that must find the count kept)
    * - E2
      - A core reset clears every set bit of the Gray register at one edge, so
        a ``pclk`` edge between their arrivals can capture a value the count
@@ -333,4 +333,5 @@ by at most one Gray step per ``clk`` cycle.
      - low
      - The specification says lateness is judged only for a line that would
        otherwise be corrected, so such a line neither sets a flag nor counts.
-     - ``late_count`` (a late line during a load and with ``ENABLE`` at 0)
+     - ``late_count`` (late lines with ``ENABLE`` at 0, beyond ``HEIGHT`` and
+       with the column basis not loaded are not counted)
