@@ -72,8 +72,8 @@ branches, and mutants 30 of 30 and 20 of 20.
 
 The bench found one place where release 1.0 already differed from its
 specification: after a line shorter than 16 beats, a line whose row basis is
-missing sets ``WEIGHTS_LATE`` as well as ``ROW_LATE``. Such lines only come
-from frame starts in the middle of a line, and the count is right either way,
+missing sets ``WEIGHTS_LATE`` as well as ``ROW_LATE``. Lines that short only
+come from input that breaks the frame format, and the count is right either way,
 so the specification now allows both flags there. It also found that the first
 read after an APB reset can return the count, which the review had expected
 to read 0, so that window now allows either value.
