@@ -100,7 +100,7 @@ release net that the edit does not reach held untouchable. The repairs resized
 Before and after
 ----------------
 
-Release 1.0 is run 10 rebuilt in this session; ECO 1 is its layout after the
+Release 1.0 is the layout of run 10, rebuilt; ECO 1 is its layout after the
 stage. Worst slack from ``make timing-report`` and sign-off, over the whole
 block.
 

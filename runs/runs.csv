@@ -10,3 +10,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 9,ef2ee73,5,final,+11.3,0,+10.2,none,0,73707,62833,r09_closing.rst
 10,56bab64,5,final,+11.3,0,+10.2,none,0,73707,62833,r10_release.rst
 11,4c82d50,5,eco1 final,+11.3,0,+10.2,none,0,73898,62833,r11_eco1.rst
+12,7227597,5,eco1 final,+11.3,0,+10.2,none,0,73898,62833,r12_release.rst
