@@ -408,6 +408,7 @@ own-checks: rule-check abstract-check model-check sram-check clock-check scan-si
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/dmu.toml
 SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
+SIGNOFF_ECO2 = signoff run signoff/dmu_eco2.toml
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -430,19 +431,27 @@ ci:
 	run eco1-layout-health $(MAKE) --no-print-directory eco1-layout-check; \
 	run eco1-equivalence $(MAKE) --no-print-directory eco1-equivalence; \
 	run eco1-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp rule-check; \
+	run eco2-flow $(MAKE) --no-print-directory eco2; \
+	run eco2-signoff $(SIGNOFF_ECO2) --only lock,design,frozen --out $(CI_DIR)/signoff_eco2; \
+	run eco2-layout-health $(MAKE) --no-print-directory eco2-layout-check; \
+	run eco2-equivalence $(MAKE) --no-print-directory eco2-equivalence; \
+	run eco2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/final.stamp rule-check; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
 # The flow to GDS and views, the sign-off command, then the own scripts. Both
 # run to their end, and either failing fails the target.
-# Release 1.0 and ECO 1 are built and judged one after the other, each sign-off run
-# alone, since one takes most of the machine's memory. SIGNOFF_ARGS=--release
-# applies the release bars to both.
+# Release 1.0 and each ECO are built and judged one after the other, each sign-off
+# run alone, since one takes most of the machine's memory. SIGNOFF_ARGS=--release
+# applies the release bars to all.
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; tail -3 $(BUILD_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-views || status=1; \
 	$(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || status=1; tail -3 $(ECO1_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	$(SIGNOFF_ECO2) $(SIGNOFF_ARGS) > $(ECO2_DIR)/signoff.log 2>&1 || status=1; tail -3 $(ECO2_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; exit $$status
