@@ -14,6 +14,16 @@ track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
 
+Changes in release 1.2
+----------------------
+
+* Release 1.2 is release 1.1 with 1,056 spare cells in 88 clusters and one
+  tie cell for each cluster, placed into free sites of the release 1.1 layout
+  (run 14). No release cell has moved, and the function, the pins, the
+  constraints and the scan chains are those of release 1.1.
+* ``handoff/eco2/spare_map.csv`` lists every spare (see Spare cells), and the
+  release's views are in ``handoff/eco2/``.
+
 Changes in release 1.1
 ----------------------
 
@@ -491,6 +501,66 @@ To load or unload the chains:
 
 ``make scan-sim`` shifts a pattern through every chain of the final netlist in
 the simulator and checks it at each ``scan_out``.
+
+Spare cells
+-----------
+
+From release 1.2 on, the block carries spare cells from which a later fix can
+be wired in metal alone. There are 88 clusters, one in each 30 um square of the
+core that holds logic and 28 more at the control units (``u_apb``, ``u_cdc``,
+``u_fetch``, ``u_pix_in``, ``u_out``). Each cluster holds the cells below, all
+LVT, within a few microns of its centre. The Design plan derives the mix and
+the spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - kind
+     - master
+     - use
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - a register bit in either clock domain
+   * - ``select``
+     - AO22x1
+     - a 2-to-1 select, or hold and load of a register
+   * - ``andor``
+     - AO21x1
+     - an OR into a read-data or interrupt term
+   * - ``and4``, ``or4``
+     - AND4x1, OR4x1
+     - a decode of up to four high and four low inputs
+   * - ``and2``, ``nand2``, ``nor2``, ``inv``
+     - AND2x2, NAND2x1, NOR2x1, INVx1
+     - glue, reset terms and polarity
+   * - ``buf0``, ``buf1``
+     - BUFx2
+     - a repeater for setup or a delay for hold
+   * - ``tie``
+     - TIELOx1
+     - holds every input of the cluster low
+
+A spare is named ``spare_cNNN_KIND``. Every input, the flops' clock, scan
+enable and scan input included, is on the cluster's net ``spare_cNNN_tie_lo``,
+and every output is open. The spares and the tie nets are marked
+do-not-touch in the database. The spare map (``handoff/eco2/spare_map.csv``,
+written by ``make eco2-spare-map`` with ``scripts/spare_map.py``) gives each
+spare's name, master, cluster, kind, place (lower left corner, um) and whether a
+change uses it. A spare counts as used once an output drives a net or an input
+has left the tie net.
+
+A fix that uses spares:
+
+1. Picks them from the map, near the logic they join (the clusters of the
+   control units for APB and crossing logic).
+2. Takes each used input off the tie net and onto its signal, and connects
+   the output, on the routed database, in metal and vias only.
+3. For a flop, connects the clock pin to the nearest leaf net of its domain
+   that drives fewer than 20 sinks. The spare flop joins no scan chain, so
+   its faults are not reached by scan unless the fix also wires SI and SE
+   into a chain.
+4. Reroutes only the nets it changed and writes the spare map again.
 
 Rebuilding
 ----------

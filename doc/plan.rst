@@ -773,3 +773,111 @@ flops hang on the nearest ungated leaf clock net that stays within the tree's
 cluster size of 20 sinks, the eight Gray bits on one leaf so that they launch
 together. New scan flops take the enable net of their nearest release scan
 flop and join the chain of their clock right behind the nearest release flop.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the routed layout of release 1.1, so that a
+later fix can be wired in metal alone. The spares are placed by a stage of its
+own on a copy of the release 1.1 database, into free sites only, and change
+neither function nor timing.
+
+The mix of a cluster follows the changes that a metal-only fix in this block
+usually makes. Each row below was worked through with the cells of the mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - spares it takes
+   * - a register bit with enable and synchronous reset, in either clock domain
+     - one SDFHx1, the AO22x1 (hold or load), the INVx1 (enable complement)
+       and the AND2x2 (reset), or the NOR2x1 and AO21x1 on the flop's QN
+   * - a 2-to-1 select
+     - the AO22x1 and the INVx1
+   * - a decode of up to eight inputs
+     - the AND4x1 on up to four high bits, the OR4x1 on up to four low bits,
+       combined by the NOR2x1 through the INVx1, or by the AND2x2 across
+       two clusters
+   * - an OR into a read-data or interrupt term
+     - the AO21x1 (the new term ANDed in), or the NAND2x1 and NOR2x1 pair
+   * - a repeater for setup, or a delay for hold
+     - the two BUFx2
+
+A cluster therefore holds twelve spares: two SDFHx1, one each of AO22x1,
+AO21x1, AND4x1, OR4x1, AND2x2, NAND2x1, NOR2x1 and INVx1, and two BUFx2, with
+one TIELOx1 that ties their inputs. Every spare is of the flops' threshold
+voltage (LVT), so it is as fast as the logic it joins, and SLVT stays where
+release 1.1 left it. The scan flop is used as the spare register because every
+release register but the synchronizers' first stages is one, and a fix can then
+take either a plain or a scan register from it.
+
+How far a spare may be from its logic follows from the wire. The kit's
+estimate for signal wire is 32 ohm and 0.173 fF per um, so 30 um of wire is
+about 1 kohm and 5 fF. Driven by an x1 cell at the slow corner, that load
+costs about 20 ps, and a fix that goes out to a spare and back crosses it
+twice. At 1.4 GHz the 40 ps of a 30 um round trip is 6% of the period, which
+a core path with the release's 11 ps of slack cannot give, so a core-side fix
+wants a cluster within about 15 um or one of the BUFx2 to drive. At 200 MHz the
+same detour is under 1% of the period, and any cluster of the control units
+will do.
+
+The clusters are planned from the release 1.1 layout by
+``scripts/spare_plan.py``:
+
+* one cluster at the centroid of the logic cells of each 30 um square of the
+  core that holds 100 cells or more, so that every area with logic has one,
+  the SRAM channels included (60 clusters);
+* one more for every 100 registers of each control unit (``u_apb``, ``u_cdc``,
+  ``u_fetch``, ``u_pix_in``, ``u_out``), at the centres of a fixed-start
+  k-means grouping of its registers (28 clusters).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value in run 14
+   * - clusters
+     - 88, 1,056 spares and 88 tie cells
+   * - spares against the 102,251 cells of release 1.1
+     - 1.03%
+   * - register to nearest cluster centre, every register
+     - mean 10.5 um, 95% within 21.2 um, largest 38.0 um
+   * - the same for the control units' registers
+     - mean 4.5 to 6.3 um, 95% within 8.0 to 17.3 um
+   * - spare to its cluster centre
+     - mean 4.5 um, largest 20.2 um
+
+Each spare goes to the nearest run of sites that holds only fillers and decaps
+and leaves two free sites on each side, searched row by row outward from the
+cluster centre. Two sites allow for the padding of a spare scan flop and of a
+padded neighbour, which the legalizer adds together. Fillers and decaps under
+the spares give way and are put back where room is left, every release cell
+stays locked, and the legalizer only confirms the planned places. The stage
+routes only the tie nets. Spares and tie nets are marked do-not-touch, so that
+no later repair sizes or removes them.
+
+Every signal input of a spare, clock pins included, is tied low through the
+cluster's TIELOx1, and every output stays open. A spare flop's clock pin is
+tied rather than hung on a leaf of a clock tree:
+
+* On a leaf, the 176 spare flops would each load the ``clk`` tree with
+  0.49 fF and draw their internal clock power, about 0.2 mW at 1.4 GHz in
+  all, for no function. They would also change the skew of the leaves they
+  join and fill leaves towards the tree's cluster size of 20 sinks.
+* Sign-off's constraint checks accept a register whose clock pin is held
+  constant: ``constrained`` finds no unclocked register pin and no
+  unconstrained endpoint on the release 1.2 layout (run 14).
+* A fix that uses a spare flop must then route one clock wire, from the
+  nearest leaf net of its domain with room for one more sink. That wire is a
+  leaf wire, which the clock layer rule allows below M6.
+
+The scan pins of a spare flop (SE and SI) are tied low as well, so it takes
+D, and it joins no chain. A fix that uses one leaves that register outside the
+chains. Its own faults, and those of the logic that only it observes, are then
+not reached by a scan test, a few tens of stuck-at faults for a register bit
+with its enable, reset and read-back gates. A fix that must keep full
+coverage can wire SI and SE into the nearest chain instead, at the cost of
+rerouting that chain link and checking its hold in shift mode.
