@@ -77,7 +77,13 @@ eco2-layout-check: eco2
 	$(ECO2_MAKE) $(ECO2_DIR)/final.spef
 	$(ECO2_MAKE) CHECK_STAGE=final layout-check
 
-eco2-equivalence: eco2 $(ECO1_SRC)/stamp
+# The equivalence check takes its register hints from the synthesis of release 1.1's
+# patched RTL, whose function ECO 2 keeps.
+$(ECO2_DIR)/synth_stages: $(ECO1_DIR)/synth.v
+	rm -rf $@
+	cp -r $(ECO1_DIR)/synth_stages $@
+
+eco2-equivalence: eco2 $(ECO1_SRC)/stamp $(ECO2_DIR)/synth_stages
 	$(ECO2_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence
 
 # The floorplan and scan targets are held on the final layout, as for ECO 1.

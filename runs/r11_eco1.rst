@@ -197,7 +197,7 @@ The two errors were the missing committed views and the missing row of
 same layout: ``RULE CHECK PASS`` (0 / 0 / 0, 28,787 padded cells),
 ``SCAN SHIFT PASS`` (16 chains, 1,065 cycles), ``VT CHECK PASS`` (18.6%),
 ``FLOORPLAN CHECK PASS`` on the final layout, ``LAYOUT CHECK PASS`` and
-equivalence of the final netlist with the patched RTL (eqcheck, exit 0).
+equivalence of the final netlist with the patched RTL (equivalence check, exit 0).
 
 Not checked
 -----------
