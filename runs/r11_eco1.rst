@@ -193,8 +193,9 @@ The two errors were the missing committed views and the missing row of
 
     PASS  rebuilt      9 of 9 items passed
     PASS  frozen       7 of 7 items passed
-    SIGNOFF PASS dmu_eco1: 30 passed; not applicable: antenna, levels, faults, record Own checks on the
-same layout: ``RULE CHECK PASS`` (0 / 0 / 0, 28,787 padded cells),
+    SIGNOFF PASS dmu_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Own checks on the same layout: ``RULE CHECK PASS`` (0 / 0 / 0, 28,787 padded cells),
 ``SCAN SHIFT PASS`` (16 chains, 1,065 cycles), ``VT CHECK PASS`` (18.6%),
 ``FLOORPLAN CHECK PASS`` on the final layout, ``LAYOUT CHECK PASS`` and
 equivalence of the final netlist with the patched RTL (equivalence check, exit 0).
