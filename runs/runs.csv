@@ -11,3 +11,5 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 10,56bab64,5,final,+11.3,0,+10.2,none,0,73707,62833,r10_release.rst
 11,4c82d50,5,eco1 final,+11.3,0,+10.2,none,0,73898,62833,r11_eco1.rst
 12,7227597,5,eco1 final,+11.3,0,+10.2,none,0,73898,62833,r12_release.rst
+13,56449ab,5,release 1.0 hold diagnosis,+11.3,0,+10.2,none,0,73707,62833,r13_hold_buffers.rst
+14,f6eed02,5,eco2 final,+11.4,0,+10.2,none,0,73898,62833,r14_eco2.rst

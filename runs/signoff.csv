@@ -31,3 +31,19 @@ dmu_eco1,setup_slack_ns,0.011349
 dmu_eco1,synth_cells,73898
 dmu_eco1,timed_endpoints,66064
 dmu_eco1,wire_length_um,879492
+dmu_eco2,bench_latency_cycles,8
+dmu_eco2,bench_throughput_hhl_mpix_s,1867.6
+dmu_eco2,bench_throughput_mpix_s,2801.1
+dmu_eco2,cell_area_um2,14778.6
+dmu_eco2,core_area_um2,60677.1
+dmu_eco2,die_area_um2,62833
+dmu_eco2,excepted_endpoints,1292
+dmu_eco2,exceptions,6
+dmu_eco2,hold_slack_ns,0.010166
+dmu_eco2,max_delays_ns,0.714
+dmu_eco2,period_ns,0.714
+dmu_eco2,power_mw,83.0716
+dmu_eco2,setup_slack_ns,0.01135
+dmu_eco2,synth_cells,73898
+dmu_eco2,timed_endpoints,66064
+dmu_eco2,wire_length_um,880529

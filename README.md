@@ -10,19 +10,21 @@ of 256 x 128 bits.
 
 <img src="runs/r11_layout.png" width="320" alt="routed layout of dmu, release 1.1">
 
-**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with ECO 1,
-which adds `LATE_COUNT` (bits 15:8 of `DROP_COUNT`), the lines passed
-uncorrected for lateness, to the routed release 1.0 layout. No release cell
-moved: 112 cells were added, and 167 nets were routed again
-(`runs/r11_eco1.rst`). The release run (`signoff run signoff/dmu_eco1.toml
---release`) on the layout that `make signoff` builds from a clean checkout of
-commit 7227597 reads SIGNOFF PASS, and `signoff/dmu.toml` still reads
-SIGNOFF PASS on the rebuilt release 1.0 layout (`runs/r12_release.rst`). The
-outline has not moved since RTL freeze (274.428 x 228.960 um die).
+**Status: release 1.2, signed off.** Release 1.2 is release 1.1 with ECO 2,
+which places 1,056 spare cells in 88 clusters, with a tie cell each, into free
+sites of the routed release 1.1 layout, so that a later fix can be made in
+metal alone. No release cell moved and the function is unchanged
+(`runs/r14_eco2.rst`). `signoff run signoff/dmu_eco2.toml` reads SIGNOFF
+PASS on that layout (run 14). Release 1.1 is release 1.0 with ECO 1, which
+adds `LATE_COUNT` (bits 15:8 of `DROP_COUNT`), and both still build and pass
+as in run 12. The outline has not moved since RTL freeze (274.428 x 228.960
+um die).
 
 ## Targets and results
 
 Release 1.1, from the release run (run 12) unless another run is named.
+Release 1.2 (run 14) reads the same figures within 1.3 ps of slack and 0.01 mW,
+with the 1,144 spare and tie cells added.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,7 +48,20 @@ Release 1.1, from the release run (run 12) unless another run is named.
 Release 1.0 keeps its figures of runs 9 and 10: the same timing, clocks and
 drop, 102,139 cells and 83.0 mW.
 
-## What changed from release 1.0
+## What changed in release 1.2
+
+- ECO 2 is a flow stage of its own (`flow/back/eco2.tcl`, build in
+  `build/dmu_eco2`, configuration `signoff/dmu_eco2.toml`) on a copy of the
+  release 1.1 database. The spare plan, the cluster mix and the reasons for
+  tied clock pins are in the design plan, and the spare map is
+  `handoff/eco2/spare_map.csv`.
+- 1,144 cells added (145.0 um2), none moved, removed or resized, 224 nets
+  rerouted; setup and hold within 1.3 ps of release 1.1 in every mode and
+  corner; 83.072 mW against 83.066 mW; rule check 0 / 0 / 0 (run 14).
+- Run 13 diagnoses the 15,138 hold buffers that release 1.0 carries. No layout
+  was changed for it.
+
+## What changed from release 1.0 in release 1.1
 
 - `DROP_COUNT` bits 15:8 read `LATE_COUNT`, counted in the core once per late
   line and crossed to `pclk` in Gray code, as the drop count is. The
