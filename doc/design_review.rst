@@ -335,3 +335,90 @@ by at most one Gray step per ``clk`` cycle.
        otherwise be corrected, so such a line neither sets a flag nor counts.
      - ``late_count`` (late lines with ``ENABLE`` at 0, beyond ``HEIGHT`` and
        with the column basis not loaded are not counted)
+
+Release 1.3
+-----------
+
+The ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8) was read against the
+specification and the plan before its patch was written, hunting faults
+between the parts: ``LOADED`` as a synchronized level, each reset alone, the
+read-back of bit 8, scan, and the spare flop's clock and reset. Six findings
+came out, and one note on scan. The change keeps the level that it was asked
+for, so the findings on the level's meaning are met in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - ``LOADED`` stays 1 from an earlier load. Bit 8 set to hear of a
+       reload raises ``irq`` at once, before the new basis has loaded, and
+       bit 8 set in the few ``pclk`` cycles after a core reset starts, before
+       ``LOADED`` has fallen in ``STATUS``, gives a short pulse.
+     - medium
+     - The specification states that the source is the ``LOADED`` level, not
+       a load event, and that software waiting for a reload sets bit 8 only
+       once ``STATUS.LOADED`` reads 0.
+     - ``loaded_irq`` (bit 8 set with ``LOADED`` already 1, and during and
+       after a core reset)
+   * - L2
+     - With bit 8 at 1 and ``irq`` high, a core reset alone or the start of a
+       new column-basis load clears ``LOADED``, and ``irq`` falls with no
+       action of software, then rises again when the load completes.
+     - medium
+     - The interrupt paragraph and the reset table say that this source
+       falls with ``LOADED``.
+     - ``loaded_irq`` (core reset while ``irq`` is high from ``LOADED``, and
+       a reload)
+   * - L3
+     - The ``pclk`` leaf nearest the interrupt registers already drives 20
+       sinks, so a spare flop hung on it would exceed the tree's cluster
+       size.
+     - medium
+     - The ECO hangs the spare flop on the nearest ungated ``pclk`` leaf net
+       with room for it, as ECO 1 did (``clknet_leaf_24_pclk``, 13 sinks
+       before).
+     - ECO stage log; ``make clock-check``; sign-off ``clocks`` and
+       ``frozen``
+   * - L4
+     - A read-back of bit 8 built from a partial address decode would leak
+       into bit 8 of ``STATUS`` (``LOADED``), of ``DROP_COUNT``
+       (``LATE_COUNT`` bit 0) or of an unmapped address, and one without a
+       read-back would let a read-modify-write clear the source.
+     - medium
+     - The read term uses the release's full decode of ``IRQ_ENABLE`` (the
+       address-miss net of its write enable), ANDed with the setup phase
+       under reset, and is ORed onto the next state of ``apb_prdata[8]``.
+     - ``loaded_irq`` (back-to-back write and read of bit 8, reads of
+       ``STATUS``, ``DROP_COUNT`` and an unmapped address with bit 8 at 1);
+       sign-off ``equiv`` against the resynthesized patched RTL
+   * - L5
+     - A release 1.1 driver that writes ``IRQ_ENABLE`` with bits 4:0 alone
+       clears bit 8, and the usual clear by writing ones to ``STATUS`` has
+       no effect on bit 8, so ``irq`` stays high.
+     - medium
+     - The specification says that every write of ``IRQ_ENABLE`` loads bit
+       8, that a write of ``STATUS`` bit 8 is ignored, and that only a
+       write of bit 8 as 0 clears the source.
+     - ``loaded_irq`` (``STATUS`` written with 0x1FF while ``LOADED`` and bit
+       8 are 1)
+   * - L6
+     - After an APB reset alone the synchronizers restart from 0, so the
+       first reads of ``STATUS`` return ``LOADED`` as 0 while the core holds
+       it at 1, and the text left ``LOADED`` out of that window.
+     - low
+     - The read window after an APB reset names ``LOADED`` too.
+     - ``loaded_irq`` (APB reset alone with ``LOADED`` at 1, an access in the
+       first cycle after it, bit 8 set again)
+
+The spare flop joins no scan chain, so in a capture test the terms that only it
+feeds (the ``LOADED`` term of ``irq``, the read-back of bit 8 and its own hold
+and load gates) would not be observed. The block has no capture mode yet, and
+the plan records the coverage that a used spare flop costs (Spare cells). The
+flop has no reset pin, so its D logic takes the APB reset as the release's own
+registers do, and it is cleared at the same edge as ``irq``.
