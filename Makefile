@@ -18,6 +18,7 @@ export POST_GLOBAL_PLACE_TCL =
 -include flow/back.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
+-include flow/eco3.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place pictures unit-picture congestion-picture bus-picture FORCE

@@ -11,11 +11,15 @@ read_db $::env(REPORT_DESIGN)
 read_routed_parasitics $::env(REPORT_SPEF) $corner constraints/dmu_$mode.sdc
 
 # ENDPOINTS
+# A later ECO names its own groups in REPORT_GROUPS.
 set groups {
   "late count"           {u_cdc.late_count*}
   "late Gray register"   {u_cdc.late_gray*}
   "late synchronizers"   {u_apb.g_late_sync*}
   "read data 15:8"       {u_apb.apb_prdata\[8\]* u_apb.apb_prdata\[9\]* u_apb.apb_prdata\[1?\]*}
+}
+if {[info exists ::env(REPORT_GROUPS)]} {
+  set groups $::env(REPORT_GROUPS)
 }
 foreach {label patterns} $groups {
   set pins {}
