@@ -441,7 +441,8 @@ Writes to read-only fields are ignored. Reserved bits read zero.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 4:0, one for each sticky flag
+     - bits 4:0, one for each sticky flag; bit 8, ``LOADED`` (new in
+       release 1.3)
    * - 0x018
      - ``DROP_COUNT``
      - RO
@@ -460,8 +461,34 @@ Writes to read-only fields are ignored. Reserved bits read zero.
      - 0
      - bits 15:0, reciprocal q(p), p = 0 to P-2
 
-``irq`` is high while any sticky flag is set together with its bit in
-``IRQ_ENABLE``.
+Interrupt. ``irq`` is high while any sticky flag is set together with its bit
+in ``IRQ_ENABLE``, or while ``LOADED`` and bit 8 of ``IRQ_ENABLE`` are both 1
+(new in release 1.3). It is a register in the ``pclk`` domain. At each ``pclk``
+edge it is loaded from ``IRQ_ENABLE`` as it was before the edge, and from the
+flags and ``LOADED`` as a ``STATUS`` read whose setup cycle ends at that edge
+returns them. In the access cycle of a ``STATUS`` read, ``irq`` therefore
+agrees with the value read. A sticky event or a change of ``LOADED`` reaches
+``irq`` as it reaches ``STATUS`` (see Status below). A write of ``IRQ_ENABLE``
+takes effect at the edge that ends its access cycle and reaches ``irq`` one
+edge later.
+
+The ``LOADED`` source (new in release 1.3) reports a level, not a load event.
+``LOADED`` stays 1 from an earlier load, so bit 8 set while it is 1 raises
+``irq`` one edge after the write. Software that waits for a reload sets bit 8
+only after ``STATUS.LOADED`` reads 0. ``LOADED`` falls at a core reset and at
+the start of a column-basis load, and ``irq`` from this source then falls with
+no action of software. It rises again when a load completes with the expected
+length. Every write of ``IRQ_ENABLE`` loads bit 8 from ``apb_pwdata[8]``, so a
+driver that changes bits 4:0 and keeps the source must read, modify and write
+the register. Bit 8 of ``STATUS`` is read only. Writing ones to ``STATUS``
+clears the sticky flags but not this source, which is cleared by writing bit 8
+of ``IRQ_ENABLE`` as 0.
+
+Bit 8 written in the first cycles of a core reset, before ``LOADED`` has
+fallen in ``STATUS``, can give a short pulse on ``irq``. ``LOADED`` falls at
+the edge from which the core is in reset (edge e+2 in `Resets`_) and reaches
+``STATUS`` within 4 ``pclk`` cycles, so the pulse ends no later than 4 ``pclk``
+cycles after that edge.
 
 Configuration transfer. ``CTRL``, ``WIDTH``, ``HEIGHT``, ``LEVEL`` and ``RECIP``
 are shadow registers. Writing ``COMMIT`` with bit 0 set copies them into a held
@@ -489,6 +516,8 @@ transfer register with ``BUSY`` high does not count yet.
 
 Status. The flags are held in the core. ``STATUS`` reads them through
 synchronizers, so a flag appears there 2 to 4 ``pclk`` cycles after its event.
+``LOADED`` is read through a synchronizer in the same way, and a change of it
+appears 2 to 4 ``pclk`` cycles after it (new in release 1.3).
 Writing ones to bits 4:0 of ``STATUS`` asks the core to clear those flags. While
 the request is in progress ``CLEARING`` reads 1. Ones written during a clear
 are sent after it. An event in the same cycle as the clear of its flag leaves
@@ -506,8 +535,9 @@ neither count. In release 1.0 bits 15:8 read zero.
 Two windows are excepted. From a core reset until 4 ``pclk`` cycles after it
 ends, a read may return any value, because every bit of a count falls at once.
 After an APB reset, reads whose setup cycle ends at one of the first two
-``pclk`` edges with ``apb_pready`` high may return 0 in both fields and in the
-sticky flags of ``STATUS``, because the synchronizers restart from 0.
+``pclk`` edges with ``apb_pready`` high may return 0 in both fields, in the
+sticky flags of ``STATUS`` and in ``LOADED`` (new in release 1.3), because the
+synchronizers restart from 0.
 
 Resets
 ------
@@ -529,6 +559,10 @@ Each reset is synchronous to its own clock and may be asserted alone.
        ``STATUS.LOADED``.
        ``s_pix_tready`` and ``s_fetch_tready`` are low in reset and until the
        core holds a configuration. APB keeps working.
+       ``IRQ_ENABLE`` keeps bit 8. ``irq`` from ``LOADED`` falls as
+       ``LOADED`` falls in ``STATUS``, 2 to 4 ``pclk`` cycles after the
+       core enters reset, and rises again once the column basis has loaded
+       (new in release 1.3).
    * - ``presetn``
      - 4 ``pclk`` cycles
      - returns every register to its reset value and ends any transfer or
@@ -536,6 +570,10 @@ Each reset is synchronous to its own clock and may be asserted alone.
        reset. The core keeps its configuration, flags, counts and data.
        ``DROP_COUNT`` and the flags of ``STATUS`` read 0 at first and then
        the core's values again (see Counts under Registers).
+       ``IRQ_ENABLE`` bit 8 returns to 0 with the register, and ``irq`` is
+       low from edge e+2 (see below) until bit 8 or a flag's enable is
+       written again. The core keeps ``LOADED``, which reads 0 in the same
+       first reads (new in release 1.3).
 
 Each reset is sampled by a register at its port and then by replicated
 registers in the units. If the reset is first sampled low at edge e, the logic
@@ -600,3 +638,24 @@ Requests that meet
    * - a core reset during a configuration transfer
      - the core takes the set again after its reset, from the held transfer
        register
+   * - ``IRQ_ENABLE`` bit 8 written as 1 while ``LOADED`` falls (a core
+       reset or the start of a column-basis load)
+     - bit 8 is set. ``irq`` may be high while ``STATUS`` still reads
+       ``LOADED`` as 1, and is low from 4 ``pclk`` cycles after the fall
+       until ``LOADED`` rises again (new in release 1.3)
+   * - ``IRQ_ENABLE`` bit 8 written as 1 while ``LOADED`` rises
+     - ``irq`` rises one edge after the write or at the edge from which
+       ``STATUS`` reads ``LOADED`` as 1, whichever is later (new in release
+       1.3)
+   * - ``IRQ_ENABLE`` bit 8 written in the first access after an APB reset
+     - bit 8 is set, and ``irq`` follows ``LOADED`` from one edge after the
+       write, by which time ``STATUS`` reads the core's ``LOADED`` again
+       (new in release 1.3)
+   * - ``STATUS`` written with bit 8 set
+     - bit 8 is ignored. Bits 4:0 clear their flags, and bit 8 of
+       ``IRQ_ENABLE`` and ``irq`` from ``LOADED`` are unchanged (new in
+       release 1.3)
+   * - ``IRQ_ENABLE`` written while ``CLEARING`` is high
+     - the write takes effect at once and the clear goes on. ``irq`` follows
+       the new enables one edge after the write, and the flags as they are
+       cleared (new in release 1.3)

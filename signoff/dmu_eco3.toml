@@ -65,7 +65,8 @@ reason = "the spare flop that holds IRQ_ENABLE[8] leaves its tie net for a pclk 
 
 # ECO TARGETS
 # Bounds derived in the record of ECO 3: no cell added, removed, moved or resized,
-# and the changed nets with room for those that the router reopens.
+# and the 20 changed nets (8 new, 9 release nets that gained or lost a pin, 2 tie
+# nets and the clock leaf) with a little room.
 
 [[goal]]
 figure = "cells_added"
@@ -85,7 +86,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 24
 
 # HAND-OFF VIEWS
 
