@@ -404,54 +404,86 @@ test-checks:
 own-checks: rule-check abstract-check model-check sram-check clock-check scan-sim vt-check floorplan-check reset-x
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so that one run shows all that fails.
+# Three lanes run side by side: the function checks of each release, the layouts
+# with their frozen tables, health and rule checks, and the equivalence checks,
+# each of which waits for its layout. Every step runs even after a failure, so
+# that one run shows all that fails. The equivalence lane calls the check in the
+# release's own make, which builds nothing, so that no two lanes build one stage.
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/dmu.toml
 SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
 SIGNOFF_ECO2 = signoff run signoff/dmu_eco2.toml
+SIGNOFF_ECO3 = signoff run signoff/dmu_eco3.toml
+
+define ci_step
+run() { name=$$1; shift; start=$$(date +%s); \
+	if "$$@" > $(CI_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "$$result  $$name ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_DIR)/results; \
+	if [ $$result = FAIL ]; then tail -20 $(CI_DIR)/$$name.log; fi; }; \
+wait_for() { while [ ! -f $(CI_DIR)/$$1.done ]; do sleep 10; done; }
+endef
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR) $(CHECK_DIR)
-	@run() { name=$$1; shift; \
-		if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo "pass  $$name" | tee -a $(CI_DIR)/results; \
-		else echo "FAIL  $$name" | tee -a $(CI_DIR)/results; tail -20 $(CI_DIR)/$$name.log; fi; }; \
-	run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
-	run own-checks-on-faults $(MAKE) --no-print-directory test-checks; \
-	run flow-to-routed-eco $(MAKE) --no-print-directory final; \
-	run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
-	run floorplan-and-scan $(MAKE) --no-print-directory floorplan-check; \
-	run layout-health $(MAKE) --no-print-directory layout-check \
+	@$(ci_step); \
+	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources; \
+	( run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
+	  run eco1-function $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco1; \
+	  run eco3-function $(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco3; \
+	  run own-checks-on-faults $(MAKE) --no-print-directory test-checks ) & function_lane=$$!; \
+	( run flow-to-routed-eco $(MAKE) --no-print-directory final; touch $(CI_DIR)/release.done; \
+	  run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
+	  run floorplan-and-scan $(MAKE) --no-print-directory floorplan-check; \
+	  run layout-health $(MAKE) --no-print-directory layout-check \
 		CHECK_STAGE=$$(if [ -f $(BUILD_DIR)/eco.odb ]; then echo eco; elif [ -f $(BUILD_DIR)/route.odb ]; then echo route; else echo placed; fi); \
-	run equivalence $(MAKE) --no-print-directory equivalence; \
-	if [ -f $(BUILD_DIR)/final.def ] || [ -f $(BUILD_DIR)/route.def ]; then \
+	  if [ -f $(BUILD_DIR)/final.def ] || [ -f $(BUILD_DIR)/route.def ]; then \
 		run rule-check $(MAKE) --no-print-directory rule-check; fi; \
-	run eco1-flow $(MAKE) --no-print-directory eco1; \
-	run eco1-signoff $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants,frozen --out $(CI_DIR)/signoff_eco1; \
-	run eco1-layout-health $(MAKE) --no-print-directory eco1-layout-check; \
-	run eco1-equivalence $(MAKE) --no-print-directory eco1-equivalence; \
-	run eco1-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp rule-check; \
-	run eco2-flow $(MAKE) --no-print-directory eco2; \
-	run eco2-signoff $(SIGNOFF_ECO2) --only lock,design,frozen --out $(CI_DIR)/signoff_eco2; \
-	run eco2-layout-health $(MAKE) --no-print-directory eco2-layout-check; \
-	run eco2-equivalence $(MAKE) --no-print-directory eco2-equivalence; \
-	run eco2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/final.stamp rule-check; \
+	  run eco1-flow $(MAKE) --no-print-directory eco1; touch $(CI_DIR)/eco1.done; \
+	  run eco1-frozen $(SIGNOFF_ECO1) --only frozen --out $(CI_DIR)/frozen_eco1; \
+	  run eco1-layout-health $(MAKE) --no-print-directory eco1-layout-check; \
+	  run eco1-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp rule-check; \
+	  run eco2-flow $(MAKE) --no-print-directory eco2 $(ECO2_DIR)/synth_stages; touch $(CI_DIR)/eco2.done; \
+	  run eco2-frozen $(SIGNOFF_ECO2) --only lock,design,frozen --out $(CI_DIR)/frozen_eco2; \
+	  run eco2-layout-health $(MAKE) --no-print-directory eco2-layout-check; \
+	  run eco2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/final.stamp rule-check; \
+	  run eco3-flow $(MAKE) --no-print-directory eco3 $(ECO3_DIR)/synth.v; touch $(CI_DIR)/eco3.done; \
+	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
+	  run eco3-layout-health $(MAKE) --no-print-directory eco3-layout-check; \
+	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check ) \
+	  & layout_lane=$$!; \
+	( wait_for release; run equivalence $(MAKE) --no-print-directory equivalence; \
+	  wait_for eco1; run eco1-equivalence $(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence; \
+	  wait_for eco2; run eco2-equivalence $(ECO2_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence; \
+	  wait_for eco3; run eco3-equivalence $(ECO3_MAKE) RTL_FILES="$(ECO3_RTL)" equivalence ) & equivalence_lane=$$!; \
+	wait $$function_lane $$layout_lane $$equivalence_lane; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# The flow to GDS and views, the sign-off command, then the own scripts. Both
-# run to their end, and either failing fails the target.
-# Release 1.0 and each ECO are built and judged one after the other, each sign-off
-# run alone, since one takes most of the machine's memory. SIGNOFF_ARGS=--release
-# applies the release bars to all.
+# Every release is built to GDS and views first, each on the one before. The
+# sign-off runs then go one after another, since one takes most of the machine's
+# memory, and the project's own checks run beside them in a lane of their own.
+# Both lanes run to their end, and a failure in either fails the target.
+# SIGNOFF_ARGS=--release applies the release bars to all four.
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
-	@status=0; $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; tail -3 $(BUILD_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	$(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || status=1; tail -3 $(ECO1_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-views || status=1; \
-	$(SIGNOFF_ECO2) $(SIGNOFF_ARGS) > $(ECO2_DIR)/signoff.log 2>&1 || status=1; tail -3 $(ECO2_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; exit $$status
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views || status=1; \
+	( lane=0; \
+	  $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(BUILD_DIR)/signoff.log; \
+	  $(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO1_DIR)/signoff.log; \
+	  $(SIGNOFF_ECO2) $(SIGNOFF_ARGS) > $(ECO2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO2_DIR)/signoff.log; \
+	  $(SIGNOFF_ECO3) $(SIGNOFF_ARGS) > $(ECO3_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO3_DIR)/signoff.log; \
+	  exit $$lane ) & signoff_lane=$$!; \
+	( lane=0; \
+	  $(MAKE) --no-print-directory -k own-checks > $(CHECK_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory eco1-own-checks > $(ECO1_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 || lane=1; \
+	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|^clk:|^pclk:" $(CHECK_DIR)/own_checks.log \
+		$(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log; \
+	  exit $$lane ) & checks_lane=$$!; \
+	wait $$signoff_lane || status=1; wait $$checks_lane || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the release 1.0 views, exit $$status"; \
+	exit $$status
