@@ -455,7 +455,8 @@ ci:
 	( wait_for release; run equivalence $(MAKE) --no-print-directory equivalence; \
 	  wait_for eco1; run eco1-equivalence $(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence; \
 	  wait_for eco2; run eco2-equivalence $(ECO2_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence; \
-	  wait_for eco3; run eco3-equivalence $(ECO3_MAKE) RTL_FILES="$(ECO3_RTL)" equivalence ) & equivalence_lane=$$!; \
+	  wait_for eco3; run eco3-equivalence $(MAKE) --no-print-directory -o $(ECO3_DIR)/final.stamp \
+		-o $(ECO3_DIR)/synth.stamp eco3-equivalence ) & equivalence_lane=$$!; \
 	wait $$function_lane $$layout_lane $$equivalence_lane; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

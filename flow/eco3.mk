@@ -93,8 +93,21 @@ eco3-layout-check: eco3
 	$(ECO3_MAKE) $(ECO3_DIR)/final.spef
 	$(ECO3_MAKE) CHECK_STAGE=final layout-check
 
-eco3-equivalence: eco3 $(ECO3_DIR)/synth.v
-	$(ECO3_MAKE) RTL_FILES="$(ECO3_RTL)" equivalence
+# EQUIVALENCE
+# The check pairs registers by name. A copy of the final netlist names the used spare
+# flop as the RTL register that it holds, and the check runs on that copy with the
+# register hints of the patched RTL's synthesis. Without the name it ended undecided.
+ECO3_RENAMED = 'spare_c061_flop0=u_apb.irq_enable_loaded$$_DFFE_PP_'
+ECO3_EQUIVALENCE_INPUT = $(ECO3_DIR)/equivalence_input
+
+$(ECO3_EQUIVALENCE_INPUT)/final.v: $(ECO3_DIR)/final.v $(ECO3_DIR)/synth.v scripts/rename_instances.py flow/eco3.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO3_DIR)/synth_stages $(@D)/synth_stages
+	$(PYTHON) scripts/rename_instances.py --netlist $< --out $@ --rename $(ECO3_RENAMED)
+
+eco3-equivalence: $(ECO3_EQUIVALENCE_INPUT)/final.v
+	$(PROVE_EQUIVALENT) $< $(ECO3_DIR)/equivalence $(ECO3_RTL)
 
 eco3-reset-x: $(ECO3_SRC)/stamp
 	$(ECO3_MAKE) RTL_FILES="$(ECO3_RTL)" reset-x
