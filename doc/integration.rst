@@ -4,15 +4,53 @@ Integration notes
 Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
 is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2 and kept since,
 with 20 SRAMs in four corner groups and the logic in the cross between them.
-Release 1.1 is release 1.0 with ECO 1, which adds the late-line count
-(``LATE_COUNT``, bits 15:8 of ``DROP_COUNT``) to the routed release 1.0 layout
-without moving any of its cells (run 11). Release 1.0 is the layout that
-``make signoff`` builds from commit 56bab64, signed off in runs 9 and 10, and
-``make signoff`` still builds and judges it beside release 1.1. The block needs
+Each release is an ECO on the routed layout of the one before, and none moved
+a cell of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - release
+     - commit
+     - change
+   * - 1.0
+     - 56bab64
+     - the block as signed off in runs 9 and 10
+   * - 1.1
+     - 7227597
+     - ECO 1, the late-line count (``LATE_COUNT``, bits 15:8 of
+       ``DROP_COUNT``), 112 cells added (run 11)
+   * - 1.2
+     - 5d00f7f
+     - ECO 2, 1,056 spare cells in 88 clusters (run 14)
+   * - 1.3
+     - see the README
+     - ECO 3, the ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8), wired from
+       eight spares in metal only (run 15)
+
+``make signoff`` builds and judges all four from one checkout. The block needs
 two clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
+
+Changes in release 1.3
+----------------------
+
+* ``IRQ_ENABLE`` bit 8 enables ``STATUS.LOADED`` as an interrupt source, so
+  ``irq`` is also high while ``LOADED`` and bit 8 are both 1 (see the
+  Interface specification, Registers). The source is a level: set bit 8 only
+  once ``LOADED`` reads 0 to hear of a reload, keep bit 8 by read, modify and
+  write when bits 4:0 change, and clear the source by writing bit 8 as 0.
+* The change was made in metal and vias only, from eight spares of release
+  1.2 (run 15). No cell was added, removed, moved or resized, and the base
+  layers equal release 1.2's. The spare map in ``handoff/eco3/`` marks the
+  used spares.
+* ``pclk`` has one more sink: the spare flop ``spare_c061_flop0``, which
+  holds bit 8, hangs on ``clknet_leaf_24_pclk``. It is not in any scan chain.
+* Release 1.3's views are in ``handoff/eco3/``. Ports, pins and constraints
+  are unchanged.
 
 Changes in release 1.2
 ----------------------
@@ -313,11 +351,14 @@ Outputs are written under ``build/dmu``.
 
 Release 1.1 writes the same files under ``build/dmu_eco1`` through ``make
 eco1``, ``make eco1-views`` and ``make eco1-handoff``, with the chain file
-written by the ECO stage.
+written by the ECO stage. Releases 1.2 and 1.3 do the same under
+``build/dmu_eco2`` and ``build/dmu_eco3`` (``make eco2-handoff``, ``make
+eco3-handoff``), and add the spare map to their views.
 
 The abstract, the six timing models and the two mode constraints are
-committed for each release, release 1.0's in ``handoff/`` and release 1.1's in
-``handoff/eco1/``, each with a ``MANIFEST`` that gives the SHA-256 sum of every
+committed for each release, release 1.0's in ``handoff/``, release 1.1's in
+``handoff/eco1/``, release 1.2's in ``handoff/eco2/`` and release 1.3's in
+``handoff/eco3/``, each with a ``MANIFEST`` that gives the SHA-256 sum of every
 hand-off file of its build and the commit of the inputs that made them, and
 with the rule-check and clock-check reports of its layout. Each view names its
 generator and that commit in its first line. Sign-off's ``rebuilt`` check
@@ -562,6 +603,29 @@ A fix that uses spares:
    into a chain.
 4. Reroutes only the nets it changed and writes the spare map again.
 
+Release 1.3 used eight spares in this way, and ``handoff/eco3/spare_map.csv``
+marks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - spare
+     - function in release 1.3
+   * - ``spare_c061_flop0``
+     - ``IRQ_ENABLE[8]``, clocked by ``clknet_leaf_24_pclk``
+   * - ``spare_c061_inv``
+     - the bit's true value from the flop's QN
+   * - ``spare_c061_and2``
+     - ``apb_pwdata[8]`` under the APB reset
+   * - ``spare_c061_select``
+     - load or hold of the bit, on the release's hold term of ``IRQ_ENABLE``
+   * - ``spare_c061_nor2``, ``spare_c061_andor``
+     - ``LOADED`` and bit 8 ORed onto the next state of ``irq``
+   * - ``spare_c025_nor2``, ``spare_c025_andor``
+     - bit 8 ORed onto the next state of ``apb_prdata[8]`` when
+       ``IRQ_ENABLE`` is read
+
 Rebuilding
 ----------
 
@@ -588,11 +652,6 @@ Known limits
   ``fakeram_256x128``, referenced at each of the 20 SRAMs' placements. The SoC
   merges the SRAM's layout into that cell. ``make sram-check`` lists the
   references and checks them against the DEF.
-* The timing models miss the model check's tolerance on a few ``scan_in``
-  figures in ``shift`` at the slow corner with BUFx2 drivers (see Timing
-  models), so ``make model-check`` and with it ``make signoff`` fail. The
-  ports concerned have over 5 ns of slack in ``shift``. The miss stands in
-  ``signoff/pending`` as the project's own row ``model_check``.
 * The abstract has no obstructions on the cut layers. Every cut of the block
   lies under metal that is obstructed or a pin.
 * No scan capture mode or test patterns exist.

@@ -881,3 +881,23 @@ not reached by a scan test, a few tens of stuck-at faults for a register bit
 with its enable, reset and read-back gates. A fix that must keep full
 coverage can wire SI and SE into the nearest chain instead, at the cost of
 rerouting that chain link and checking its hold in shift mode.
+
+ECO 3
+-----
+
+Release 1.3 adds ``IRQ_ENABLE`` bit 8 from spares of release 1.2, in metal and
+vias only. Every term it needs exists as a release net, so no spare decode
+is built:
+
+* the bit is a spare SDFHx1 of cluster ``spare_c061``, among ``u_apb``'s
+  interrupt registers, loaded through the AO22 from the release's hold term
+  of ``IRQ_ENABLE`` and its complement, with ``apb_pwdata[8]`` ANDed with the
+  APB reset;
+* ``LOADED`` and the bit are NORed from the two QN outputs and ANDed with the
+  reset onto the next state of ``irq`` by the cluster's AO21;
+* the read-back takes the release's address-miss net of ``IRQ_ENABLE`` and
+  the setup phase under reset, and ORs the bit onto the next state of
+  ``apb_prdata[8]`` with the NOR2 and AO21 of ``spare_c025``.
+
+Every path is on ``pclk``. The spare flop joins the nearest ungated ``pclk``
+leaf net that drives fewer than 20 sinks, and stays out of the scan chains.

@@ -47,3 +47,19 @@ dmu_eco2,setup_slack_ns,0.01135
 dmu_eco2,synth_cells,73898
 dmu_eco2,timed_endpoints,66064
 dmu_eco2,wire_length_um,880529
+dmu_eco3,bench_latency_cycles,8
+dmu_eco3,bench_throughput_hhl_mpix_s,1867.6
+dmu_eco3,bench_throughput_mpix_s,2801.1
+dmu_eco3,cell_area_um2,14778.6
+dmu_eco3,core_area_um2,60677.1
+dmu_eco3,die_area_um2,62833
+dmu_eco3,excepted_endpoints,1292
+dmu_eco3,exceptions,6
+dmu_eco3,hold_slack_ns,0.010166
+dmu_eco3,max_delays_ns,0.714
+dmu_eco3,period_ns,0.714
+dmu_eco3,power_mw,83.072
+dmu_eco3,setup_slack_ns,0.01135
+dmu_eco3,synth_cells,73624
+dmu_eco3,timed_endpoints,66066
+dmu_eco3,wire_length_um,880585
