@@ -22,6 +22,7 @@ PIN_SIDES = [
     (r"^(apb_|irq$|clk$|pclk$|rst_n$|presetn$|scan_)", "south"),
 ]
 CLOCK_CENTRE_TOLERANCE = 10.0          # um from the middle of the south edge
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop\d+$")
 SYNC_FIRST_STAGE = re.compile(r"sync.*stage1")
 
 
@@ -419,7 +420,15 @@ def check_chains(check, design, macros):
             problems.append(f"chain {index} holds {len(chain)} flops")
         if chain and SYNC_FIRST_STAGE.search(chain[-1]):
             problems.append(f"chain {index} ends on a synchronizer's first stage")
+    # Spare scan flops stay out of the chains with scan enable and scan input tied low.
+    def tied_low(instance, pin):
+        driver = drivers.get(pins_of.get((instance, pin)))
+        return bool(driver) and components.get(driver[0], {}).get("master", "").startswith("TIELO")
+
     unchained = scan_flops - seen
+    spares = {name for name in unchained
+              if SPARE_FLOP.match(name) and tied_low(name, "SE") and tied_low(name, "SI")}
+    unchained -= spares
     if unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, such as {sorted(unchained)[0]}")
     plain = [name for name in plain_flops if not SYNC_FIRST_STAGE.search(name)]
@@ -430,6 +439,7 @@ def check_chains(check, design, macros):
     check.result("scan chains", not problems,
                  f"{len(inputs)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
                  f"{len(seen)} scan flops, {len(plain_flops)} synchronizer first stages left plain"
+                 + (f", {len(spares)} spare scan flops outside the chains with scan pins tied low" if spares else "")
                  + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
