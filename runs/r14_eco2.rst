@@ -177,6 +177,14 @@ passes, and the equivalence check proves the final netlist equal to release
 1.1's patched RTL (exit 0) once it is given the register hints of that RTL's
 synthesis. Without them it ended undecided after 431 s (exit 2).
 
+Own checks on the layout (``make eco2-own-checks``): the abstract, model (6 of
+6), SRAM, scan shift (16 chains, 1,065 cycles), VT (18.4% SLVT of 103,395
+cells) and reset-X checks pass, and the clock check reads the figures of
+release 1.1 (``clk`` skew 29.0 ps and ``pclk`` 6.5 ps at the slow corner). The
+floorplan and scan check failed with "176 scan flops in no chain, such as
+spare_c000_flop0", since it took every scan flop for a chain member. It was
+taught the spares in run 15 (see there), and passes on this layout since.
+
 DRC windows
 -----------
 

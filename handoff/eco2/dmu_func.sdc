@@ -1,4 +1,4 @@
-# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 3472d50
+# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 54c8d3d
 current_design dmu
 ###############################################################################
 # Timing Constraints

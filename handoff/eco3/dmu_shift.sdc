@@ -1,4 +1,4 @@
-# Constraints of dmu, mode shift, written by flow/back/views.tcl from commit 4ea5fe0
+# Constraints of dmu, mode shift, written by flow/back/views.tcl from commit 54c8d3d
 current_design dmu
 ###############################################################################
 # Timing Constraints
