@@ -103,8 +103,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 #
 # The views name the last commit of what the layouts and the views are made from: the
 # RTL, constraints, stage scripts and settings, the programs' scripts and the view
-# scripts. Commits to the own checks and to make's other targets leave them as they are.
-VIEW_INPUTS = Makefile rtl constraints tools flow/*.tcl flow/back flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
+# scripts. Commits to the own checks, to make's other targets and to the notes leave
+# them as they are.
+VIEW_INPUTS = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks flow/*.tcl flow/back flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
 	scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py \
 	scripts/eco_cells.py scripts/spare_plan.py scripts/spare_map.py
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
