@@ -412,10 +412,10 @@ own-checks: rule-check abstract-check model-check sram-check clock-check scan-si
 
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side: the function checks of each release, the layouts
-# with their frozen tables, health and rule checks, and the equivalence checks,
-# each of which waits for its layout. Every step runs even after a failure, so
-# that one run shows all that fails. The equivalence lane calls the check in the
-# release's own make, which builds nothing, so that no two lanes build one stage.
+# with their health checks, and the checks that only read a finished layout
+# (equivalence, rule check, frozen table), each of which waits for its layout.
+# Every step runs even after a failure, so that one run shows all that fails. The
+# third lane calls targets that build nothing, so that no two lanes build one stage.
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/dmu.toml
 SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
@@ -444,27 +444,27 @@ ci:
 	  run floorplan-and-scan $(MAKE) --no-print-directory floorplan-check; \
 	  run layout-health $(MAKE) --no-print-directory layout-check \
 		CHECK_STAGE=$$(if [ -f $(BUILD_DIR)/eco.odb ]; then echo eco; elif [ -f $(BUILD_DIR)/route.odb ]; then echo route; else echo placed; fi); \
+	  run eco1-flow $(MAKE) --no-print-directory eco1; touch $(CI_DIR)/eco1.done; \
+	  run eco1-layout-health $(MAKE) --no-print-directory eco1-layout-check; \
+	  run eco2-flow $(MAKE) --no-print-directory eco2 $(ECO2_DIR)/synth_stages; touch $(CI_DIR)/eco2.done; \
+	  run eco2-layout-health $(MAKE) --no-print-directory eco2-layout-check; \
+	  run eco3-flow $(MAKE) --no-print-directory eco3 $(ECO3_DIR)/synth.v; touch $(CI_DIR)/eco3.done; \
+	  run eco3-layout-health $(MAKE) --no-print-directory eco3-layout-check ) & layout_lane=$$!; \
+	( wait_for release; run equivalence $(MAKE) --no-print-directory equivalence; \
 	  if [ -f $(BUILD_DIR)/final.def ] || [ -f $(BUILD_DIR)/route.def ]; then \
 		run rule-check $(MAKE) --no-print-directory rule-check; fi; \
-	  run eco1-flow $(MAKE) --no-print-directory eco1; touch $(CI_DIR)/eco1.done; \
-	  run eco1-frozen $(SIGNOFF_ECO1) --only frozen --out $(CI_DIR)/frozen_eco1; \
-	  run eco1-layout-health $(MAKE) --no-print-directory eco1-layout-check; \
-	  run eco1-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp rule-check; \
-	  run eco2-flow $(MAKE) --no-print-directory eco2 $(ECO2_DIR)/synth_stages; touch $(CI_DIR)/eco2.done; \
-	  run eco2-frozen $(SIGNOFF_ECO2) --only lock,design,frozen --out $(CI_DIR)/frozen_eco2; \
-	  run eco2-layout-health $(MAKE) --no-print-directory eco2-layout-check; \
-	  run eco2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/final.stamp rule-check; \
-	  run eco3-flow $(MAKE) --no-print-directory eco3 $(ECO3_DIR)/synth.v; touch $(CI_DIR)/eco3.done; \
-	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
-	  run eco3-layout-health $(MAKE) --no-print-directory eco3-layout-check; \
-	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check ) \
-	  & layout_lane=$$!; \
-	( wait_for release; run equivalence $(MAKE) --no-print-directory equivalence; \
 	  wait_for eco1; run eco1-equivalence $(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence; \
+	  run eco1-frozen $(SIGNOFF_ECO1) --only frozen --out $(CI_DIR)/frozen_eco1; \
+	  run eco1-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.stamp rule-check; \
 	  wait_for eco2; run eco2-equivalence $(ECO2_MAKE) RTL_FILES="$(ECO1_RTL)" equivalence; \
+	  run eco2-frozen $(SIGNOFF_ECO2) --only lock,design,frozen --out $(CI_DIR)/frozen_eco2; \
+	  run eco2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) -o $(ECO2_DIR)/final.stamp rule-check; \
 	  wait_for eco3; run eco3-equivalence $(MAKE) --no-print-directory -o $(ECO3_DIR)/final.stamp \
-		-o $(ECO3_DIR)/synth.stamp eco3-equivalence ) & equivalence_lane=$$!; \
-	wait $$function_lane $$layout_lane $$equivalence_lane; \
+		-o $(ECO3_DIR)/synth.stamp eco3-equivalence; \
+	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
+	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check ) \
+	  & checks_lane=$$!; \
+	wait $$function_lane $$layout_lane $$checks_lane; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
