@@ -469,7 +469,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Every release is built to GDS and views first, each on the one before. The
+# Every release is built to GDS and views first, each on the one before, with the
+# synthesis of ECO 3's patched RTL that its sign-off compares with. The
 # sign-off runs then go one after another, since one takes most of the machine's
 # memory, and the project's own checks run beside them in a lane of their own.
 # Both lanes run to their end, and a failure in either fails the target.
@@ -477,7 +478,7 @@ ci:
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views || status=1; \
+	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v || status=1; \
 	( lane=0; \
 	  $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(BUILD_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO1_DIR)/signoff.log; \

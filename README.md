@@ -29,7 +29,25 @@ RTL freeze (274.428 x 228.960 um die).
 Release 1.3, from the release run (run 16) unless another run is named.
 Releases 1.1 and 1.2 read the same figures within 1.3 ps of slack and 0.01 mW.
 
-TARGET_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup +11.4 ps at SS, +135.4 ps at TT, +183.1 ps at FF | 16 |
+| hold at SS, TT and FF, both modes | 0 ps or more | +10.2 ps (FF), +30.7 ps (SS) | 16 |
+| skew within `clk` | 60 ps | 20.5 ps (sign-off), 29.0 ps at SS with SRAM clock pins (own check) | 16 |
+| clock-path slew | 50 ps (constraints), 60 ps at register pins | 45.1 ps at SS on any tree pin, 27.3 ps at register pins (TT) | 16 |
+| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | 16, bench |
+| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | 16, bench |
+| pixel in to pixel out | 11 cycles at most | 8 cycles | 16, bench |
+| outline | 1.2:1 at 66%, frozen | 1.202:1, 62,833 um2 die, 66.4% of the scan netlist and SRAMs | 16 |
+| static IR drop per rail | 2% | 0.30% at 83.1 mW | 16 |
+| SLVT share | 35% of cells at most | 18.4% of 103,395 cells | own check, 16 |
+| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | own check, 16 |
+| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | 16 |
+| coverage, lines and branches | 90% | 99.6%, 98.3% | 16 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 16 |
+| ECO 2: release cells moved or removed | 0 | 0 and 0, 1,144 cells added, 224 nets rerouted | 14, 16 |
+| ECO 3: cells added, removed, moved, resized | 0 | 0, 0, 0, 0, base layers unchanged, 20 nets rerouted | 15, 16 |
+| timing models against flat timing | 2 ps or 2% | 0 figures out in every mode and corner of all four releases | own check, 16 |
 
 Release 1.0 keeps its figures of runs 9 and 10: the same timing, clocks and
 drop, 102,139 cells and 83.0 mW.
