@@ -14,7 +14,9 @@ of 256 x 128 bits.
 which enables `STATUS.LOADED` as an interrupt source, wired from eight spare
 cells of release 1.2 in metal and vias only (`runs/r15_eco3.rst`). Release 1.2
 placed those spares, 1,056 in 88 clusters, into free sites of release 1.1
-(`runs/r14_eco2.rst`). RELEASE_RUN_SENTENCE The outline has not moved since
+(`runs/r14_eco2.rst`). `signoff run signoff/dmu_eco3.toml` reads SIGNOFF PASS on release 1.3 (run
+15), and `make signoff` with the release bars on a clean checkout of commit
+8c103fc is the release run (run 16). The outline has not moved since
 RTL freeze (274.428 x 228.960 um die).
 
 | release | commit | change | run |
@@ -22,7 +24,7 @@ RTL freeze (274.428 x 228.960 um die).
 | 1.0 | 56bab64 | the block | 9, 10 |
 | 1.1 | 7227597 | ECO 1: `LATE_COUNT`, 112 cells added | 11, 12 |
 | 1.2 | 5d00f7f | ECO 2: 1,056 spare cells and 88 tie cells, none moved | 14 |
-| 1.3 | RELEASE_COMMIT | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | 15, 16 |
+| 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | 15, 16 |
 
 ## Targets and results
 
@@ -119,7 +121,9 @@ detailed routing, the early sign-off on the placed design, the floorplan and
 scan target check, the layout health check and the rule check, then ECO 1,
 ECO 2 and ECO 3 on the layout before each, with sign-off's `frozen` table,
 the layout health check and the rule check on each. The third proves the last
-netlist of each release equal to its RTL. CI_TIME_SENTENCE
+netlist of each release equal to its RTL. On a clean clone of commit 8c103fc
+with an empty `HOME`, CI passed its 26 steps in 25 minutes, with a `make
+signoff` running beside it (run 16).
 
 `make signoff` rebuilds all four releases from a clean checkout to GDS and
 hand-off views, then runs the four sign-off configurations in turn and the
