@@ -151,9 +151,10 @@ corner in a session of its own (ps):
      - 10.18
      - 10.18
 
-Sign-off's power is 83.072 mW against release 1.1's 83.066 mW (run 12). The
-spares draw leakage only, 1.4 uW of the block's 2.839 mW, since every input is
-constant. IR drop reads 0.30%, as before.
+Sign-off's power is 83.072 mW against release 1.1's 83.066 mW, and its
+leakage 2.8389 mW against 2.8375 mW (both releases as run 16 judged them).
+The spares draw leakage only, 1.4 uW by sign-off's per-instance table, since
+every input is constant. IR drop reads 0.30%, as before.
 
 Sign-off, ``signoff run signoff/dmu_eco2.toml --record``::
 

@@ -14,3 +14,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 13,56449ab,5,release 1.0 hold diagnosis,+11.3,0,+10.2,none,0,73707,62833,r13_hold_buffers.rst
 14,f6eed02,5,eco2 final,+11.4,0,+10.2,none,0,73898,62833,r14_eco2.rst
 15,54c8d3d,5,eco3 final,+11.4,0,+10.2,none,0,73624,62833,r15_eco3.rst
+16,8c103fc,5,eco3 final (release 1.3),+11.4,0,+10.2,none,0,73624,62833,r16_release.rst

@@ -14,10 +14,10 @@ of 256 x 128 bits.
 which enables `STATUS.LOADED` as an interrupt source, wired from eight spare
 cells of release 1.2 in metal and vias only (`runs/r15_eco3.rst`). Release 1.2
 placed those spares, 1,056 in 88 clusters, into free sites of release 1.1
-(`runs/r14_eco2.rst`). `signoff run signoff/dmu_eco3.toml` reads SIGNOFF PASS on release 1.3 (run
-15), and `make signoff` with the release bars on a clean checkout of commit
-8c103fc is the release run (run 16). The outline has not moved since
-RTL freeze (274.428 x 228.960 um die).
+(`runs/r14_eco2.rst`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 8c103fc
+rebuilt all four releases and reads SIGNOFF PASS for each, with every own
+check passing on every layout, in 124 minutes (`runs/r16_release.rst`). The
+outline has not moved since RTL freeze (274.428 x 228.960 um die).
 
 | release | commit | change | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Releases 1.1 and 1.2 read the same figures within 1.3 ps of slack and 0.01 mW.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup +11.4 ps at SS, +135.4 ps at TT, +183.1 ps at FF | 16 |
+| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup +11.35 ps at SS, +135.4 ps at TT, +183.1 ps at FF | 16 |
 | hold at SS, TT and FF, both modes | 0 ps or more | +10.2 ps (FF), +30.7 ps (SS) | 16 |
 | skew within `clk` | 60 ps | 20.5 ps (sign-off), 29.0 ps at SS with SRAM clock pins (own check) | 16 |
 | clock-path slew | 50 ps (constraints), 60 ps at register pins | 45.1 ps at SS on any tree pin, 27.3 ps at register pins (TT) | 16 |
