@@ -25,7 +25,7 @@ a cell of it:
      - 5d00f7f
      - ECO 2, 1,056 spare cells in 88 clusters (run 14)
    * - 1.3
-     - see the README
+     - 8c103fc
      - ECO 3, the ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8), wired from
        eight spares in metal only (run 15)
 
