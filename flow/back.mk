@@ -173,7 +173,7 @@ RULE_DEF = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/route.def
 rule-check:
 	@mkdir -p $(CHECK_DIR)
 	RULE_DESIGN=$(RULE_DEF) RULE_LEFS="$(CELL_LEFS)" RULE_REPORT=$(CHECK_DIR)/rule_check.rpt \
-		$(OPENROAD) scripts/rule_check.tcl > $(CHECK_DIR)/rule_check.log 2>&1 \
+		$(LAYOUT) scripts/rule_check.tcl > $(CHECK_DIR)/rule_check.log 2>&1 \
 		|| { tail -5 $(CHECK_DIR)/rule_check.log; exit 1; }
 	@tail -4 $(CHECK_DIR)/rule_check.log
 
@@ -242,7 +242,7 @@ clock-check: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 		CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
 		CHECK_SDC=constraints/dmu_$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$${mode}_$$corner.rpt \
-		$(OPENROAD) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+		$(LAYOUT) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 		echo "$$mode $$corner:"; cat $(CHECK_DIR)/clock_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
 
@@ -329,8 +329,8 @@ define expect_fail
 	@echo "pass $(1): fails with '$(3)'"
 endef
 
-RULE_CASE = RULE_CLOCKS=clk RULE_LEFS="$(CELL_LEFS)" $(OPENROAD) scripts/rule_check.tcl
-CLOCK_CASE = CHECK_CORNER=slow $(OPENROAD) scripts/clock_check.tcl
+RULE_CASE = RULE_CLOCKS=clk RULE_LEFS="$(CELL_LEFS)" $(LAYOUT) scripts/rule_check.tcl
+CLOCK_CASE = CHECK_CORNER=slow $(LAYOUT) scripts/clock_check.tcl
 SCAN_CASE = $(PYTHON) scripts/scan_shift.py --top scan_case --chains $(CASES)/scan_chains.txt
 ABSTRACT_CASE = $(PYTHON) scripts/abstract_check.py --tech $(TECH_LEF) --def $(CASES)/abstract_case.def
 FLOORPLAN_CASE = $(PYTHON) scripts/floorplan_check.py --synth $(CASES)/floorplan_synth.v --lef $(CELL_LEFS) \
