@@ -1,6 +1,21 @@
 source flow/back/load.tcl
 load_stage placed
 
+# SETTINGS
+# Release 1.x times the tree and route stages as placement does, pads hold behind the
+# tree and keeps the chains of placement. A later release may change all three in its
+# settings file. The timing setting is stored in the database, so the route stage
+# keeps it.
+set tree_timing ""
+set tree_hold_repair 1
+set tree_scan_order ""
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+  source $::env(STAGE_SETTINGS)
+}
+if {$tree_timing ne ""} {
+  source $tree_timing
+}
+
 # CLOCK LAYERS
 # Nets above the leaf buffers route on M6 and M7. Estimates use the same layers.
 set_routing_layers -signal M1-M7 -clock M6-M7
@@ -17,6 +32,11 @@ clock_tree_synthesis -max_skew 35 -apply_ndr none
 set_propagated_clock [all_clocks]
 report_cts
 
+# SCAN ORDER
+if {$tree_scan_order ne ""} {
+  source $tree_scan_order
+}
+
 # REPAIR BEHIND THE TREE
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1
@@ -28,10 +48,12 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # Hold buffers keep off paths with less setup slack than the wires still to come take.
 # The shift pass sees a 10 ns period, so it would pad functional paths freely: it only
 # mends real misses, and setup is repaired once more behind both passes.
-repair_timing -hold -hold_margin 5 -setup_margin 30
-use_constraints $shift_sdc_file
-repair_timing -hold -hold_margin 1
-use_constraints $sdc_file
+if {$tree_hold_repair} {
+  repair_timing -hold -hold_margin 5 -setup_margin 30
+  use_constraints $shift_sdc_file
+  repair_timing -hold -hold_margin 1
+  use_constraints $sdc_file
+}
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 repair_scan_enable 0
 detailed_placement

@@ -1,6 +1,23 @@
 source flow/back/load.tcl
 source flow/back/parasitics.tcl
-load_stage route
+
+# SETTINGS
+# Release 1.x repairs only a routed layout that misses, to 2 ps of hold, and starts
+# from the route stage. A later release may repair hold in every case, to a margin
+# of its own in each mode, with cells of its choice.
+set eco_input route
+if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
+  set eco_input $::env(ECO_INPUT)
+}
+set eco_hold_repair missed
+set eco_hold_margin 2
+set eco_shift_hold_margin ""
+set eco_hold_cells {}
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+  source $::env(STAGE_SETTINGS)
+}
+
+load_stage $eco_input
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -11,15 +28,21 @@ keep_nets_on_layers [clock_trunk_nets {clk pclk}] M6-M7
 # TIMING ON THE ROUTED LAYOUT
 # Setup is repaired at the slow corner and hold at the fast one, on the routed
 # layout's SPEF as sign-off extracts it.
-read_routed_parasitics $build_dir/route.spef {slow fast} $sdc_file
+set spef $build_dir/$eco_input.spef
+read_routed_parasitics $spef {slow fast} $sdc_file
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 utl::info FLW 130 [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+if {$eco_shift_hold_margin ne ""} {
+  use_constraints $shift_sdc_file
+  utl::info FLW 131 [format "routed shift: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  use_constraints $sdc_file
+}
 
 # REPAIR ROUND
-# Only when the routed layout misses: cells change in an incremental global
-# route, and the detailed router then mends the touched nets and any marker left.
-if {$setup_before < 0 || $hold_before < 0} {
+# Cells change in an incremental global route, and the detailed router then mends
+# the touched nets and any marker left.
+if {$eco_hold_repair eq "always" || $setup_before < 0 || $hold_before < 0} {
   global_route -start_incremental
   if {$setup_before < 0} {
     # The repair stops at the worst path when no move gains there. A port path that sizing
@@ -30,7 +53,23 @@ if {$setup_before < 0 || $hold_before < 0} {
     unset_path_exceptions -setup -from [all_inputs]
     repair_timing -setup -setup_margin 2 -skip_buffer_removal
   }
-  repair_timing -hold -hold_margin 2
+  if {[llength $eco_hold_cells] > 0} {
+    unset_dont_use $eco_hold_cells
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  # Both modes load the ports alike, so the shift pass only swaps the constraints.
+  if {$eco_shift_hold_margin ne ""} {
+    use_constraints $shift_sdc_file
+    repair_timing -hold -hold_margin $eco_shift_hold_margin
+    use_constraints $sdc_file
+  }
+  if {[llength $eco_hold_cells] > 0} {
+    set_dont_use $eco_hold_cells
+  }
+  if {$eco_hold_repair eq "always"} {
+    utl::info FLW 132 [format "repaired, new wires estimated: setup %.1f ps, hold %.1f ps" \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -2,6 +2,18 @@ source flow/back/load.tcl
 load_stage cts
 set_propagated_clock [all_clocks]
 
+# SETTINGS
+# Release 1.x pads hold on the global routes under the placement's timing setting
+# (aim). A later release may end that setting for the hold passes (ended), or leave
+# hold to the routed ECO (none).
+set route_hold_repair aim
+set route_hold_margin 3
+set route_shift_hold_margin 1
+set route_hold_cells {}
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+  source $::env(STAGE_SETTINGS)
+}
+
 # LAYERS
 # Signals stay on M2 to M7, with M1 for pin access only. Clock nets that
 # reach no register or macro clock pin keep to M6 and M7.
@@ -19,10 +31,25 @@ estimate_parasitics -global_routing
 # Setup repair removes no buffer, so the port buffers that sign-off asks for stay.
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # Hold is guarded as in the tree stage, with less setup kept in hand on the global routes.
-repair_timing -hold -hold_margin 3 -setup_margin 20
-use_constraints $shift_sdc_file
-repair_timing -hold -hold_margin 1
-use_constraints $sdc_file
+# Ended, the setting comes back for the setup passes, which aim at sign-off through it.
+if {$route_hold_repair ne "none"} {
+  if {$route_hold_repair eq "ended"} {
+    source tools/hooks/routed_timing.tcl
+    if {[llength $route_hold_cells] > 0} {
+      unset_dont_use $route_hold_cells
+    }
+  }
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin 20
+  use_constraints $shift_sdc_file
+  repair_timing -hold -hold_margin $route_shift_hold_margin
+  use_constraints $sdc_file
+  if {$route_hold_repair eq "ended"} {
+    if {[llength $route_hold_cells] > 0} {
+      set_dont_use $route_hold_cells
+    }
+    source tools/hooks/place.tcl
+  }
+}
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_scan_enable 5
 detailed_placement

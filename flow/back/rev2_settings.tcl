@@ -1,0 +1,22 @@
+# TREE
+# Behind the tree, timing leaves out the crosstalk terms of placement's setting, which
+# made setup repair stop short and pad hold. Hold is repaired on the routed wires only.
+# The chains are ordered again once the leaf nets stand, so that a link crosses
+# between leaves only where a leaf is used up.
+set tree_timing tools/hooks/rev2/tree_timing.tcl
+set tree_hold_repair 0
+set tree_scan_order flow/back/scan_restitch.tcl
+
+# GLOBAL ROUTE
+# Hold buffers placed on the global routes, even with the placement's timing setting
+# ended, came to more cells than those of one repair on the extracted wires.
+set route_hold_repair none
+
+# ROUTED ECO
+# Functional hold keeps 5 ps at the fast corner for the top level's flat timing, which
+# reads hold inside the block 4 to 6 ps worse. Delay cells take the place of buffer
+# chains: an HB4xp67 gives the delay of three BUFx2 at half their area.
+set eco_hold_repair always
+set eco_hold_margin 5
+set eco_shift_hold_margin 1
+set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

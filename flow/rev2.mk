@@ -1,0 +1,92 @@
+# RELEASE 2.0
+# A new base layout of release 1.3's function in the same outline, pins, floorplan
+# and grid. It runs the release's stages on its own RTL, with the settings of
+# flow/back/rev2_settings.tcl, and adds a spare stage between routing and the ECO.
+REV2_DIR = build/dmu_rev2
+REV2_SRC = $(REV2_DIR)/src
+REV2_RTL = rev2/rtl/dmu_pkg.sv $(filter-out rev2/rtl/dmu_pkg.sv,$(sort $(wildcard rev2/rtl/*.sv)))
+REV2_BENCH_PATCHES = eco/eco1_bench.patch eco/eco3_bench.patch
+REV2_SETTINGS = $(BACK_DIR)/rev2_settings.tcl
+REV2_UTILIZATION_MAX = 66.5
+
+REV2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR)
+
+ifeq ($(BUILD_DIR),$(REV2_DIR))
+
+# The RTL is set here, not on the sub-make's command line, where it would also reach
+# ECO 3's rule for its patched sources and have every stage copy those again.
+RTL_FILES = $(REV2_RTL)
+
+# STAGE SETTINGS
+# The tree, route and ECO stages read the settings file, and the tree stage the
+# timing hook and scan order script that it names, so all reach their stamps.
+export STAGE_SETTINGS = $(REV2_SETTINGS)
+export ECO_INPUT = spares
+
+$(REV2_DIR)/cts.stamp: $(REV2_SETTINGS) tools/hooks/rev2/tree_timing.tcl $(BACK_DIR)/scan_restitch.tcl
+$(REV2_DIR)/route.stamp: $(REV2_SETTINGS)
+$(REV2_DIR)/eco.stamp: $(REV2_SETTINGS) $(REV2_DIR)/spares.odb $(REV2_DIR)/spares.spef
+
+# SPARES
+# Release 1.2's plan and cluster mix on the routed layout, before the last repair.
+$(REV2_DIR)/spare_plan.tcl: $(REV2_DIR)/route.odb scripts/spare_plan.py flow/eco2.mk flow/rev2.mk
+	$(PYTHON) scripts/spare_plan.py --def $(REV2_DIR)/route.def --pitch $(SPARE_PITCH) --min-cells $(SPARE_MIN_CELLS) \
+		--units $(SPARE_UNITS) --registers-per-cluster $(SPARE_REGISTERS_PER_CLUSTER) \
+		--lef $(filter-out %tech_1x_201209.lef %fakeram_256x128.lef,$(CELL_LEFS)) --vt $(SPARE_VT) --mix $(SPARE_MIX) \
+		--out $@ --report $(REV2_DIR)/spare_plan.txt
+
+$(REV2_DIR)/spares.stamp: $(REV2_DIR)/route.odb $(REV2_DIR)/spare_plan.tcl $(BACK_DIR)/spares.tcl $(BACK_TCL) \
+		$(wildcard tools/hooks/eco/*.tcl) FORCE
+	$(stamp)
+
+$(REV2_DIR)/spares.odb $(REV2_DIR)/spares.def &: $(REV2_DIR)/spares.stamp
+	$(LAYOUT) $(BACK_DIR)/spares.tcl > $(REV2_DIR)/spares.log 2>&1
+
+$(REV2_DIR)/views/spare_map.csv: $(REV2_DIR)/final.def scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py --def $< --out $@
+
+else
+
+.PHONY: rev2-sources rev2 rev2-timing rev2-picture rev2-spare-map rev2-layout-check rev2-own-checks
+
+# BENCH
+# Signoff reads release 1.3's bench: the release bench with the bench patches of ECO 1 and ECO 3.
+rev2-sources: $(REV2_SRC)/stamp
+
+$(REV2_SRC)/stamp: $(REV2_BENCH_PATCHES) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv)
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r tb $(REV2_SRC)
+	for patch in $(REV2_BENCH_PATCHES); do patch -s -p1 -d $(REV2_SRC) < $$patch || exit 1; done
+	touch $@
+
+# LAYOUT
+rev2:
+	$(REV2_MAKE) final
+
+rev2-timing: rev2
+	$(REV2_MAKE) timing-report
+
+rev2-spare-map: rev2
+	$(REV2_MAKE) $(REV2_DIR)/views/spare_map.csv
+
+rev2-picture: rev2
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(REV2_DIR)/final.def --lef $(CELL_LEFS) \
+		--out $(REV2_DIR)/rev2_layout.png --title "dmu release 2.0, spare clusters"
+
+# CHECKS
+# The layout health check reads the last routed stage, as for release 1.0.
+rev2-layout-check: rev2
+	$(REV2_MAKE) CHECK_STAGE=eco layout-check
+
+# The chains are ordered again after the tree, so the floorplan and scan targets are
+# held on the final layout. The outline is frozen, so utilization has a ceiling only.
+# The abstract and model checks join once the release has views.
+rev2-own-checks: rev2
+	@status=0; $(REV2_MAKE) -k rule-check sram-check clock-check scan-sim vt-check reset-x || status=1; \
+	$(PYTHON) scripts/floorplan_check.py --def $(REV2_DIR)/final.def --synth $(REV2_DIR)/synth.v \
+		--lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml \
+		--utilization-max $(REV2_UTILIZATION_MAX) || status=1; \
+	exit $$status
+endif
