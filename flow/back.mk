@@ -396,6 +396,8 @@ test-checks:
 	$(call expect_fail,vt_slvt_heavy,$(PYTHON) scripts/vt_share.py --netlist $(CASES)/vt_heavy.v,SLVT on 55.6%)
 	$(call expect_pass,floorplan_clean,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def)
 	$(call expect_fail,floorplan_faults,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_bad.def,5 targets missed)
+	$(call expect_pass,floorplan_ceiling,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def --utilization-max 66.5)
+	$(call expect_fail,floorplan_over_ceiling,$(FLOORPLAN_CASE) --def $(CASES)/floorplan_good.def --utilization-max 65,FAIL  utilization)
 	$(call expect_pass,stack_clean,STACK_DEF=$(CASES)/stack_good.def $(STACK_CASE))
 	$(call expect_fail,stack_missing,STACK_DEF=$(CASES)/stack_bad.def STACK_REPORT=$(CASES)/stack_failed_vias.rpt \
 		$(STACK_CASE),stack check: 2 failures)

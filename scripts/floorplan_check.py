@@ -166,7 +166,7 @@ def scan_twin(master, macros):
     return master
 
 
-def check_outline(check, design, macros, sites, synth):
+def check_outline(check, design, macros, sites, synth, utilization_max=None):
     units = design["units"]
     x0, y0, x1, y1 = core_box(design, sites)
     core_area = (x1 - x0) * (y1 - y0) / units / units
@@ -179,9 +179,16 @@ def check_outline(check, design, macros, sites, synth):
                 master = macros[scan_twin(match.group(1), macros)]
                 area += master["width"] * master["height"]
     utilization = 100.0 * area / core_area
-    check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the scan-inserted netlist and macros over {core_area:.0f} um2, "
-                 f"target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE}")
+    if utilization_max is None:
+        check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.2f}% of the scan-inserted netlist and macros over {core_area:.0f} um2, "
+                     f"target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE}")
+    else:
+        # The core was derived from an earlier netlist and stays frozen, so a smaller
+        # netlist only has to fit under the ceiling.
+        check.result("utilization", utilization <= utilization_max,
+                     f"{utilization:.2f}% of the scan-inserted netlist and macros over the frozen core "
+                     f"of {core_area:.0f} um2, at most {utilization_max:g}")
     placed = 0.0
     for component in design["components"].values():
         master = macros.get(component["master"])
@@ -480,6 +487,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--flow", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--utilization-max", type=float,
+                        help="percent; holds utilization under this ceiling instead of at the target")
     args = parser.parse_args()
 
     macros, sites, layers = read_lef(args.lef)
@@ -487,7 +496,7 @@ def main():
         master["name"] = name
     design = read_def(args.def_file)
     check = Checker()
-    check_outline(check, design, macros, sites, args.synth)
+    check_outline(check, design, macros, sites, args.synth, args.utilization_max)
     check_reserved(check, design, layers)
     check_padding(check, design, macros, sites)
     check_pins(check, design)
