@@ -901,3 +901,294 @@ is built:
 
 Every path is on ``pclk``. The spare flop joins the nearest ungated ``pclk``
 leaf net that drives fewer than 20 sinks, and stays out of the scan chains.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of release 1.3's function, a drop-in for the
+SoC: the same ports, pins, pin order and outline, the same floorplan, macro
+placement, power grid and manufacturability rules. Its goals are at most
+78.0 mW with the workload activity at the typical corner, and at most
+14,000 um2 of standard cells, spares and tie cells included. Release 1.3 reads
+83.07 mW and 14,778.6 um2 (run 16). The sources are whole files in
+``rev2/rtl``, and the layout is built in ``build/dmu_rev2``.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Run 17 splits sign-off's per-instance power of release 1.3 by class. A
+register's clock-pin share is its power with only the clock toggling, from the
+same netlist, parasitics and activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14
+
+   * - class
+     - cells
+     - um2
+     - mW
+     - share
+   * - register clock pins
+     - 15,193
+     - (in data)
+     - 22.51
+     - 27.1%
+   * - combinational logic
+     - 57,529
+     - 6,653.4
+     - 16.81
+     - 20.2%
+   * - clock tree
+     - 1,063
+     - 188.6
+     - 12.22
+     - 14.7%
+   * - SRAMs
+     - 20
+     - macros
+     - 11.15
+     - 13.4%
+   * - register data
+     - 15,193
+     - 5,582.5
+     - 10.34
+     - 12.4%
+   * - setup, slew and port buffers
+     - 13,068
+     - 988.1
+     - 7.32
+     - 8.8%
+   * - hold buffers
+     - 15,138
+     - 1,206.8
+     - 2.72
+     - 3.3%
+   * - scan, spare and tie cells
+     - 1,404
+     - 159.2
+     - 0.00
+     - 0.0%
+
+Leakage is 2.84 mW of the total, 2.58 mW of it in the SRAMs. The clock, at
+34.7 mW for the tree and the register clock pins, is the largest item. Of the
+6,745 enable registers, 5,365 hold their value through a feedback gate on the
+free-running ``clk`` (10.03 mW, 9.17 mW of it at their clock pins). The other
+1,056 (``u_coef``'s ``first_set``, ``next_set`` and ``basis_next``) already sit
+behind the coefficient engines' gate, and ``u_apb``'s 324 run on ``pclk``
+(0.08 mW).
+
+Register gating
+~~~~~~~~~~~~~~~
+
+A group is gated where its enable is low in most cycles of the workload run,
+where its registers have setup slack to give, and where its enable is a
+register of the cycle before. The saving is the clock-pin power times the
+share of cycles in which the gate is closed, plus the feedback gates, less
+the gate's own power (about 2 uW for an ICGx1 at 1.4 GHz). Activities and
+slacks are run 17's, on release 1.3's routed layout at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 22 10 12 12 10
+
+   * - group
+     - regs
+     - enable
+     - enabled
+     - slack into / from (ps)
+     - saving (mW)
+     - gated
+   * - ``u_colbasis`` ``word``, ``word_part`` (16 banks)
+     - 2,432
+     - ``read_done``
+     - 11.8%
+     - 78 / 115
+     - 3.74
+     - yes, one gate a bank
+   * - ``u_out.entry`` (10 entries)
+     - 620
+     - ``s7_valid`` and the tail pointer
+     - 9.3%
+     - 199 / 304
+     - 0.98
+     - yes, one gate an entry
+   * - ``u_store.capture`` (4 SRAMs)
+     - 512
+     - ``read_pending``
+     - 5.8%
+     - 258 / 247
+     - 0.82
+     - yes, one gate an SRAM
+   * - ``u_fetch`` slots (3)
+     - 471
+     - ``beat_ready`` and the write slot
+     - 33.2%
+     - 176 / 83
+     - 0.54
+     - yes, one gate a slot
+   * - ``u_coef.s2_coef``
+     - 480
+     - coefficient tag match
+     - 5.8%
+     - 184 / 11
+     - 0.78
+     - no: the worst setup path
+   * - ``u_coef.basis_current``
+     - 96
+     - row change
+     - 0.05%
+     - 227 / 301
+     - 0.15
+     - no: feeds ``u_mac`` beside ``s2_coef``
+   * - ``u_cdc`` configuration
+     - 291
+     - synchronized commit request
+     - 0.001%
+     - 216 / 52
+     - 0.50
+     - no: clock crossing
+   * - ``u_store.buffer_data``
+     - 128
+     - ``st_wr_ready``
+     - 99.99%
+     - 144 / 176
+     - 0.00
+     - no: always enabled
+   * - ``u_out.m_pix_tdata``
+     - 64
+     - ``m_pix_tready``
+     - 93%
+     - n/a
+     - 0.06
+     - no: decided at a port
+
+The four gated groups hold 4,035 registers and should save about 6.1 mW at
+their clock pins and feedback gates, and more in the leaf buffers below the
+gates, which toggle only when a gate opens. ``s2_coef`` and ``basis_current``
+launch the worst setup paths of the block into ``u_mac`` (11.4 ps at the
+slow corner), and a gated branch's later arrival would come straight off that
+slack, so they stay on the free clock. The registers whose enable is decided
+at a port in the same cycle also stay: ``u_pix_in``'s line and frame starts,
+the pair counters on ``pix_accept`` and ``u_out``'s output register on
+``m_pix_tready``. A gate there would put its enable check on the port's
+budget. ``u_store.buffer_data`` is enabled in nearly every cycle, and the
+rest are below 0.05 mW each.
+
+Each new gate is a ``dmu_clock_gate`` with its test enable on ``scan_en``, as
+for the SRAMs. Every enable is a register output of the cycle before, with at
+most one AND and a four-bit compare behind it, so it reaches the gate's
+``ENA`` early in the cycle. The gate is clocked about one leaf level (40 to
+60 ps) before its registers, and its setup of about 30 ps at the slow corner
+is taken against that earlier edge, which still leaves over 400 ps. The placer
+puts each gate among its registers by its timing-driven placement, and the
+tree builder builds the branch below it. The branches below the gates hold 62
+to 157 registers, so the builder must pull the free branches to the same
+insertion delay; within ``clk`` the skew stays under the 60 ps budget and the
+clock-path slew under the 50 ps limit, both read by the clock check.
+
+None of the newly gated registers has a reset, and each enable register is
+reset (``read_done``, ``read_pending``, the write slot, ``s7_valid`` and the
+tail pointer), so the gates stay closed while a reset is held and in the first
+cycle after it, and the gated registers keep their value, as their feedback
+gates did. No gate is added in ``pclk`` or at a clock crossing: the
+synchronizers and ``u_cdc``'s configuration registers stay on the free clock.
+In shift mode ``scan_en`` opens every gate, so the chains shift through gated
+registers as through any other. No capture mode is constrained, as for release
+1.x.
+
+A trial layout of this RTL with release 1.3's flow (run 18) read 74.69 mW and
+14,490.9 um2 at sign-off. Its clock insertion rose from 319 to 382 ps at the
+slow corner, and with it the hold buffers from 15,138 to 19,970 and the worst
+setup slack fell to +2.6 ps. Skew stayed at 29 ps, and the worst clock-path
+slew rose to 48.2 ps.
+
+Hold repair and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.x repairs hold at the tree and global-route stages against the
+placement stage's timing setting, whose crosstalk allowance and margins make
+10,433 of release 1.0's hold buffers unnecessary on the routed wires (run 13).
+Release 2.0 repairs hold only in the routed-repair stage, on the extracted
+wires with that setting ended. It keeps a ``func`` margin of 5 ps at the fast
+corner, because a top level's flat timing reads hold inside a block 4 to 6 ps
+worse than the block alone, and meets shift hold with a margin of 1 ps. From
+the tree on, the stages also time without the setting's crosstalk terms. With
+them, setup repair behind the tree stopped early and its own hold guard added
+437 buffers (run 19).
+
+The delay cells HB1xp67 to HB4xp67 (RVT) are freed for that repair. An HB4
+gives 43 ps at the fast corner for 0.102 um2, against 14 ps for a BUFx2 of
+0.073 um2, so one delay cell replaces a chain of three buffers at half their
+area. Its cost is setup at the slow corner, where it is 2.1 times slower
+than at the fast one against 1.9 times for a buffer. On one routed layout the
+delay cells took the repair from 3,371 cells (269.0 um2) to 2,613 (176.8 um2)
+for 0.1 ps of worst setup slack (run 19). Hold repair on the global routes
+as well, with the setting ended, left 12 ps of misses on the routed wires and
+ended with more cells, so the tree and route stages pad no hold.
+
+The scan chains are stitched again after the tree is built, leaf by leaf:
+the flops of one leaf clock net follow each other, nearest first, and the
+leaves are visited in a serpentine of their centres. Chain count, domains,
+lengths, head and tail gates and the synchronizer guard stay as in release
+1.x. 1,123 of release 1.0's hold buffers answer scan links that cross leaf
+nets (run 13), about 0.6 mW. In run 19 the links between leaf nets fell from
+9,389 to 977, and the scan wire from 52.2 to 31.7 mm.
+
+Spares
+~~~~~~
+
+Release 1.2's spare plan is a stage of release 2.0's flow, so release 2.0
+carries spares from its first mask set. The stage runs on the routed layout
+ahead of the last repair, with the same settings (30 um squares of 100 cells
+or more, one cluster per 100 registers of the control units, 12 spares and a
+tie cell a cluster, LVT). The clusters are placed again from the new layout's
+logic. In run 19, ten squares at the corners and in the SRAM channels held
+fewer than 100 cells and lost their cluster, so release 2.0 has 78 clusters
+(50 on the grid, 28 in the units) against 88. The grid clusters kept moved
+by 2.4 um on average, and four ``u_fetch`` clusters followed the newly gated
+slot registers by 32 to 120 um.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - figure
+     - release 1.3
+     - release 2.0
+     - from
+   * - power (mW)
+     - 83.07
+     - 71.7
+     - gating 8.4 (run 18), hold repair and scan order 3.0 (run 19)
+   * - standard cells (um2)
+     - 14,778.6
+     - 12,974.6
+     - feedback gates 290 (run 18), hold cells 1,082 (run 19)
+   * - hold cells
+     - 15,138
+     - 1,938
+     - run 19
+   * - logic cells
+     - 88,257
+     - 81,897
+     - run 19, spares and tie cells included
+   * - setup, slow corner (ps)
+     - +11.35
+     - +43.1
+     - run 19
+
+The 78.0 mW goal asks for 5.1 mW. Gating alone gave 8.4 mW in the trial, and
+the routed hold repair and scan order serve area, setup and the hold cells
+that the gated tree added.
+
+Utilization
+~~~~~~~~~~~
+
+The outline and core stay the SoC's, so release 2.0's utilization falls below
+the 66% from which the outline was derived. The floorplan and scan check
+reports it for release 2.0 against the frozen core of 60,677 um2, and holds it
+at 66.5% or less. Run 19 read 65.54%.
