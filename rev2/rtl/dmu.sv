@@ -239,6 +239,7 @@ module dmu
   dmu_fetch u_fetch (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .s_fetch_tvalid      (s_fetch_tvalid),
     .s_fetch_tready      (s_fetch_tready),
     .s_fetch_tdata       (s_fetch_tdata),
@@ -370,6 +371,7 @@ module dmu
   dmu_out u_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .s7_valid      (s7_valid),
     .s7_pix        (s7_pix),
     .s7_sum        (s7_sum),

@@ -125,11 +125,19 @@ module dmu_colbasis
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (read_done) begin
-          word <= rdata[BASIS_BITS-1:0];
-          word_part <= span_part;
-        end
+      // The capture registers take the clock only in the cycle after a read.
+      logic capture_clk;
+
+      dmu_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (read_done),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        word <= rdata[BASIS_BITS-1:0];
+        word_part <= span_part;
       end
 
       // local select

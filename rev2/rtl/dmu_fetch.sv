@@ -4,6 +4,7 @@ module dmu_fetch
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // FETCH STREAM
   input  logic         s_fetch_tvalid,
@@ -159,16 +160,37 @@ module dmu_fetch
   assign incoming_last_word = (beat_user == REC_COLUMN) ? beat_width - 12'd1 : weights_last_word;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (beat_ready & write_slot[i]) begin
-        slot_data[i] <= beat_data;
-        slot_user[i] <= beat_user;
-        slot_last[i] <= beat_last;
-        slot_frame[i] <= incoming_frame;
-        slot_line[i] <= incoming_line;
-        slot_last_word[i] <= incoming_last_word;
-      end
+    logic slot_clk;
+
+    dmu_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (beat_ready & write_slot[i]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    logic [127:0] data;
+    logic [1:0]   user;
+    logic         last;
+    logic [1:0]   frame;
+    logic [11:0]  line;
+    logic [11:0]  last_word;
+
+    always_ff @(posedge slot_clk) begin
+      data <= beat_data;
+      user <= beat_user;
+      last <= beat_last;
+      frame <= incoming_frame;
+      line <= incoming_line;
+      last_word <= incoming_last_word;
     end
+
+    assign slot_data[i] = data;
+    assign slot_user[i] = user;
+    assign slot_last[i] = last;
+    assign slot_frame[i] = frame;
+    assign slot_line[i] = line;
+    assign slot_last_word[i] = last_word;
   end
 
   // HEAD BEAT

@@ -4,6 +4,7 @@ module dmu_out
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // STAGE 7
   input  logic                      s7_valid,
@@ -73,10 +74,23 @@ module dmu_out
   assign incoming = {s7_first, s7_last, result};
   assign filled = count != '0;
 
-  always_ff @(posedge clk) begin
-    if (s7_valid) begin
-      entry[tail] <= incoming;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    dmu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (s7_valid & (tail == POINTER'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [61:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      data <= incoming;
     end
+
+    assign entry[i] = data;
   end
 
   // NEXT STATES

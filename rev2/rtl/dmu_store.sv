@@ -251,11 +251,22 @@ module dmu_store
     );
 
     // Read capture beside the macro
-    always_ff @(posedge clk) begin
-      if (read_pending[i]) begin
-        capture[i] <= sram_rdata[i];
-      end
+    logic capture_clk;
+
+    dmu_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (read_pending[i]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    logic [127:0] data;
+
+    always_ff @(posedge capture_clk) begin
+      data <= sram_rdata[i];
     end
+
+    assign capture[i] = data;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
