@@ -422,3 +422,139 @@ and load gates) would not be observed. The block has no capture mode yet, and
 the plan records the coverage that a used spare flop costs (Spare cells). The
 flop has no reset pin, so its D logic takes the APB reset as the release's own
 registers do, and it is cleared at the same edge as ``irq``.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 was read twice before its RTL was written. The first
+reading of the plan's first outline found five faults (R1 to R5), and a fresh
+reading of the written plan against the specification and the proposed RTL
+found nine more (F1 to F9), hunting faults between the parts: each reset
+alone, scan shift and capture through a gate, the enable path at the slow
+corner, the clock crossings, and the locked bench's coverage and mutant bars.
+That reading also ran the sign-off's design, bench, coverage and mutant
+checks on the proposed RTL (all passed: lines 99.56%, branches 98.25%,
+mutants 30 of 30 and 20 of 20) and five mutants of its own in the new enable
+logic, and found no fault in the gates' behaviour under reset, in shift or
+at the crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Gating ``u_coef.s2_coef`` and ``basis_current``, which launch the
+       block's worst setup paths into ``u_mac`` (11.4 ps at the slow corner
+       in release 1.3), puts the later arrival of a gated branch straight on
+       that slack.
+     - high
+     - Both groups stay on the free clock, although ``s2_coef`` alone would
+       save 0.78 mW.
+     - run 17 (slack of each group); run 19 and the release run (setup at
+       the slow corner)
+   * - R2
+     - A ``func`` hold margin below 4 to 6 ps leaves paths that a top level's
+       flat timing reads as hold misses inside the block.
+     - high
+     - The routed hold repair keeps 6 ps at the fast corner (see F1).
+     - sign-off ``slack``; the release run's hold at the fast corner
+   * - R3
+     - The floorplan check held utilization at 66% within a tolerance, which
+       release 2.0's smaller netlist in the frozen core fails by design.
+     - medium
+     - For release 2.0 the check reports utilization against the frozen
+       core and holds a ceiling of 66.5%.
+     - ``make rev2-own-checks``; check cases ``floorplan_ceiling`` and
+       ``floorplan_over_ceiling``
+   * - R4
+     - Gating every enable group adds gates whose own power exceeds the
+       saving of small or busy groups (``u_store.buffer_data`` is enabled in
+       99.99% of cycles, ``row_present`` has an enable a bit).
+     - medium
+     - Each group's saving is worked out from its clock-pin power, enable
+       activity and the gate's own power, and only the four groups that
+       bring 0.5 mW or more are gated.
+     - run 17 (enable activity and saving by group)
+   * - R5
+     - A gate in front of ``u_pix_in``'s line and frame starts, the pair
+       counters on ``pix_accept`` or ``u_out``'s output register on
+       ``m_pix_tready`` puts its enable check on the port's input budget.
+     - medium
+     - Registers whose enable is decided at a port in the same cycle stay
+       ungated.
+     - sign-off ``slack`` (port paths)
+   * - F1
+     - The plan set the ``func`` hold margin at 5 ps and the shift margin at
+       1 ps, while a top level reads hold inside the block 4 to 6 ps worse. A
+       scan link between leaf nets left at 1 ps would miss hold at the SoC
+       and break a chain in shift.
+     - medium
+     - The routed hold repair keeps 6 ps in both modes.
+     - release layout: hold at the fast corner in ``func`` and ``shift``
+   * - F2
+     - A stuck-high enable of the column-basis or the store capture gate
+       survives every run of the locked bench, since a valid beat always
+       reads the SRAM again and the extra captures are never used.
+     - low
+     - None in the RTL, and the bench is locked. Sign-off's default mutant
+       draw does not pick them, and the bars leave 4 and 6 survivors. This is
+       a weakness of the bench for the new logic.
+     - hand-made mutants (all 12 runs pass with either); sign-off
+       ``mutants`` after every RTL edit
+   * - F3
+     - A stuck-high entry-gate enable or a wrong entry index in ``u_out``
+       is caught only by the ``stalls`` runs, the only runs that fill the
+       FIFO.
+     - low
+     - None. The two ``stalls`` runs must stay in the bench.
+     - ``stalls`` seeds 1 and 2 (both fail on either mutant)
+   * - F4
+     - The plan's expected area did not add up: 14,778.6 less the feedback
+       gates and hold cells named gives 13,406.6 um2, not 12,974.6.
+     - low
+     - The table gives each step from release 1.3 to run 19, spares and
+       setup buffers included.
+     - sign-off ``goals`` (``cell_area_um2``)
+   * - F5
+     - ``beat_ready`` has no reset, so under ``rst_n`` alone a fetch slot gate
+       can open until the third edge of reset, and the enable is X at power-up.
+       Nothing stale is observed, because ``skid_count`` is reset.
+     - low
+     - The plan says so. The RTL keeps release 1.3's registers.
+     - ``resets``, ``reset_sweep``; reset X check
+   * - F6
+     - "Every enable ORs in the reset" in the clocking section contradicts
+       the new gates, which don't.
+     - low
+     - The rule applies to gates in front of registers that have a reset.
+     - wording
+   * - F7
+     - No mode times ``scan_en`` from its port to the test enables: shift
+       holds it at 1 and no capture mode is constrained, so a gate reached
+       late by the fall of ``scan_en`` stays open on the first capture edge.
+       Release 2.0 adds 33 gates to the 22 of release 1.x.
+     - low
+     - The release run reports the latest arrival of ``scan_en`` at every
+       gate's test enable at the slow corner against the 10 ns shift period.
+       A capture mode stays open.
+     - release run (``scan_en`` arrival)
+   * - F8
+     - Run 18 read a clock-path slew of 48.2 ps against the 50 ps limit, and
+       the gate wrapper names ICGx1 for branches of up to 157 registers.
+     - low
+     - The flow resizes the gates (ICGx1 to ICGx5 in run 19), which read
+       44.2 ps. The gates are not held at ICGx1.
+     - clock check; sign-off ``clocks`` and ``electrical``
+   * - F9
+     - The plan placed each gate one leaf level before its registers, but a
+       branch of 152 to 157 registers needs more than one level below the
+       gate.
+     - low
+     - Wording: the gate is clocked one or two levels early, and its enable
+       setup still has over 400 ps.
+     - sign-off ``slack`` (clock-gating checks)

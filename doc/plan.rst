@@ -190,8 +190,8 @@ Each reset is registered at its port and fanned out by replicated reset
 registers, one per unit. Clock gates are the ICG cell behind ``dmu_clock_gate``
 with the test enable on ``scan_en``: one per SRAM, enabled for the cycles in
 which it reads or writes, and one for the MAC array, enabled while a corrected
-beat is in stages 2 to 4. Every enable ORs in the reset so that synchronous
-resets reach gated registers.
+beat is in stages 2 to 4. Every gate in front of registers that have a reset
+ORs the reset into its enable, so that synchronous resets reach them.
 
 Floorplan
 ---------
@@ -1078,20 +1078,25 @@ rest are below 0.05 mW each.
 Each new gate is a ``dmu_clock_gate`` with its test enable on ``scan_en``, as
 for the SRAMs. Every enable is a register output of the cycle before, with at
 most one AND and a four-bit compare behind it, so it reaches the gate's
-``ENA`` early in the cycle. The gate is clocked about one leaf level (40 to
-60 ps) before its registers, and its setup of about 30 ps at the slow corner
-is taken against that earlier edge, which still leaves over 400 ps. The placer
+``ENA`` early in the cycle. The gate is clocked one or two buffer levels
+before its registers, since a branch of 152 registers needs more than one
+leaf, and its setup of about 30 ps at the slow corner is taken against that
+earlier edge, which still leaves over 400 ps. The placer
 puts each gate among its registers by its timing-driven placement, and the
 tree builder builds the branch below it. The branches below the gates hold 62
 to 157 registers, so the builder must pull the free branches to the same
 insertion delay; within ``clk`` the skew stays under the 60 ps budget and the
 clock-path slew under the 50 ps limit, both read by the clock check.
 
-None of the newly gated registers has a reset, and each enable register is
-reset (``read_done``, ``read_pending``, the write slot, ``s7_valid`` and the
-tail pointer), so the gates stay closed while a reset is held and in the first
-cycle after it, and the gated registers keep their value, as their feedback
-gates did. No gate is added in ``pclk`` or at a clock crossing: the
+None of the newly gated registers has a reset, so no gate ORs in the reset.
+The enable registers ``read_done``, ``read_pending``, the write slot,
+``s7_valid`` and the tail pointer are reset, so those gates stay closed while a
+reset is held and in the first cycle after it. ``beat_ready``, which joins the
+write slot in the fetch slots' enable, is a copy of the reset ``s_fetch_tready``
+one edge later and has no reset of its own, so under ``rst_n`` alone a slot
+gate can open until the third edge of the reset, and at power-up its enable is
+unknown. A slot written then is never read, because the skid count is reset,
+exactly as with release 1.3's feedback gates. No gate is added in ``pclk`` or at a clock crossing: the
 synchronizers and ``u_cdc``'s configuration registers stay on the free clock.
 In shift mode ``scan_en`` opens every gate, so the chains shift through gated
 registers as through any other. No capture mode is constrained, as for release
@@ -1110,9 +1115,9 @@ Release 1.x repairs hold at the tree and global-route stages against the
 placement stage's timing setting, whose crosstalk allowance and margins make
 10,433 of release 1.0's hold buffers unnecessary on the routed wires (run 13).
 Release 2.0 repairs hold only in the routed-repair stage, on the extracted
-wires with that setting ended. It keeps a ``func`` margin of 5 ps at the fast
-corner, because a top level's flat timing reads hold inside a block 4 to 6 ps
-worse than the block alone, and meets shift hold with a margin of 1 ps. From
+wires with that setting ended. It keeps a margin of 6 ps at the fast corner in
+both modes, because a top level's flat timing reads hold inside a block 4 to
+6 ps worse than the block alone. From
 the tree on, the stages also time without the setting's crosstalk terms. With
 them, setup repair behind the tree stopped early and its own hold guard added
 437 buffers (run 19).
