@@ -20,6 +20,7 @@ export POST_GLOBAL_PLACE_TCL =
 -include flow/eco2.mk
 -include flow/eco3.mk
 -include flow/rev2.mk
+-include flow/power.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place pictures unit-picture congestion-picture bus-picture FORCE
