@@ -135,4 +135,11 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:$column
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5
 
+# PINS OF A DROP-IN RELEASE
+# A release that replaces an earlier one in the SoC takes every signal pin exactly
+# where that one has it, from a file of place_pin commands.
+if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
+  source $::env(FLOORPLAN_PINS)
+}
+
 write_db $build_dir/floorplan.odb

@@ -21,6 +21,11 @@ RTL_FILES = $(REV2_RTL)
 # The tree, route and ECO stages read the settings file, and the tree stage the
 # timing hook and scan order script that it names, so all reach their stamps.
 export STAGE_SETTINGS = $(REV2_SETTINGS)
+
+# PINS
+# Release 1.3's signal pins, written from its final layout by scripts/pin_file.py.
+export FLOORPLAN_PINS = rev2/pins.tcl
+$(REV2_DIR)/floorplan.stamp: $(FLOORPLAN_PINS)
 export ECO_INPUT = spares
 
 $(REV2_DIR)/cts.stamp: $(REV2_SETTINGS) tools/hooks/rev2/tree_timing.tcl $(BACK_DIR)/scan_restitch.tcl
@@ -48,7 +53,7 @@ $(REV2_DIR)/views/spare_map.csv: $(REV2_DIR)/final.def scripts/spare_map.py
 
 else
 
-.PHONY: rev2-sources rev2 rev2-timing rev2-picture rev2-spare-map rev2-layout-check rev2-own-checks
+.PHONY: rev2-sources rev2 rev2-timing rev2-picture rev2-gate-picture rev2-views rev2-handoff rev2-spare-map rev2-layout-check rev2-own-checks
 
 # BENCH
 # Signoff reads release 1.3's bench: the release bench with the bench patches of ECO 1 and ECO 3.
@@ -75,6 +80,30 @@ rev2-picture: rev2
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(REV2_DIR)/final.def --lef $(CELL_LEFS) \
 		--out $(REV2_DIR)/rev2_layout.png --title "dmu release 2.0, spare clusters"
 
+# Gated registers by group, their gates, and each gate's distance to its registers.
+rev2-gate-picture: rev2
+	$(KLAYOUT_PYTHON) scripts/gate_picture.py --def $(REV2_DIR)/final.def --lef $(CELL_LEFS) \
+		--out $(REV2_DIR)/rev2_gates.png --table $(REV2_DIR)/rev2_gates.tsv --title "dmu release 2.0"
+
+# HAND-OFF VIEWS
+# The views of release 1.x, the spare map, and the rule and clock reports of the
+# final layout. Their headers name the last commit of release 2.0's inputs too.
+REV2_VIEW_MAKE = $(REV2_MAKE) VIEW_INPUTS="$(VIEW_INPUTS) rev2 flow/rev2.mk"
+REV2_VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS) rev2 flow/rev2.mk)$(if $(shell git status --porcelain -- $(VIEW_INPUTS) rev2 flow/rev2.mk),-modified)
+
+rev2-views: rev2 rev2-spare-map
+	$(REV2_VIEW_MAKE) views
+	$(REV2_MAKE) rule-check
+	$(REV2_MAKE) clock-check > /dev/null
+	cp $(REV2_DIR)/checks/rule_check.rpt $(REV2_DIR)/views/rule_check.rpt
+	{ echo "# Clock check of release 2.0, layout of commit $(REV2_VIEW_SOURCE), written by scripts/clock_check.tcl through make rev2-views"; \
+	  for mode in $(MODES); do for corner in $(CORNERS); do \
+		echo; echo "## $$mode $$corner"; cat $(REV2_DIR)/checks/clock_$${mode}_$$corner.rpt; \
+	  done; done; } > $(REV2_DIR)/views/clock_check.rpt
+
+rev2-handoff: rev2-views
+	$(REV2_VIEW_MAKE) manifest
+
 # CHECKS
 # The layout health check reads the last routed stage, as for release 1.0.
 rev2-layout-check: rev2
@@ -82,9 +111,9 @@ rev2-layout-check: rev2
 
 # The chains are ordered again after the tree, so the floorplan and scan targets are
 # held on the final layout. The outline is frozen, so utilization has a ceiling only.
-# The abstract and model checks join once the release has views.
-rev2-own-checks: rev2
-	@status=0; $(REV2_MAKE) -k rule-check sram-check clock-check scan-sim vt-check reset-x || status=1; \
+rev2-own-checks: rev2-views
+	@status=0; $(REV2_MAKE) -k rule-check abstract-check model-check sram-check clock-check scan-sim vt-check \
+		reset-x || status=1; \
 	$(PYTHON) scripts/floorplan_check.py --def $(REV2_DIR)/final.def --synth $(REV2_DIR)/synth.v \
 		--lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml \
 		--utilization-max $(REV2_UTILIZATION_MAX) || status=1; \
