@@ -13,10 +13,10 @@ set tree_scan_order flow/back/scan_restitch.tcl
 set route_hold_repair none
 
 # ROUTED ECO
-# Functional hold keeps 5 ps at the fast corner for the top level's flat timing, which
-# reads hold inside the block 4 to 6 ps worse. Delay cells take the place of buffer
-# chains: an HB4xp67 gives the delay of three BUFx2 at half their area.
+# Hold keeps 6 ps at the fast corner in both modes for the top level's flat timing,
+# which reads hold inside the block 4 to 6 ps worse. Delay cells take the place of
+# buffer chains: an HB4xp67 gives the delay of three BUFx2 at half their area.
 set eco_hold_repair always
-set eco_hold_margin 5
-set eco_shift_hold_margin 1
+set eco_hold_margin 6
+set eco_shift_hold_margin 6
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
