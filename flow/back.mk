@@ -74,10 +74,12 @@ $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(BACK_DIR)/extract.tcl
 	EXTRACT_DEF=$(BUILD_DIR)/$*.def EXTRACT_SPEF=$@ $(OPENROAD) $(BACK_DIR)/extract.tcl \
 		> $(BUILD_DIR)/$*_extract.log 2>&1
 
-# The kit has one set of rules, so each corner gets the same file.
+# The kit has one set of rules, so each corner gets the same file. The extraction
+# dates each file, and the date is cleared so that a rebuild gives the same bytes.
 $(FINAL_SPEF) &: $(BUILD_DIR)/final.def $(BACK_DIR)/extract.tcl
 	EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF="$(FINAL_SPEF)" $(OPENROAD) $(BACK_DIR)/extract.tcl \
 		> $(BUILD_DIR)/final_extract.log 2>&1
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $(FINAL_SPEF)
 
 # GDS
 # Cell layouts of every threshold voltage. The SRAM abstracts have none.
