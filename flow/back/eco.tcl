@@ -13,6 +13,7 @@ set eco_hold_repair missed
 set eco_hold_margin 2
 set eco_shift_hold_margin ""
 set eco_hold_cells {}
+set eco_slew_repair 0
 if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
   source $::env(STAGE_SETTINGS)
 }
@@ -56,12 +57,21 @@ if {$eco_hold_repair eq "always" || $setup_before < 0 || $hold_before < 0} {
   if {[llength $eco_hold_cells] > 0} {
     unset_dont_use $eco_hold_cells
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
-  # Both modes load the ports alike, so the shift pass only swaps the constraints.
-  if {$eco_shift_hold_margin ne ""} {
-    use_constraints $shift_sdc_file
-    repair_timing -hold -hold_margin $eco_shift_hold_margin
-    use_constraints $sdc_file
+  # A delay cell put in front of far loads can miss the slew limit at the slow corner,
+  # and mending its slew takes back some of the hold it gave, so hold is repaired
+  # once more behind the slew repair.
+  set hold_passes [expr {$eco_slew_repair ? 2 : 1}]
+  for {set pass 1} {$pass <= $hold_passes} {incr pass} {
+    if {$pass > 1} {
+      repair_design
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    # Both modes load the ports alike, so the shift pass only swaps the constraints.
+    if {$eco_shift_hold_margin ne ""} {
+      use_constraints $shift_sdc_file
+      repair_timing -hold -hold_margin $eco_shift_hold_margin
+      use_constraints $sdc_file
+    }
   }
   if {[llength $eco_hold_cells] > 0} {
     set_dont_use $eco_hold_cells

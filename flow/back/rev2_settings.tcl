@@ -20,3 +20,7 @@ set eco_hold_repair always
 set eco_hold_margin 6
 set eco_shift_hold_margin 6
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Two HB1xp67 in front of a pair of SRAM data pins read 0.43 ns of slew at the slow
+# corner against the kit's 0.32 ns, so slew is repaired behind the hold passes.
+set eco_slew_repair 1
