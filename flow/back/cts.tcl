@@ -9,6 +9,7 @@ load_stage placed
 set tree_timing ""
 set tree_hold_repair 1
 set tree_scan_order ""
+set tree_clock_slew 42
 if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
   source $::env(STAGE_SETTINGS)
 }
@@ -24,7 +25,7 @@ set_wire_rc -clock -layers {M6 M7}
 # TREE
 # The tree is built to a tighter clock-path slew than the constraints ask, since the
 # routed trunk nets come out slower than the tree's estimate at the slow corner.
-set_max_transition 42 -clock_path [all_clocks]
+set_max_transition $tree_clock_slew -clock_path [all_clocks]
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40

@@ -7,6 +7,11 @@ set tree_timing tools/hooks/rev2/tree_timing.tcl
 set tree_hold_repair 0
 set tree_scan_order flow/back/scan_restitch.tcl
 
+# The trunk net above clkbuf_3_1_0_clk runs 66 um on M6 and M7 and read 52.9 ps of
+# slew at the slow corner once routed, against the 50 ps limit, with the tree built
+# to 42 ps. Built to 36 ps, the tree breaks such nets.
+set tree_clock_slew 36
+
 # GLOBAL ROUTE
 # Hold buffers placed on the global routes, even with the placement's timing setting
 # ended, came to more cells than those of one repair on the extracted wires.
