@@ -32,6 +32,27 @@ write_db $build_dir/place_global.odb
 # delay and driver the constraints give are left bare.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx6f_ASAP7_75t_L
+
+# A later release may hold the port buffers from here on, since setup repair can
+# merge a port's buffer into the gate behind it, and sign-off asks for a buffer at
+# every port.
+set place_hold_port_buffers 0
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+  source $::env(STAGE_SETTINGS)
+}
+if {$place_hold_port_buffers} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
 repair_design
 repair_timing -setup
 write_db $build_dir/place_repair.odb

@@ -18,7 +18,7 @@ ifeq ($(BUILD_DIR),$(REV2_DIR))
 RTL_FILES = $(REV2_RTL)
 
 # STAGE SETTINGS
-# The tree, route and ECO stages read the settings file, and the tree stage the
+# The placement, tree, route and ECO stages read the settings file, and the tree stage the
 # timing hook and scan order script that it names, so all reach their stamps.
 export STAGE_SETTINGS = $(REV2_SETTINGS)
 
@@ -28,6 +28,7 @@ export FLOORPLAN_PINS = rev2/pins.tcl
 $(REV2_DIR)/floorplan.stamp: $(FLOORPLAN_PINS)
 export ECO_INPUT = spares
 
+$(REV2_DIR)/place.stamp: $(REV2_SETTINGS)
 $(REV2_DIR)/cts.stamp: $(REV2_SETTINGS) tools/hooks/rev2/tree_timing.tcl $(BACK_DIR)/scan_restitch.tcl
 $(REV2_DIR)/route.stamp: $(REV2_SETTINGS)
 $(REV2_DIR)/eco.stamp: $(REV2_SETTINGS) $(REV2_DIR)/spares.odb $(REV2_DIR)/spares.spef

@@ -1,3 +1,8 @@
+# PLACEMENT
+# Setup repair at placement merged the buffer of s_pix_tvalid into the AND gate
+# behind it, which sign-off's port buffer check fails, so the port buffers are held.
+set place_hold_port_buffers 1
+
 # TREE
 # Behind the tree, timing leaves out the crosstalk terms of placement's setting, which
 # made setup repair stop short and pad hold. Hold is repaired on the routed wires only.
