@@ -63,3 +63,19 @@ dmu_eco3,setup_slack_ns,0.01135
 dmu_eco3,synth_cells,73624
 dmu_eco3,timed_endpoints,66066
 dmu_eco3,wire_length_um,880585
+dmu_rev2,bench_latency_cycles,8
+dmu_rev2,bench_throughput_hhl_mpix_s,1867.6
+dmu_rev2,bench_throughput_mpix_s,2801.1
+dmu_rev2,cell_area_um2,13051.2
+dmu_rev2,core_area_um2,60677.1
+dmu_rev2,die_area_um2,62833
+dmu_rev2,excepted_endpoints,1292
+dmu_rev2,exceptions,6
+dmu_rev2,hold_slack_ns,0.010394
+dmu_rev2,max_delays_ns,0.714
+dmu_rev2,period_ns,0.714
+dmu_rev2,power_mw,72.7491
+dmu_rev2,setup_slack_ns,0.041141
+dmu_rev2,synth_cells,67291
+dmu_rev2,timed_endpoints,66134
+dmu_rev2,wire_length_um,788923
