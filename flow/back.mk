@@ -20,7 +20,7 @@ export POST_GLOBAL_PLACE_TCL = $(BACK_DIR)/scan_stitch.tcl
 BACK_TCL = $(BACK_DIR)/load.tcl $(wildcard $(FLOW_DIR)/rules/*.tcl) \
 	$(SDC_FILES) $(HOOKS)
 
-.PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-sim vt-check \
+.PHONY: scan cts route eco final gds views handoff rule-check clock-check scan-enable-arrival rev2-equivalence-r13 scan-sim vt-check \
 	floorplan-check layout-check equivalence test-checks own-checks ci signoff abstract-check reset-x \
 	timing-report port-slack model-check sram-check manifest
 
@@ -262,6 +262,16 @@ timing-report: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
 		grep "^TIMING REPORT" $(CHECK_DIR)/timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# SCAN ENABLE AT THE CLOCK GATES
+# Neither mode times scan_en, which both hold constant, so its latest arrival at the
+# test enable of each clock gate is read with the enable free, at the slow corner.
+scan-enable-arrival: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef
+	@mkdir -p $(CHECK_DIR)
+	ARRIVAL_CORNER=slow ARRIVAL_DESIGN=$(BUILD_DIR)/final.odb ARRIVAL_SPEF=$(BUILD_DIR)/final_slow.spef \
+		ARRIVAL_REPORT=$(CHECK_DIR)/scan_enable_arrival.rpt $(LAYOUT) scripts/scan_enable_arrival.tcl \
+		> $(CHECK_DIR)/scan_enable_arrival.log 2>&1 || { tail -3 $(CHECK_DIR)/scan_enable_arrival.log; exit 1; }
+	@cat $(CHECK_DIR)/scan_enable_arrival.rpt
+
 # INPUT PORT GROUPS
 # Worst setup slack at the slow corner from each group of input ports to its first
 # register, with the logic depth of that path and the whole path where the slack is
@@ -313,6 +323,15 @@ EQUIV_NETLIST = $(lastword $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/route.v 
 
 equivalence:
 	$(PROVE_EQUIVALENT) $(EQUIV_NETLIST) $(BUILD_DIR)/equivalence $(RTL_FILES)
+
+# RELEASE 2.0 AGAINST RELEASE 1.3
+# Release 2.0's last netlist against release 1.3's RTL, which shows that the clock
+# gates keep the function. The hints of release 2.0's synthesis name its own
+# registers, so the proof runs without them, from a copy of the netlist.
+rev2-equivalence-r13: eco3-sources
+	@mkdir -p $(REV2_DIR)/against_r13
+	cp $(REV2_DIR)/final.v $(REV2_DIR)/against_r13/final.v
+	$(PROVE_EQUIVALENT) $(REV2_DIR)/against_r13/final.v $(REV2_DIR)/against_r13/proof $(ECO3_RTL)
 
 # CHECKS ON PLANTED FAULTS
 # Each own check passes its clean case and fails its faulty one for the
@@ -415,9 +434,11 @@ test-checks:
 own-checks: rule-check abstract-check model-check sram-check clock-check scan-sim vt-check floorplan-check reset-x
 
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side: the function checks of each release, the layouts
-# with their health checks, and the checks that only read a finished layout
-# (equivalence, rule check, frozen table), each of which waits for its layout.
+# Four lanes run side by side: the function checks of each release, the layouts of
+# release 1.x with their health checks, the checks that only read a finished layout
+# of release 1.x (equivalence, rule check, frozen table), each of which waits for
+# its layout, and release 2.0's layout with all of its checks. Release 2.0's frozen
+# table compares with release 1.3's layout, so it waits for that.
 # Every step runs even after a failure, so that one run shows all that fails. The
 # third lane calls targets that build nothing, so that no two lanes build one stage.
 CI_DIR = $(BUILD_DIR)/ci
@@ -425,6 +446,7 @@ SIGNOFF = signoff run signoff/dmu.toml
 SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
 SIGNOFF_ECO2 = signoff run signoff/dmu_eco2.toml
 SIGNOFF_ECO3 = signoff run signoff/dmu_eco3.toml
+SIGNOFF_REV2 = signoff run signoff/dmu_rev2.toml
 
 define ci_step
 run() { name=$$1; shift; start=$$(date +%s); \
@@ -438,10 +460,11 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR) $(CHECK_DIR)
 	@$(ci_step); \
-	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources; \
+	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources rev2-sources; \
 	( run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	  run eco1-function $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco1; \
 	  run eco3-function $(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco3; \
+	  run rev2-function $(SIGNOFF_REV2) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_rev2; \
 	  run own-checks-on-faults $(MAKE) --no-print-directory test-checks ) & function_lane=$$!; \
 	( run flow-to-routed-eco $(MAKE) --no-print-directory final; touch $(CI_DIR)/release.done; \
 	  run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
@@ -468,35 +491,49 @@ ci:
 	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
 	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check ) \
 	  & checks_lane=$$!; \
-	wait $$function_lane $$layout_lane $$checks_lane; \
+	( run rev2-flow $(MAKE) --no-print-directory rev2; \
+	  run rev2-signoff-early $(SIGNOFF_REV2) --early $(REV2_DIR)/placed.def --out $(CI_DIR)/early_rev2; \
+	  run rev2-floorplan-and-scan $(PYTHON) scripts/floorplan_check.py --def $(REV2_DIR)/final.def \
+		--synth $(REV2_DIR)/synth.v --lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml \
+		--utilization-max $(REV2_UTILIZATION_MAX); \
+	  run rev2-layout-health $(MAKE) --no-print-directory -o $(REV2_DIR)/final.stamp rev2-layout-check; \
+	  run rev2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) -o $(REV2_DIR)/final.stamp rule-check; \
+	  run rev2-equivalence $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) equivalence; \
+	  wait_for eco3; run rev2-frozen $(SIGNOFF_REV2) --only lock,design,frozen --out $(CI_DIR)/frozen_rev2 ) \
+	  & rev2_lane=$$!; \
+	wait $$function_lane $$layout_lane $$checks_lane $$rev2_lane; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
-# Every release is built to GDS and views first, each on the one before, with the
-# synthesis of ECO 3's patched RTL that its sign-off compares with. The
+# Every release is built to GDS and views first, each ECO on the release before,
+# with the synthesis of ECO 3's patched RTL that its sign-off compares with, and
+# release 2.0 beside them. The
 # sign-off runs then go one after another, since one takes most of the machine's
 # memory, and the project's own checks run beside them in a lane of their own.
 # Both lanes run to their end, and a failure in either fails the target.
-# SIGNOFF_ARGS=--release applies the release bars to all four.
+# SIGNOFF_ARGS=--release applies the release bars to all five.
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v || status=1; \
+	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v & views_lane=$$!; \
+	$(MAKE) --no-print-directory rev2-handoff || status=1; wait $$views_lane || status=1; \
 	( lane=0; \
 	  $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(BUILD_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO1_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO2) $(SIGNOFF_ARGS) > $(ECO2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO2_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO3) $(SIGNOFF_ARGS) > $(ECO3_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO3_DIR)/signoff.log; \
+	  $(SIGNOFF_REV2) $(SIGNOFF_ARGS) > $(REV2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(REV2_DIR)/signoff.log; \
 	  exit $$lane ) & signoff_lane=$$!; \
 	( lane=0; \
 	  $(MAKE) --no-print-directory -k own-checks > $(CHECK_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks > $(ECO1_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory rev2-own-checks > $(REV2_DIR)/own_checks.log 2>&1 || lane=1; \
 	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|^clk:|^pclk:" $(CHECK_DIR)/own_checks.log \
-		$(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log; \
+		$(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log $(REV2_DIR)/own_checks.log; \
 	  exit $$lane ) & checks_lane=$$!; \
 	wait $$signoff_lane || status=1; wait $$checks_lane || status=1; \
-	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the release 1.0 views, exit $$status"; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after release 1.0's layout and views, exit $$status"; \
 	exit $$status
