@@ -1,10 +1,14 @@
 include = "signoff/dmu_rev2.limits.toml"
 design = "rev2/dmu_rev2.json"
 
+# A trial layout of release 2.0 is judged with -D build=FOLDER.
+[vars]
+build = "build/dmu_rev2"
+
 [files]
-synth = "build/dmu_rev2/synth.v"
-def = "build/dmu_rev2/final.def"
-gds = "build/dmu_rev2/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 
@@ -62,3 +66,33 @@ reason = "the held clear mask, taken by the core only while the synchronized cle
 start = "build/dmu_eco3/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a drop-in for release 1.3: the SoC keeps its floorplan and its routing to the block"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "handoff/rev2/dmu.lef"
+built = "$build/views/dmu.lef"
+
+[[rebuilt]]
+committed = "handoff/rev2/dmu_*.lib"
+built = "$build/views/dmu_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rev2/dmu_*.sdc"
+built = "$build/views/dmu_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rev2/spare_map.csv"
+built = "$build/views/spare_map.csv"
+
+[[rebuilt]]
+committed = "handoff/rev2/rule_check.rpt"
+built = "$build/views/rule_check.rpt"
+
+[[rebuilt]]
+committed = "handoff/rev2/clock_check.rpt"
+built = "$build/views/clock_check.rpt"
+
+[[rebuilt]]
+committed = "handoff/rev2/MANIFEST"
+built = "$build/handoff/MANIFEST"
