@@ -1,4 +1,4 @@
-# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 54c8d3d
+# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 72a43bd
 current_design dmu
 ###############################################################################
 # Timing Constraints
