@@ -41,6 +41,9 @@ cp tools/equivalence.yaml "$work/job.yaml"
 if [ ! -d "$work/in/stages" ]; then
   sed -i '/^hints:/d' "$work/job.yaml"
 fi
+if [ -n "${EQUIV_BUDGET_S:-}" ]; then
+  sed -i "s/^budget_wall_s:.*/budget_wall_s: $EQUIV_BUDGET_S/" "$work/job.yaml"
+fi
 echo "threads: ${THREADS:-8}" >> "$work/job.yaml"
 echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]" >> "$work/job.yaml"
 cd "$work"
