@@ -104,10 +104,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # the check driver's, which stays off the grid.
 #
 # The views name the last commit of what the layouts and the views are made from: the
-# RTL, constraints, stage scripts and settings, the programs' scripts and the view
-# scripts. Commits to the own checks, to make's other targets and to the notes leave
-# them as they are.
-VIEW_INPUTS = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks flow/*.tcl flow/back flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
+# RTL, constraints, stage scripts and settings, the programs' scripts and hooks of the
+# layout and the view scripts. Commits to the own checks and their hooks, to make's
+# other targets and to the notes leave them as they are.
+VIEW_INPUTS = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks/*.tcl tools/hooks/*.mk \
+	tools/hooks/eco tools/hooks/rev2 flow/*.tcl flow/back flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
 	scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py \
 	scripts/eco_cells.py scripts/spare_plan.py scripts/spare_map.py
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
@@ -327,11 +328,14 @@ equivalence:
 # RELEASE 2.0 AGAINST RELEASE 1.3
 # Release 2.0's last netlist against release 1.3's RTL, which shows that the clock
 # gates keep the function. The hints of release 2.0's synthesis name its own
-# registers, so the proof runs without them, from a copy of the netlist.
+# registers, so the proof runs without them, from a copy of the netlist. With the
+# 600 s budget of the other proofs it ended undecided twice, and with 2400 s on four
+# threads it was settled in 90 s.
 rev2-equivalence-r13: eco3-sources
 	@mkdir -p $(REV2_DIR)/against_r13
 	cp $(REV2_DIR)/final.v $(REV2_DIR)/against_r13/final.v
-	$(PROVE_EQUIVALENT) $(REV2_DIR)/against_r13/final.v $(REV2_DIR)/against_r13/proof $(ECO3_RTL)
+	THREADS=4 EQUIV_BUDGET_S=2400 $(PROVE_EQUIVALENT) $(REV2_DIR)/against_r13/final.v $(REV2_DIR)/against_r13/proof \
+		$(ECO3_RTL)
 
 # CHECKS ON PLANTED FAULTS
 # Each own check passes its clean case and fails its faulty one for the
