@@ -517,7 +517,7 @@ at the crossings.
      - The plan's expected area did not add up: 14,778.6 less the feedback
        gates and hold cells named gives 13,406.6 um2, not 12,974.6.
      - low
-     - The table gives each step from release 1.3 to run 19, spares and
+     - The table gives each step from release 1.3 to run 20, spares and
        setup buffers included.
      - sign-off ``goals`` (``cell_area_um2``)
    * - F5

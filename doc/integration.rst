@@ -4,8 +4,8 @@ Integration notes
 Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
 is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2 and kept since,
 with 20 SRAMs in four corner groups and the logic in the cross between them.
-Each release is an ECO on the routed layout of the one before, and none moved
-a cell of it:
+Releases 1.1 to 1.3 are each an ECO on the routed layout of the one before,
+and none moved a cell of it:
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,55 @@ a cell of it:
      - 8c103fc
      - ECO 3, the ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8), wired from
        eight spares in metal only (run 15)
+   * - 2.0
+     - 48cb6c6
+     - a new base layout of release 1.3's function in the same outline and
+       pins, with clock gates, routed hold repair and its own spares (runs 17
+       to 20)
 
-``make signoff`` builds and judges all four from one checkout. The block needs
+Release 2.0 (commit 48cb6c6) is a new base layout of release 1.3's function
+in the same outline and pins, with clock gates in front of most enable
+registers, hold repaired on the routed wires and its own spares (runs 17 to
+20).
+
+``make signoff`` builds and judges all five from one checkout. The block needs
 two clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new base layout of release 1.3's function, built for less
+power and area, and a drop-in for the SoC (runs 17 to 20).
+
+* Nothing changes at the pins. Ports, pin shapes, layers, places and order,
+  the outline, the supply straps and the reserved tracks are release 1.3's,
+  and sign-off's ``frozen`` table holds them against release 1.3's layout. The
+  function is release 1.3's, register for register at the ports and cycle for
+  cycle, and the interrupt of release 1.3 (``IRQ_ENABLE`` bit 8) is in the RTL.
+* The constraints are release 1.3's. The timing models are new, since every
+  path inside was laid out again: the figures of ``handoff/rev2/`` replace
+  those of ``handoff/eco3/``. Budgets at the ports are unchanged.
+* 33 clock gates stand in front of 4,035 enable registers (see the Design
+  plan, Release 2.0). They open in shift mode through ``scan_en``, as the
+  SRAM gates did. The block draws 72.75 mW at the typical corner for the
+  bench workload, against 83.07 mW for release 1.3, and has 13,051.2 um2 of
+  standard cells against 14,778.6.
+* The clock arrives later inside the block: ``clk``'s insertion delay at the
+  slow corner is 378 to 403 ps (release 1.3: 301 to 330 ps), with 24.9 ps of
+  skew. The SoC sees this only through the timing models.
+* Hold inside the block keeps at least 6 ps at the fast corner in both modes
+  for the SoC's flat timing, which reads hold inside a block 4 to 6 ps worse.
+* The scan chains keep their count, domains and lengths, but their order is
+  new (chains are ordered by leaf clock net after the tree). Test patterns of
+  release 1.x do not apply.
+* Release 2.0 carries its own spares: 1,014 in 78 clusters with one tie cell
+  each, placed from release 2.0's logic. ``handoff/rev2/spare_map.csv``
+  replaces release 1.3's map, and no spare of release 2.0 is used.
+* Release 2.0's views, the rule-check and clock-check reports and the
+  manifest are in ``handoff/rev2/``.
 
 Changes in release 1.3
 ----------------------
@@ -275,7 +318,8 @@ straps. Every crossing of M5 and M8 straps of one net holds a full via stack,
 which the grid stage checks. Release 1.0 draws 83.0 mW at the typical corner for
 the bench workload, with a static drop of 0.30% on ``VDD`` and 0.27% on ``VSS``
 against a budget of 2.0% on each rail (run 9). Release 1.1 draws 83.1 mW with
-the same drops (run 11). The drop is the block's own, fed
+the same drops (run 11). Release 2.0 draws 72.7 mW with a drop of 0.31% (run
+20). The drop is the block's own, fed
 over all its M9 straps, so the SoC's grid adds its share on top. M8 is filled
 with the block's straps and the abstract covers M9 apart from the supply pins,
 so the SoC routes signals over the block only on the reserved tracks.
@@ -357,8 +401,8 @@ eco3-handoff``), and add the spare map to their views.
 
 The abstract, the six timing models and the two mode constraints are
 committed for each release, release 1.0's in ``handoff/``, release 1.1's in
-``handoff/eco1/``, release 1.2's in ``handoff/eco2/`` and release 1.3's in
-``handoff/eco3/``, each with a ``MANIFEST`` that gives the SHA-256 sum of every
+``handoff/eco1/``, release 1.2's in ``handoff/eco2/``, release 1.3's in
+``handoff/eco3/`` and release 2.0's in ``handoff/rev2/``, each with a ``MANIFEST`` that gives the SHA-256 sum of every
 hand-off file of its build and the commit of the inputs that made them, and
 with the rule-check and clock-check reports of its layout. Each view names its
 generator and that commit in its first line. Sign-off's ``rebuilt`` check
@@ -530,6 +574,14 @@ synchronizers to chain 15, right behind the second stage of
 ``u_apb.g_drop_sync[6]``. Their first stages are not scanned, as in release
 1.0. No other chain changed, and each chain file gives the order.
 
+Release 2.0 keeps the 16 chains, their ports and domains, but orders each
+chain again after the clock tree, leaf clock net by leaf clock net. Chains 0
+and 7 hold 986 flops, chains 1 to 6 and 8 to 14 hold 987, and chain 15 holds
+362: release 1.3's 361 ``pclk`` scan flops and the register of
+``IRQ_ENABLE`` bit 8 (``u_apb.irq_enable_loaded``), which release 1.3 held in a spare flop outside the
+chains. Release 2.0 shifts 987 ``clk`` cycles and 362 ``pclk`` cycles to
+fill its chains.
+
 To load or unload the chains:
 
 1. Hold ``rst_n`` and ``presetn`` high and ``scan_en`` at 1, and run ``clk``
@@ -545,6 +597,12 @@ the simulator and checks it at each ``scan_out``.
 
 Spare cells
 -----------
+
+Release 2.0 carries its own spares, placed by the same plan from its own
+logic: 936 spares and 78 tie cells in 78 clusters (50 on the grid and 28 at
+the control units), listed in ``handoff/rev2/spare_map.csv``. None is used.
+What follows describes release 1.2's spares, and every rule holds for release
+2.0's.
 
 From release 1.2 on, the block carries spare cells from which a later fix can
 be wired in metal alone. There are 88 clusters, one in each 30 um square of the

@@ -1122,6 +1122,10 @@ the tree on, the stages also time without the setting's crosstalk terms. With
 them, setup repair behind the tree stopped early and its own hold guard added
 437 buffers (run 19).
 
+The routed repair runs the hold passes, then a slew repair, then the hold
+passes again: two delay cells in front of SRAM data pins missed the slew limit
+at the slow corner, and mending them took back some hold (run 19).
+
 The delay cells HB1xp67 to HB4xp67 (RVT) are freed for that repair. An HB4
 gives 43 ps at the fast corner for 0.102 um2, against 14 ps for a BUFx2 of
 0.073 um2, so one delay cell replaces a chain of three buffers at half their
@@ -1140,6 +1144,18 @@ lengths, head and tail gates and the synchronizer guard stay as in release
 nets (run 13), about 0.6 mW. In run 19 the links between leaf nets fell from
 9,389 to 977, and the scan wire from 52.2 to 31.7 mm.
 
+Floorplan and tree
+~~~~~~~~~~~~~~~~~~
+
+The floorplan takes release 1.3's 388 signal pins exactly, from a file of
+``place_pin`` commands written from release 1.3's final layout
+(``rev2/pins.tcl``), since the pin placer moves pins with the netlist and the
+SoC's routing to the block must stay. The port buffers are held from
+placement on, because setup repair at placement merged one of them into the
+gate behind it. The tree is built to 36 ps of clock-path slew, against 42 ps
+for release 1.x, because the gated branches lengthen the trunk and one
+routed trunk net of 66 um read 52.9 ps against the 50 ps limit (run 19).
+
 Spares
 ~~~~~~
 
@@ -1157,6 +1173,47 @@ slot registers by 32 to 120 um.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
+The standard-cell area goes from release 1.3's to release 2.0's in these
+steps, read from the final layouts of run 16 and run 20 by the names that
+the flow gives its cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cells (um2)
+     - release 1.3
+     - release 2.0
+     - change
+   * - logic and registers, clock gates included
+     - 12,256.7
+     - 11,743.6
+     - -513.1
+   * - clock tree
+     - 182.0
+     - 234.2
+     - +52.2
+   * - hold cells
+     - 1,206.8
+     - 142.6
+     - -1,064.2
+   * - setup, slew and port buffers
+     - 988.1
+     - 802.3
+     - -185.8
+   * - spares and tie cells
+     - 145.0
+     - 128.5
+     - -16.5
+   * - total
+     - 14,778.6
+     - 13,051.2
+     - -1,727.4
+
+The feedback gates account for most of the logic's share, and the routed
+hold repair for the hold cells. The faster tree and the timing without
+crosstalk terms left fewer setup buffers.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 18 18 34
@@ -1167,24 +1224,16 @@ Expected figures
      - from
    * - power (mW)
      - 83.07
-     - 71.7
-     - gating 8.4 (run 18), hold repair and scan order 3.0 (run 19)
-   * - standard cells (um2)
-     - 14,778.6
-     - 12,974.6
-     - feedback gates 290 (run 18), hold cells 1,082 (run 19)
+     - 72.75
+     - gating 8.4 (run 18), hold repair and scan order about 3 (run 19)
    * - hold cells
      - 15,138
-     - 1,938
-     - run 19
-   * - logic cells
-     - 88,257
-     - 81,897
-     - run 19, spares and tie cells included
+     - 2,225
+     - run 20
    * - setup, slow corner (ps)
      - +11.35
-     - +43.1
-     - run 19
+     - +41.65
+     - run 20
 
 The 78.0 mW goal asks for 5.1 mW. Gating alone gave 8.4 mW in the trial, and
 the routed hold repair and scan order serve area, setup and the hold cells
@@ -1196,4 +1245,4 @@ Utilization
 The outline and core stay the SoC's, so release 2.0's utilization falls below
 the 66% from which the outline was derived. The floorplan and scan check
 reports it for release 2.0 against the frozen core of 60,677 um2, and holds it
-at 66.5% or less. Run 19 read 65.54%.
+at 66.5% or less. Runs 19 and 20 read 65.54%.

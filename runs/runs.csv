@@ -15,3 +15,6 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 14,f6eed02,5,eco2 final,+11.4,0,+10.2,none,0,73898,62833,r14_eco2.rst
 15,54c8d3d,5,eco3 final,+11.4,0,+10.2,none,0,73624,62833,r15_eco3.rst
 16,8c103fc,5,eco3 final (release 1.3),+11.4,0,+10.2,none,0,73624,62833,r16_release.rst
+17,94699f7,5,release 1.3 power breakdown,+11.4,0,+10.2,none,0,73644,62833,r17_power_r13.rst
+18,a689381,5,rev2 RTL on the release 1.x flow,+2.6,0,+10.2,none,,67311,62833,r18_gating_trial.rst
+19,72a43bd,5,rev2 flow trials (final),+41.7,0,+10.4,none,0,67291,62833,r19_rev2_flow.rst
