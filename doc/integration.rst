@@ -65,8 +65,8 @@ power and area, and a drop-in for the SoC (runs 17 to 20).
   bench workload, against 83.07 mW for release 1.3, and has 13,051.2 um2 of
   standard cells against 14,778.6.
 * The clock arrives later inside the block: ``clk``'s insertion delay at the
-  slow corner is 378 to 403 ps (release 1.3: 301 to 330 ps), with 24.9 ps of
-  skew. The SoC sees this only through the timing models.
+  slow corner is 351 to 381 ps (release 1.3: 301 to 330 ps), with 30.7 ps of
+  skew at the register and SRAM clock pins. The SoC sees this only through the timing models.
 * Hold inside the block keeps at least 6 ps at the fast corner in both modes
   for the SoC's flat timing, which reads hold inside a block 4 to 6 ps worse.
 * The scan chains keep their count, domains and lengths, but their order is

@@ -206,8 +206,8 @@ a port count as the port's buffer, as they did in H.
      - 10.40
      - 15.87
      - 30.32
-     - 46.5
-     - 24.9
+     - 45.3
+     - 30.7
 
 The last row is the layout of run 20. Its build in a second folder gave the
 same final DEF and database to the byte.
