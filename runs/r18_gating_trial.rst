@@ -67,6 +67,58 @@ to 1,565.2 um2. The clock gates saved 8.4 mW, more than run 17's 6.1 mW
 estimate for the registers alone, because the leaf buffers below each gate
 now toggle only when it opens (the tree's power fell by 2.5 mW).
 
+By unit, the column-basis banks and the units with gated registers gave the
+saving:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - unit (mW)
+     - release 1.3
+     - run 18
+     - change
+   * - ``u_mac``
+     - 34.70
+     - 34.05
+     - -0.65
+   * - ``u_colbasis``
+     - 21.47
+     - 16.40
+     - -5.07
+   * - ``u_interp``
+     - 10.55
+     - 10.52
+     - -0.03
+   * - ``u_coef``
+     - 4.95
+     - 5.10
+     - +0.15
+   * - ``u_store``
+     - 3.80
+     - 2.86
+     - -0.94
+   * - ``u_out``
+     - 2.58
+     - 1.44
+     - -1.14
+   * - ``u_fetch``
+     - 2.33
+     - 1.63
+     - -0.70
+   * - ``u_pix_in``
+     - 1.48
+     - 1.52
+     - +0.04
+   * - ``u_cdc``
+     - 1.07
+     - 1.02
+     - -0.05
+   * - ``u_apb``
+     - 0.15
+     - 0.14
+     - -0.01
+
 Clock tree and timing
 ---------------------
 

@@ -215,6 +215,10 @@ same final DEF and database to the byte.
 Not checked
 -----------
 
+Power was read by sign-off for H alone (71.746 mW). Tries A to G were judged
+by their hold cells, area and slack, and the split of power by class and unit
+is given for the released layout in run 20.
+
 Tries A to G were compared on one placement seed. The tree database was the
 same to the byte in every try, so the setup differences between them come
 mostly from the route stage's setup repair, and the hold cell counts are the
