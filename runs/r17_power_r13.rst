@@ -103,11 +103,12 @@ does: 70,284 ``clk`` and 10,036 ``pclk`` cycles (sign-off's probe counted
 Commands
 ~~~~~~~~
 
-With ``flow/power.mk`` included::
+With ``flow/power.mk`` included, and ``POWER_CONFIG`` naming another sign-off
+folder of release 1.3 where needed (the release run's folder gave the same
+tables)::
 
     make enable-activity     # a few seconds, build/power/enable_activity
     make power-classes       # about 3 minutes, build/power/build-signoff-dmu_eco3
-    make power-classes POWER_CONFIG=/var/cache/dmu-build/rel_build/signoff/dmu_eco3
 
     ENABLE ACTIVITY PASS: 80 groups, 6746 registers, 70284 clk cycles, 10036 pclk cycles
     POWER SPLIT 15368 registers, 61416 pins held
