@@ -521,7 +521,7 @@ signoff: final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v & views_lane=$$!; \
-	$(MAKE) --no-print-directory rev2-handoff || status=1; wait $$views_lane || status=1; \
+	$(MAKE) --no-print-directory rev2-handoff rev2-sources || status=1; wait $$views_lane || status=1; \
 	( lane=0; \
 	  $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(BUILD_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO1_DIR)/signoff.log; \
