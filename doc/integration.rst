@@ -29,12 +29,12 @@ and none moved a cell of it:
      - ECO 3, the ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8), wired from
        eight spares in metal only (run 15)
    * - 2.0
-     - 48cb6c6
+     - 9ca1608
      - a new base layout of release 1.3's function in the same outline and
        pins, with clock gates, routed hold repair and its own spares (runs 17
        to 20)
 
-Release 2.0 (commit 48cb6c6) is a new base layout of release 1.3's function
+Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable
 registers, hold repaired on the routed wires and its own spares (runs 17 to
 20).
@@ -76,7 +76,11 @@ power and area, and a drop-in for the SoC (runs 17 to 20).
   each, placed from release 2.0's logic. ``handoff/rev2/spare_map.csv``
   replaces release 1.3's map, and no spare of release 2.0 is used.
 * Release 2.0's views, the rule-check and clock-check reports and the
-  manifest are in ``handoff/rev2/``.
+  manifest are in ``handoff/rev2/``. Its models agree with flat timing of the
+  routed block at every port figure, but the project's model check fails at
+  the fast corner, where the check driver's slew at ``apb_paddr[3]`` falls on
+  a point of that port's setup table, so that table was not tested between
+  its points (run 20).
 
 Changes in release 1.3
 ----------------------

@@ -8,51 +8,80 @@ its code. The model arrives on a 128-bit fetch stream, and software sets it up
 over APB3. The block is one flat level, `dmu`, on ASAP7 at 1.4 GHz with 20 SRAMs
 of 256 x 128 bits.
 
-<img src="runs/r15_eco3_layout.png" width="320" alt="routed layout of dmu, release 1.3, spares by cluster and the used ones in red">
+<img src="runs/r20_gates.png" width="320" alt="routed layout of dmu, release 2.0, gated registers by group and their clock gates">
 
-**Status: release 1.3, signed off.** Release 1.3 adds `IRQ_ENABLE` bit 8,
-which enables `STATUS.LOADED` as an interrupt source, wired from eight spare
-cells of release 1.2 in metal and vias only (`runs/r15_eco3.rst`). Release 1.2
-placed those spares, 1,056 in 88 clusters, into free sites of release 1.1
-(`runs/r14_eco2.rst`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 8c103fc
-rebuilt all four releases and reads SIGNOFF PASS for each, with every own
-check passing on every layout, in 124 minutes (`runs/r16_release.rst`). The
-outline has not moved since RTL freeze (274.428 x 228.960 um die).
+**Status: release 2.0, signed off: SIGNOFF PASS with the release bars, the
+own model check missed at the fast corner (see Open items).** Release 2.0 is a new base layout of
+release 1.3's function in the same outline and pins, a drop-in for the SoC,
+with clock gates in front of 4,035 enable registers, hold repaired on the
+routed wires with delay cells, scan chains ordered by leaf after the clock
+tree, and spares from its first layout (`runs/r19_rev2_flow.rst`). It reads
+72.75 mW and 13,051.2 um2 of standard cells, against release 1.3's 83.07 mW and
+14,778.6 um2 (`runs/r20_release.rst`). Releases 1.0 to 1.3 still rebuild and
+sign off from the same checkout. The outline has not moved since RTL freeze
+(274.428 x 228.960 um die).
 
-| release | commit | change | run |
-|---|---|---|---|
-| 1.0 | 56bab64 | the block | 9, 10 |
-| 1.1 | 7227597 | ECO 1: `LATE_COUNT`, 112 cells added | 11, 12 |
-| 1.2 | 5d00f7f | ECO 2: 1,056 spare cells and 88 tie cells, none moved | 14 |
-| 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | 15, 16 |
+| release | commit | change | sources | run |
+|---|---|---|---|---|
+| 1.0 | 56bab64 | the block | `rtl/` | 9, 10 |
+| 1.1 | 7227597 | ECO 1: `LATE_COUNT`, 112 cells added | `rtl/` and `eco/eco1_*.patch` | 11, 12 |
+| 1.2 | 5d00f7f | ECO 2: 1,056 spare cells and 88 tie cells, none moved | as 1.1 | 14 |
+| 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
+| 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
 
 ## Targets and results
 
-Release 1.3, from the release run (run 16) unless another run is named.
-Releases 1.1 and 1.2 read the same figures within 1.3 ps of slack and 0.01 mW.
+Release 2.0 from the release run (run 20) and release 1.3 from run 16.
+Releases 1.1 and 1.2 read release 1.3's figures within 1.3 ps of slack and
+0.01 mW.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup +11.35 ps at SS, +135.4 ps at TT, +183.1 ps at FF | 16 |
-| hold at SS, TT and FF, both modes | 0 ps or more | +10.2 ps (FF), +30.7 ps (SS) | 16 |
-| skew within `clk` | 60 ps | 20.5 ps (sign-off), 29.0 ps at SS with SRAM clock pins (own check) | 16 |
-| clock-path slew | 50 ps (constraints), 60 ps at register pins | 45.1 ps at SS on any tree pin, 27.3 ps at register pins (TT) | 16 |
-| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | 16, bench |
-| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | 16, bench |
-| pixel in to pixel out | 11 cycles at most | 8 cycles | 16, bench |
-| outline | 1.2:1 at 66%, frozen | 1.202:1, 62,833 um2 die, 66.4% of the scan netlist and SRAMs | 16 |
-| static IR drop per rail | 2% | 0.30% at 83.1 mW | 16 |
-| SLVT share | 35% of cells at most | 18.4% of 103,395 cells | own check, 16 |
-| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | own check, 16 |
-| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | 16 |
-| coverage, lines and branches | 90% | 99.6%, 98.3% | 16 |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 16 |
-| ECO 2: release cells moved or removed | 0 | 0 and 0, 1,144 cells added, 224 nets rerouted | 14, 16 |
-| ECO 3: cells added, removed, moved, resized | 0 | 0, 0, 0, 0, base layers unchanged, 20 nets rerouted | 15, 16 |
-| timing models against flat timing | 2 ps or 2% | 0 figures out in every mode and corner of all four releases | own check, 16 |
+| target | specification | release 2.0 | release 1.3 | run |
+|---|---|---|---|---|
+| power, workload at the typical corner | 78.0 mW at most | 72.75 mW (leakage 2.80) | 83.07 mW | 20, 16 |
+| standard cells, spares and tie cells included | 14,000 um2 at most | 13,051.2 um2 | 14,778.6 um2 | 20, 16 |
+| core clock at SS, 0.63 V, 100 C with OCV | 0.714 ns | setup +41.1 ps at SS, +138.1 ps at TT, +188.9 ps at FF | +11.35, +135.4, +183.1 ps | 20, 16 |
+| hold at SS, TT and FF, both modes | 0 ps or more (6 ps kept in the block) | +10.4 ps (FF), +30.3 ps (SS) | +10.2 ps, +30.7 ps | 20, 16 |
+| skew within `clk` | 60 ps | 28.6 ps (sign-off), 30.7 ps at SS with SRAM clock pins (own check) | 20.5 ps, 29.0 ps | 20, 16 |
+| clock-path slew | 50 ps (constraints), 60 ps at register pins | 45.3 ps at SS on any tree pin, 21.4 ps at register pins (TT) | 45.1 ps, 27.3 ps | 20, 16 |
+| hold cells | none set | 2,225 (142.6 um2, 0.17 mW) | 15,138 (1,206.8 um2, 2.72 mW) | 20, 16 |
+| throughput, sink always ready | 2800 Mpixel/s | 2801.1 Mpixel/s | 2801.1 Mpixel/s | 20, bench |
+| throughput, sink high-high-low | 1800 Mpixel/s | 1867.6 Mpixel/s | 1867.6 Mpixel/s | 20, bench |
+| pixel in to pixel out | 11 cycles at most | 8 cycles | 8 cycles | 20, bench |
+| outline | 1.2:1 at 66%, frozen | release 1.3's; 65.5% of the scan netlist and SRAMs (66.5% at most) | 1.202:1, 66.4% | 20, 16 |
+| pins | release 1.3's | the same (sign-off `frozen`) | | 20 |
+| static IR drop per rail | 2% | 0.31% at 72.7 mW | 0.30% at 83.1 mW | 20, 16 |
+| SLVT share | 35% of cells at most | 21.2% of 82,439 cells | 18.4% of 103,395 cells | own check |
+| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | own check |
+| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | 0, 0, pass | 20, 16 |
+| coverage, lines and branches | 90% | 99.6%, 98.3% | 99.6%, 98.3% | 20, 16 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 20, 16 |
+| timing models against flat timing | 2 ps or 2% | 0 figures out in every mode and corner; the check fails at the fast corner in both modes on one table point (see Open items) | 0 figures out | own check, 20 |
 
 Release 1.0 keeps its figures of runs 9 and 10: the same timing, clocks and
-drop, 102,139 cells and 83.0 mW.
+drop as release 1.3, 102,139 cells and 83.0 mW.
+
+## What changed in release 2.0
+
+- The RTL is whole files in `rev2/rtl/`: release 1.3's, with a clock gate
+  (`dmu_clock_gate`, test enable on `scan_en`) in front of the column-basis
+  read capture (16 banks), the store's read capture (4 SRAMs), the fetch slots
+  (3) and the output FIFO entries (10). Each enable is a register of the cycle
+  before. The coefficient registers on the worst setup paths, the registers
+  whose enable is decided at a port, `pclk` and the clock crossings stay on
+  the free clock. The plan, with release 1.3's power by class and the saving
+  of each group, is in `doc/plan.rst` (Release 2.0), and 14 findings of its
+  review are in `doc/design_review.rst` (Release 2.0).
+- The flow (`flow/rev2.mk`, settings `flow/back/rev2_settings.tcl`, build in
+  `build/dmu_rev2`, configuration `signoff/dmu_rev2.toml`) takes release 1.3's
+  floorplan, macros, pins (`rev2/pins.tcl`), grid and rules. Its tree is built
+  to 36 ps of clock slew, its tree and route stages time without the
+  placement setting's crosstalk terms and pad no hold, the chains are ordered
+  again by leaf clock net after the tree, release 1.2's spare plan runs as a
+  stage, and hold is repaired once, on the extracted routed wires, to 6 ps in
+  both modes with delay cells, behind a slew repair.
+- The hold cells fell from 15,138 to 2,110, the setup slack at the slow
+  corner rose from +11.35 to +42.2 ps, and the floorplan check holds
+  utilization under 66.5% of the frozen core.
 
 ## What changed in release 1.3
 
@@ -103,37 +132,72 @@ drop, 102,139 cells and 83.0 mW.
 
 ## Open items
 
-None of sign-off or of the project's own checks. The known limits of the kit
-and the views are in `doc/integration.rst`: a typical-only SRAM timing view,
-one extraction rule set for all corners, DRC on sampled windows and no scan
-capture mode. The spare flop of release 1.3 is outside the scan chains, so no
-scan test reaches its terms. Run 13's remedies for the hold buffers are for a
-later release.
+- The own model check of release 2.0 fails at the fast corner in `func` and
+  in `shift`. Every figure of its four passes agrees with flat timing (0 of
+  2,876 and 2,916 out), but the check driver's slew at `apb_paddr[3]` equals,
+  as written, a point of the port's `rise_constraint` table, so the last pass
+  cannot test that table between its points, and the check fails by its own
+  rule. The fix is a grid of drivers for release 2.0's models that keeps off
+  the check slews, which changes release 2.0's views and needs a release run
+  of its own. `make signoff` therefore exits 1 on its checks lane (run 20).
+
+- The clean `make signoff` of commit 48cb6c6 passed releases 1.0 to 1.3, but
+  release 2.0's sign-off found its bench sources unbuilt. Commit 9ca1608 adds
+  them to `make signoff`, and release 2.0's sign-off with the release bars then
+  passed in the same clean build. A whole `make signoff` of 9ca1608 was not
+  run (run 20).
+
+Left open or found by the review of release 2.0 (`doc/design_review.rst`,
+Release 2.0):
+
+- A stuck-high enable of the column-basis or store capture gates survives
+  every run of the locked bench, since a valid beat always reads the SRAM
+  again (F2). Sign-off's mutant draw does not pick these mutants, and no test
+  of the locked bench covers them.
+- The `u_out` entry gates are covered only by the two `stalls` runs (F3).
+- No mode times `scan_en` into the clock gates' test enables. Its latest
+  arrival at the slow corner is 2,068 ps in release 2.0 (1,669 ps in release
+  1.3), against the 10 ns shift period (F7, `make scan-enable-arrival`). No
+  capture mode or test patterns exist, and release 2.0's chain order is new.
+- A proof of release 2.0's netlist against release 1.3's RTL (`make
+  rev2-equivalence-r13`) passes with the 2,400 s budget that the target sets,
+  and ended undecided twice at the 600 s budget of the other proofs. On
+  release 1.1's RTL, which lacks `IRQ_ENABLE` bit 8, it does not pass, but
+  ends undecided rather than with a counterexample.
+- The known limits of the kit and the views are in `doc/integration.rst`: a
+  typical-only SRAM timing view, one extraction rule set for all corners, DRC
+  on sampled windows.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs three lanes side by side. The first runs the sign-off
-command's lock, design, bench, coverage and mutant checks on releases 1.0,
-1.1 and 1.3 (release 1.2 has release 1.1's function) and the project's own
-checks on their planted faults. The second runs the flow at full size through
+needs. It runs four lanes side by side. The first runs the sign-off command's
+lock, design, bench, coverage and mutant checks on releases 1.0, 1.1, 1.3 and
+2.0 (release 1.2 has release 1.1's function) and the project's own checks on
+their planted faults. The second runs release 1.0's flow at full size through
 detailed routing, the early sign-off on the placed design, the floorplan and
-scan target check, the layout health check and the rule check, then ECO 1,
-ECO 2 and ECO 3 on the layout before each, with sign-off's `frozen` table,
-the layout health check and the rule check on each. The third proves the last
-netlist of each release equal to its RTL. On a clean clone of commit 8c103fc
-with an empty `HOME`, CI passed its 26 steps in 25 minutes, with a `make
-signoff` running beside it (run 16).
+scan target check, the layout health check, then ECO 1, ECO 2 and ECO 3 on
+the layout before each with the layout health check on each. The third
+proves the last netlist of each of those releases equal to its RTL, and runs
+sign-off's `frozen` table and the rule check on each. The fourth runs release
+2.0's flow at full size through detailed routing, its early sign-off, the
+floorplan and scan check with the utilization ceiling, the layout health
+check, the rule check, the equivalence proof and sign-off's `frozen` table
+against release 1.3's layout. On a clean clone of commit 48cb6c6 with an empty `HOME`, CI passed
+its 34 steps in 26.5 minutes, with a `make signoff` of the release running beside
+it (run 20).
 
-`make signoff` rebuilds all four releases from a clean checkout to GDS and
-hand-off views, then runs the four sign-off configurations in turn and the
-project's own checks on every layout beside them. `make handoff` and `make
-eco1-handoff` to `make eco3-handoff` build the GDS, LEF, Liberty, netlist,
-SPEF and SDC alone, with a manifest of their SHA-256 sums. The abstract, the
-six timing models and the two mode constraints are committed in `handoff/` for
-release 1.0 and in `handoff/eco1/` to `handoff/eco3/` for the later releases,
-with the spare map from release 1.2 on, and sign-off checks that they equal
-the ones just built.
+`make signoff` rebuilds all five releases from a clean checkout to GDS and
+hand-off views, release 2.0 beside the ECO chain, then runs the five sign-off
+configurations in turn and the project's own checks on every layout beside
+them. `make handoff`, `make eco1-handoff` to `make eco3-handoff` and `make
+rev2-handoff` build the GDS, LEF, Liberty, netlist, SPEF and SDC alone, with a
+manifest of their SHA-256 sums. The abstract, the six timing models and the
+two mode constraints are committed in `handoff/` for release 1.0, in
+`handoff/eco1/` to `handoff/eco3/` for releases 1.1 to 1.3 and in
+`handoff/rev2/` for release 2.0, with the spare map from release 1.2 on, and
+sign-off checks that they equal the ones just built. For release 2.0 that
+check also covers the rule-check and clock-check reports and the manifest.
 
 The project needs the machine's `signoff` command, which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs named in
@@ -144,12 +208,13 @@ the synthesis, layout, simulation and equivalence programs named in
 | folder | what |
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file |
+| `rev2/` | the RTL of release 2.0, one module per file, its design description and release 1.3's pins |
 | `tb/` | the self-checking bench, its reference model and simulation models |
 | `eco/` | the RTL, model and bench patches of ECO 1 and ECO 3, ECO 1's patch cells' RTL and constraints, and the ECOs' design descriptions |
 | `constraints/` | constraints by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and final stages, and ECOs 1 to 3 |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and final stages, ECOs 1 to 3, release 2.0's settings and spare stage, and the power breakdown |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the four releases, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the five releases, locked limits and the pending list |
 | `doc/` | interface specification, design plan, design review, integration notes |
 | `handoff/` | the releases' abstracts, timing models and constraints, as `make views` wrote them |
 | `runs/` | the table of runs and a record of each run that decided something |
