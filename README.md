@@ -10,8 +10,9 @@ of 256 x 128 bits.
 
 <img src="runs/r20_gates.png" width="320" alt="routed layout of dmu, release 2.0, gated registers by group and their clock gates">
 
-**Status: release 2.0, signed off: SIGNOFF PASS with the release bars, the
-own model check missed at the fast corner (see Open items).** Release 2.0 is a new base layout of
+**Status: release 1.3 is the last release signed off. Release 2.0 reads
+SIGNOFF PASS with the release bars, but its own model check misses at the
+fast corner (see Open items), so it is not signed off.** Release 2.0 is a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
 with clock gates in front of 4,035 enable registers, hold repaired on the
 routed wires with delay cells, scan chains ordered by leaf after the clock
@@ -79,8 +80,8 @@ drop as release 1.3, 102,139 cells and 83.0 mW.
   again by leaf clock net after the tree, release 1.2's spare plan runs as a
   stage, and hold is repaired once, on the extracted routed wires, to 6 ps in
   both modes with delay cells, behind a slew repair.
-- The hold cells fell from 15,138 to 2,110, the setup slack at the slow
-  corner rose from +11.35 to +42.2 ps, and the floorplan check holds
+- The hold cells fell from 15,138 to 2,225, the setup slack at the slow
+  corner rose from +11.35 to +41.1 ps (run 20), and the floorplan check holds
   utilization under 66.5% of the frozen core.
 
 ## What changed in release 1.3
