@@ -117,12 +117,17 @@ VIEW_WORK = $(BUILD_DIR)/views_work
 MODEL_GRID_DRIVERS = BUFx10_ASAP7_75t_L BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R
 MODEL_GRID_LOADS = 0 2 5 10 20 40 80 160
 
+# A release whose own port driver gives the check driver's slews sets this to no,
+# and the grid is then the listed cells alone.
+MODEL_GRID_OWN_DRIVER = yes
+
 # Grid figures of the flat block and of a model, and the model filled from
 # them: lib, mode constraints, folder, corner, netlist, top, parasitics,
 # filled lib, grid cells
 define model_fold
 	$(PYTHON) scripts/model_check.py prepare --lib $(1) --sdc $(2) --out $(3) --check-driver $(MODEL_CHECK_DRIVER) \
 		--grid-drivers $(9) --grid-loads $(MODEL_GRID_LOADS) && \
+	$(if $(filter no,$(MODEL_GRID_OWN_DRIVER)),sed -i 's/^drivers .*/drivers $(strip $(9))/' $(3)/grid.txt &&) \
 	for side in flat model; do for ideal in clock data; do \
 		MODEL_SIDE=$$side MODEL_CORNER=$(4) MODEL_NETLIST=$(5) MODEL_TOP=$(6) MODEL_SPEF=$(7) MODEL_LIB=$(1) \
 		MODEL_SDC=$(3)/sdc/$(notdir $(2)) MODEL_PROBES=$(3)/probes.txt MODEL_GRID=$(3)/grid.txt MODEL_GRID_IDEAL=$$ideal \

@@ -48,6 +48,15 @@ $(REV2_DIR)/spares.stamp: $(REV2_DIR)/route.odb $(REV2_DIR)/spare_plan.tcl $(BAC
 $(REV2_DIR)/spares.odb $(REV2_DIR)/spares.def &: $(REV2_DIR)/spares.stamp
 	$(LAYOUT) $(BACK_DIR)/spares.tcl > $(REV2_DIR)/spares.log 2>&1
 
+# TIMING MODEL GRID
+# The block's own port driver (BUFx4) gives within 0.001 ps of the check driver's
+# (BUFx2) rise slew at the pins at every corner, so it leaves the grid. The cells
+# below stay under and over the check driver's slews at every pin that a table
+# reads, by at least 0.45 ps and 9%, in both modes and at all three corners.
+MODEL_GRID_OWN_DRIVER = no
+MODEL_GRID_DRIVERS = BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R
+$(REV2_DIR)/views.stamp: flow/rev2.mk
+
 $(REV2_DIR)/views/spare_map.csv: $(REV2_DIR)/final.def scripts/spare_map.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_map.py --def $< --out $@
