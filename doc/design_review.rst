@@ -502,17 +502,24 @@ at the crossings.
        reads the SRAM again and the extra captures are never used.
      - low
      - None in the RTL, and the bench is locked. Sign-off's default mutant
-       draw does not pick them, and the bars leave 4 and 6 survivors. This is
-       a weakness of the bench for the new logic.
-     - hand-made mutants (all 12 runs pass with either); sign-off
-       ``mutants`` after every RTL edit
+       draw does not pick them. From release 2.0.1 an own check holds every
+       gate's share of enabled cycles to a bound from the run's port traffic
+       (Design plan, Release 2.0.1, Gate activity).
+     - ``make rev2-gate-activity`` (workload and both ``stalls`` runs), and
+       its planted faults ``make test-gate-activity``, which force a
+       column-basis bank's and a store capture's enable high
    * - F3
      - A stuck-high entry-gate enable or a wrong entry index in ``u_out``
        is caught only by the ``stalls`` runs, the only runs that fill the
        FIFO.
      - low
-     - None. The two ``stalls`` runs must stay in the bench.
-     - ``stalls`` seeds 1 and 2 (both fail on either mutant)
+     - The two ``stalls`` runs must stay in the bench. From release 2.0.1
+       the gate activity check also bounds each entry gate by the output
+       beats of the run, and needs every entry to open in both ``stalls``
+       runs.
+     - ``stalls`` seeds 1 and 2 (both fail on either mutant);
+       ``make rev2-gate-activity`` and its planted fault on
+       ``u_out.g_entry[3]``
    * - F4
      - The plan's expected area did not add up: 14,778.6 less the feedback
        gates and hold cells named gives 13,406.6 um2, not 12,974.6.

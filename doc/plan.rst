@@ -1232,7 +1232,7 @@ crosstalk terms left fewer setup buffers.
      - run 20
    * - setup, slow corner (ps)
      - +11.35
-     - +41.65
+     - +41.1
      - run 20
 
 The 78.0 mW goal asks for 5.1 mW. Gating alone gave 8.4 mW in the trial, and
@@ -1246,3 +1246,261 @@ The outline and core stay the SoC's, so release 2.0's utilization falls below
 the 66% from which the outline was derived. The floorplan and scan check
 reports it for release 2.0 against the frozen core of 60,677 um2, and holds it
 at 66.5% or less. Runs 19 and 20 read 65.54%.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0's layout, unchanged to the byte, with new timing
+models and one more own check. The routed database, DEF, GDS, netlist and
+parasitics keep their manifest entries, and only the Liberty files of
+``handoff/rev2/`` change.
+
+Timing model grid
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's models were filled on release 1.x's grid: the ideal edge, the
+block's own port driver (BUFx4_ASAP7_75t_L), BUFx10_L, BUFx3_R, HB1xp67_SL and
+HB4xp67_R. The model check drives every input with BUFx2_ASAP7_75t_L in its
+last pass and fails where that slew falls on a table point. At light loads
+BUFx4 and BUFx2 of the same flavour give nearly the same rising edge, within
+0.001 ps at the fast corner at many pins, and at ``apb_paddr[3]`` they met
+within 0.0005 ps (7.3335 against 7.3339 ps), which fails the check. The
+other grid cells came within 0.01 ps of the check slews at some pin as well,
+since their slew curves cross BUFx2's over the range of pin loads.
+
+We therefore chose release 2.0.1's grid from the slews of every buffer and
+delay cell of the three flavours, driving each model pin at all three corners
+in both modes, and kept the cells that stay on one side of BUFx2's slew at
+every pin that a table reads. The own driver leaves the grid, so the second
+and third passes of the check lie between grid points too. The grid is the
+ideal edge and five cells, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - cell
+     - side of the check slew
+     - nearest at any pin, corner and mode
+     - fast corner, ``apb_paddr[3]`` rise / fall (ps)
+   * - BUFx6f_ASAP7_75t_L
+     - below
+     - 1.18 ps, 23%
+     - 4.50 / 4.32
+   * - BUFx3_ASAP7_75t_SL
+     - below
+     - 0.55 ps, 11.5%
+     - 5.72 / 5.42
+   * - BUFx2_ASAP7_75t_R
+     - above
+     - 0.46 ps, 9.6%
+     - 8.19 / 7.48
+   * - HB1xp67_ASAP7_75t_SL
+     - above
+     - 2.34 ps, 35%
+     - 14.42 / 12.70
+   * - HB4xp67_ASAP7_75t_R
+     - above
+     - 10.1 ps, 207%
+     - 23.63 / 22.11
+
+The check driver gives 7.33 / 6.79 ps there, and the own driver 7.33 /
+7.36 ps. The two nearest cells bracket every check slew, so the last pass
+reads each table between two points at least 0.45 ps and 9% away, a
+distance that the fold's 0.5 ps merge of near points cannot close since the
+two lie on opposite sides. The span between them is about 20% of the slew,
+over which the port figures are close to linear. ``make rev2-model-grid``
+reads the slews of the built models and fails where a grid slew lies within
+0.4 ps of the check driver's or where a check slew falls outside the grid.
+The grid is a setting of release 2.0's build only (``flow/rev2.mk``), so
+releases 1.0 to 1.3 keep their grid and their views.
+
+Gate activity
+~~~~~~~~~~~~~
+
+Release 2.0 adds 33 register clock gates, each a ``dmu_clock_gate`` on
+``clk``. A gate whose enable sticks high still clocks its registers
+correctly, so for the column-basis and store gates the bench sees no
+difference and only the power rises. We therefore check the enables on their
+own. A probe bound into the testbench counts, for every gate, the ``clk``
+cycles with ``rst_n`` high and ``scan_en`` low and the cycles in which the
+cell's ``ENA`` is high at the rising edge. In the same run it counts the
+traffic at the block's ports. Each gate's enabled cycles are then held to a
+bound computed from that traffic. The check runs the bench's workload test
+and its stalls test with seeds 1 and 2 (``make rev2-gate-activity``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 12
+
+   * - gate
+     - enable
+     - gates
+     - registers
+   * - ``u_colbasis.g_lane[l].g_bank[b].u_capture_gate``
+     - ``read_done``
+     - 16
+     - 2,432
+   * - ``u_store.g_sram[i].u_capture_gate``
+     - ``read_pending[i]``
+     - 4
+     - 512
+   * - ``u_fetch.g_slot[i].u_slot_gate``
+     - ``beat_ready & write_slot[i]``
+     - 3
+     - 471
+   * - ``u_out.g_entry[i].u_entry_gate``
+     - ``s7_valid & (tail == i)``
+     - 10
+     - 620
+
+The probe counts these at the ports:
+
+- cycles with ``s_pix_tready`` high, pairs accepted and lines (accepted
+  ``s_pix_tlast``)
+- per 256-pair window of the line, the cycles with ``s_pix_tready`` high and
+  the pairs accepted, with the line position rebuilt from ``tlast`` and
+  ``tuser`` at the port
+- cycles with ``s_fetch_tready`` high and fetch beats accepted
+- output beats accepted at ``m_pix``
+
+Bounds
+^^^^^^
+
+Most enables are decoded from a one-hot or windowed select, so their counts
+follow from the port counts exactly, apart from a cycle or two at the edges of
+the counting window. For these we allow a margin of 0.5% of the run's cycles,
+which is far above the edge effects and far below what a stuck enable adds.
+The store's reads depend on the coefficient unit's order, so its bound is an
+estimate with a relative margin of 25%.
+
+- **Column basis.** A lane reads bank ``pair_count[10:8]`` in every cycle in
+  which the pixel input is ready and no load is granted, whether or not a pair
+  arrives, and ``read_done`` follows one edge later. A bank's enabled cycles
+  are therefore at most the ready cycles while the line position lies in its
+  window. With 1,920 pairs a line, banks 0 to 6 are read for 256 pairs and
+  bank 7 for 128, that is 8,704 and 4,352 pairs in the workload's 34 lines.
+  Bank 0 also takes the ready cycles between lines. Exactly one bank of a lane
+  is selected, so the eight banks of a lane together stay below the input's
+  ready cycles.
+- **Store.** The coefficient unit reads four weight words for every block of
+  16 pairs and one row-basis word a line. A half's lower SRAM holds the
+  weights of pairs 0 to 1023 (256 words), and the upper one the rest and the
+  row bases. The bound of a lower SRAM is a quarter of the pairs accepted in
+  windows 0 to 3, and that of an upper SRAM a quarter of the pairs in windows
+  4 to 7 plus one word a line, each plus 25%. The lines are not split
+  between the two halves, so the bound is loose for the half that holds
+  fewer block rows. The stalls runs read 288
+  row-basis words for 256 lines, 12.5% over one a line, which the margin
+  covers.
+- **Fetch slots.** The slot under the write pointer is clocked in every cycle
+  after ``s_fetch_tready`` was high, with or without a beat, so one slot
+  stays open through every idle stretch. The pointer moves with each beat,
+  and a beat written to another slot takes a ready cycle from this one. With
+  ``T`` ready cycles and ``B`` beats a slot is enabled in at most
+  ``T - B + ceil(B / 3)`` cycles. The three slots together are enabled in at
+  most ``T`` cycles. The per-slot bound is close to 100% in a run with few
+  beats, and there the sum catches a stuck slot.
+- **Output FIFO.** The entry at the tail takes every arriving beat and keeps
+  it only when the tail moves, so each entry, and all ten together, are
+  enabled in at most as many cycles as there are output beats.
+
+Every gate must also open at least once. The workload's sink never pauses, so
+the tail stays at entry 0 and entries 1 to 9 stay closed there. For the FIFO
+entries this rule is applied to both stalls runs, and for the other groups to
+the workload.
+
+Measured shares
+^^^^^^^^^^^^^^^
+
+The shares are enabled cycles over counted cycles, as minimum and maximum over
+the gates of a group. The bound is given for the gate with the highest share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18
+
+   * - group
+     - workload
+     - stalls, seed 1
+     - stalls, seed 2
+   * - counted cycles
+     - 70,214
+     - 60,347
+     - 59,667
+   * - column basis
+     - 6.20 to 13.51% (bound 19.48%)
+     - 0 to 66.71% (bound 67.64%)
+     - 0 to 67.40% (bound 68.33%)
+   * - store
+     - 0.64 to 11.67% (bound 15.50%)
+     - 0.21 to 6.79% (bound 16.97%)
+     - 0.22 to 6.87% (bound 17.16%)
+   * - fetch slots
+     - 2.55 to 94.44% (bound 94.94%)
+     - 29.36 to 35.54% (bound 99.05%)
+     - 31.93 to 34.05% (bound 99.03%)
+   * - output FIFO
+     - 0 to 92.97% (bound 93.47%)
+     - 3.38 to 18.05% (bound 54.80%)
+     - 3.07 to 18.19% (bound 55.42%)
+
+The workload's means over the gates of a group match release 1.3's enable
+activities in the section Register gating (11.8%, 5.8%, 33.2% and 9.3%).
+The stalls test has lines of 128 pairs, so only bank 0 of each lane is read.
+It is read in every cycle in which the input is ready, 67% of the run, while
+pairs arrive in 54%. This is the largest share that the check accepts.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+``make test-gate-activity`` forces one gate's ``ENA`` high for the whole of
+all three runs, for one gate of each group. A fault passes only when the check
+fails and names the forced gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 22
+
+   * - forced gate
+     - workload
+     - stalls, seed 1
+     - stalls, seed 2
+   * - ``u_colbasis.g_lane[1].g_bank[5]``
+     - 100% over 12.90%
+     - 100% over 0.50%
+     - 100% over 0.50%
+   * - ``u_store.g_sram[2]``
+     - 100% over 15.50%
+     - 100% over 16.97%
+     - 100% over 17.16%
+   * - ``u_fetch.g_slot[1]``
+     - 100% over 67.41%, bench fails
+     - 100% over 97.60%, bench fails
+     - 100% over 97.60%, bench fails
+   * - ``u_out.g_entry[3]``
+     - 100% over 93.47%
+     - 100% over 41.15%, bench fails
+     - 100% over 41.18%, bench fails
+
+All four make the check fail with the forced gate named, for example::
+
+   workload: u_colbasis.g_lane[1].g_bank[5].u_capture_gate enabled in 70214 of 70214 cycles (100.00%), bound 12.90%
+   stalls_seed1: the 3 gates of fetch enabled in 35471 cycles together, bound 22524; the widest is u_fetch.g_slot[1].u_slot_gate (100.00%)
+   GATE ACTIVITY FAIL: 10 faults, gates: u_out.g_entry[3].u_entry_gate
+
+Note that a stuck fetch slot or FIFO entry is not only a power fault. A slot
+or entry that still holds a waiting beat is overwritten, and the bench reports
+pixel errors and stops early (after 10,760 cycles in the workload with the
+fetch slot forced). The bounds of these runs come from the shorter counts,
+and the check also lists the store gates of the second block row as never
+opened, since the workload stopped before it. The column-basis and store
+faults leave the pixels correct and are found by this check alone.
+
+Each check runs its three simulations side by side with four threads each. The
+check takes about 2 s and the four faults about 5 s, since the faults run one
+after another.
+
+The check runs on release 2.0's RTL in CI and in ``make signoff``. The
+equivalence proof of release 2.0's netlist against its RTL carries the
+result to the layout.

@@ -164,6 +164,16 @@ manifest:
 	mv $(BUILD_DIR)/handoff/MANIFEST.new $(BUILD_DIR)/handoff/MANIFEST
 	@cat $(BUILD_DIR)/handoff/MANIFEST
 
+# MANIFEST CHECK
+# The committed manifest of each release against the files that this build made.
+MANIFESTS = handoff/MANIFEST:$(BUILD_DIR) handoff/eco1/MANIFEST:$(ECO1_DIR) handoff/eco2/MANIFEST:$(ECO2_DIR) \
+	handoff/eco3/MANIFEST:$(ECO3_DIR) handoff/rev2/MANIFEST:$(REV2_DIR)
+
+manifest-check:
+	@status=0; for pair in $(MANIFESTS); do \
+		$(PYTHON) scripts/manifest_check.py --manifest $${pair%%:*} --build $${pair#*:} --label $${pair#*:} || status=1; \
+	done; exit $$status
+
 # SRAM REFERENCES
 # The SRAM abstracts have no layout, so the GDS holds an empty cell for each,
 # into which the SoC merges the SRAM's own layout. Every SRAM of the layout must
@@ -240,6 +250,21 @@ model-check: $(BUILD_DIR)/views.stamp
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 		grep -v "^[a-z_]*\[[0-9]*\] " $(MODEL_DIR)_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# MODEL GRID
+# The slews of the fold's grid drivers at every pin that a table reads, against
+# the check driver's, in each mode and corner. A grid slew within MODEL_GRID_GAP
+# of the check driver's, or a check slew outside the grid, fails.
+MODEL_GRID_GAP = 0.4
+
+model-grid:
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		$(PYTHON) scripts/model_grid.py --lib $(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib --grid-dir $(VIEW_WORK)/$${mode}_$$corner \
+			--check-dir $(MODEL_DIR)/$${mode}_$$corner --min-ps $(MODEL_GRID_GAP) --label "$$mode $$corner" || status=1; \
+	done; done; exit $$status
+
+rev2-model-grid:
+	@$(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) model-grid
 
 # CLOCK CHECK
 # Insertion delay and skew of clk and pclk, and the worst clock-path slew
@@ -402,6 +427,8 @@ test-checks:
 		&& $(call model_run,$(TEST_DIR)/model_perturbed.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_perturbed,slow,$(CASES)/model_case.v,model_case,,case),model_mismatches 8 )
 	$(call expect_fail,model_grid_check_driver,$(call model_fold,$(TEST_DIR)/model_case.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_fold_shared,slow,$(CASES)/model_case.v,model_case,,$(TEST_DIR)/model_shared.lib,$(MODEL_GRID_DRIVERS) $(MODEL_CHECK_DRIVER)) \
 		&& $(call model_run,$(TEST_DIR)/model_shared.lib,$(CASES)/model_case.sdc,$(TEST_DIR)/model_shared,slow,$(CASES)/model_case.v,model_case,,case),model_shared_points 4 )
+	$(call expect_fail,model_grid_distance,$(PYTHON) scripts/model_grid.py --lib $(TEST_DIR)/model_shared.lib \
+		--grid-dir $(TEST_DIR)/model_fold_shared --check-dir $(TEST_DIR)/model_shared,$(MODEL_CHECK_DRIVER) at )
 	@mkdir -p $(TEST_DIR)/sram
 	@cp $(CASES)/sram_case.def $(TEST_DIR)/sram
 	$(call expect_pass,sram_merged,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(TEST_DIR)/sram/sram_case.def \
@@ -437,6 +464,14 @@ test-checks:
 		$(STACK_CASE),line 3 of $(CASES)/stack_garbled.rpt not understood)
 	$(call expect_pass,timing_clean,REPORT_SDC=$(CASES)/clock_case.sdc REPORT_FILE=$(TEST_DIR)/timing_good.rpt $(TIMING_CASE))
 	$(call expect_fail,timing_unclocked,REPORT_SDC=$(CASES)/timing_unclocked.sdc REPORT_FILE=$(TEST_DIR)/timing_bad.rpt $(TIMING_CASE),no timed setup endpoint)
+	@mkdir -p $(TEST_DIR)/manifest
+	@cp $(CASES)/scan_good.v $(CASES)/vt_heavy.v $(TEST_DIR)/manifest
+	@cd $(TEST_DIR)/manifest && sha256sum scan_good.v vt_heavy.v > MANIFEST
+	$(call expect_pass,manifest_clean,$(PYTHON) scripts/manifest_check.py --manifest $(TEST_DIR)/manifest/MANIFEST --build $(TEST_DIR)/manifest)
+	$(call expect_fail,manifest_changed,sed '2s/^[0-7]/8/;t;2s/^[89a-f]/0/' $(TEST_DIR)/manifest/MANIFEST > $(TEST_DIR)/manifest_changed \
+		&& $(PYTHON) scripts/manifest_check.py --manifest $(TEST_DIR)/manifest_changed --build $(TEST_DIR)/manifest,manifest_mismatches 1 )
+	$(call expect_fail,manifest_unread,sed '1s/  / /' $(TEST_DIR)/manifest/MANIFEST > $(TEST_DIR)/manifest_unread \
+		&& $(PYTHON) scripts/manifest_check.py --manifest $(TEST_DIR)/manifest_unread --build $(TEST_DIR)/manifest,line 1 of)
 	$(call expect_pass,reset_x_clean,$(CHECK_RESET_X) $(TEST_DIR)/reset_x_clean $(RTL_FILES))
 	$(call expect_fail,reset_x_tlast,$(RESET_X_CASE),X on m_pix_tlast)
 
@@ -474,7 +509,9 @@ ci:
 	  run eco1-function $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco1; \
 	  run eco3-function $(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco3; \
 	  run rev2-function $(SIGNOFF_REV2) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_rev2; \
-	  run own-checks-on-faults $(MAKE) --no-print-directory test-checks ) & function_lane=$$!; \
+	  run own-checks-on-faults $(MAKE) --no-print-directory test-checks; \
+	  run rev2-gate-activity $(MAKE) --no-print-directory rev2-gate-activity; \
+	  run rev2-gate-activity-on-faults $(MAKE) --no-print-directory test-gate-activity ) & function_lane=$$!; \
 	( run flow-to-routed-eco $(MAKE) --no-print-directory final; touch $(CI_DIR)/release.done; \
 	  run signoff-early $(SIGNOFF) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early; \
 	  run floorplan-and-scan $(MAKE) --no-print-directory floorplan-check; \
@@ -540,8 +577,11 @@ signoff: final views
 	  $(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev2-own-checks > $(REV2_DIR)/own_checks.log 2>&1 || lane=1; \
-	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|^clk:|^pclk:" $(CHECK_DIR)/own_checks.log \
-		$(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log $(REV2_DIR)/own_checks.log; \
+	  $(MAKE) --no-print-directory rev2-gate-activity rev2-model-grid > $(REV2_DIR)/own_checks_rev2.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory manifest-check > $(CHECK_DIR)/manifest_check.log 2>&1 || lane=1; \
+	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|ACTIVITY (PASS|FAIL)|^clk:|^pclk:|manifest_mismatches" \
+		$(CHECK_DIR)/own_checks.log $(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log \
+		$(REV2_DIR)/own_checks.log $(REV2_DIR)/own_checks_rev2.log $(CHECK_DIR)/manifest_check.log; \
 	  exit $$lane ) & checks_lane=$$!; \
 	wait $$signoff_lane || status=1; wait $$checks_lane || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after release 1.0's layout and views, exit $$status"; \

@@ -60,3 +60,40 @@ group-slack: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/final_slow.spef scripts/g
 		GROUP_REPORT=build/power/group_slack.rpt GROUP_PATTERNS='$(GROUP_PATTERNS)' \
 		$(LAYOUT) scripts/group_slack.tcl > build/power/group_slack.log 2>&1 || { tail -3 build/power/group_slack.log; exit 1; }
 	@cat build/power/group_slack.rpt
+
+# GATE ACTIVITY OF RELEASE 2.0
+# The enables of release 2.0's column-basis, store, fetch and output gates in the
+# bench's workload run and both stalls runs, held to bounds from the interface
+# traffic of the same run. The check runs every time, since it writes its table
+# also when it fails.
+GATE_ACTIVITY_DIR ?= $(REV2_DIR)/checks/gate_activity
+SIMULATE_GATES ?= tools/hooks/gate_activity.sh
+GATE_CHECK = $(PYTHON) scripts/gate_activity.py --simulate $(SIMULATE_GATES) --probe scripts/gate_probe.sv \
+	--tb $(REV2_SRC)/tb --rtl $(REV2_RTL)
+
+.PHONY: rev2-gate-activity test-gate-activity
+
+rev2-gate-activity: $(REV2_SRC)/stamp scripts/gate_probe.sv scripts/gate_activity.py $(SIMULATE_GATES)
+	$(GATE_CHECK) --out $(GATE_ACTIVITY_DIR)
+
+# PLANTED GATE FAULTS
+# One stuck-high enable in each group. A fault passes only when the check fails
+# and names the forced gate. The faults run one after another because each check
+# already runs its three simulations side by side.
+GATE_FAULTS = u_colbasis.g_lane[1].g_bank[5].u_capture_gate u_store.g_sram[2].u_capture_gate \
+	u_fetch.g_slot[1].u_slot_gate u_out.g_entry[3].u_entry_gate
+
+test-gate-activity: $(REV2_SRC)/stamp scripts/gate_probe.sv scripts/gate_activity.py $(SIMULATE_GATES)
+	@mkdir -p $(GATE_ACTIVITY_DIR)/faults
+	@for gate in $(foreach gate,$(GATE_FAULTS),'$(gate)'); do \
+		dir=$(GATE_ACTIVITY_DIR)/faults/$$(echo "$$gate" | tr '[].' '__-'); \
+		$(GATE_CHECK) --stuck "$$gate" --out $$dir > $$dir.log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep "^GATE ACTIVITY" $$dir.log); \
+		echo "$$gate: $$verdict"; \
+		if [ $$status -ne 1 ] || ! echo "$$verdict" | grep -q "^GATE ACTIVITY FAIL" || \
+				! echo "$$verdict" | grep -q -F "$$gate"; then \
+			echo "TEST GATE ACTIVITY FAIL: the stuck enable of $$gate was not found (see $$dir.log)"; exit 1; \
+		fi; \
+	done
+	@echo "TEST GATE ACTIVITY PASS: $(words $(GATE_FAULTS)) stuck-high enables found"
