@@ -33,17 +33,45 @@ and none moved a cell of it:
      - a new base layout of release 1.3's function in the same outline and
        pins, with clock gates, routed hold repair and its own spares (runs 17
        to 20)
+   * - 2.0.1
+     - tag v2.0.1
+     - release 2.0's layout with timing models filled on a new grid of port
+       drivers (run 21)
 
 Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable
 registers, hold repaired on the routed wires and its own spares (runs 17 to
-20).
+20). Release 2.0.1 is the same layout with new timing models, and it replaces
+release 2.0's views in ``handoff/rev2/``.
 
 ``make signoff`` builds and judges all five from one checkout. The block needs
 two clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
+
+Changes in release 2.0.1
+------------------------
+
+Release 2.0.1 is release 2.0's layout to the byte. The routed database, DEF,
+GDS, netlist and the three SPEF files keep release 2.0's manifest entries, and
+nothing changes at the pins, in the constraints or in the GDS.
+
+* The six timing models in ``handoff/rev2/`` are filled again on a grid of
+  port drivers that keeps off the slews of the model check's driver (see
+  Timing models), and the model check now passes in both modes at all three
+  corners (run 21).
+* At the ideal edge every model figure is release 2.0's. With the block's own
+  port driver (BUFx4) on the clock or data ports, which is no longer a grid
+  point, setup and hold times change by up to 1.3 ps (``presetn`` hold at
+  the slow corner). They now agree with flat timing of the routed block to
+  within 1.3 ps, and to within 0.3 ps where the model is the more optimistic
+  (``scan_in[1]`` setup in ``shift`` at the slow corner). With BUFx2 on every
+  input the figures change by up to 1.1 ps. Clock-to-output at the ideal clock edge and the clock
+  tree paths are unchanged.
+* The abstract, both mode constraints and the clock-check report differ from
+  release 2.0's only in their first line, which names the commit of the
+  views. The rule-check report and the spare map are unchanged.
 
 Changes in release 2.0
 ----------------------
@@ -76,11 +104,11 @@ power and area, and a drop-in for the SoC (runs 17 to 20).
   each, placed from release 2.0's logic. ``handoff/rev2/spare_map.csv``
   replaces release 1.3's map, and no spare of release 2.0 is used.
 * Release 2.0's views, the rule-check and clock-check reports and the
-  manifest are in ``handoff/rev2/``. Its models agree with flat timing of the
-  routed block at every port figure, but the project's model check fails at
-  the fast corner, where the check driver's slew at ``apb_paddr[3]`` falls on
-  a point of that port's setup table, so that table was not tested between
-  its points (run 20).
+  manifest were in ``handoff/rev2/``. Its models agreed with flat timing of
+  the routed block at every port figure, but the project's model check failed
+  at the fast corner, where the check driver's slew at ``apb_paddr[3]`` fell
+  on a point of that port's setup table, so that table was not tested between
+  its points (run 20). Release 2.0.1 replaces those models.
 
 Changes in release 1.3
 ----------------------
@@ -433,6 +461,19 @@ routed block at a grid of its own:
   drivers to two to four times those of BUFx2.
 * On the outputs, eight loads from 0 to 160 fF.
 
+Release 2.0.1's models use another grid on the clock and data ports: the
+ideal edge, BUFx6f_L, BUFx3_SL, BUFx2_R, HB1xp67_SL and HB4xp67_R, without
+the block's own driver. BUFx4 and BUFx2 of the same flavour give nearly the
+same rising slew at a lightly loaded pin (within 0.0005 ps at
+``apb_paddr[3]`` at the fast corner), so with BUFx4 on the grid the model
+check's last pass could not read a table between its points. At every pin
+that a table reads, in both modes and at all three corners, BUFx3_SL and
+BUFx6f_L stay below BUFx2's slew and BUFx2_R, HB1xp67_SL and HB4xp67_R above
+it. At the fast corner the nearest grid slews lie 0.55 ps (11.5%) below and
+0.46 ps (9.6%) above the check driver's, and more at the slower corners. The
+derivation is in the Design plan (Release 2.0.1), and ``make
+rev2-model-grid`` reads the distances from the built models (run 21).
+
 Each setup and hold table takes as its index the model pin's slews at the
 grid points, and as its values the model's own figure plus the flat-minus-model
 difference timed there. Each clock-to-output table is filled the same way over
@@ -536,6 +577,39 @@ by up to 3.5 ps beyond it, after two folds that were linear in port slew (one
 offset per arc, then tables from three probes). The filled tables bring those
 four within 0.6 ps. Clock-to-output is checked at the 5 fF load, which is a
 point of the grid, so the loads between grid points are not checked.
+
+On release 2.0.1 only the ideal edge is a grid point. All four passes keep
+every figure within tolerance in both modes at all three corners, with no
+check slew on a table point (run 21):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - ideal (ps)
+     - BUFx4 on clocks (ps)
+     - BUFx4 on inputs (ps)
+     - BUFx2 on inputs (ps)
+   * - slow
+     - -0.0
+     - +0.4
+     - +1.3
+     - -0.5 / -0.6
+   * - typical
+     - -0.0
+     - +0.2
+     - +0.6
+     - -0.3 / +0.6
+   * - fast
+     - -0.0 / +0.0
+     - +0.2
+     - +0.6
+     - -0.1 / +0.3
+
+The figures are the worst model-minus-flat difference of each pass, for
+``func`` / ``shift`` where they differ, with 0 of 666 (``func``) and 686
+(``shift``) figures out of tolerance in every pass.
 
 Scan
 ----

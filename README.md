@@ -11,8 +11,11 @@ of 256 x 128 bits.
 <img src="runs/r20_gates.png" width="320" alt="routed layout of dmu, release 2.0, gated registers by group and their clock gates">
 
 **Status: release 1.3 is the last release signed off. Release 2.0 reads
-SIGNOFF PASS with the release bars, but its own model check misses at the
-fast corner (see Open items), so it is not signed off.** Release 2.0 is a new base layout of
+SIGNOFF PASS with the release bars, but its own model check missed at the
+fast corner, so it is not signed off. Release 2.0.1 is release 2.0's layout
+with timing models that pass the model check, and every own check passes on
+it in the working build (run 21). Its clean release run has not been run at
+this commit.** Release 2.0 is a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
 with clock gates in front of 4,035 enable registers, hold repaired on the
 routed wires with delay cells, scan chains ordered by leaf after the clock
@@ -29,6 +32,7 @@ sign off from the same checkout. The outline has not moved since RTL freeze
 | 1.2 | 5d00f7f | ECO 2: 1,056 spare cells and 88 tie cells, none moved | as 1.1 | 14 |
 | 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
 | 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
+| 2.0.1 | tag v2.0.1 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21 |
 
 ## Targets and results
 
@@ -56,10 +60,32 @@ Releases 1.1 and 1.2 read release 1.3's figures within 1.3 ps of slack and
 | router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | 0, 0, pass | 20, 16 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | 99.6%, 98.3% | 20, 16 |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 20, 16 |
-| timing models against flat timing | 2 ps or 2% | 0 figures out in every mode and corner; the check fails at the fast corner in both modes on one table point (see Open items) | 0 figures out | own check, 20 |
+| timing models against flat timing | 2 ps or 2% | release 2.0.1: 0 figures out in every pass, mode and corner, worst +1.3 ps; no check slew on a table point, nearest grid slews 0.46 ps above and 0.55 ps below (release 2.0: one table point shared at the fast corner) | 0 figures out | own check, 21 |
+| enables of the 33 new clock gates | bound per gate from the run's port traffic | within bounds in the workload and both `stalls` runs; 4 planted stuck-high enables caught | | own check, 21 |
 
 Release 1.0 keeps its figures of runs 9 and 10: the same timing, clocks and
 drop as release 1.3, 102,139 cells and 83.0 mW.
+
+## What changed in release 2.0.1
+
+- The layout is release 2.0's: the routed database, DEF, GDS, netlist and
+  SPEF keep their manifest entries. The six timing models in `handoff/rev2/`
+  are filled on a grid of port drivers without the block's own driver, whose
+  rising slew at the pins lies within 0.001 ps of the model check's driver, so
+  the check's last pass reads every table between its points. The grid is a
+  setting of release 2.0's build in `flow/rev2.mk`, and releases 1.0 to 1.3
+  keep theirs. The model figures change by at most 1.3 ps (run 21,
+  `doc/integration.rst`, Changes in release 2.0.1).
+- A new own check, `make rev2-gate-activity`, reads the enable of each of
+  the 33 new clock gates in the workload and both `stalls` runs and holds it
+  to a bound from the port traffic of the same run (`doc/plan.rst`, Release
+  2.0.1). It fails on a stuck-high enable in a column-basis bank, a store
+  capture, a fetch slot and a FIFO entry (`make test-gate-activity`), and runs
+  in CI and in `make signoff`.
+- `make signoff` also compares every release's committed manifest with the
+  files that it built (`make manifest-check`). Release 1.0's manifest held
+  SPEF sums of an extraction with its date line, and now holds those of a
+  clean build.
 
 ## What changed in release 2.0
 
@@ -133,29 +159,17 @@ drop as release 1.3, 102,139 cells and 83.0 mW.
 
 ## Open items
 
-- The own model check of release 2.0 fails at the fast corner in `func` and
-  in `shift`. Every figure of its four passes agrees with flat timing (0 of
-  2,876 and 2,916 out), but the check driver's slew at `apb_paddr[3]` equals,
-  as written, a point of the port's `rise_constraint` table, so the last pass
-  cannot test that table between its points, and the check fails by its own
-  rule. The fix is a grid of drivers for release 2.0's models that keeps off
-  the check slews, which changes release 2.0's views and needs a release run
-  of its own. `make signoff` therefore exits 1 on its checks lane (run 20).
-
-- The clean `make signoff` of commit 48cb6c6 passed releases 1.0 to 1.3, but
-  release 2.0's sign-off found its bench sources unbuilt. Commit 9ca1608 adds
-  them to `make signoff`, and release 2.0's sign-off with the release bars then
-  passed in the same clean build. A whole `make signoff` of 9ca1608 was not
-  run (run 20).
+- A clean `make signoff` of release 2.0.1 has not been run at this commit.
 
 Left open or found by the review of release 2.0 (`doc/design_review.rst`,
 Release 2.0):
 
 - A stuck-high enable of the column-basis or store capture gates survives
   every run of the locked bench, since a valid beat always reads the SRAM
-  again (F2). Sign-off's mutant draw does not pick these mutants, and no test
-  of the locked bench covers them.
-- The `u_out` entry gates are covered only by the two `stalls` runs (F3).
+  again (F2). Sign-off's mutant draw does not pick these mutants. From
+  release 2.0.1 the gate activity check finds them, on the RTL only.
+- The `u_out` entry gates are reached only by the two `stalls` runs of the
+  bench (F3), and the gate activity check needs each entry to open there.
 - No mode times `scan_en` into the clock gates' test enables. Its latest
   arrival at the slow corner is 2,068 ps in release 2.0 (1,669 ps in release
   1.3), against the 10 ns shift period (F7, `make scan-enable-arrival`). No
@@ -174,8 +188,9 @@ Release 2.0):
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs four lanes side by side. The first runs the sign-off command's
 lock, design, bench, coverage and mutant checks on releases 1.0, 1.1, 1.3 and
-2.0 (release 1.2 has release 1.1's function) and the project's own checks on
-their planted faults. The second runs release 1.0's flow at full size through
+2.0 (release 1.2 has release 1.1's function), the project's own checks on
+their planted faults, and the gate activity check of release 2.0 with its
+planted faults. The second runs release 1.0's flow at full size through
 detailed routing, the early sign-off on the placed design, the floorplan and
 scan target check, the layout health check, then ECO 1, ECO 2 and ECO 3 on
 the layout before each with the layout health check on each. The third
@@ -191,12 +206,13 @@ it (run 20).
 `make signoff` rebuilds all five releases from a clean checkout to GDS and
 hand-off views, release 2.0 beside the ECO chain, then runs the five sign-off
 configurations in turn and the project's own checks on every layout beside
-them. `make handoff`, `make eco1-handoff` to `make eco3-handoff` and `make
+them, and compares each release's committed manifest with the files just
+built. `make handoff`, `make eco1-handoff` to `make eco3-handoff` and `make
 rev2-handoff` build the GDS, LEF, Liberty, netlist, SPEF and SDC alone, with a
 manifest of their SHA-256 sums. The abstract, the six timing models and the
 two mode constraints are committed in `handoff/` for release 1.0, in
 `handoff/eco1/` to `handoff/eco3/` for releases 1.1 to 1.3 and in
-`handoff/rev2/` for release 2.0, with the spare map from release 1.2 on, and
+`handoff/rev2/` for release 2.0.1, with the spare map from release 1.2 on, and
 sign-off checks that they equal the ones just built. For release 2.0 that
 check also covers the rule-check and clock-check reports and the manifest.
 
