@@ -34,9 +34,9 @@ and none moved a cell of it:
        pins, with clock gates, routed hold repair and its own spares (runs 17
        to 20)
    * - 2.0.1
-     - tag v2.0.1
+     - 02cb282
      - release 2.0's layout with timing models filled on a new grid of port
-       drivers (run 21)
+       drivers (runs 21 and 22)
 
 Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable

@@ -20,3 +20,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 19,72a43bd,5,rev2 flow trials (final),+41.7,0,+10.4,none,0,67291,62833,r19_rev2_flow.rst
 20,9ca1608,5,rev2 final (release 2.0),+41.1,0,+10.4,none,0,67291,62833,r20_release.rst
 21,af6708d,5,rev2 views on a new model grid (release 2.0.1),+41.1,0,+10.4,none,0,67291,62833,r21_model_grid.rst
+22,02cb282,5,clean make signoff of all five releases (release 2.0.1),+41.1,0,+10.4,none,0,67291,62833,r22_release.rst

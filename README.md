@@ -10,12 +10,12 @@ of 256 x 128 bits.
 
 <img src="runs/r20_gates.png" width="320" alt="routed layout of dmu, release 2.0, gated registers by group and their clock gates">
 
-**Status: release 1.3 is the last release signed off. Release 2.0 reads
-SIGNOFF PASS with the release bars, but its own model check missed at the
-fast corner, so it is not signed off. Release 2.0.1 is release 2.0's layout
-with timing models that pass the model check, and every own check passes on
-it in the working build (run 21). Its clean release run has not been run at
-this commit.** Release 2.0 is a new base layout of
+**Status: release 2.0.1 (commit 02cb282, tag v2.0.1) is signed off: a
+clean `make signoff` with the release bars read SIGNOFF PASS for all five
+releases and every own check passed on every layout (run 22). Release 2.0
+read SIGNOFF PASS but missed the own model check at the fast corner, so it
+is not signed off, and release 2.0.1 replaces its views. Release 1.3 is the
+last signed-off release of the 1.x line.** Release 2.0 is a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
 with clock gates in front of 4,035 enable registers, hold repaired on the
 routed wires with delay cells, scan chains ordered by leaf after the clock
@@ -32,11 +32,13 @@ sign off from the same checkout. The outline has not moved since RTL freeze
 | 1.2 | 5d00f7f | ECO 2: 1,056 spare cells and 88 tie cells, none moved | as 1.1 | 14 |
 | 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
 | 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
-| 2.0.1 | tag v2.0.1 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21 |
+| 2.0.1 | 02cb282 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21, 22 |
 
 ## Targets and results
 
-Release 2.0 from the release run (run 20) and release 1.3 from run 16.
+Release 2.0 and 2.0.1 share one layout. Its figures are from run 20 and were
+read again, equal, by the release run of 2.0.1 (run 22); release 1.3's are from
+run 16.
 Releases 1.1 and 1.2 read release 1.3's figures within 1.3 ps of slack and
 0.01 mW.
 
@@ -159,8 +161,6 @@ drop as release 1.3, 102,139 cells and 83.0 mW.
 
 ## Open items
 
-- A clean `make signoff` of release 2.0.1 has not been run at this commit.
-
 Left open or found by the review of release 2.0 (`doc/design_review.rst`,
 Release 2.0):
 
@@ -199,9 +199,9 @@ sign-off's `frozen` table and the rule check on each. The fourth runs release
 2.0's flow at full size through detailed routing, its early sign-off, the
 floorplan and scan check with the utilization ceiling, the layout health
 check, the rule check, the equivalence proof and sign-off's `frozen` table
-against release 1.3's layout. On a clean clone of commit 48cb6c6 with an empty `HOME`, CI passed
-its 34 steps in 26.5 minutes, with a `make signoff` of the release running beside
-it (run 20).
+against release 1.3's layout. On a clean clone of commit 02cb282 with an empty `HOME`, CI passed
+its 36 steps in 25.3 minutes, with a `make signoff` of the release running beside
+it (run 22). That `make signoff` took 142 minutes and exited 0.
 
 `make signoff` rebuilds all five releases from a clean checkout to GDS and
 hand-off views, release 2.0 beside the ECO chain, then runs the five sign-off
