@@ -42,7 +42,7 @@ run 16.
 Releases 1.1 and 1.2 read release 1.3's figures within 1.3 ps of slack and
 0.01 mW.
 
-| target | specification | release 2.0 | release 1.3 | run |
+| target | specification | release 2.0.1 (layout of 2.0) | release 1.3 | run |
 |---|---|---|---|---|
 | power, workload at the typical corner | 78.0 mW at most | 72.75 mW (leakage 2.80) | 83.07 mW | 20, 16 |
 | standard cells, spares and tie cells included | 14,000 um2 at most | 13,051.2 um2 | 14,778.6 um2 | 20, 16 |
@@ -179,6 +179,14 @@ Release 2.0):
   and ended undecided twice at the 600 s budget of the other proofs. On
   release 1.1's RTL, which lacks `IRQ_ENABLE` bit 8, it does not pass, but
   ends undecided rather than with a counterexample.
+- Some gate activity bounds leave less than a point of margin: bank 0 of
+  the column basis in the `stalls` runs (67.6% against 66.7%) and a fetch
+  slot in the workload (94.9% against 94.4%), since those enables open in
+  nearly every ready cycle. A stuck fetch slot is still caught by the sum over
+  the three slots (run 21).
+- Release 2.0.1's models no longer hold the block's own port driver as a grid
+  point, so the figures with BUFx4 on the ports are interpolated and agree
+  with flat timing to 1.3 ps rather than 0.05 ps (run 21).
 - The known limits of the kit and the views are in `doc/integration.rst`: a
   typical-only SRAM timing view, one extraction rule set for all corners, DRC
   on sampled windows.
