@@ -9,6 +9,8 @@ PYTHON = python3
 KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CORNERS = slow typical fast
 MODES = func shift
+# A release with constraints of its own sets their folder.
+CONSTRAINTS_DIR = constraints
 FINAL_SPEF = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final_$(corner).spef)
 
 # SCAN
@@ -106,9 +108,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # The views name the last commit of what the layouts and the views are made from: the
 # RTL, constraints, stage scripts and settings, the programs' scripts and hooks of the
 # layout and the view scripts. Commits to the own checks and their hooks, to make's
-# other targets and to the notes leave them as they are.
+# other targets, to the notes and to a later release's own stage settings leave them
+# as they are.
 VIEW_INPUTS = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks/*.tcl tools/hooks/*.mk \
-	tools/hooks/eco tools/hooks/rev2 flow/*.tcl flow/back flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
+	tools/hooks/eco tools/hooks/rev2 flow/*.tcl $(filter-out flow/back/rev3_%,$(wildcard flow/back/*)) flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
 	scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py \
 	scripts/eco_cells.py scripts/spare_plan.py scripts/spare_map.py
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
@@ -310,6 +313,7 @@ scan-enable-arrival: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef
 port-slack: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	PORT_DESIGN=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final_slow.spef PORT_REPORT=$(CHECK_DIR)/port_slack.rpt \
+		PORT_SDC_DIR=$(CONSTRAINTS_DIR) \
 		$(LAYOUT) scripts/port_slack.tcl > $(CHECK_DIR)/port_slack.log 2>&1 || { tail -3 $(CHECK_DIR)/port_slack.log; exit 1; }
 	@sed -n '1,/^$$/p' $(CHECK_DIR)/port_slack.rpt
 
@@ -586,3 +590,6 @@ signoff: final views
 	wait $$signoff_lane || status=1; wait $$checks_lane || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after release 1.0's layout and views, exit $$status"; \
 	exit $$status
+
+# LATER RELEASES
+-include flow/rev3.mk

@@ -2,6 +2,11 @@ set design $::env(PORT_DESIGN)
 set spef $::env(PORT_SPEF)
 set report_file $::env(PORT_REPORT)
 set corner slow
+# A release with constraints of its own names their folder.
+set sdc_dir constraints
+if {[info exists ::env(PORT_SDC_DIR)] && $::env(PORT_SDC_DIR) ne ""} {
+  set sdc_dir $::env(PORT_SDC_DIR)
+}
 source flow/back/load.tcl
 source flow/back/parasitics.tcl
 
@@ -46,7 +51,7 @@ set paths {}
 set loaded ""
 foreach {mode pattern direction} $groups {
   if {$mode ne $loaded} {
-    read_routed_parasitics $spef $corner constraints/dmu_$mode.sdc
+    read_routed_parasitics $spef $corner $sdc_dir/dmu_$mode.sdc
     set loaded $mode
   }
   set ports [get_ports -quiet -filter "direction == $direction" $pattern]

@@ -1,0 +1,139 @@
+# RELEASE 3.0
+# The 1.6 GHz grade of release 2.0.1's function: the same ports, registers and
+# outline, with the core clock at 0.625 ns in constraints of its own.
+REV3_DIR = build/dmu_rev3
+REV3_SDC_DIR = rev3/constraints
+READING_DIR = $(REV3_DIR)/reading
+
+.PHONY: rev3-reading
+
+# READING AT THE NEW PERIOD
+# Release 2.0.1's placed and routed layouts timed at the slow corner under release
+# 3.0's constraints, as they are: failing endpoints by start and end unit, and the
+# port paths on their own.
+define period_reading
+	READ_DESIGN=$(1) READ_SPEF=$(2) READ_SDC=$(REV3_SDC_DIR)/dmu_func.sdc READ_REPORT=$(3) READ_LABEL="$(4)" \
+		SDC_FILE=$(REV3_SDC_DIR)/dmu_func.sdc BUILD_DIR=$(REV2_DIR) \
+		$(LAYOUT) scripts/period_reading.tcl > $(3:.rpt=.log) 2>&1 || { tail -3 $(3:.rpt=.log); exit 1; }
+	@grep "^PERIOD READING" $(3:.rpt=.log)
+endef
+
+rev3-reading: rev2 scripts/period_reading.tcl
+	@mkdir -p $(READING_DIR)
+	$(call period_reading,$(REV2_DIR)/placed.odb,,$(READING_DIR)/placed.rpt,release 2.0.1 placed layout)
+	$(call period_reading,$(REV2_DIR)/final.odb,$(REV2_DIR)/final_slow.spef,$(READING_DIR)/final.rpt,release 2.0.1 final layout)
+	$(REV2_MAKE) CHECK_DIR=$(READING_DIR) CONSTRAINTS_DIR=$(REV3_SDC_DIR) port-slack
+	$(call port_window,$(REV2_DIR),$(READING_DIR),slow)
+	$(call port_window,$(REV2_DIR),$(READING_DIR),fast)
+
+# Setup at the slow corner and hold at the fast one from each pixel and fetch input to
+# its register, with the hold padding on the path: build folder, report folder, corner.
+WINDOW_PORTS = s_fetch_* s_pix_* m_pix_tready
+define port_window
+	WINDOW_DESIGN=$(1)/final.odb WINDOW_SPEF=$(1)/final_$(3).spef WINDOW_SDC=$(REV3_SDC_DIR)/dmu_func.sdc \
+		WINDOW_CORNER=$(3) WINDOW_PORTS="$(WINDOW_PORTS)" WINDOW_OUT=$(2)/window_$(3).tsv \
+		SDC_FILE=$(REV3_SDC_DIR)/dmu_func.sdc BUILD_DIR=$(1) \
+		$(LAYOUT) scripts/port_window.tcl > $(2)/window_$(3).log 2>&1 || { tail -3 $(2)/window_$(3).log; exit 1; }
+endef
+
+REV3_SRC = $(REV3_DIR)/src
+REV3_RTL = rev3/rtl/dmu_pkg.sv $(filter-out rev3/rtl/dmu_pkg.sv,$(sort $(wildcard rev3/rtl/*.sv)))
+REV3_SDC = $(REV3_SDC_DIR)/dmu_func.sdc
+REV3_SETTINGS = $(BACK_DIR)/rev3_settings.tcl
+REV3_BENCH_PATCHES = eco/eco1_bench.patch eco/eco3_bench.patch
+REV3_UTILIZATION_MAX = 66.5
+
+REV3_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV3_DIR)
+
+ifeq ($(BUILD_DIR),$(REV3_DIR))
+
+# RTL AND CONSTRAINTS
+# Both are set here, not on the sub-make's command line, where they would also reach the
+# other releases' rules.
+RTL_FILES = $(REV3_RTL)
+export SDC_FILE = $(REV3_SDC)
+SDC_FILES = $(wildcard $(REV3_SDC_DIR)/*.sdc)
+CONSTRAINTS_DIR = $(REV3_SDC_DIR)
+
+# STAGE SETTINGS
+# The placement, tree, route and ECO stages read the settings file, and the tree stage the
+# timing hook and scan order script that it names, so all reach their stamps.
+export STAGE_SETTINGS = $(REV3_SETTINGS)
+
+# PINS
+# Release 2.0.1's signal pins, which are release 1.3's.
+export FLOORPLAN_PINS = rev2/pins.tcl
+$(REV3_DIR)/floorplan.stamp: $(FLOORPLAN_PINS)
+export ECO_INPUT = spares
+
+$(REV3_DIR)/place.stamp: $(REV3_SETTINGS)
+$(REV3_DIR)/cts.stamp: $(REV3_SETTINGS) tools/hooks/rev2/tree_timing.tcl $(BACK_DIR)/scan_restitch.tcl
+$(REV3_DIR)/route.stamp: $(REV3_SETTINGS)
+$(REV3_DIR)/eco.stamp: $(REV3_SETTINGS) $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.spef
+
+# SPARES
+# Release 2.0's plan and cluster mix on the routed layout, before the last repair.
+$(REV3_DIR)/spare_plan.tcl: $(REV3_DIR)/route.odb scripts/spare_plan.py flow/eco2.mk flow/rev3.mk
+	$(PYTHON) scripts/spare_plan.py --def $(REV3_DIR)/route.def --pitch $(SPARE_PITCH) --min-cells $(SPARE_MIN_CELLS) \
+		--units $(SPARE_UNITS) --registers-per-cluster $(SPARE_REGISTERS_PER_CLUSTER) \
+		--lef $(filter-out %tech_1x_201209.lef %fakeram_256x128.lef,$(CELL_LEFS)) --vt $(SPARE_VT) --mix $(SPARE_MIX) \
+		--out $@ --report $(REV3_DIR)/spare_plan.txt
+
+$(REV3_DIR)/spares.stamp: $(REV3_DIR)/route.odb $(REV3_DIR)/spare_plan.tcl $(BACK_DIR)/spares.tcl $(BACK_TCL) \
+		$(wildcard tools/hooks/eco/*.tcl) FORCE
+	$(stamp)
+
+$(REV3_DIR)/spares.odb $(REV3_DIR)/spares.def &: $(REV3_DIR)/spares.stamp
+	$(LAYOUT) $(BACK_DIR)/spares.tcl > $(REV3_DIR)/spares.log 2>&1
+
+else
+
+.PHONY: rev3-sources rev3 rev3-place rev3-timing rev3-port-slack
+
+# BENCH
+# Signoff reads release 1.3's bench, as for release 2.0.
+rev3-sources: $(REV3_SRC)/stamp
+
+$(REV3_SRC)/stamp: $(REV3_BENCH_PATCHES) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv)
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_SRC)
+	cp -r tb $(REV3_SRC)
+	for patch in $(REV3_BENCH_PATCHES); do patch -s -p1 -d $(REV3_SRC) < $$patch || exit 1; done
+	touch $@
+
+# LAYOUT
+rev3-place:
+	$(REV3_MAKE) place
+
+rev3:
+	$(REV3_MAKE) final
+
+rev3-timing: rev3
+	$(REV3_MAKE) timing-report
+
+rev3-port-slack: rev3
+	$(REV3_MAKE) port-slack
+endif
+
+# PLACED TIMING
+# Failing endpoints of release 3.0's placement by start and end unit, at the slow corner.
+ifeq ($(BUILD_DIR),$(REV3_DIR))
+.PHONY: placed-reading final-reading
+
+define unit_reading
+	@mkdir -p $(CHECK_DIR)
+	READ_DESIGN=$(1) READ_SPEF=$(2) READ_SDC=$(REV3_SDC) READ_REPORT=$(CHECK_DIR)/$(3)_reading.rpt \
+		READ_LABEL="release 3.0 $(3) layout" $(LAYOUT) scripts/period_reading.tcl \
+		> $(CHECK_DIR)/$(3)_reading.log 2>&1 || { tail -3 $(CHECK_DIR)/$(3)_reading.log; exit 1; }
+	@grep "^PERIOD READING" $(CHECK_DIR)/$(3)_reading.log
+	@sed -n '/^start/,/^$$$$/p' $(CHECK_DIR)/$(3)_reading.rpt | cut -c1-120
+endef
+
+placed-reading: $(REV3_DIR)/placed.odb scripts/period_reading.tcl
+	$(call unit_reading,$<,,placed)
+
+final-reading: $(REV3_DIR)/final.odb $(REV3_DIR)/final_slow.spef scripts/period_reading.tcl
+	$(call unit_reading,$<,$(REV3_DIR)/final_slow.spef,final)
+endif
+
+-include flow/rev3_lockstep.mk
