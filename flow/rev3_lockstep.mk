@@ -44,3 +44,46 @@ test-lockstep: $(LOCKSTEP_INPUTS)
 		echo "TEST LOCKSTEP FAIL: the late $(LOCKSTEP_PLANT) was not found (see $$log)"; exit 1; \
 	fi; \
 	echo "TEST LOCKSTEP PASS: the late $(LOCKSTEP_PLANT) was found"
+
+# UNITS
+# The MAC and the interpolator, whose arithmetic release 3.0 splits across stages in another
+# way, are compared on their own with random operands, extreme values and codes at the plane
+# levels. Each test passes only if it fails with a planted rounding fault.
+UNIT_DIR = $(LOCKSTEP_DIR)/units
+SIMULATE_UNIT ?= tools/hooks/unit_lockstep.sh
+UNIT_MODELS = $(REV3_SRC)/tb/models/ICGx1_ASAP7_75t_L.sv
+UNIT_SOURCES = $(foreach tree,r2 r3,$(addprefix $(UNIT_DIR)/design/$(tree)/,dmu_pkg.sv dmu_clock_gate.sv)) \
+	$(UNIT_DIR)/design/r3/dmu_csa_tree.sv
+MAC_SOURCES = $(UNIT_DIR)/design/r2/dmu_mac.sv
+INTERP_SOURCES = $(UNIT_DIR)/design/r2/dmu_interp.sv
+
+.PHONY: rev3-unit-lockstep test-unit-lockstep
+
+$(UNIT_DIR)/design/stamp: $(LOCKSTEP_INPUTS)
+	@rm -rf $(UNIT_DIR)/design
+	$(LOCKSTEP_DESIGN) --out $(UNIT_DIR)/design
+	@touch $@
+
+rev3-unit-lockstep: $(UNIT_DIR)/design/stamp scripts/mac_lockstep.sv scripts/interp_lockstep.sv
+	@status=0; \
+	$(SIMULATE_UNIT) mac_tb $(UNIT_DIR)/mac.log $(UNIT_MODELS) $(UNIT_SOURCES) $(MAC_SOURCES) \
+		$(UNIT_DIR)/design/r3/dmu_mac.sv scripts/mac_lockstep.sv || status=1; \
+	$(SIMULATE_UNIT) interp_tb $(UNIT_DIR)/interp.log $(UNIT_MODELS) $(UNIT_SOURCES) $(INTERP_SOURCES) \
+		$(UNIT_DIR)/design/r3/dmu_interp.sv scripts/interp_lockstep.sv || status=1; \
+	exit $$status
+
+# The MAC's constant row gains 128, and the interpolator loses the carry of the low product's
+# rounding.
+test-unit-lockstep: $(UNIT_DIR)/design/stamp scripts/mac_lockstep.sv scripts/interp_lockstep.sv
+	@mkdir -p $(UNIT_DIR)/planted
+	sed 's/64 - RANKS \* 130432/192 - RANKS * 130432/' $(UNIT_DIR)/design/r3/dmu_mac.sv > $(UNIT_DIR)/planted/dmu_mac.sv
+	sed 's/ + 19.(s4_low_carry);/;/' $(UNIT_DIR)/design/r3/dmu_interp.sv > $(UNIT_DIR)/planted/dmu_interp.sv
+	@! cmp -s $(UNIT_DIR)/design/r3/dmu_mac.sv $(UNIT_DIR)/planted/dmu_mac.sv || { echo "TEST UNIT LOCKSTEP FAIL: no MAC fault planted"; exit 1; }
+	@! cmp -s $(UNIT_DIR)/design/r3/dmu_interp.sv $(UNIT_DIR)/planted/dmu_interp.sv || { echo "TEST UNIT LOCKSTEP FAIL: no interpolator fault planted"; exit 1; }
+	@status=0; \
+	if $(SIMULATE_UNIT) mac_tb $(UNIT_DIR)/planted/mac.log $(UNIT_MODELS) $(UNIT_SOURCES) $(MAC_SOURCES) \
+		$(UNIT_DIR)/planted/dmu_mac.sv scripts/mac_lockstep.sv; then status=1; fi; \
+	if $(SIMULATE_UNIT) interp_tb $(UNIT_DIR)/planted/interp.log $(UNIT_MODELS) $(UNIT_SOURCES) $(INTERP_SOURCES) \
+		$(UNIT_DIR)/planted/dmu_interp.sv scripts/interp_lockstep.sv; then status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "TEST UNIT LOCKSTEP FAIL: a planted fault passed"; exit 1; fi; \
+	echo "TEST UNIT LOCKSTEP PASS: both planted faults were found"

@@ -66,6 +66,9 @@ module dmu
   logic [1:0]             cfg_enable;
   logic [1:0][11:0]       cfg_width;
   logic [1:0][11:0]       cfg_height;
+  logic [1:0]             cfg_startable;
+  logic [1:0]             cfg_tall;
+  logic [1:0]             cfg_wide;
   logic [1:0][P-1:0][9:0] cfg_level;
   logic [1:0][P-2:0][15:0] cfg_recip;
   logic [11:0]            cfg_newest_width;
@@ -113,6 +116,8 @@ module dmu
   logic                   s1_correct;
   logic [6:0]             s1_block;
   logic                   s2_valid;
+  logic [59:0]            s1_pix;
+  logic                   s1_sel;
   logic [59:0]            s2_pix;
   logic                   s2_last;
   logic                   s2_first;
@@ -181,6 +186,9 @@ module dmu
     .cfg_enable      (cfg_enable),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
+    .cfg_startable   (cfg_startable),
+    .cfg_tall        (cfg_tall),
+    .cfg_wide        (cfg_wide),
     .credit_return   (credit_return),
     .next_ready      (next_ready),
     .next_rb_late    (next_rb_late),
@@ -209,6 +217,8 @@ module dmu
     .s1_correct      (s1_correct),
     .s1_block        (s1_block),
     .s2_valid        (s2_valid),
+    .s1_pix          (s1_pix),
+    .s1_sel          (s1_sel),
     .s2_pix          (s2_pix),
     .s2_last         (s2_last),
     .s2_first        (s2_first),
@@ -348,6 +358,8 @@ module dmu
   dmu_interp u_interp (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .s1_pix       (s1_pix),
+    .s1_sel       (s1_sel),
     .s2_valid     (s2_valid),
     .s2_pix       (s2_pix),
     .s2_last      (s2_last),
@@ -419,6 +431,9 @@ module dmu
     .cfg_enable       (cfg_enable),
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),
+    .cfg_startable    (cfg_startable),
+    .cfg_tall         (cfg_tall),
+    .cfg_wide         (cfg_wide),
     .cfg_level        (cfg_level),
     .cfg_recip        (cfg_recip),
     .cfg_newest_width (cfg_newest_width)

@@ -45,6 +45,9 @@ module dmu_cdc
   output logic [1:0]                       cfg_enable,
   output logic [1:0][11:0]                 cfg_width,
   output logic [1:0][11:0]                 cfg_height,
+  output logic [1:0]                       cfg_startable,
+  output logic [1:0]                       cfg_tall,
+  output logic [1:0]                       cfg_wide,
   output logic [1:0][NUM_PLANES-1:0][9:0]  cfg_level,
   output logic [1:0][NUM_PLANES-2:0][15:0] cfg_recip,
   output logic [11:0]                      cfg_newest_width
@@ -138,11 +141,15 @@ module dmu_cdc
   end
 
   // COPIES
+  // Each copy also keeps the compares that a frame start makes on it.
   always_ff @(posedge clk) begin
     if (load) begin
       cfg_enable[target] <= xfer_enable;
       cfg_width[target] <= xfer_width;
       cfg_height[target] <= xfer_height;
+      cfg_startable[target] <= xfer_enable & (xfer_height != '0);
+      cfg_tall[target] <= xfer_height > 12'd1;
+      cfg_wide[target] <= xfer_width[11:1] != '0;
       cfg_level[target] <= xfer_level;
       cfg_recip[target] <= xfer_recip;
       cfg_newest_width <= xfer_width;

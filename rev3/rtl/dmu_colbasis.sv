@@ -45,20 +45,40 @@ module dmu_colbasis
   // One replica per macro group keeps the address paths inside the group.
   logic [GROUPS-1:0][10:0] pair_count;
 
+  // Each replica takes the handshake into registers of its own and applies the last
+  // cycle's beat in front of the SRAM address, from the kept index and its successor,
+  // which keeps the increment off the paths from the port and to the SRAM.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [10:0] count;
+    logic [10:0] kept;
+    logic [10:0] kept_next;                     // kept plus one
+    logic        accepted;
+    logic        accepted_last;
+    logic        accepted_user;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        count <= '0;
-      end else if (pix_accept) begin
-        if (pix_tlast) begin
-          count <= '0;
-        end else if (pix_tuser) begin
-          count <= 11'd1;
-        end else begin
-          count <= count + 11'd1;
-        end
+        accepted <= 1'b0;
+        kept <= '0;
+        kept_next <= 11'd1;
+      end else begin
+        accepted <= pix_accept;
+        kept <= count;
+        kept_next <= count + 11'd1;
+      end
+      accepted_last <= pix_tlast;
+      accepted_user <= pix_tuser;
+    end
+
+    always_comb begin
+      if (!accepted) begin
+        count = kept;
+      end else if (accepted_last) begin
+        count = '0;
+      end else if (accepted_user) begin
+        count = 11'd1;
+      end else begin
+        count = kept_next;
       end
     end
 

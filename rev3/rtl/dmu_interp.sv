@@ -5,6 +5,10 @@ module dmu_interp
   input  logic                                 clk,
   input  logic                                 rst_n,
 
+  // STAGE 1
+  input  logic [59:0]                          s1_pix,
+  input  logic                                 s1_sel,
+
   // STAGE 2
   input  logic                                 s2_valid,
   input  logic [59:0]                          s2_pix,
@@ -105,42 +109,54 @@ module dmu_interp
       localparam int BASE = SUBPIXEL * P;
       localparam int LSB = 30 * lane + 10 * (COLORS - 1 - color);
 
+      logic [9:0] early_code;
       logic [9:0] code;
 
+      assign early_code = s1_pix[LSB +: 10];
       assign code = s2_pix[LSB +: 10];
 
       // BRACKET
       // Levels need not increase, so the bracket is the highest plane below the top one at or under the
-      // code, and the outer cases take priority over it. Both copies are worked out so that the beat's
-      // select only steers the results into stage 3.
-      logic [1:0][P-1:0] reached;
-      logic [1:0][P-2:0] hit;
-      logic [1:0][9:0] span;
-      logic [1:0][15:0] reciprocal;
+      // code, and the outer cases take priority over it. The compares are made a stage early on the
+      // beat's own copy, which no load changes while a beat from stage 0 on still reads it.
+      logic [P-1:0] reached;
+      logic [P-2:0] hit;
+      logic [P-2:0] s2_hit;
+      logic s2_below;
+      logic s2_above;
 
       always_comb begin
-        for (int copy = 0; copy < 2; copy++) begin
-          logic [P-2:0][9:0] distance;
-
-          for (int plane = 0; plane < P; plane++) begin
-            reached[copy][plane] = code >= cfg_level[copy][plane];
-          end
-          for (int plane = 0; plane < P - 1; plane++) begin
-            distance[plane] = code - cfg_level[copy][plane];
-          end
-          for (int plane = 0; plane < P - 1; plane++) begin
-            hit[copy][plane] = reached[copy][plane];
-            for (int upper = plane + 1; upper < P - 1; upper++) begin
-              hit[copy][plane] = hit[copy][plane] & !reached[copy][upper];
-            end
-          end
-          span[copy] = '0;
-          reciprocal[copy] = '0;
-          for (int plane = 0; plane < P - 1; plane++) begin
-            span[copy] = span[copy] | (distance[plane] & {10{hit[copy][plane]}});
-            reciprocal[copy] = reciprocal[copy] | (cfg_recip[copy][plane] & {16{hit[copy][plane]}});
+        for (int plane = 0; plane < P; plane++) begin
+          reached[plane] = early_code >= cfg_level[s1_sel][plane];
+        end
+        for (int plane = 0; plane < P - 1; plane++) begin
+          hit[plane] = reached[plane];
+          for (int upper = plane + 1; upper < P - 1; upper++) begin
+            hit[plane] = hit[plane] & !reached[upper];
           end
         end
+      end
+
+      always_ff @(posedge clk) begin
+        s2_below <= !reached[0];
+        s2_above <= reached[0] & reached[P-1];
+        s2_hit <= hit;
+      end
+
+      // The hit plane's level and reciprocal come from registers alone, so one subtract of the
+      // code is left on the path of the pixel.
+      logic [9:0] level;
+      logic [15:0] reciprocal;
+      logic [9:0] span;
+
+      always_comb begin
+        level = '0;
+        reciprocal = '0;
+        for (int plane = 0; plane < P - 1; plane++) begin
+          level = level | (cfg_level[s2_sel][plane] & {10{s2_hit[plane]}});
+          reciprocal = reciprocal | (cfg_recip[s2_sel][plane] & {16{s2_hit[plane]}});
+        end
+        span = (s2_hit != '0) ? code - level : '0;
       end
 
       // The span has a copy for each half product to halve its load.
@@ -152,22 +168,52 @@ module dmu_interp
       logic [15:0] s3_reciprocal;
 
       always_ff @(posedge clk) begin
-        s3_below <= !reached[s2_sel][0];
-        s3_above <= reached[s2_sel][0] & reached[s2_sel][P-1];
-        s3_hit <= hit[s2_sel];
-        s3_span_low <= span[s2_sel];
-        s3_span_high <= span[s2_sel];
-        s3_reciprocal <= reciprocal[s2_sel];
+        s3_below <= s2_below;
+        s3_above <= s2_above;
+        s3_hit <= s2_hit;
+        s3_span_low <= span;
+        s3_span_high <= span;
+        s3_reciprocal <= reciprocal;
       end
 
       // FRACTION PRODUCTS
       // Below the first plane the blend takes plane 0 at fraction 0, and at or above the last plane
-      // it takes the last pair at fraction 256.
+      // it takes the last pair at fraction 256. Both products are left as two rows, and of the low
+      // one, with its rounding constant, only bits 17:8 and the carry of the bits below are kept.
       logic s4_below;
       logic s4_above;
       logic [P-2:0] s4_bracket;
-      logic [9:0] s4_product_low;                        // rounded to product bits 17:8
-      logic [17:0] s4_product_high;
+      logic [8:0][17:0] low_rows;
+      logic [7:0][17:0] high_rows;
+      logic [8:0][17:0] low_reduced;
+      logic [7:0][17:0] high_reduced;
+      logic [8:0] low_bits;
+      logic [1:0][WIDTH-1:0] joined;
+      logic [2:0][18:0] s4_rows;
+      logic s4_low_carry;
+
+      for (genvar k = 0; k < 8; k++) begin : g_row
+        assign low_rows[k] = 18'(s3_span_low & {10{s3_reciprocal[k]}}) << k;
+        assign high_rows[k] = 18'(s3_span_high & {10{s3_reciprocal[8 + k]}}) << k;
+      end
+
+      assign low_rows[8] = 18'd128;
+
+      dmu_csa_tree #(.ROWS(9), .WIDTH(18), .LEVELS(4)) u_low_tree (
+        .rows    (low_rows),
+        .reduced (low_reduced)
+      );
+
+      dmu_csa_tree #(.ROWS(8), .WIDTH(18), .LEVELS(4)) u_high_tree (
+        .rows    (high_rows),
+        .reduced (high_reduced)
+      );
+
+      assign low_bits = {1'b0, low_reduced[0][7:0]} + {1'b0, low_reduced[1][7:0]};
+
+      // One more level joins the high product's rows with the first row of the low one's
+      // bits 17:8, which leaves three rows and the carry of the low bits for stage 5.
+      assign joined = compress(WIDTH'(high_reduced[0]), WIDTH'(high_reduced[1]), WIDTH'(low_reduced[0][17:8]));
 
       always_ff @(posedge clk) begin
         s4_below <= s3_below;
@@ -179,8 +225,10 @@ module dmu_interp
         end else begin
           s4_bracket <= s3_hit;
         end
-        s4_product_low <= 10'((18'(s3_span_low * s3_reciprocal[7:0]) + 18'd128) >> 8);
-        s4_product_high <= s3_span_high * s3_reciprocal[15:8];
+        s4_rows[0] <= joined[0][18:0];
+        s4_rows[1] <= joined[1][18:0];
+        s4_rows[2] <= 19'(low_reduced[1][17:8]);
+        s4_low_carry <= low_bits[8];
       end
 
       // SCALED PRODUCT
@@ -194,7 +242,7 @@ module dmu_interp
         s5_below <= s4_below;
         s5_above <= s4_above;
         s5_bracket <= s4_bracket;
-        s5_scaled <= 19'(s4_product_high) + 19'(s4_product_low);
+        s5_scaled <= s4_rows[0] + s4_rows[1] + s4_rows[2] + 19'(s4_low_carry);
       end
 
       // PLANE PAIR
@@ -251,9 +299,10 @@ module dmu_interp
                            correction[2], 1'b0, correction[1], 1'b0, correction[0]});
       end
 
-      // Two levels of compression in stage 6 leave six rows.
+      // Three levels of compression in stage 6 leave four rows.
       logic [7:0][WIDTH-1:0] compressed;
-      logic [5:0][WIDTH-1:0] s6_rows;
+      logic [5:0][WIDTH-1:0] reduced;
+      logic [3:0][WIDTH-1:0] s6_rows;
 
       always_comb begin
         compressed[1:0] = compress(rows[0], rows[1], rows[2]);
@@ -261,18 +310,20 @@ module dmu_interp
         compressed[5:4] = compress(rows[6], rows[7], rows[8]);
         compressed[6] = rows[9];
         compressed[7] = rows[10];
+        reduced[1:0] = compress(compressed[0], compressed[1], compressed[2]);
+        reduced[3:2] = compress(compressed[3], compressed[4], compressed[5]);
+        reduced[4] = compressed[6];
+        reduced[5] = compressed[7];
       end
 
       always_ff @(posedge clk) begin
-        s6_rows[1:0] <= compress(compressed[0], compressed[1], compressed[2]);
-        s6_rows[3:2] <= compress(compressed[3], compressed[4], compressed[5]);
-        s6_rows[4] <= compressed[6];
-        s6_rows[5] <= compressed[7];
+        s6_rows[1:0] <= compress(reduced[0], reduced[1], reduced[2]);
+        s6_rows[3:2] <= compress(reduced[3], reduced[4], reduced[5]);
       end
 
       // BLEND
       always_ff @(posedge clk) begin
-        s7_sum[SUBPIXEL] <= 12'((s6_rows[0] + s6_rows[1] + s6_rows[2] + s6_rows[3] + s6_rows[4] + s6_rows[5]) >> 10);
+        s7_sum[SUBPIXEL] <= 12'((s6_rows[0] + s6_rows[1] + s6_rows[2] + s6_rows[3]) >> 10);
       end
     end
   end

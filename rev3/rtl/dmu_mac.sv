@@ -61,80 +61,120 @@ module dmu_mac
   assign coef = s2_coef;
 
   // PRODUCTS
-  // Each product is kept as two half products split at the coefficient's nibble, which keeps
-  // stage 3 to a 10 x 4 multiply and leaves the two four-term sums to stage 4.
-  logic [SUMS-1:0][RANKS-1:0][13:0] s3_low;
-  logic [SUMS-1:0][RANKS-1:0][13:0] s3_high;
+  // Each sum of four products is reduced to seven rows in stage 3, to two rows with the
+  // rounding constant in stage 4, and resolved in stage 5. The rows are the
+  // coefficient bits times the basis value, with the sign bits folded into the
+  // constant row, so that every row stays ten bits wide.
+  localparam int WIDTH = 20;                                    // sum of four products, two's complement
+  localparam int ROWS = RANKS * 8;
+  localparam int KEPT = 7;                                      // rows left by four 3:2 levels
+  localparam logic [WIDTH-1:0] FOLDED = WIDTH'(64 - RANKS * 130432);
+
+  // Bits of the kept rows that are zero in every case have no register.
+  function automatic csa_shape_t row_shape();
+    csa_shape_t rows;
+    rows = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      rows[row] = CSA_WIDTH'(10'h3ff) << (row % 8);
+    end
+    return csa_shape(rows, ROWS, 4, WIDTH);
+  endfunction
+
+  localparam csa_shape_t SHAPE = row_shape();
+
+  wire  [SUMS-1:0][KEPT-1:0][WIDTH-1:0] s3_rows;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     for (genvar color = 0; color < COLORS; color++) begin : g_color
       for (genvar plane = 0; plane < P; plane++) begin : g_plane
         localparam int SUM = (lane * COLORS + color) * P + plane;
 
+        logic [ROWS-1:0][WIDTH-1:0] rows;
+        logic [ROWS-1:0][WIDTH-1:0] reduced;
+
+        // Coefficient bits 0 to 6 weigh the value by their place, and bit 7 by minus
+        // 128, which enters inverted. The constant row of stage 4 takes back the
+        // inverted signs.
         for (genvar rank = 0; rank < RANKS; rank++) begin : g_rank
           localparam int TERM = color * RANKS + rank;
 
-          logic signed [9:0] value;
-          logic signed [4:0] coef_low;
-          logic signed [3:0] coef_high;
+          logic [9:0] value;
+          logic [7:0] weight;
 
           assign value = basis[lane][TERM];
-          assign coef_low = {1'b0, coef[plane][TERM][3:0]};
-          assign coef_high = coef[plane][TERM][7:4];
+          assign weight = coef[plane][TERM];
 
-          always_ff @(posedge mac_clk) begin
-            s3_low[SUM][rank] <= 14'(value * coef_low);
-            s3_high[SUM][rank] <= 14'(value * coef_high);
+          for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
+            logic [9:0] term;
+
+            assign term = value & {10{weight[bit_index]}};
+            if (bit_index < 7) begin : g_positive
+              assign rows[rank * 8 + bit_index] = WIDTH'({~term[9], term[8:0]}) << bit_index;
+            end else begin : g_negative
+              assign rows[rank * 8 + bit_index] = WIDTH'({term[9], ~term[8:0]}) << bit_index;
+            end
+          end
+        end
+
+        dmu_csa_tree #(.ROWS(ROWS), .WIDTH(WIDTH), .LEVELS(4)) u_tree (
+          .rows    (rows),
+          .reduced (reduced)
+        );
+
+        for (genvar row = 0; row < KEPT; row++) begin : g_kept
+          for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+            if (SHAPE[row][bit_index]) begin : g_stored
+              logic stored;
+
+              always_ff @(posedge mac_clk) begin
+                stored <= reduced[row][bit_index];
+              end
+
+              assign s3_rows[SUM][row][bit_index] = stored;
+            end else begin : g_zero
+              assign s3_rows[SUM][row][bit_index] = 1'b0;
+            end
           end
         end
       end
     end
   end
 
-  // HALF SUMS
-  // The rounding constant 64 rides with the low sum. The high sum is kept in
-  // carry-save form (two 3:2 levels) and resolved with the low sum in stage 5.
-  logic [SUMS-1:0][15:0] s4_low;
-  logic [SUMS-1:0][15:0] s4_high_sum;
-  logic [SUMS-1:0][15:0] s4_high_carry;
+  // TWO ROWS
+  // Only bits 19:7 of the total are used, so stage 4 keeps those bits of both rows
+  // and the carry that their lower bits give into bit 7.
+  logic [SUMS-1:0][12:0] s4_sum;
+  logic [SUMS-1:0][12:0] s4_carry;
+  logic [SUMS-1:0]       s4_carry_in;
 
   for (genvar sum = 0; sum < SUMS; sum++) begin : g_sum
-    logic signed [15:0] low_total;
-    logic [RANKS-1:0][15:0] high_term;
-    logic [15:0] first_sum;
-    logic [15:0] first_carry;
-    logic [15:0] second_sum;
-    logic [15:0] second_carry;
+    logic [KEPT:0][WIDTH-1:0] rows;
+    logic [KEPT:0][WIDTH-1:0] reduced;
+    logic [7:0] low;
 
-    always_comb begin
-      low_total = 16'sd64;
-      for (int rank = 0; rank < RANKS; rank++) begin
-        low_total = low_total + 16'($signed(s3_low[sum][rank]));
-        high_term[rank] = 16'($signed(s3_high[sum][rank]));
-      end
-    end
+    assign rows = {FOLDED, s3_rows[sum]};
 
-    assign first_sum = high_term[0] ^ high_term[1] ^ high_term[2];
-    assign first_carry = {(high_term[0][14:0] & high_term[1][14:0]) | (high_term[0][14:0] & high_term[2][14:0]) | (high_term[1][14:0] & high_term[2][14:0]), 1'b0};
-    assign second_sum = first_sum ^ first_carry ^ high_term[3];
-    assign second_carry = {(first_sum[14:0] & first_carry[14:0]) | (first_sum[14:0] & high_term[3][14:0]) | (first_carry[14:0] & high_term[3][14:0]), 1'b0};
+    dmu_csa_tree #(.ROWS(KEPT + 1), .WIDTH(WIDTH), .LEVELS(4)) u_tree (
+      .rows    (rows),
+      .reduced (reduced)
+    );
+
+    assign low = {1'b0, reduced[0][6:0]} + {1'b0, reduced[1][6:0]};
 
     always_ff @(posedge mac_clk) begin
-      s4_low[sum] <= low_total;
-      s4_high_sum[sum] <= second_sum;
-      s4_high_carry[sum] <= second_carry;
+      s4_sum[sum] <= reduced[0][WIDTH-1:7];
+      s4_carry[sum] <= reduced[1][WIDTH-1:7];
+      s4_carry_in[sum] <= low[7];
     end
 
     // ROUND AND SATURATE
-    // The low sum's bits 3:0 carry nothing into bit 4, so the full sum is taken from bit 4 up.
-    // Both sums are bounded well inside 16 bits, so the total wraps at 16 bits exactly like
-    // the carry-save pair and is then sign-extended.
-    logic signed [15:0] upper;
+    // Bits 19:7 of the total are the sum, with its rounding constant, shifted by seven.
+    logic [12:0] total;
     logic signed [13:0] shifted;
     logic [11:0] offset;
 
-    assign upper = $signed(s4_high_sum[sum] + s4_high_carry[sum] + 16'($signed(s4_low[sum][15:4])));
-    assign shifted = 14'(upper >>> 3);
+    assign total = s4_sum[sum] + s4_carry[sum] + 13'(s4_carry_in[sum]);
+    assign shifted = 14'($signed(total));
 
     always_comb begin
       if (shifted[13:11] != {3{shifted[13]}}) begin

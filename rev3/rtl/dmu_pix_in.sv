@@ -18,6 +18,9 @@ module dmu_pix_in
   input  logic [1:0]       cfg_enable,
   input  logic [1:0][11:0] cfg_width,
   input  logic [1:0][11:0] cfg_height,
+  input  logic [1:0]       cfg_startable,
+  input  logic [1:0]       cfg_tall,
+  input  logic [1:0]       cfg_wide,
 
   // CREDITS AND READINESS
   input  logic             credit_return,
@@ -57,6 +60,8 @@ module dmu_pix_in
   output logic             s1_line_first,
   output logic             s1_correct,
   output logic [6:0]       s1_block,
+  output logic [59:0]      s1_pix,
+  output logic             s1_sel,
 
   // STAGE 2
   output logic             s2_valid,
@@ -93,17 +98,23 @@ module dmu_pix_in
   assign line_start = pix_accept & (s_pix_tuser | (locked & ~line_open));
 
   // CREDITS
+  // Both outcomes of the cycle are worked out from registers, so that the port's
+  // handshake only picks one of them at the last mux.
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_taken;
+  logic                   credit_free_kept;
+  logic                   credit_free_taken;
   logic                   credit_free_next;
+  logic                   grant_kept;
+  logic                   grant_taken;
   logic                   load_grant_next;
 
-  always_comb begin
-    if (pix_accept & ~credit_return) begin
-      credit_free_next = credits > CREDIT_BITS'(1);
-    end else begin
-      credit_free_next = credit_return | (credits != '0);
-    end
-  end
+  assign credits_kept = credits + CREDIT_BITS'(credit_return);
+  assign credits_taken = credits_kept - CREDIT_BITS'(1);
+  assign credit_free_kept = credit_return | (credits != '0);
+  assign credit_free_taken = credit_return ? (credits != '0) : (credits > CREDIT_BITS'(1));
+  assign credit_free_next = pix_accept ? credit_free_taken : credit_free_kept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -111,22 +122,16 @@ module dmu_pix_in
       s_pix_tready <= 1'b0;
       read_enable <= 1'b0;
     end else begin
-      credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(pix_accept);
+      credits <= pix_accept ? credits_taken : credits_kept;
       s_pix_tready <= cfg_valid & credit_free_next;
       read_enable <= cfg_valid & credit_free_next & ~load_grant_next;
     end
   end
 
   // LOAD GRANT
-  always_comb begin
-    if (load_grant) begin
-      load_grant_next = load_request;
-    end else if (pix_accept) begin
-      load_grant_next = load_request & s_pix_tlast;
-    end else begin
-      load_grant_next = load_request & ~line_open;
-    end
-  end
+  assign grant_kept = load_grant ? load_request : load_request & ~line_open;
+  assign grant_taken = load_grant ? load_request : load_request & s_pix_tlast;
+  assign load_grant_next = pix_accept ? grant_taken : grant_kept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -146,33 +151,86 @@ module dmu_pix_in
   logic       banks_ready;
   logic       frame_start_ok;
   logic       line_start_ok;
-  logic       start_ok;
-  logic       start_late;
   logic [11:0] line;
 
   assign line_in_height = pos_in_height;
   assign banks_ready = loaded & ~load_grant;
-  assign frame_start_ok = ~line_open & ~line_in_height & cfg_enable[cfg_next_sel] & (cfg_height[cfg_next_sel] != '0);
+  assign frame_start_ok = ~line_open & ~line_in_height & cfg_startable[cfg_next_sel];
   assign line_start_ok = frame_enable & line_in_height;
-  assign start_ok = banks_ready & (s_pix_tuser ? frame_start_ok : line_start_ok);
-  assign start_late = line_start & start_ok & ~next_ready;
+
+  // A line start's outcomes for both values of the frame flag are worked out from
+  // registers, so that the port's handshake and flag only pick one of them.
+  logic start_user;
+  logic start_line;
+  logic correct_user;
+  logic correct_line;
+  logic late_user;
+  logic late_line;
+
+  assign start_user = pix_accept & s_pix_tuser;
+  assign start_line = pix_accept & ~s_pix_tuser & locked & ~line_open;
+  assign correct_user = banks_ready & frame_start_ok & next_ready;
+  assign correct_line = banks_ready & line_start_ok & next_ready;
+  assign late_user = banks_ready & frame_start_ok & ~next_ready;
+  assign late_line = banks_ready & line_start_ok & ~next_ready;
 
   // FRAME AND LINE COUNTERS
   // Whether the next line is inside the frame is kept in a register of its own,
   // set from both outcomes of a line start, so that the units reading the line
   // position need no compare with the height.
   logic [10:0] pair_count;                        // pair index of the next beat, saturating
+  logic [10:0] pair_kept;                         // pair index before the last cycle's beat
+  logic        s0_last;
+  logic        s0_first;
   logic        frame_first_in_height;
   logic        line_next_in_height;
 
-  assign frame_first_in_height = cfg_height[cfg_next_sel] > 12'd1;
+  // The pair index takes the last cycle's beat from the stage 0 registers, which
+  // keeps the increment off the path from the port.
+  always_comb begin
+    if (!s0_valid) begin
+      pair_count = pair_kept;
+    end else if (s0_last) begin
+      pair_count = '0;
+    end else if (s0_first) begin
+      pair_count = 11'd1;
+    end else if (pair_kept != '1) begin
+      pair_count = pair_kept + 11'd1;
+    end else begin
+      pair_count = pair_kept;
+    end
+  end
+
+  // Whether the next beat's pair is inside the width, from compares of the kept index.
+  logic column_kept;
+  logic column_stepped;
+  logic column_ok;
+
+  assign column_kept = pair_kept < frame_width[11:1];
+  assign column_stepped = ({1'b0, pair_kept} + 12'd1) < {1'b0, frame_width[11:1]};
+
+  always_comb begin
+    if (!s0_valid) begin
+      column_ok = column_kept;
+    end else if (s0_last) begin
+      column_ok = frame_width[11:1] != '0;
+    end else if (s0_first) begin
+      column_ok = frame_width[11:1] > 11'd1;
+    end else if (pair_kept != '1) begin
+      column_ok = column_stepped;
+    end else begin
+      column_ok = column_kept;
+    end
+  end
+
+  assign frame_first_in_height = cfg_tall[cfg_next_sel];
   assign line_next_in_height = ({1'b0, pos_next_line} + 13'd1) < {1'b0, frame_height};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       locked <= 1'b0;
       line_open <= 1'b0;
-      pair_count <= '0;
+      pair_kept <= '0;
       pos_frame <= 2'd3;
       pos_next_line <= '1;
       pos_in_height <= 1'b0;
@@ -183,15 +241,9 @@ module dmu_pix_in
       frame_width <= '0;
       frame_height <= '0;
     end else begin
+      pair_kept <= pair_count;
       if (pix_accept) begin
         line_open <= ~s_pix_tlast;
-        if (s_pix_tlast) begin
-          pair_count <= '0;
-        end else if (s_pix_tuser) begin
-          pair_count <= 11'd1;
-        end else if (pair_count != '1) begin
-          pair_count <= pair_count + 11'd1;
-        end
       end
 
       if (frame_start) begin
@@ -203,18 +255,17 @@ module dmu_pix_in
         frame_height <= cfg_height[cfg_next_sel];
       end
 
-      if (line_start) begin
-        line_correct <= start_ok & next_ready;
-        if (s_pix_tuser) begin
-          line <= '0;
-          pos_next_line <= 12'd1;
-          pos_in_height <= frame_first_in_height;
-        end else begin
-          line <= pos_next_line;
-          pos_in_height <= line_next_in_height;
-          if (pos_next_line != '1) begin
-            pos_next_line <= pos_next_line + 12'd1;
-          end
+      if (start_user) begin
+        line_correct <= correct_user;
+        line <= '0;
+        pos_next_line <= 12'd1;
+        pos_in_height <= frame_first_in_height;
+      end else if (start_line) begin
+        line_correct <= correct_line;
+        line <= pos_next_line;
+        pos_in_height <= line_next_in_height;
+        if (pos_next_line != '1) begin
+          pos_next_line <= pos_next_line + 12'd1;
         end
       end
     end
@@ -229,15 +280,13 @@ module dmu_pix_in
       ev_row_late <= 1'b0;
       ev_weights_late <= 1'b0;
     end else begin
-      ev_row_late <= start_late & next_rb_late;
-      ev_weights_late <= start_late & next_w_late;
+      ev_row_late <= ((start_user & late_user) | (start_line & late_line)) & next_rb_late;
+      ev_weights_late <= ((start_user & late_user) | (start_line & late_line)) & next_w_late;
     end
   end
 
   // STAGE 0
   logic [59:0] s0_pix;
-  logic        s0_last;
-  logic        s0_first;
   logic [10:0] s0_pair;
   logic        s0_column_ok;
 
@@ -260,19 +309,17 @@ module dmu_pix_in
     if (s_pix_tuser) begin
       s0_sel <= cfg_next_sel;
       s0_pair <= '0;
-      s0_column_ok <= cfg_width[cfg_next_sel][11:1] != '0;
+      s0_column_ok <= cfg_wide[cfg_next_sel];
     end else begin
       s0_sel <= frame_sel;
       s0_pair <= pair_count;
-      s0_column_ok <= pair_count < frame_width[11:1];
+      s0_column_ok <= column_ok;
     end
   end
 
   // STAGE 1
-  logic [59:0] s1_pix;
   logic        s1_last;
   logic        s1_first;
-  logic        s1_sel;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

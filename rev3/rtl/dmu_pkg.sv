@@ -27,4 +27,43 @@ package dmu_pkg;
   localparam logic [1:0] REC_ROW = 2'd1;
   localparam logic [1:0] REC_WEIGHTS = 2'd2;
 
+  // CARRY-SAVE SHAPES
+  // Bits of each row that can be nonzero after a number of 3:2 levels, taken as in
+  // dmu_csa_tree, for rows that are zero outside the given bits. A carry needs two
+  // such bits in its column.
+  localparam int CSA_ROWS = 40;
+  localparam int CSA_WIDTH = 24;
+  typedef logic [CSA_ROWS-1:0][CSA_WIDTH-1:0] csa_shape_t;
+
+  function automatic csa_shape_t csa_shape(csa_shape_t rows, int count, int levels, int width);
+    csa_shape_t shape;
+    csa_shape_t next;
+    logic [CSA_WIDTH-1:0] in_width;
+    logic [CSA_WIDTH-1:0] any;
+    logic [CSA_WIDTH-1:0] two;
+    int groups;
+    shape = rows;
+    in_width = '0;
+    for (int bit_index = 0; bit_index < width; bit_index++) begin
+      in_width[bit_index] = 1'b1;
+    end
+    for (int level = 0; level < levels; level++) begin
+      groups = count / 3;
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        any = shape[3 * group] | shape[3 * group + 1] | shape[3 * group + 2];
+        two = (shape[3 * group] & shape[3 * group + 1]) | (shape[3 * group] & shape[3 * group + 2])
+            | (shape[3 * group + 1] & shape[3 * group + 2]);
+        next[2 * group] = any;
+        next[2 * group + 1] = (two << 1) & in_width;
+      end
+      for (int rest = 3 * groups; rest < count; rest++) begin
+        next[rest - groups] = shape[rest];
+      end
+      shape = next;
+      count = 2 * groups + count % 3;
+    end
+    return shape;
+  endfunction
+
 endpackage
