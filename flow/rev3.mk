@@ -1,7 +1,8 @@
 # RELEASE 3.0
 # The 1.6 GHz grade of release 2.0.1's function: the same ports, registers and
 # outline, with the core clock at 0.625 ns in constraints of its own.
-REV3_DIR = build/dmu_rev3
+# A trial layout of release 3.0 may build in a folder of its own (REV3_DIR=FOLDER).
+REV3_DIR ?= build/dmu_rev3
 REV3_SDC_DIR = rev3/constraints
 READING_DIR = $(REV3_DIR)/reading
 
@@ -37,9 +38,10 @@ define port_window
 endef
 
 REV3_SRC = $(REV3_DIR)/src
-REV3_RTL = rev3/rtl/dmu_pkg.sv $(filter-out rev3/rtl/dmu_pkg.sv,$(sort $(wildcard rev3/rtl/*.sv)))
+REV3_RTL_DIR ?= rev3/rtl
+REV3_RTL = $(REV3_RTL_DIR)/dmu_pkg.sv $(filter-out $(REV3_RTL_DIR)/dmu_pkg.sv,$(sort $(wildcard $(REV3_RTL_DIR)/*.sv)))
 REV3_SDC = $(REV3_SDC_DIR)/dmu_func.sdc
-REV3_SETTINGS = $(BACK_DIR)/rev3_settings.tcl
+REV3_SETTINGS ?= $(BACK_DIR)/rev3_settings.tcl
 REV3_BENCH_PATCHES = eco/eco1_bench.patch eco/eco3_bench.patch
 REV3_UTILIZATION_MAX = 66.5
 
@@ -118,19 +120,23 @@ endif
 # PLACED TIMING
 # Failing endpoints of release 3.0's placement by start and end unit, at the slow corner.
 ifeq ($(BUILD_DIR),$(REV3_DIR))
-.PHONY: placed-reading final-reading
+.PHONY: placed-reading placed-tree-reading final-reading
 
 define unit_reading
 	@mkdir -p $(CHECK_DIR)
-	READ_DESIGN=$(1) READ_SPEF=$(2) READ_SDC=$(REV3_SDC) READ_REPORT=$(CHECK_DIR)/$(3)_reading.rpt \
-		READ_LABEL="release 3.0 $(3) layout" $(LAYOUT) scripts/period_reading.tcl \
-		> $(CHECK_DIR)/$(3)_reading.log 2>&1 || { tail -3 $(CHECK_DIR)/$(3)_reading.log; exit 1; }
-	@grep "^PERIOD READING" $(CHECK_DIR)/$(3)_reading.log
-	@sed -n '/^start/,/^$$$$/p' $(CHECK_DIR)/$(3)_reading.rpt | cut -c1-120
+	READ_DESIGN=$(1) READ_SPEF=$(2) READ_SDC=$(REV3_SDC) READ_REPORT=$(CHECK_DIR)/$(3)$(4)_reading.rpt \
+		READ_LABEL="release 3.0 $(3) layout" READ_TIMING=$(if $(4),tools/hooks/rev2/tree_timing.tcl) \
+		$(LAYOUT) scripts/period_reading.tcl > $(CHECK_DIR)/$(3)$(4)_reading.log 2>&1 \
+		|| { tail -3 $(CHECK_DIR)/$(3)$(4)_reading.log; exit 1; }
+	@grep "^PERIOD READING" $(CHECK_DIR)/$(3)$(4)_reading.log
 endef
 
 placed-reading: $(REV3_DIR)/placed.odb scripts/period_reading.tcl
 	$(call unit_reading,$<,,placed)
+
+# The same placement timed as the tree stage times it, without the crosstalk terms.
+placed-tree-reading: $(REV3_DIR)/placed.odb scripts/period_reading.tcl
+	$(call unit_reading,$<,,placed,tree)
 
 final-reading: $(REV3_DIR)/final.odb $(REV3_DIR)/final_slow.spef scripts/period_reading.tcl
 	$(call unit_reading,$<,$(REV3_DIR)/final_slow.spef,final)

@@ -8,6 +8,7 @@
 # READ_SDC     functional constraints
 # READ_REPORT  report file
 # READ_LABEL   what the report names as the layout
+# READ_TIMING  optional timing hook of the tree stage, for a placed layout
 set design $::env(READ_DESIGN)
 set spef $::env(READ_SPEF)
 set constraints $::env(READ_SDC)
@@ -33,8 +34,14 @@ if {$spef eq ""} {
   set ::clock_tree_built 0
   read_sdc $constraints
   source tools/hooks/place.tcl
-  estimate_parasitics -placement
   set source_of_wires "placement estimates, ideal clocks"
+  # The tree and route stages time without the crosstalk terms of the placement's
+  # setting; a reading may do the same (READ_TIMING names their hook).
+  if {[info exists ::env(READ_TIMING)] && $::env(READ_TIMING) ne ""} {
+    source $::env(READ_TIMING)
+    append source_of_wires ", timing of the tree stage"
+  }
+  estimate_parasitics -placement
 } else {
   read_routed_parasitics $spef $corner $constraints
   set source_of_wires "extracted parasitics, propagated clocks"
