@@ -1504,3 +1504,308 @@ after another.
 The check runs on release 2.0's RTL in CI and in ``make signoff``. The
 equivalence proof of release 2.0's netlist against its RTL carries the
 result to the layout.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.6 GHz grade of release 2.0.1: the same function, ports,
+pins and outline, with ``clk`` at 0.625 ns. The port delays stay where the SoC
+puts them in absolute time, so the inside budgets of the pixel and fetch ports
+shrink by the whole 89 ps. The limits add a throughput of at least
+3,190 Mpixel/s on the workload, 1,800 on the high-high-low sink, and at most
+89.0 mW, which is release 2.0's 27.9 pJ a pixel at 3.2 Gpixel/s. Its sources
+are whole files in ``rev3/rtl`` and ``rev3/constraints``, and the layout is
+built in ``build/dmu_rev3`` with ``flow/rev3.mk`` beside release 2.0's.
+
+The bench's clock is made by half periods of whole picoseconds. Half of
+0.625 ns would be rounded, and the reset-at-take test predicts the edge of a
+core reset 32 to 41 cycles ahead from the nominal period, so the design file
+gives ``clk`` a period of 0.626 ns (half cycle 313 ps) and a target of
+0.625 ns. The constraints stay at 0.625 ns. The workload's throughput then
+reads at most 3,194.9 Mpixel/s, which meets 3,190, and a power figure taken
+over the bench's own time is also given scaled to 625 ps (0.16% higher).
+
+Cycle at 625 ps
+~~~~~~~~~~~~~~~
+
+Run 23 timed release 2.0.1's layout under release 3.0's constraints. These
+are the parts of one cycle at the slow corner, with the figures of that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - item
+     - ps
+     - source
+   * - period
+     - 625
+     - 1.6 GHz
+   * - setup uncertainty
+     - 21
+     - the specification's limit
+   * - clock to output, scan flop
+     - 58 to 82
+     - SDFHx1 and SDFHx4 at their loads
+   * - setup, scan flop
+     - 17 to 25
+     - SDFHx1; 50 at an SRAM pin, which the cell derate does not reach
+   * - late derate on the data path
+     - about 25
+     - 5% of some 500 ps of cells and wires
+   * - skew inside one clock branch
+     - 5 to 15
+     - after the common path's pessimism is removed
+   * - skew between branches
+     - 36 to 50
+     - 10% of the uncommon part of a 363 ps tree
+   * - logic inside one branch
+     - about 476
+     - (625 - 21 - 70 - 20 - 14) / 1.05
+   * - logic between branches
+     - about 447
+     - with 45 ps of skew
+
+Port paths count from the mean clock arrival, late-derated, to a register that
+captures early-derated, so they pay the whole skew between branches, 36 to
+56 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - port
+     - outside (ps)
+     - inside (ps)
+     - left for buffer, wire and logic
+   * - ``s_pix_*``
+     - 285
+     - 319
+     - about 250 after setup and 47 ps of skew
+   * - ``m_pix_tready``
+     - 320
+     - 284
+     - about 215
+   * - ``s_fetch_*``
+     - 355
+     - 249
+     - about 180
+
+The logic of a stage must therefore stay under about 450 ps at the slow corner,
+some 15 full-adder or complex-gate levels, and a port's logic under about five
+levels after its buffer.
+
+Failing groups and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - group (run 23, routed)
+     - worst (ps)
+     - fix in
+     - why
+   * - ``s_pix_*`` to ``u_pix_in`` and to the ``u_colbasis`` counters
+     - -47.4, -32.4
+     - RTL
+     - 14 levels after the port: the credit adder, the pair counters'
+       increment and the grant sit behind ``pix_accept``. Both outcomes are
+       worked out from registers, and the counters apply the last cycle's beat
+       from registers of their own.
+   * - ``s_fetch_*`` to ``u_fetch``
+     - -45.4
+     - flow
+     - five levels, of which four are hold padding. The inputs go straight into
+       their registers, so no RTL change shortens them; the padding is twice
+       what hold needs (below).
+   * - ``m_pix_tready`` to ``u_out``
+     - -40.1
+     - flow
+     - 11 levels where the RTL already picks one of two next states; the
+       repair at 0.714 ns had no reason to keep that structure, and one hold
+       buffer sits on the path although hold has 11.5 ps without it.
+   * - ``u_cdc``, ``u_pix_in`` to ``u_interp``
+     - -35.8, -16.8
+     - RTL
+     - the bracket compares the code with five levels, takes the priority and
+       then selects the span and reciprocal, all in stage 2. The compares move
+       a stage early, on the beat's own copy.
+   * - ``u_coef``, ``u_colbasis`` to ``u_mac``
+     - -34.9, -28.1
+     - RTL
+     - a 10 x 4 multiply with its carry chain in stage 3, behind the fan-out of
+       the coefficient to both lanes and of the basis to five planes. The
+       products become carry-save rows (below).
+   * - ``u_mac`` to ``u_mac``
+     - -32.9
+     - RTL
+     - the sum of the two half sums, rounding and saturation in stage 5.
+   * - ``u_interp`` to ``u_interp``
+     - -33.4
+     - RTL
+     - the six-row blend sum in stage 7, and the fraction products in stage 4.
+   * - ``u_coef`` to ``u_coef``
+     - -34.5
+     - flow
+     - the coefficient engine's 8 x 4 multiply, 13 levels with the skew of one
+       branch (-12 ps); it met at placement once the repair ran to the end.
+   * - ``u_store`` to the SRAM write data
+     - -35.5
+     - flow
+     - a delay cell and four weak RVT inverters in front of the pin. The delay
+       cell gives the 43 to 50 ps of hold that the pin needs at the fast
+       corner, but 129 ps at the slow one, and the inverters cost another
+       250 ps there; sizing, not the padding, is what fails.
+   * - skew between branches
+     - -36 to -50
+     - flow
+     - the tree's 363 ps of insertion delay (405 ps at 0.625 ns with release
+       2.0.1's settings) costs a tenth of itself on every path between units.
+   * - ``u_fetch`` to the column-basis SRAMs, ``u_store`` internal
+     - -15.0, -10.1
+     - flow
+     - wire and sizing only.
+
+No group needs the floorplan: wires are 0.4 to 18.6% of the failing paths'
+delay, the column-basis buses do not fail once routed, and the SRAMs stay
+where release 2.0.1 has them.
+
+Padded port paths
+~~~~~~~~~~~~~~~~~
+
+Run 23's port windows separate the hold padding on each input path. A fetch
+data input that needs padding has a setup slack of about +160 ps at the slow
+corner without it, and a hold slack of -35 ps at the fast corner. The delay
+cells give about 2.5 times their fast delay at the slow corner, so the 41 ps
+that hold needs at the fast corner, with the ECO's 6 ps margin, cost about
+105 ps at the slow one and leave 55 ps of setup. The repair at 0.714 ns put in
+72 to 80 ps at the fast corner, with three or four cells, because its setup
+guard had room to spare; at 0.625 ns the same guard stops it at the setup
+slack. The inputs that need no padding hold by 25 to 32 ps and have 30 to
+41 ps of setup. One padded fetch path thus fits both windows with the input
+registers against the north pins as they are, delay cells for the padding,
+and the registers clocked within the 30 ps of the mean arrival that the
+specification allows; clocking them earlier would trade 1 ps of setup for
+about 1.4 ps of padding at the slow corner, and is not used. The pixel data
+inputs are the same case (S0 up to +225 ps, H0 down to -25 ps), and the
+pixel control inputs need no padding.
+
+RTL changes
+~~~~~~~~~~~
+
+Every change keeps each port's values in every cycle, and the lockstep check
+(``make rev3-lockstep``) runs every bench test on release 2.0.1's and release
+3.0's RTL side by side and compares every output at every clock edge. The MAC
+and the interpolator, whose arithmetic is split across stages anew, are also
+compared on their own with random and extreme operands
+(``make rev3-unit-lockstep``).
+
+- Pixel input. The credit count, the credit flag and the grant are worked out
+  for both values of ``pix_accept`` and picked by it. The pair index is kept
+  as the value before the last cycle's beat and brought up to date from the
+  stage-0 registers, which already hold that beat's valid, last and first
+  bits, so the increment leaves the port's path. Its compare with the width
+  is made on both candidates ahead of the pick.
+- Column-basis counters. Each of the four replicas registers the handshake
+  and applies it in front of the SRAM address, from the kept index and its
+  successor, which is registered beside it.
+- Line decision. A line start's outcomes (correction flag, line, next line,
+  height flag, lateness events) are worked out for both values of
+  ``s_pix_tuser`` from registers, and the handshake picks one.
+- Frame start. Each configuration copy keeps the three compares that a frame
+  start makes on it (startable, taller than one line, wider than one pair),
+  written with the copy.
+- Bracket. The compares of the code with the five levels and the priority are
+  made from the stage-1 code on the beat's own copy, and registered into
+  stage 2. A copy is written only when no beat from stage 0 on reads it, so
+  the copy a beat selects is the same in stages 1 and 2. Stage 2 then selects
+  the hit plane's level and reciprocal from registers alone, and one subtract
+  of the code gives the span, in place of eight.
+- MAC. Each plane offset is the sum of four products of a 10-bit value and an
+  8-bit coefficient. Stage 3 forms the 32 rows of coefficient bit times value,
+  ten bits wide with the sign bits inverted (Baugh and Wooley), and reduces
+  them to seven rows by four levels of 3:2 compressors. Only the bits that
+  the rows' shapes can make nonzero are registered. Stage 4 adds the constant
+  that takes back the inverted signs with the rounding constant 64, reduces
+  the eight rows to two by four more levels, and keeps bits 19:7 of both with
+  the carry into bit 7. Stage 5 adds them and saturates, as before. The offset
+  reaches stage 5 in the same cycle.
+- Fraction products. Stage 4 leaves both products as two carry-save rows; of
+  the low one, with its rounding constant, only bits 17:8 and the carry of
+  the bits below are kept, and one more level joins the high rows with one
+  low row. Stage 5 adds three rows and the carry.
+- Blend. Stage 6 compresses the eleven partial-product rows to four rows
+  instead of six, so stage 7 adds four.
+
+The registers of each unit after synthesis, against release 2.0.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - unit
+     - release 2.0.1
+     - release 3.0
+     - change
+   * - ``u_mac``
+     - 5,044
+     - 4,383
+     - stages 3 and 4 in carry-save form; bits that the row shapes hold at
+       zero have no register
+   * - ``u_interp``
+     - 1,792
+     - 1,744
+     - six bracket registers a subpixel, 29 more for the fraction rows, 44
+       fewer for the blend rows
+   * - ``u_colbasis``
+     - 2,798
+     - 2,822
+     - the handshake and the successor of the kept index in each counter
+       replica
+   * - ``u_cdc``
+     - 354
+     - 360
+     - three compares a configuration copy
+   * - all
+     - 15,193
+     - 14,547
+     -
+
+The utilization ceiling of the frozen core is 66.5%. Release 2.0.1's netlist
+reads 65.54%, and release 2.0.1's RTL synthesized at 0.625 ns read 66.34%, so
+the shorter period alone took 485 um2 of the 580 um2 of room. With the changes
+above the netlist reads 65.00%, 646 registers fewer than release 2.0.1, and
+910 um2 remain under the ceiling (run 24).
+
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0's gates stay, each enable a register of the cycle before or a
+function of such registers. None of their enable paths failed in run 23 but
+one in ``u_store`` (-6.0 ps, a tag compare into the enable of an SRAM's gate),
+which the flow's repair closes. The enables of the 16 column-basis SRAM gates
+now come through the counter replica's select of the kept index or its
+successor, and the bank compare, all from registers of the cycle before.
+
+Power
+~~~~~
+
+Release 2.0.1 reads 72.749 mW on the workload at the typical corner. Of that,
+about 2.8 mW is leakage, most of it in the SRAMs, and the rest scales with the
+clock: 69.9 mW x 714/625 gives 79.9 mW at 1.6 GHz, or 82.7 mW with the
+leakage. Release 3.0 has 646 registers fewer, whose clock pins take about
+1.1 mW at that rate, and a few percent more cell area for the shorter
+period. We therefore expect 82 to 86 mW against the limit of 89.0 mW. The
+SRAMs' energy comes from a typical-only view, so the estimate is no better
+than that view.
+
+Placed and routed timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement estimates carry the crosstalk terms of the sign-off aim, and at
+this period they read 40 to 110 ps worse than the routed layout: trial 10 of
+run 24 read -126.6 ps placed and -12.4 ps routed. Timed as the tree stage
+times it, without those terms, its placement read -38.1 ps. We judge
+RTL changes on both placed readings, and routing on the routed one.
