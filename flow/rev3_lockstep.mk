@@ -6,12 +6,15 @@
 LOCKSTEP_DIR = $(REV3_DIR)/lockstep
 LOCKSTEP_CONFIG = rev3/dmu_rev3.json
 SIMULATE_LOCKSTEP ?= tools/hooks/lockstep.sh
-LOCKSTEP_INPUTS = $(REV3_SRC)/stamp $(REV2_RTL) $(REV3_RTL) $(LOCKSTEP_CONFIG) scripts/lockstep.py $(SIMULATE_LOCKSTEP)
-LOCKSTEP_DESIGN = $(PYTHON) scripts/lockstep.py --reference rev2/rtl --candidate rev3/rtl --config $(LOCKSTEP_CONFIG)
+LOCKSTEP_CHECKS = scripts/lockstep_checks.sv
+LOCKSTEP_INPUTS = $(REV3_SRC)/stamp $(REV2_RTL) $(REV3_RTL) $(LOCKSTEP_CONFIG) scripts/lockstep.py $(SIMULATE_LOCKSTEP) \
+	$(LOCKSTEP_CHECKS)
+LOCKSTEP_DESIGN = $(PYTHON) scripts/lockstep.py --reference rev2/rtl --candidate rev3/rtl --config $(LOCKSTEP_CONFIG) \
+	--checks $(LOCKSTEP_CHECKS)
 LOCKSTEP_TESTS = $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
 	$(LOCKSTEP_CONFIG)
 
-.PHONY: rev3-lockstep test-lockstep
+.PHONY: rev3-lockstep test-lockstep test-lockstep-guard
 
 rev3-lockstep: $(LOCKSTEP_INPUTS)
 	@rm -rf $(LOCKSTEP_DIR)/design $(LOCKSTEP_DIR)/runs
@@ -87,3 +90,21 @@ test-unit-lockstep: $(UNIT_DIR)/design/stamp scripts/mac_lockstep.sv scripts/int
 		$(UNIT_DIR)/planted/dmu_interp.sv scripts/interp_lockstep.sv; then status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "TEST UNIT LOCKSTEP FAIL: a planted fault passed"; exit 1; fi; \
 	echo "TEST UNIT LOCKSTEP PASS: both planted faults were found"
+
+# PLANTED GUARD FAULT
+# Release 3.0's configuration load loses its guard against copies in use, so a commit
+# near a frame start can write the copy of a beat in its stages 0 to 2. The test
+# passes only if the copy guard of the wrapper reports it.
+GUARD_TEST = +test=resets
+
+test-lockstep-guard: $(LOCKSTEP_INPUTS)
+	@rm -rf $(LOCKSTEP_DIR)/guard
+	$(LOCKSTEP_DESIGN) --out $(LOCKSTEP_DIR)/guard/design
+	sed -i 's/ \&\& !target_busy;/;/' $(LOCKSTEP_DIR)/guard/design/r3/dmu_cdc.sv
+	@! grep -q "!target_busy" $(LOCKSTEP_DIR)/guard/design/r3/dmu_cdc.sv || { echo "TEST LOCKSTEP GUARD FAIL: no fault planted"; exit 1; }
+	@$(SIMULATE_LOCKSTEP) $(LOCKSTEP_DIR)/guard/design $(REV3_SRC)/tb $(LOCKSTEP_DIR)/guard $(GUARD_TEST); \
+	log=$$(ls $(LOCKSTEP_DIR)/guard/*/sim.log); \
+	if ! grep -q "LOCKSTEP VIOLATION.*a load writes copy" $$log; then \
+		echo "TEST LOCKSTEP GUARD FAIL: the unguarded load was not found (see $$log)"; exit 1; \
+	fi; \
+	echo "TEST LOCKSTEP GUARD PASS: the unguarded load was found"

@@ -82,7 +82,7 @@ def top_ports(texts):
     return imports, ports
 
 
-def wrapper(imports, ports, clocks, plant):
+def wrapper(imports, ports, clocks, plant, checks):
     outputs = [name for direction, _, name in ports if direction == "output"]
     kinds = {name: kind for _, kind, name in ports}
     lines = ["// Release 3.0 run beside release 2.0.1 on the same inputs, with every output compared.",
@@ -121,6 +121,13 @@ def wrapper(imports, ports, clocks, plant):
                       f"$sampled({name}), $sampled(reference_{name})));"]
         lines += ["  end"]
 
+    # Checks of release 3.0's own invariants, on its hierarchy, count as mismatches.
+    if checks:
+        lines += ["", "  function automatic void violation(string text);", "    mismatches++;",
+                  f"    if (mismatches <= {REPORTED})",
+                  "      $error(\"LOCKSTEP VIOLATION at %0.3f ns: %s\", $realtime, text);", "  endfunction", ""]
+        lines += checks.rstrip("\n").split("\n")
+
     counts = ", ".join(f"%0d {clock}" for clock in clocks)
     values = ", ".join(f"{clock}_edges" for clock in clocks)
     total = " + ".join(f"{clock}_edges" for clock in clocks)
@@ -139,6 +146,7 @@ def main():
     parser.add_argument("--candidate", required=True, help="release 3.0's RTL folder")
     parser.add_argument("--config", required=True, help="design description with the clock ports")
     parser.add_argument("--plant", metavar="PORT", help="delay this output of release 3.0 by one core clock edge")
+    parser.add_argument("--checks", metavar="FILE", help="invariants of release 3.0 to check in the wrapper")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -166,7 +174,7 @@ def main():
 
     # WRAPPER
     with open(os.path.join(args.out, "dmu.sv"), "w") as stream:
-        stream.write(wrapper(imports, ports, clocks, args.plant))
+        stream.write(wrapper(imports, ports, clocks, args.plant, open(args.checks).read() if args.checks else ""))
     with open(os.path.join(args.out, "sources.txt"), "w") as stream:
         stream.write("\n".join(sources + ["dmu.sv"]) + "\n")
     print(f"LOCKSTEP DESIGN: {len(ports)} ports, {len(clocks)} clocks, {len(sources)} files in {args.out}")
