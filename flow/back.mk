@@ -9,8 +9,10 @@ PYTHON = python3
 KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CORNERS = slow typical fast
 MODES = func shift
-# A release with constraints of its own sets their folder.
+# A release with constraints of its own sets their folder, which the report scripts
+# read as SDC_DIR.
 CONSTRAINTS_DIR = constraints
+export SDC_DIR = $(CONSTRAINTS_DIR)
 FINAL_SPEF = $(foreach corner,$(CORNERS),$(BUILD_DIR)/final_$(corner).spef)
 
 # SCAN
@@ -148,7 +150,7 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DI
 		( VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_LIB=$(VIEW_WORK)/dmu_$${mode}_$$corner.lib \
 			$(STA) $(BACK_DIR)/views.tcl > $(VIEW_WORK)/$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(VIEW_WORK)/$${mode}_$$corner.log; exit 1; }; \
-		$(call model_fold,$(VIEW_WORK)/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(VIEW_WORK)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,$(MODEL_GRID_DRIVERS)) ) & \
+		$(call model_fold,$(VIEW_WORK)/dmu_$${mode}_$$corner.lib,$(CONSTRAINTS_DIR)/dmu_$$mode.sdc,$(VIEW_WORK)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,$(MODEL_GRID_DRIVERS)) ) & \
 		pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
@@ -245,7 +247,7 @@ endef
 model-check: $(BUILD_DIR)/views.stamp
 	@mkdir -p $(CHECK_DIR)
 	@status=0; pids=; for mode in $(MODES); do for corner in $(CORNERS); do \
-		( $(call model_run,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,constraints/dmu_$$mode.sdc,$(MODEL_DIR)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$$mode $$corner) ) \
+		( $(call model_run,$(BUILD_DIR)/views/dmu_$${mode}_$$corner.lib,$(CONSTRAINTS_DIR)/dmu_$$mode.sdc,$(MODEL_DIR)/$${mode}_$$corner,$$corner,$(BUILD_DIR)/final.v,dmu,$(BUILD_DIR)/final_$$corner.spef,$$mode $$corner) ) \
 			> $(MODEL_DIR)_$${mode}_$$corner.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; done; \
@@ -277,7 +279,7 @@ clock-check: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 		CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
-		CHECK_SDC=constraints/dmu_$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$${mode}_$$corner.rpt \
+		CHECK_SDC=$(CONSTRAINTS_DIR)/dmu_$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$${mode}_$$corner.rpt \
 		$(LAYOUT) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 		echo "$$mode $$corner:"; cat $(CHECK_DIR)/clock_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
@@ -313,7 +315,6 @@ scan-enable-arrival: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef
 port-slack: $(BUILD_DIR)/final.odb $(FINAL_SPEF)
 	@mkdir -p $(CHECK_DIR)
 	PORT_DESIGN=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final_slow.spef PORT_REPORT=$(CHECK_DIR)/port_slack.rpt \
-		PORT_SDC_DIR=$(CONSTRAINTS_DIR) \
 		$(LAYOUT) scripts/port_slack.tcl > $(CHECK_DIR)/port_slack.log 2>&1 || { tail -3 $(CHECK_DIR)/port_slack.log; exit 1; }
 	@sed -n '1,/^$$/p' $(CHECK_DIR)/port_slack.rpt
 

@@ -1,4 +1,9 @@
 # Worst setup and hold slack of the paths into the ECO's registers, at one mode and corner.
+# A release with constraints of its own names their folder (SDC_DIR).
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
+}
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 source flow/back/load.tcl
@@ -8,7 +13,7 @@ foreach file [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty -corner $corner $file
 }
 read_db $::env(REPORT_DESIGN)
-read_routed_parasitics $::env(REPORT_SPEF) $corner constraints/dmu_$mode.sdc
+read_routed_parasitics $::env(REPORT_SPEF) $corner $sdc_dir/dmu_$mode.sdc
 
 # ENDPOINTS
 # A later ECO names its own groups in REPORT_GROUPS.

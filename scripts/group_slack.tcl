@@ -1,10 +1,15 @@
 # Worst setup slack into and out of each group of registers, at one corner of a
+# A release with constraints of its own names their folder (SDC_DIR).
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
+}
 # routed layout. Groups are given as name patterns of the registers.
 set corner $::env(GROUP_CORNER)
 set design $::env(GROUP_DESIGN)
 set report_file $::env(GROUP_REPORT)
 set groups $::env(GROUP_PATTERNS)
-set constraints constraints/dmu_func.sdc
+set constraints $sdc_dir/dmu_func.sdc
 source flow/back/load.tcl
 source flow/back/parasitics.tcl
 

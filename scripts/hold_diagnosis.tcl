@@ -1,10 +1,15 @@
+# A release with constraints of its own names their folder (SDC_DIR).
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
+}
 set design $::env(DIAG_DESIGN)
 set mode $::env(DIAG_MODE)
 set dump_dir $::env(DIAG_DUMP)
 set corners {slow fast}
 set bypass [expr {[info exists ::env(DIAG_BYPASS)] ? $::env(DIAG_BYPASS) : 1}]
 set bypass_def [expr {[info exists ::env(DIAG_BYPASS_DEF)] ? $::env(DIAG_BYPASS_DEF) : ""}]
-set constraints constraints/dmu_$mode.sdc
+set constraints $sdc_dir/dmu_$mode.sdc
 source flow/back/load.tcl
 
 # STAGE NAMES

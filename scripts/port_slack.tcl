@@ -2,10 +2,10 @@ set design $::env(PORT_DESIGN)
 set spef $::env(PORT_SPEF)
 set report_file $::env(PORT_REPORT)
 set corner slow
-# A release with constraints of its own names their folder.
+# A release with constraints of its own names their folder (SDC_DIR).
 set sdc_dir constraints
-if {[info exists ::env(PORT_SDC_DIR)] && $::env(PORT_SDC_DIR) ne ""} {
-  set sdc_dir $::env(PORT_SDC_DIR)
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
 }
 source flow/back/load.tcl
 source flow/back/parasitics.tcl

@@ -1,4 +1,9 @@
 # Latest arrival of scan_en at the test enable of every clock gate, at one corner
+# A release with constraints of its own names their folder (SDC_DIR).
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
+}
 # of a routed layout. No mode times this path, since both hold scan_en constant,
 # so the enable is freed here and the arrival read from the port.
 set corner $::env(ARRIVAL_CORNER)
@@ -11,7 +16,7 @@ foreach file [corner_liberty [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty -corner $corner $file
 }
 read_db $::env(ARRIVAL_DESIGN)
-read_routed_parasitics $::env(ARRIVAL_SPEF) $corner constraints/dmu_shift.sdc
+read_routed_parasitics $::env(ARRIVAL_SPEF) $corner $sdc_dir/dmu_shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 

@@ -1,8 +1,13 @@
+# A release with constraints of its own names their folder (SDC_DIR).
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
+  set sdc_dir $::env(SDC_DIR)
+}
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set design $::env(REPORT_DESIGN)
 set report_file $::env(REPORT_FILE)
-set constraints constraints/dmu_$mode.sdc
+set constraints $sdc_dir/dmu_$mode.sdc
 if {[info exists ::env(REPORT_SDC)]} {
   set constraints $::env(REPORT_SDC)
 }
