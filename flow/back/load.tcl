@@ -50,8 +50,8 @@ proc save_stage {stage} {
 
 # CONSTRAINTS OF A PASS
 # Stages time the functional mode, in which the scan inputs reach no flop. The shift
-# constraints replace them for a hold repair of their own.
-set shift_sdc_file constraints/dmu_shift.sdc
+# constraints beside the functional ones replace them for a hold repair of their own.
+set shift_sdc_file [file join [file dirname $sdc_file] dmu_shift.sdc]
 
 proc use_constraints {file} {
   read_sdc $file

@@ -13,7 +13,8 @@ file mkdir $views
 set plain_sdc_dir $views/sdc_${mode}_$corner
 file mkdir $plain_sdc_dir
 set drivers {}
-foreach file [glob constraints/*.sdc] {
+set sdc_folder [file dirname $::env(SDC_FILE)]
+foreach file [glob $sdc_folder/*.sdc] {
   set stream [open $file]
   set kept {}
   foreach line [split [read $stream] \n] {
@@ -29,7 +30,7 @@ foreach file [glob constraints/*.sdc] {
   close $stream
 }
 if {$drivers == {}} {
-  error "views: no set_driving_cell in constraints/*.sdc"
+  error "views: no set_driving_cell in $sdc_folder/*.sdc"
 }
 
 # ROUTED BLOCK
