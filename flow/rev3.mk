@@ -88,9 +88,20 @@ $(REV3_DIR)/spares.stamp: $(REV3_DIR)/route.odb $(REV3_DIR)/spare_plan.tcl $(BAC
 $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.def &: $(REV3_DIR)/spares.stamp
 	$(LAYOUT) $(BACK_DIR)/spares.tcl > $(REV3_DIR)/spares.log 2>&1
 
+# TIMING MODEL GRID
+# Release 2.0.1's grid, which keeps off the check driver's slews at every pin.
+MODEL_GRID_OWN_DRIVER = no
+MODEL_GRID_DRIVERS = BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R
+$(REV3_DIR)/views.stamp: flow/rev3.mk
+
+$(REV3_DIR)/views/spare_map.csv: $(REV3_DIR)/final.def scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py --def $< --out $@
+
 else
 
-.PHONY: rev3-sources rev3 rev3-place rev3-timing rev3-port-slack
+.PHONY: rev3-sources rev3 rev3-place rev3-timing rev3-port-slack rev3-spare-map rev3-views rev3-handoff \
+	rev3-layout-check rev3-own-checks rev3-model-grid rev3-gate-activity test-rev3-gate-activity rev3-picture
 
 # BENCH
 # Signoff reads release 1.3's bench, as for release 2.0.
@@ -115,6 +126,59 @@ rev3-timing: rev3
 
 rev3-port-slack: rev3
 	$(REV3_MAKE) port-slack
+
+rev3-spare-map: rev3
+	$(REV3_MAKE) $(REV3_DIR)/views/spare_map.csv
+
+rev3-picture: rev3
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(REV3_DIR)/final.def --lef $(CELL_LEFS) \
+		--out $(REV3_DIR)/rev3_layout.png --title "dmu release 3.0, spare clusters"
+
+# HAND-OFF VIEWS
+# As for release 2.0.1, with release 3.0's inputs added to those that the headers name.
+REV3_VIEW_INPUTS = $(VIEW_INPUTS) rev3 flow/rev3.mk flow/back/rev3_settings.tcl tools/hooks/rev3
+REV3_VIEW_MAKE = $(REV3_MAKE) VIEW_INPUTS="$(REV3_VIEW_INPUTS)"
+REV3_VIEW_SOURCE := $(shell git log -1 --format=%h -- $(REV3_VIEW_INPUTS))$(if $(shell git status --porcelain -- $(REV3_VIEW_INPUTS)),-modified)
+
+rev3-views: rev3 rev3-spare-map
+	$(REV3_VIEW_MAKE) views
+	$(REV3_MAKE) rule-check
+	$(REV3_MAKE) clock-check > /dev/null
+	cp $(REV3_DIR)/checks/rule_check.rpt $(REV3_DIR)/views/rule_check.rpt
+	{ echo "# Clock check of release 3.0, layout of commit $(REV3_VIEW_SOURCE), written by scripts/clock_check.tcl through make rev3-views"; \
+	  for mode in $(MODES); do for corner in $(CORNERS); do \
+		echo; echo "## $$mode $$corner"; cat $(REV3_DIR)/checks/clock_$${mode}_$$corner.rpt; \
+	  done; done; } > $(REV3_DIR)/views/clock_check.rpt
+
+rev3-handoff: rev3-views
+	$(REV3_VIEW_MAKE) manifest
+
+# CHECKS
+rev3-layout-check: rev3
+	$(REV3_MAKE) CHECK_STAGE=eco layout-check
+
+rev3-own-checks: rev3-views
+	@status=0; $(REV3_MAKE) -k rule-check abstract-check model-check sram-check clock-check scan-sim vt-check \
+		reset-x || status=1; \
+	$(PYTHON) scripts/floorplan_check.py --def $(REV3_DIR)/final.def --synth $(REV3_DIR)/synth.v \
+		--lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml \
+		--utilization-max $(REV3_UTILIZATION_MAX) || status=1; \
+	exit $$status
+
+rev3-model-grid:
+	@$(MAKE) --no-print-directory BUILD_DIR=$(REV3_DIR) model-grid
+
+# GATE ACTIVITY
+# Release 2.0's 33 gates stay in release 3.0, with the same bounds from the same traffic.
+REV3_GATE_CHECK = $(PYTHON) scripts/gate_activity.py --simulate $(SIMULATE_GATES) --probe scripts/gate_probe.sv \
+	--tb $(REV3_SRC)/tb --rtl $(REV3_RTL)
+REV3_GATE_DIR = $(REV3_DIR)/checks/gate_activity
+
+rev3-gate-activity: $(REV3_SRC)/stamp scripts/gate_probe.sv scripts/gate_activity.py $(SIMULATE_GATES)
+	$(REV3_GATE_CHECK) --out $(REV3_GATE_DIR)
+
+test-rev3-gate-activity: $(REV3_SRC)/stamp scripts/gate_probe.sv scripts/gate_activity.py $(SIMULATE_GATES)
+	@$(MAKE) --no-print-directory test-gate-activity GATE_CHECK='$(REV3_GATE_CHECK)' GATE_ACTIVITY_DIR=$(REV3_GATE_DIR)
 endif
 
 # PLACED TIMING
