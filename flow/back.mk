@@ -496,6 +496,7 @@ SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
 SIGNOFF_ECO2 = signoff run signoff/dmu_eco2.toml
 SIGNOFF_ECO3 = signoff run signoff/dmu_eco3.toml
 SIGNOFF_REV2 = signoff run signoff/dmu_rev2.toml
+SIGNOFF_REV3 = signoff run signoff/dmu_rev3.toml
 
 define ci_step
 run() { name=$$1; shift; start=$$(date +%s); \
@@ -509,7 +510,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR) $(CHECK_DIR)
 	@$(ci_step); \
-	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources rev2-sources; \
+	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources rev2-sources rev3-sources; \
 	( run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	  run eco1-function $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco1; \
 	  run eco3-function $(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco3; \
@@ -542,7 +543,7 @@ ci:
 	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
 	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check ) \
 	  & checks_lane=$$!; \
-	( run rev2-flow $(MAKE) --no-print-directory rev2; \
+	( run rev2-flow $(MAKE) --no-print-directory rev2 THREADS=4; touch $(CI_DIR)/rev2.done; \
 	  run rev2-signoff-early $(SIGNOFF_REV2) --early $(REV2_DIR)/placed.def --out $(CI_DIR)/early_rev2; \
 	  run rev2-floorplan-and-scan $(PYTHON) scripts/floorplan_check.py --def $(REV2_DIR)/final.def \
 		--synth $(REV2_DIR)/synth.v --lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml \
@@ -552,7 +553,21 @@ ci:
 	  run rev2-equivalence $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) equivalence; \
 	  wait_for eco3; run rev2-frozen $(SIGNOFF_REV2) --only lock,design,frozen --out $(CI_DIR)/frozen_rev2 ) \
 	  & rev2_lane=$$!; \
-	wait $$function_lane $$layout_lane $$checks_lane $$rev2_lane; \
+	( run rev3-function $(SIGNOFF_REV3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_rev3; \
+	  run rev3-lockstep $(MAKE) --no-print-directory rev3-lockstep rev3-unit-lockstep; \
+	  run rev3-lockstep-on-faults $(MAKE) --no-print-directory test-lockstep test-lockstep-guard test-unit-lockstep; \
+	  run rev3-gate-activity $(MAKE) --no-print-directory rev3-gate-activity ) & rev3_function_lane=$$!; \
+	( run rev3-flow $(MAKE) --no-print-directory rev3 THREADS=4; \
+	  run rev3-signoff-early $(SIGNOFF_REV3) --early $(REV3_DIR)/placed.def --out $(CI_DIR)/early_rev3; \
+	  run rev3-floorplan-and-scan $(PYTHON) scripts/floorplan_check.py --def $(REV3_DIR)/final.def \
+		--synth $(REV3_DIR)/synth.v --lef $(CELL_LEFS) --flow $(FLOW_DIR) --limits signoff/dmu.limits.toml \
+		--utilization-max $(REV3_UTILIZATION_MAX); \
+	  run rev3-layout-health $(MAKE) --no-print-directory -o $(REV3_DIR)/final.stamp rev3-layout-check; \
+	  run rev3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(REV3_DIR) -o $(REV3_DIR)/final.stamp rule-check; \
+	  run rev3-equivalence $(MAKE) --no-print-directory BUILD_DIR=$(REV3_DIR) equivalence; \
+	  wait_for rev2; run rev3-frozen $(SIGNOFF_REV3) --only lock,design,frozen --out $(CI_DIR)/frozen_rev3 ) \
+	  & rev3_lane=$$!; \
+	wait $$function_lane $$layout_lane $$checks_lane $$rev2_lane $$rev3_function_lane $$rev3_lane; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

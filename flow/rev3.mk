@@ -68,10 +68,11 @@ export FLOORPLAN_PINS = rev2/pins.tcl
 $(REV3_DIR)/floorplan.stamp: $(FLOORPLAN_PINS)
 export ECO_INPUT = spares
 
-$(REV3_DIR)/place.stamp: $(REV3_SETTINGS)
-$(REV3_DIR)/cts.stamp: $(REV3_SETTINGS) tools/hooks/rev2/tree_timing.tcl $(BACK_DIR)/scan_restitch.tcl
-$(REV3_DIR)/route.stamp: $(REV3_SETTINGS)
-$(REV3_DIR)/eco.stamp: $(REV3_SETTINGS) $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.spef
+REV3_HOOKS = $(wildcard tools/hooks/rev3/*.tcl)
+$(REV3_DIR)/place.stamp: $(REV3_SETTINGS) $(REV3_HOOKS)
+$(REV3_DIR)/cts.stamp: $(REV3_SETTINGS) $(REV3_HOOKS) $(BACK_DIR)/scan_restitch.tcl
+$(REV3_DIR)/route.stamp: $(REV3_SETTINGS) $(REV3_HOOKS)
+$(REV3_DIR)/eco.stamp: $(REV3_SETTINGS) $(REV3_HOOKS) $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.spef
 
 # SPARES
 # Release 2.0's plan and cluster mix on the routed layout, before the last repair.

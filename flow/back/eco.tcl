@@ -4,7 +4,7 @@ source flow/back/parasitics.tcl
 # SETTINGS
 # Release 1.x repairs only a routed layout that misses, to 2 ps of hold, and starts
 # from the route stage. A later release may repair hold in every case, to a margin
-# of its own in each mode, with cells of its choice.
+# of its own in each mode, with cells and repair arguments of its choice.
 set eco_input route
 if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
   set eco_input $::env(ECO_INPUT)
@@ -13,6 +13,7 @@ set eco_hold_repair missed
 set eco_hold_margin 2
 set eco_shift_hold_margin ""
 set eco_hold_cells {}
+set eco_hold_args {}
 set eco_slew_repair 0
 if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
   source $::env(STAGE_SETTINGS)
@@ -65,11 +66,11 @@ if {$eco_hold_repair eq "always" || $setup_before < 0 || $hold_before < 0} {
     if {$pass > 1} {
       repair_design
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
     # Both modes load the ports alike, so the shift pass only swaps the constraints.
     if {$eco_shift_hold_margin ne ""} {
       use_constraints $shift_sdc_file
-      repair_timing -hold -hold_margin $eco_shift_hold_margin
+      repair_timing -hold -hold_margin $eco_shift_hold_margin {*}$eco_hold_args
       use_constraints $sdc_file
     }
   }

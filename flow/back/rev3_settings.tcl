@@ -1,10 +1,10 @@
-# CONSTRAINTS
-# The shift constraints of release 3.0, which stages read for their shift passes.
-set shift_sdc_file rev3/constraints/dmu_shift.sdc
-
 # PLACEMENT
 # Setup repair at placement merged the buffer of s_pix_tvalid into the AND gate
 # behind it, which sign-off's port buffer check fails, so the port buffers are held.
+# Only the placement stage has set this variable before it reads the file.
+if {[info exists place_hold_port_buffers]} {
+  source tools/hooks/rev3/place_timing.tcl
+}
 set place_hold_port_buffers 1
 
 # TREE
@@ -12,14 +12,15 @@ set place_hold_port_buffers 1
 # made setup repair stop short and pad hold. Hold is repaired on the routed wires only.
 # The chains are ordered again once the leaf nets stand, so that a link crosses
 # between leaves only where a leaf is used up.
-set tree_timing tools/hooks/rev2/tree_timing.tcl
+set tree_timing tools/hooks/rev3/tree_timing.tcl
 set tree_hold_repair 0
 set tree_scan_order flow/back/scan_restitch.tcl
 
-# The trunk net above clkbuf_3_1_0_clk runs 66 um on M6 and M7 and read 52.9 ps of
-# slew at the slow corner once routed, against the 50 ps limit, with the tree built
-# to 42 ps. Built to 36 ps, the tree breaks such nets.
-set tree_clock_slew 36
+# Nets of about 110 um on M6 and M7 between the first levels behind the u_colbasis
+# bank gates read 48.7 to 54.4 ps of slew at the slow corner once routed, against
+# the 50 ps limit, with the tree built to 40 or 42 ps. Built to 38 ps with the SLVT
+# buffers of the tree hook, the worst clock pin read 43.3 ps.
+set tree_clock_slew 38
 
 # GLOBAL ROUTE
 # Hold buffers placed on the global routes, even with the placement's timing setting
@@ -34,6 +35,10 @@ set eco_hold_repair always
 set eco_hold_margin 6
 set eco_shift_hold_margin 6
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# At 0.625 ns the padding of ends that met hold took the padded fetch inputs past
+# their setup window, so only missed ends are repaired, with setup kept in hand.
+source tools/hooks/rev3/eco_hold.tcl
 
 # Two HB1xp67 in front of a pair of SRAM data pins read 0.43 ns of slew at the slow
 # corner against the kit's 0.32 ns, so slew is repaired behind the hold passes.
