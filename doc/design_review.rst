@@ -565,3 +565,116 @@ at the crossings.
      - Wording: the gate is clocked one or two levels early, and its enable
        setup still has over 400 ps.
      - sign-off ``slack`` (clock-gating checks)
+
+Release 3.0
+-----------
+
+The release 3.0 section of the plan was read against the requirements, the
+interface specification, release 3.0's limits and constraints and run 23's
+reading, by working concrete cases through it with numbers: the cycle budget
+at each corner, the SRAM paths on their typical-only view with its 10%
+derate, the port paths at 625 ps, the clock gates' enables, hold at the fast
+corner, scan shift, power at 1.6 GHz and utilization with the changed
+registers. The reading also compared the RTL of release 3.0 with release
+2.0.1's change by change, ran the lockstep and unit lockstep checks on it, and
+timed trial 9 of run 24 at all three corners in both modes. The cases that
+failed or were open are below, with the three that the job named (T1, T5,
+T6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Padded port paths. Padded only to its need, the worst fetch input
+       keeps about 30 ps of setup, but the routed hold repair also pads ends
+       that already meet hold narrowly, and put 76.5 ps at the fast corner on
+       ``s_fetch_tdata[10]`` where 39.8 ps were needed, taking setup to
+       -49.0 ps (trial 9).
+     - high
+     - The routed hold pass repairs missed ends only, with 10 ps of setup
+       kept in hand (stage settings of release 3.0).
+     - port windows of run 25 at both corners; sign-off ``slack``
+   * - T2
+     - The fraction products' last add in stage 5, a five-term sum, misses by
+       7.4 ps with 42 ps of skew inside ``u_interp`` (trial 9).
+     - medium
+     - One more 3:2 level in stage 4, which had 38.8 ps to spare, leaves three
+       rows and a carry for stage 5.
+     - unit lockstep; unit reading of run 25
+   * - T3
+     - The line decision on the pixel port still decodes ``s_pix_tuser`` in the
+       port's cycle: -2.1 ps at 12 endpoints (trial 9).
+     - medium
+     - The line start's outcomes are worked out for both values of the flag
+       from registers and picked by the handshake.
+     - lockstep; port slack of run 25
+   * - T4
+     - The plan's cycle table did not follow from its own rows (455 and
+       420 ps for 476 and 447), gave the SRAM's setup a derate that the cell
+       derate does not reach, and gave one skew figure for port paths that
+       read 36 to 56 ps.
+     - low
+     - The table is corrected.
+     - wording
+   * - T5
+     - The bench's half period. The design file's ``clk`` of 0.626 ns gives
+       2 / 0.626 = 3,194.9 Mpixel/s with no bubble at all, 0.15% over the
+       limit, and its flow constraints still named release 2.0.1's 0.714 ns
+       file.
+     - low
+     - The design file names release 3.0's constraints.
+     - sign-off ``design`` and ``bench``: 3,194.9 and 2,130.1 Mpixel/s,
+       latency 8 cycles
+   * - T6
+     - Utilization room. The figure in the plan was of an older netlist
+       (65.33% against 65.94% for the netlist then laid out), and the
+       14,000 um2 cell-area limit was left out.
+     - low
+     - The plan gives the synthesized netlist of the release's RTL,
+       65.00%, and the cell area of the routed layout.
+     - floorplan check with the 66.5% ceiling; sign-off ``goals``
+   * - T7
+     - The write-data argument compared the delay cell's slow-corner delay
+       (129 ps) with a hold that binds at the fast corner, where the cell gives
+       43 to 50 ps.
+     - low
+     - Reworded: the pin's padding fits its need at the fast corner, and the
+       weak inverters behind it cost the setup.
+     - wording
+   * - T8
+     - The enables of the 16 column-basis SRAM gates now come through the
+       counter replicas' select, which the plan did not say; their setup
+       reads +42.9 ps.
+     - low
+     - The plan says so, and the counters register the kept index's
+       successor.
+     - sign-off ``slack`` (clock-gating checks)
+   * - T9
+     - The lockstep cannot reach a load that writes a copy in use while the
+       guard works, so the bracket's reliance on the guard has no check.
+     - low
+     - The lockstep wrapper asserts that no load writes the copy of a valid
+       beat in stages 0 to 2.
+     - ``make rev3-lockstep``; ``make test-lockstep-guard`` (fires on the
+       ``resets`` test without the guard)
+   * - T10
+     - Scan: a trial with other tree settings broke chain 14 at the
+       restitch after the tree (FLW-0142), and no shift simulation of a
+       release 3.0 netlist had been run.
+     - medium
+     - Open until the release's layout runs the scan shift simulation
+       through every chain.
+     - own check ``scan-sim`` on release 3.0's final netlist
+   * - T11
+     - Power had no estimate in the plan; about 85 mW is expected against
+       89.0 mW.
+     - low
+     - The plan derives 82 to 86 mW, an estimate on the SRAMs'
+       typical-only view.
+     - sign-off ``power`` on the workload

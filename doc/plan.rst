@@ -1809,3 +1809,25 @@ this period they read 40 to 110 ps worse than the routed layout: trial 10 of
 run 24 read -126.6 ps placed and -12.4 ps routed. Timed as the tree stage
 times it, without those terms, its placement read -38.1 ps. We judge
 RTL changes on both placed readings, and routing on the routed one.
+
+Flow
+~~~~
+
+Release 3.0 runs release 2.0's stages with three settings of its own, each
+found from the routed paths of a trial (run 25):
+
+- Placement keeps the port delays as the constraints give them. The
+  placement's sign-off aim grows them toward the period of a missed clock,
+  which sent the repair after port paths that sign-off never sees.
+- The clock tree is built with SLVT buffers above the leaves, to 38 ps of
+  slew. Its insertion delay at the slow corner falls from 395 to 305 ps, and
+  with it the skew that the derates put on port paths and on paths between
+  gated branches, about a tenth of the insertion delay.
+- The routed hold pass repairs only the ends that miss, with 10 ps of setup
+  kept in hand. It pads each fetch and pixel data input with one or two delay
+  cells, to its need at the fast corner, which is what the padded port paths
+  above call for.
+
+The floorplan, SRAM placement, power grid, manufacturability rules, spare
+stage and scan order by leaf are release 2.0.1's, and each is checked again
+on the new layout by the own checks.
