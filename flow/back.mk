@@ -172,7 +172,7 @@ manifest:
 # MANIFEST CHECK
 # The committed manifest of each release against the files that this build made.
 MANIFESTS = handoff/MANIFEST:$(BUILD_DIR) handoff/eco1/MANIFEST:$(ECO1_DIR) handoff/eco2/MANIFEST:$(ECO2_DIR) \
-	handoff/eco3/MANIFEST:$(ECO3_DIR) handoff/rev2/MANIFEST:$(REV2_DIR)
+	handoff/eco3/MANIFEST:$(ECO3_DIR) handoff/rev2/MANIFEST:$(REV2_DIR) handoff/rev3/MANIFEST:$(REV3_DIR)
 
 manifest-check:
 	@status=0; for pair in $(MANIFESTS); do \
@@ -574,22 +574,25 @@ ci:
 # SIGN-OFF
 # Every release is built to GDS and views first, each ECO on the release before,
 # with the synthesis of ECO 3's patched RTL that its sign-off compares with, and
-# release 2.0 beside them. The
+# releases 2.0 and 3.0 beside them. The
 # sign-off runs then go one after another, since one takes most of the machine's
 # memory, and the project's own checks run beside them in a lane of their own.
 # Both lanes run to their end, and a failure in either fails the target.
-# SIGNOFF_ARGS=--release applies the release bars to all five.
+# SIGNOFF_ARGS=--release applies the release bars to all six.
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v & views_lane=$$!; \
+	$(MAKE) --no-print-directory rev3-handoff rev3-sources THREADS=5 & rev3_lane=$$!; \
 	$(MAKE) --no-print-directory rev2-handoff rev2-sources || status=1; wait $$views_lane || status=1; \
+	wait $$rev3_lane || status=1; \
 	( lane=0; \
 	  $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(BUILD_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO1_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO2) $(SIGNOFF_ARGS) > $(ECO2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO2_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO3) $(SIGNOFF_ARGS) > $(ECO3_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO3_DIR)/signoff.log; \
 	  $(SIGNOFF_REV2) $(SIGNOFF_ARGS) > $(REV2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(REV2_DIR)/signoff.log; \
+	  $(SIGNOFF_REV3) $(SIGNOFF_ARGS) > $(REV3_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(REV3_DIR)/signoff.log; \
 	  exit $$lane ) & signoff_lane=$$!; \
 	( lane=0; \
 	  $(MAKE) --no-print-directory -k own-checks > $(CHECK_DIR)/own_checks.log 2>&1 || lane=1; \
@@ -598,10 +601,14 @@ signoff: final views
 	  $(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev2-own-checks > $(REV2_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev2-gate-activity rev2-model-grid > $(REV2_DIR)/own_checks_rev2.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory rev3-own-checks > $(REV3_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory rev3-gate-activity rev3-model-grid rev3-lockstep rev3-unit-lockstep \
+		> $(REV3_DIR)/own_checks_rev3.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory manifest-check > $(CHECK_DIR)/manifest_check.log 2>&1 || lane=1; \
-	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|ACTIVITY (PASS|FAIL)|^clk:|^pclk:|manifest_mismatches" \
+	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|ACTIVITY (PASS|FAIL)|MODEL GRID (PASS|FAIL)|REV3 LOCKSTEP (PASS|FAIL)|(MAC|INTERP) TEST (PASS|FAIL)|^clk:|^pclk:|manifest_mismatches" \
 		$(CHECK_DIR)/own_checks.log $(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log \
-		$(REV2_DIR)/own_checks.log $(REV2_DIR)/own_checks_rev2.log $(CHECK_DIR)/manifest_check.log; \
+		$(REV2_DIR)/own_checks.log $(REV2_DIR)/own_checks_rev2.log $(REV3_DIR)/own_checks.log \
+		$(REV3_DIR)/own_checks_rev3.log $(CHECK_DIR)/manifest_check.log; \
 	  exit $$lane ) & checks_lane=$$!; \
 	wait $$signoff_lane || status=1; wait $$checks_lane || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after release 1.0's layout and views, exit $$status"; \
