@@ -599,21 +599,22 @@ T6).
      - high
      - The routed hold pass repairs missed ends only, with 10 ps of setup
        kept in hand (stage settings of release 3.0).
-     - port windows of run 25 at both corners; sign-off ``slack``
+     - port windows of run 25 at both corners: fetch inputs +35.4 ps of setup
+       or more and +9.9 ps of hold or more; sign-off ``slack`` (run 26)
    * - T2
      - The fraction products' last add in stage 5, a five-term sum, misses by
        7.4 ps with 42 ps of skew inside ``u_interp`` (trial 9).
      - medium
      - One more 3:2 level in stage 4, which had 38.8 ps to spare, leaves three
        rows and a carry for stage 5.
-     - unit lockstep; unit reading of run 25
+     - unit lockstep; unit reading of run 25 (no failing group)
    * - T3
      - The line decision on the pixel port still decodes ``s_pix_tuser`` in the
        port's cycle: -2.1 ps at 12 endpoints (trial 9).
      - medium
      - The line start's outcomes are worked out for both values of the flag
        from registers and picked by the handshake.
-     - lockstep; port slack of run 25
+     - lockstep; port windows of run 25 (``s_pix_tuser`` +22.0 ps)
    * - T4
      - The plan's cycle table did not follow from its own rows (455 and
        420 ps for 476 and 447), gave the SRAM's setup a derate that the cell
@@ -638,7 +639,8 @@ T6).
      - low
      - The plan gives the synthesized netlist of the release's RTL,
        65.00%, and the cell area of the routed layout.
-     - floorplan check with the 66.5% ceiling; sign-off ``goals``
+     - floorplan check with the 66.5% ceiling (65.00%, run 25); sign-off
+       ``goals`` (12,517.8 um2, run 26)
    * - T7
      - The write-data argument compared the delay cell's slow-corner delay
        (129 ps) with a hold that binds at the fast corner, where the cell gives
@@ -668,13 +670,15 @@ T6).
        restitch after the tree (FLW-0142), and no shift simulation of a
        release 3.0 netlist had been run.
      - medium
-     - Open until the release's layout runs the scan shift simulation
-       through every chain.
-     - own check ``scan-sim`` on release 3.0's final netlist
+     - The release's settings restitch all 16 chains, and the scan shift
+       simulation passes through every chain; the break under the other
+       settings was not traced and is listed in the README.
+     - own check ``scan-sim`` on release 3.0's final netlist: 16 chains
+       (run 25)
    * - T11
      - Power had no estimate in the plan; about 85 mW is expected against
        89.0 mW.
      - low
      - The plan derives 82 to 86 mW, an estimate on the SRAMs'
        typical-only view.
-     - sign-off ``power`` on the workload
+     - sign-off ``power`` on the workload: 78.86 mW (run 26)

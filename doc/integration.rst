@@ -37,6 +37,10 @@ and none moved a cell of it:
      - 02cb282
      - release 2.0's layout with timing models filled on a new grid of port
        drivers (runs 21 and 22)
+   * - 3.0
+     - layout b344bc4
+     - the 1.6 GHz grade of release 2.0.1's function in the same outline and
+       pins, with ``clk`` at 0.625 ns (runs 23 to 26)
 
 Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable
@@ -44,11 +48,43 @@ registers, hold repaired on the routed wires and its own spares (runs 17 to
 20). Release 2.0.1 is the same layout with new timing models, and it replaces
 release 2.0's views in ``handoff/rev2/``.
 
-``make signoff`` builds and judges all five from one checkout. The block needs
+Release 3.0 is a new layout of release 2.0.1's function for the SoC's higher
+speed bin, with ``clk`` at 0.625 ns. Its ports behave the same in every cycle,
+and its pins, pin order and outline are release 2.0.1's. Its views are in
+``handoff/rev3/``.
+
+``make signoff`` builds and judges all six from one checkout. The block needs
 two clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
+
+Changes in release 3.0
+----------------------
+
+* ``clk`` has a period of 0.625 ns in ``func``. ``pclk`` stays at 5 ns and
+  the shift mode at 10 ns. The port delays that the constraints give are
+  release 2.0.1's in absolute time (pixel in 285 ps, pixel out 320 ps, fetch
+  355 ps), so the constraints in ``handoff/rev3/`` differ from release
+  2.0.1's in the period and in the 625 ps bound on the paths between the
+  clocks.
+* Every port carries the same values in every cycle as release 2.0.1's, and
+  the registers of the Interface specification behave the same. The pixel
+  latency is 8 cycles, and the workload runs at 3,194.9 Mpixel/s on the
+  bench's 0.626 ns clock.
+* Pins, pin order, outline and the SoC's reserved tracks are unchanged
+  (sign-off ``frozen``). The SRAMs keep their places.
+* The clock tree's insertion delay is lower: ``clk`` reaches its register
+  and SRAM clock pins at 305.7 to 332.0 ps at the slow corner, against
+  release 2.0.1's 350.6 to 381.2 ps, and at 195.2 to 219.5 ps at the fast
+  corner, against 207.4 to 235.2 ps. A top level that balances its own clock
+  against the block's must use release 3.0's figures, which the timing models
+  carry.
+* Hold inside the block at the fast corner is +5.71 ps at sign-off, against
+  the 6 ps that earlier releases kept for the top level's flat timing.
+* Power on the workload at the typical corner is 78.86 mW over the bench's
+  own time, or 78.99 mW at 0.625 ns, and the standard cells take
+  12,517.8 um2.
 
 Changes in release 2.0.1
 ------------------------

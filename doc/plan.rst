@@ -1799,7 +1799,9 @@ leakage. Release 3.0 has 646 registers fewer, whose clock pins take about
 1.1 mW at that rate, and a few percent more cell area for the shorter
 period. We therefore expect 82 to 86 mW against the limit of 89.0 mW. The
 SRAMs' energy comes from a typical-only view, so the estimate is no better
-than that view.
+than that view. Sign-off read 78.86 mW over the bench's 0.626 ns cycles
+(78.99 mW at 0.625 ns), with 2.78 mW of leakage and 11.92 mW in the clock
+tree (run 26).
 
 Placed and routed timing
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,23 +6,26 @@ adding to each subpixel an offset rebuilt from a rank-4 model of the panel at
 five calibration gray planes and blended between the two planes that bracket
 its code. The model arrives on a 128-bit fetch stream, and software sets it up
 over APB3. The block is one flat level, `dmu`, on ASAP7 at 1.4 GHz with 20 SRAMs
-of 256 x 128 bits.
+of 256 x 128 bits, and from release 3.0 also at 1.6 GHz in the same outline and
+pins.
 
 <img src="runs/r20_gates.png" width="320" alt="routed layout of dmu, release 2.0, gated registers by group and their clock gates">
 
 **Status: release 2.0.1 (commit 02cb282, tag v2.0.1) is signed off: a
 clean `make signoff` with the release bars read SIGNOFF PASS for all five
-releases and every own check passed on every layout (run 22). Release 2.0
-read SIGNOFF PASS but missed the own model check at the fast corner, so it
-is not signed off, and release 2.0.1 replaces its views. Release 1.3 is the
-last signed-off release of the 1.x line.** Release 2.0 is a new base layout of
+releases and every own check passed on every layout (run 22). Release 3.0,
+the 1.6 GHz grade, read SIGNOFF PASS on its layout of commit b344bc4 with its
+hand-off views, and every own check passed there (runs 25 and 26). It is
+signed off once a clean-checkout `make signoff` of all six releases passes.** Release 2.0 was a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
 with clock gates in front of 4,035 enable registers, hold repaired on the
 routed wires with delay cells, scan chains ordered by leaf after the clock
 tree, and spares from its first layout (`runs/r19_rev2_flow.rst`). It reads
 72.75 mW and 13,051.2 um2 of standard cells, against release 1.3's 83.07 mW and
-14,778.6 um2 (`runs/r20_release.rst`). Releases 1.0 to 1.3 still rebuild and
-sign off from the same checkout. The outline has not moved since RTL freeze
+14,778.6 um2 (`runs/r20_release.rst`). Release 3.0 runs the same function at
+0.625 ns with every port the same in every cycle, at 78.9 mW and 12,517.8 um2
+(`runs/r25_rev3_layout.rst`). Releases 1.0 to 2.0.1 still rebuild and sign off
+from the same checkout. The outline has not moved since RTL freeze
 (274.428 x 228.960 um die).
 
 | release | commit | change | sources | run |
@@ -33,6 +36,7 @@ sign off from the same checkout. The outline has not moved since RTL freeze
 | 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
 | 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
 | 2.0.1 | 02cb282 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21, 22 |
+| 3.0 | layout b344bc4 | the 1.6 GHz grade: 0.625 ns, the same ports cycle for cycle, outline and pins | `rev3/rtl/`, `rev3/constraints/` | 23 to 26 |
 
 ## Targets and results
 
@@ -67,6 +71,53 @@ Releases 1.1 and 1.2 read release 1.3's figures within 1.3 ps of slack and
 
 Release 1.0 keeps its figures of runs 9 and 10: the same timing, clocks and
 drop as release 1.3, 102,139 cells and 83.0 mW.
+
+## Targets of release 3.0
+
+Release 3.0's figures are from sign-off on run 25's layout (run 26); release
+2.0.1's from run 22.
+
+| target | specification of release 3.0 | release 3.0 | release 2.0.1 | run |
+|---|---|---|---|---|
+| core clock at SS with OCV | 0.625 ns | setup +6.47 ps at SS, +82.5 ps at TT, +118.8 ps at FF | 0.714 ns, +41.1 ps | 26, 25 |
+| hold at SS, TT and FF, both modes | 0 ps or more (6 ps kept in the block) | +5.71 ps (FF), +11.9 ps (SS) | +10.4 ps, +30.3 ps | 26, 25 |
+| power, workload at the typical corner | 89.0 mW at most | 78.86 mW over the bench's 0.626 ns cycles, 78.99 mW at 0.625 ns (leakage 2.78) | 72.75 mW at 0.714 ns | 26 |
+| standard cells, spares and tie cells included | 14,000 um2 at most | 12,517.8 um2 | 13,051.2 um2 | 26 |
+| throughput, sink always ready | 3190 Mpixel/s | 3194.9 Mpixel/s at the bench's 0.626 ns | 2801.1 Mpixel/s | 26, bench |
+| throughput, sink high-high-low | 1800 Mpixel/s | 2130.1 Mpixel/s | 1867.6 Mpixel/s | 26, bench |
+| pixel in to pixel out | 11 cycles at most | 8 cycles, every port the same as release 2.0.1 in every cycle of every bench test (lockstep) | 8 cycles | 26, own check |
+| skew within `clk` | 60 ps | 24.1 ps (sign-off), 26.3 ps at SS (own check) | 28.6 ps, 30.7 ps | 26, 25 |
+| clock-path slew | 50 ps (constraints), 60 ps at register pins | 41.7 ps at SS on any tree pin, 21.5 ps at register pins (TT) | 45.3 ps, 21.4 ps | 25, 26 |
+| registers on port paths | within 30 ps of the mean arrival | 9.3 ps | 7.9 ps | 26 |
+| hold cells | none set | 744 | 2,225 | 25 |
+| outline and pins | release 2.0.1's, frozen | the same (sign-off `frozen`); 65.00% of the scan netlist and SRAMs (66.5% at most) | 65.54% | 26, own check |
+| static IR drop per rail | 2% | 0.43% at 78.9 mW | 0.31% | 26 |
+| SLVT share | 35% of cells at most | 17.0% of 77,884 cells | 21.2% | own check |
+| rule check (clock layers, reserved tracks, padding) | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | own check |
+| coverage, lines and branches | 90% | 99.4%, 98.6% | 99.6%, 98.3% | 26 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 26 |
+| enables of the 33 clock gates | bound per gate from the run's port traffic | within bounds; 4 planted stuck-high enables caught | the same | own check |
+
+## What changed in release 3.0
+
+- `clk` runs at 0.625 ns with the port delays where the SoC puts them, so the
+  pixel and fetch ports keep 89 ps less inside the block. The constraints are
+  in `rev3/constraints/`, and the bench runs at 0.626 ns, whose half period is
+  a whole number of picoseconds (`doc/plan.rst`, Release 3.0).
+- The RTL in `rev3/rtl/` is re-pipelined inside, with every port the same in
+  every cycle: the pixel input picks precomputed outcomes of the handshake,
+  the counter replicas and the pair index take the last beat from registers,
+  the bracket compares a stage early, the MAC and the fraction products keep
+  carry-save rows across their stages, and the blend adds four rows. It has
+  646 registers fewer than release 2.0.1 (run 24).
+- The layout keeps release 2.0.1's floorplan, SRAM places, grid, rules,
+  spares and scan order by leaf, with three settings of its own: port delays
+  kept as given at placement, SLVT buffers above the clock tree's leaves, and
+  a routed hold pass that repairs missed ends only (run 25).
+- New checks: the lockstep of every bench test against release 2.0.1's RTL,
+  the unit lockstep of the MAC and interpolator with random and extreme
+  operands, and a copy guard on the configuration loads, each seen to fail on
+  a planted fault.
 
 ## What changed in release 2.0.1
 
@@ -161,6 +212,27 @@ drop as release 1.3, 102,139 cells and 83.0 mW.
 
 ## Open items
 
+Release 3.0 (`doc/design_review.rst`, Release 3.0):
+
+- The clean-checkout `make signoff SIGNOFF_ARGS=--release` of all six
+  releases has not run at a release 3.0 commit. Its layout, views and own
+  checks were made and passed on the working build (runs 25 and 26).
+- Hold at the fast corner reads +5.71 ps at sign-off, 0.3 ps under the 6 ps
+  that the block keeps for the top level's flat timing; the flow's own timing
+  read +6.10 ps. The limit of 0 ps is met.
+- The worst setup path, `s_pix_tvalid` into the pixel input, has +6.0 ps at
+  the slow corner, and its skew comes from the derates on the clock tree.
+- A trial with the clock tree built to 42 ps on an earlier RTL broke a scan
+  chain at the restitch after the tree (FLW-0142), which was not traced; the
+  release's settings restitch all 16 chains, and the scan shift simulation
+  passes through every chain (T10).
+- The placed timing, read with the placement's crosstalk terms, stayed
+  30 to 110 ps worse than the routed layout, so release 3.0's RTL was judged
+  on the placement timed as the tree stage times it (-38.1 ps) and on routed
+  trials (run 24).
+- The power figure rests on the SRAMs' typical-only view, as for every
+  release.
+
 Left open or found by the review of release 2.0 (`doc/design_review.rst`,
 Release 2.0):
 
@@ -207,22 +279,29 @@ sign-off's `frozen` table and the rule check on each. The fourth runs release
 2.0's flow at full size through detailed routing, its early sign-off, the
 floorplan and scan check with the utilization ceiling, the layout health
 check, the rule check, the equivalence proof and sign-off's `frozen` table
-against release 1.3's layout. On a clean clone of commit 02cb282 with an empty `HOME`, CI passed
-its 36 steps in 25.3 minutes, with a `make signoff` of the release running beside
-it (run 22). That `make signoff` took 142 minutes and exited 0.
+against release 1.3's layout. Two more lanes serve release 3.0: one runs its
+function checks, the lockstep, unit lockstep and copy guard with their planted
+faults, and the gate activity check; the other runs its flow at full size
+through detailed routing, its early sign-off, the floorplan and scan check,
+the layout health check, the rule check, the equivalence proof and sign-off's
+`frozen` table against release 2.0.1's layout. On a clean clone of commit
+02cb282 with an empty `HOME`, CI passed its 36 steps in 25.3 minutes, with a
+`make signoff` of the release running beside it (run 22). That `make signoff`
+took 142 minutes and exited 0.
 
-`make signoff` rebuilds all five releases from a clean checkout to GDS and
-hand-off views, release 2.0 beside the ECO chain, then runs the five sign-off
-configurations in turn and the project's own checks on every layout beside
-them, and compares each release's committed manifest with the files just
-built. `make handoff`, `make eco1-handoff` to `make eco3-handoff` and `make
-rev2-handoff` build the GDS, LEF, Liberty, netlist, SPEF and SDC alone, with a
+`make signoff` rebuilds all six releases from a clean checkout to GDS and
+hand-off views, releases 2.0 and 3.0 beside the ECO chain, then runs the six
+sign-off configurations in turn and the project's own checks on every layout
+beside them, and compares each release's committed manifest with the files
+just built. `make handoff`, `make eco1-handoff` to `make eco3-handoff`, `make
+rev2-handoff` and `make rev3-handoff` build the GDS, LEF, Liberty, netlist, SPEF and SDC alone, with a
 manifest of their SHA-256 sums. The abstract, the six timing models and the
 two mode constraints are committed in `handoff/` for release 1.0, in
 `handoff/eco1/` to `handoff/eco3/` for releases 1.1 to 1.3 and in
-`handoff/rev2/` for release 2.0.1, with the spare map from release 1.2 on, and
-sign-off checks that they equal the ones just built. For release 2.0 that
-check also covers the rule-check and clock-check reports and the manifest.
+`handoff/rev2/` for release 2.0.1 and `handoff/rev3/` for release 3.0, with
+the spare map from release 1.2 on, and sign-off checks that they equal the ones
+just built. For releases 2.0 and 3.0 that check also covers the rule-check and
+clock-check reports and the manifest.
 
 The project needs the machine's `signoff` command, which is the sign-off, and
 the synthesis, layout, simulation and equivalence programs named in
@@ -234,12 +313,13 @@ the synthesis, layout, simulation and equivalence programs named in
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file |
 | `rev2/` | the RTL of release 2.0, one module per file, its design description and release 1.3's pins |
+| `rev3/` | the RTL of release 3.0, one module per file, its constraints at 0.625 ns and its design description |
 | `tb/` | the self-checking bench, its reference model and simulation models |
 | `eco/` | the RTL, model and bench patches of ECO 1 and ECO 3, ECO 1's patch cells' RTL and constraints, and the ECOs' design descriptions |
 | `constraints/` | constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and final stages, ECOs 1 to 3, release 2.0's settings and spare stage, and the power breakdown |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the five releases, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the six releases, locked limits and the pending list |
 | `doc/` | interface specification, design plan, design review, integration notes |
 | `handoff/` | the releases' abstracts, timing models and constraints, as `make views` wrote them |
 | `runs/` | the table of runs and a record of each run that decided something |
