@@ -284,10 +284,13 @@ function checks, the lockstep, unit lockstep and copy guard with their planted
 faults, and the gate activity check; the other runs its flow at full size
 through detailed routing, its early sign-off, the floorplan and scan check,
 the layout health check, the rule check, the equivalence proof and sign-off's
-`frozen` table against release 2.0.1's layout. On a clean clone of commit
-02cb282 with an empty `HOME`, CI passed its 36 steps in 25.3 minutes, with a
-`make signoff` of the release running beside it (run 22). That `make signoff`
-took 142 minutes and exited 0.
+`frozen` table against release 2.0.1's layout. The release 2.0 and 3.0 flows
+run at four threads each beside release 1.0's at eight. On a clean clone of
+commit 8f043a6 with an empty `HOME`, CI passed its 47 steps in 51 minutes, with
+a sign-off run of release 3.0 beside it and, for its last 16 minutes, a `make
+signoff` of all six releases (run 26); its time alone was not measured. On
+commit 02cb282, before release 3.0's lanes, it passed 36 steps in 25.3 minutes
+(run 22), and the `make signoff` beside it took 142 minutes and exited 0.
 
 `make signoff` rebuilds all six releases from a clean checkout to GDS and
 hand-off views, releases 2.0 and 3.0 beside the ECO chain, then runs the six
