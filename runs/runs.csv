@@ -25,3 +25,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 24,f224030,5,rev3 RTL trials to placement and routing (trial 10 routed),-12.4,,,none,,67131,62833,r24_rtl_trials.rst
 25,b344bc4,5,rev3 final (release 3.0 settings),+6.0,0,+6.1,none,0,65842,62833,r25_rev3_layout.rst
 26,8f043a6,5,rev3 sign-off with views (SIGNOFF PASS),+6.5,0,+5.7,none,0,65822,62833,r26_rev3_signoff.rst
+27,95973e7,5,clean make signoff of six releases (stopped after two sign-offs),,,,none,,,62833,r27_release_partial.rst

@@ -16,7 +16,10 @@ clean `make signoff` with the release bars read SIGNOFF PASS for all five
 releases and every own check passed on every layout (run 22). Release 3.0,
 the 1.6 GHz grade, read SIGNOFF PASS on its layout of commit b344bc4 with its
 hand-off views, and every own check passed there (runs 25 and 26). It is
-signed off once a clean-checkout `make signoff` of all six releases passes.** Release 2.0 was a new base layout of
+not signed off yet: the clean-checkout `make signoff` of all six releases at
+commit 95973e7 rebuilt every layout and view equal to its manifest and read
+SIGNOFF PASS for releases 1.0 and 1.1, but was stopped before the other four
+sign-offs (run 27, `signoff/pending`).** Release 2.0 was a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
 with clock gates in front of 4,035 enable registers, hold repaired on the
 routed wires with delay cells, scan chains ordered by leaf after the clock
@@ -36,7 +39,7 @@ from the same checkout. The outline has not moved since RTL freeze
 | 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
 | 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
 | 2.0.1 | 02cb282 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21, 22 |
-| 3.0 | layout b344bc4 | the 1.6 GHz grade: 0.625 ns, the same ports cycle for cycle, outline and pins | `rev3/rtl/`, `rev3/constraints/` | 23 to 26 |
+| 3.0 (not signed off) | layout b344bc4 | the 1.6 GHz grade: 0.625 ns, the same ports cycle for cycle, outline and pins | `rev3/rtl/`, `rev3/constraints/` | 23 to 27 |
 
 ## Targets and results
 
@@ -215,8 +218,10 @@ Release 3.0's figures are from sign-off on run 25's layout (run 26); release
 Release 3.0 (`doc/design_review.rst`, Release 3.0):
 
 - The clean-checkout `make signoff SIGNOFF_ARGS=--release` of all six
-  releases has not run at a release 3.0 commit. Its layout, views and own
-  checks were made and passed on the working build (runs 25 and 26).
+  releases has not run to its end at a release 3.0 commit: run 27 was stopped
+  after two of the six sign-offs. It takes about four hours, so it must start
+  early in a session. Release 3.0's layout, views and own checks passed on the
+  working build (runs 25 and 26).
 - Hold at the fast corner reads +5.71 ps at sign-off, 0.3 ps under the 6 ps
   that the block keeps for the top level's flat timing; the flow's own timing
   read +6.10 ps. The limit of 0 ps is met.
