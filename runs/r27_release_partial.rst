@@ -3,7 +3,7 @@ Run 27: release run of release 3.0, stopped
 
 A clean clone of commit 95973e7, with the lock beside it and an empty
 ``HOME``, ran ``make signoff SIGNOFF_ARGS=--release`` from 09:00. It was
-stopped at 11:15, before the session ended, so it did not reach its
+stopped at 11:10, before the session ended, so it did not reach its
 verdict, and release 3.0 is not signed off.
 
 What it reached:
