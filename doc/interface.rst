@@ -253,10 +253,11 @@ Row-basis word. Element e = 4c + r is ``v(y, c, r)`` in bits 8e+7 to 8e. Bits
 ignored.
 
 Weights. The header beat holds the block row number n in bits 6:0 and the frame
-number in bits 9:8. A block has 12P weights in ``WEIGHT_WORDS = ceil(12P / 16)``
-words, which is 4 for P = 5. Weight i = 12p + 4c + r of block b is byte i mod 16
-(bits 8(i mod 16)+7 to 8(i mod 16)) of data beat ``b * WEIGHT_WORDS + i / 16``
-(counting data beats from 0). Unused bytes are ignored.
+number in bits 9:8. Other bits of the header are ignored. A block has 12P
+weights in ``WEIGHT_WORDS = ceil(12P / 16)`` words, which is 4 for P = 5. Weight
+i = 12p + 4c + r of block b is byte i mod 16 (bits 8(i mod 16)+7 to
+8(i mod 16)) of data beat ``b * WEIGHT_WORDS + i / 16`` (counting data beats
+from 0). Unused bytes are ignored.
 
 Frame numbers. The core counts frames modulo 4. The first frame after a core
 reset is frame 0. A record names a line: a row basis its own line, and a weights
@@ -270,8 +271,10 @@ A record is judged when its first beat leaves the skid buffer, against the
 position after the edge before. A record accepted at edge t can leave at edge
 t+2 at the earliest, so a line or frame that starts at edge t or t+1 counts as
 started for it. A record that waits behind other beats, or for its block row
-to be held by the store, is judged again in every cycle until it leaves. The
-data beats of a weights record are judged in the same way, each as it leaves
+to be held by the store, is judged again in every cycle until it leaves. One
+that waits for its block row leaves at the earliest two edges after the
+accepting edge of the line whose start gives its block row a half. The data
+beats of a weights record are judged in the same way, each as it leaves
 the skid buffer.
 
 Checks. A record whose ``tlast`` comes on any beat other than its expected last
@@ -328,11 +331,14 @@ block row in the sequence.
   released and given to the block row after n+1, and its contents are marked
   empty.
 * At a frame start, the half that holds block row 0 of the new frame becomes
-  current. If neither does (a frame cut short), both are released and given
-  to block rows 0 and 1.
+  current, and the other half is given to the next block row in the sequence
+  unless it holds it already (block row 0 of the next frame when ``HEIGHT`` is
+  32). If neither half holds block row 0 (a frame cut short), both are
+  released and given to block row 0 and the block row after it in the
+  sequence.
 * After a core reset the halves hold block rows 0 and 1 of frame 0.
-* Once every line of a frame has started, the next line is line 0 of the
-  next frame.
+* Once every line of a frame has started, the line prepared next is line 0 of
+  the next frame.
 
 A current record whose block row is not held by either half waits until one
 is. The store gives its read port to the coefficient unit first. A fetch write
@@ -340,13 +346,23 @@ waits in a one-word buffer for a cycle with no read of the same half. A write
 to the other half goes ahead in the same cycle as a read. When the port is free,
 a word is written three cycles after its beat is accepted on ``s_fetch``.
 
+The coefficient unit reads a half for each line's preparation (the line's row
+basis and the ``WEIGHT_WORDS`` words of block 0, in consecutive cycles), for
+each block after block 0 of a corrected line in progress (``WEIGHT_WORDS``
+words), and in the second cycle after every line start (the next line's row
+basis). While every line has at least ``WIDTH`` pixels, a fetch write waits at
+most 10 cycles in its buffer with P = 5. This longest wait comes when a line's
+last input is written 5 cycles before its first beat is accepted, so that its
+preparation runs straight into the next line's.
+
 Lateness
 --------
 
 A line is corrected when, at the accepting edge of its first beat, its
 coefficients for block 0 are ready. The coefficient unit starts that work when
 the line's row basis has been written to the store, its block row's weights
-are complete, and the line before has started, whichever comes last. It
+are complete, and the line before has started, whichever comes last. The line
+before is the last line that started, one at or beyond ``HEIGHT`` included. It
 takes exactly 9 cycles with P = 5, whose blocks have four weight words (8
 cycles with P up to 4). So, with the store's port free, a line is corrected if
 its row basis and its weights' last word were written at least 9 cycles, and
@@ -358,15 +374,19 @@ is late.
 A line that passes uncorrected for this reason sets ``STATUS.ROW_LATE`` when its
 row basis was the later of the two or missing, and ``STATUS.WEIGHTS_LATE`` when
 its weights were the later or incomplete (both when both are missing, or
-when both were completed at the same edge). When the line before started less
-than 9 cycles earlier and both inputs were already written, both flags are
-set, and it may set both when one input was missing too. That needs a line
-shorter than 16 beats. After a line before of fewer than
-16 beats, a line may also be corrected with an input written one cycle later
-than the rule above gives. Lines
-that pass uncorrected for any other reason (``ENABLE`` at 0, the column basis
-not loaded or being loaded, at or beyond ``HEIGHT``, before the first frame
-start after a core reset, or line 0 of a frame cut short) set no flag.
+when both were completed at the same edge). An input written at the accepting
+edge of the line's first beat, or later, counts as missing. When the line
+before started less than 9 cycles earlier and both inputs were written no later
+than the edge after that start, both flags are set, and it may set both when
+one input was missing too. That needs a line shorter than 16 beats. After a
+line before of fewer than 16 beats, a line may also be corrected with an input
+written one cycle later than the rule above gives. It may also be late with an
+input accepted 12 cycles before its first beat, when the line before started at
+the edge after that acceptance (a line before of at most 11 beats), because the
+coefficient unit's read after that line start delays the write by one cycle.
+Lines that pass uncorrected for any other reason (``ENABLE`` at 0, the column
+basis not loaded or being loaded, at or beyond ``HEIGHT``, before the first
+frame start after a core reset, or line 0 of a frame cut short) set no flag.
 
 Lateness is judged only for a line that would otherwise be corrected. Each
 line that sets ``ROW_LATE``, ``WEIGHTS_LATE`` or both adds one to
@@ -379,16 +399,19 @@ counted.
 Column-basis load
 -----------------
 
-A column-basis record may come at any time. When its first beat reaches the
-head of the skid buffer (at the earliest at the edge after its accepting
-edge), the load waits for the end of the line in progress
-(the accepting edge of a beat with ``tlast``, or at once if no line is in
-progress). When a line's first beat is accepted at the edge where the load
-would begin, the load waits for the end of that line. From then until the record ends, the fetch unit owns the banks'
-ports, ``STATUS.LOADED`` is 0, and every line that starts passes uncorrected.
-``STATUS.LOADED`` is set at the record's last beat when the record has the
-expected length, and stays 0 when it is malformed. Words are written in order,
-one a cycle while the stream delivers them.
+A column-basis record may come at any time. The load begins two edges after the
+record's first beat reaches the head of the skid buffer (at the earliest at the
+edge after its accepting edge), or three edges after if another column-basis
+record's last beat left the skid buffer at that edge. If the ``tlast`` beat
+that ends the line in progress is accepted later, the load begins at its
+accepting edge. When a line's first beat is accepted at the edge where the load
+would begin, the load waits for the end of that line. Once the load has begun,
+the fetch unit owns the banks' ports and ``STATUS.LOADED`` is 0 until the
+record ends. Every line whose first beat is accepted after the load begins, up
+to and including the edge after the record's last beat leaves the skid buffer,
+passes uncorrected. ``STATUS.LOADED`` is set at the record's last beat when the
+record has the expected length, and stays 0 when it is malformed. Words are
+written in order, one a cycle while the stream delivers them.
 
 Registers
 ---------
@@ -493,9 +516,11 @@ cycles after that edge.
 Configuration transfer. ``CTRL``, ``WIDTH``, ``HEIGHT``, ``LEVEL`` and ``RECIP``
 are shadow registers. Writing ``COMMIT`` with bit 0 set copies them into a held
 transfer register and sends that set to the core. ``BUSY`` is high until the
-core has taken it and the handshake has returned to idle. A commit written
-while ``BUSY`` is high is ignored. Shadow
-registers may be written at any time, since the transfer uses the held copy.
+core has taken it and the handshake has returned to idle. When the set does not
+wait (see below), ``BUSY`` falls within 8 ``pclk`` cycles of the edge that ends
+the write, at the rated clocks. A commit written while ``BUSY`` is high is
+ignored. Shadow registers may be written at any time, since the transfer uses
+the held copy.
 
 The core keeps two copies of the configuration. A received set is written into
 the copy that new beats are not using, and is taken into use at the next
@@ -520,8 +545,9 @@ synchronizers, so a flag appears there 2 to 4 ``pclk`` cycles after its event.
 appears 2 to 4 ``pclk`` cycles after it (new in release 1.3).
 Writing ones to bits 4:0 of ``STATUS`` asks the core to clear those flags. While
 the request is in progress ``CLEARING`` reads 1. Ones written during a clear
-are sent after it. An event in the same cycle as the clear of its flag leaves
-the flag set.
+are sent after it. Unless such ones hold it, ``CLEARING`` falls within 8
+``pclk`` cycles of the edge that ends the write, at the rated clocks. An event
+in the same cycle as the clear of its flag leaves the flag set.
 
 Counts. Both fields of ``DROP_COUNT`` are counted in the core and Gray coded
 across the clock boundary, each on its own. A count appears 2 to 4 ``pclk``
@@ -589,7 +615,10 @@ frame late.
 
 After a core reset alone, the APB side sees ``CORE_UP`` fall and rise, and then
 sends the last committed configuration again by itself, if one was committed
-since the last APB reset. Beats pass uncorrected, and line counting and store release wait,
+since the last APB reset. The resend is a transfer, so ``BUSY`` reads 1 until
+the core has taken it, and a commit written meanwhile is ignored. A commit
+written while ``CORE_UP`` reads 0 is sent once the core is back, in place of
+the resend. Beats pass uncorrected, and line counting and store release wait,
 until a beat with ``tuser`` is accepted. The column basis must be loaded again.
 
 After an APB reset alone, the handshakes restart from idle. No commit and no
@@ -631,6 +660,9 @@ Requests that meet
    * - a row basis sent twice for a line that has not started
      - the later word is kept; which word the line uses is free, and so is
        whether a second word that comes late makes the line late
+   * - a second weights record for a block row that has not started
+     - the later record is kept, and the block row's weights are incomplete
+       from its header until its last word is written
    * - a commit while ``BUSY`` is high
      - ignored
    * - ``STATUS`` written while ``CLEARING`` is high
