@@ -26,8 +26,11 @@ proc driver_iterm {net} {
 # CHAINS OF THE PLACEMENT
 # Each chain is followed from its head gate through the SI pins to its tail gate. Setup
 # repair may have put a buffer or a pair of inverters on a link, so the walk passes
-# through both. The chain file gives each chain's domain.
+# through both. The chain file gives each chain's domain. A flop whose output also
+# drives wide logic can have its next SI pin deep in the repair's buffer tree (15
+# repeaters behind a fetch data register in release 3.0), so the walk goes 64 deep.
 set repeaters {BUF* INV* HB* CKINV*}
+set repeater_depth 64
 
 proc is_repeater {inst} {
   global repeaters
@@ -40,6 +43,7 @@ proc is_repeater {inst} {
 }
 
 proc next_stage {net {depth 0}} {
+  global repeater_depth
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -49,7 +53,7 @@ proc next_stage {net {depth 0}} {
     set term [[$iterm getMTerm] getName]
     if {$term eq "SI" || ([string match scan_tail_gate_* [$inst getName]] && $term eq "A")} {
       lappend found $iterm
-    } elseif {$term eq "A" && $depth < 8 && [is_repeater $inst]} {
+    } elseif {$term eq "A" && $depth < $repeater_depth && [is_repeater $inst]} {
       set output [[$inst findITerm Y] getNet]
       if {$output != "NULL"} {
         lappend found {*}[next_stage $output [expr {$depth + 1}]]
