@@ -36,6 +36,9 @@ set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports pre
 set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports irq]]
 set_input_delay {*}$apb_outside -max 2500 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
+# The core takes presetn through a two-flop synchronizer of its own, so its pclk input delay
+# does not apply on clk.
+set_false_path -from [get_ports presetn] -to [get_clocks clk]
 set_output_delay {*}$apb_outside -max 2500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 

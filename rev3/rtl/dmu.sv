@@ -411,6 +411,7 @@ module dmu
     .ev_parity        (ev_parity),
     .ev_malformed     (ev_malformed),
     .ev_dropped       (ev_dropped),
+    .presetn          (presetn),
     .xfer_enable      (xfer_enable),
     .xfer_width       (xfer_width),
     .xfer_height      (xfer_height),
