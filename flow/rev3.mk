@@ -42,7 +42,7 @@ REV3_RTL_DIR ?= rev3/rtl
 REV3_RTL = $(REV3_RTL_DIR)/dmu_pkg.sv $(filter-out $(REV3_RTL_DIR)/dmu_pkg.sv,$(sort $(wildcard $(REV3_RTL_DIR)/*.sv)))
 REV3_SDC = $(REV3_SDC_DIR)/dmu_func.sdc
 REV3_SETTINGS ?= $(BACK_DIR)/rev3_settings.tcl
-REV3_BENCH_PATCHES = eco/eco1_bench.patch eco/eco3_bench.patch
+REV3_BENCH_PATCHES = eco/eco1_bench.patch eco/eco3_bench.patch eco/eco4_bench.patch
 REV3_UTILIZATION_MAX = 66.5
 
 REV3_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV3_DIR)
