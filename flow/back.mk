@@ -111,11 +111,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # RTL, constraints, stage scripts and settings, the programs' scripts and hooks of the
 # layout and the view scripts. Commits to the own checks and their hooks, to make's
 # other targets, to the notes and to a later release's own stage settings leave them
-# as they are.
-VIEW_INPUTS = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks/*.tcl tools/hooks/*.mk \
-	tools/hooks/eco tools/hooks/rev2 flow/*.tcl $(filter-out flow/back/rev3_%,$(wildcard flow/back/*)) flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
+# as they are. ECO 4's files in eco/ and flow/back/ are left out of the earlier releases'
+# inputs, and its own views add them back.
+VIEW_INPUTS_COMMON = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks/*.tcl tools/hooks/*.mk \
+	tools/hooks/eco tools/hooks/rev2 flow/*.tcl $(filter-out flow/back/rev3_% flow/back/eco4%,$(wildcard flow/back/*)) \
+	flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
 	scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py \
 	scripts/eco_cells.py scripts/spare_plan.py scripts/spare_map.py
+ECO4_VIEW_FILES = eco/eco4_* eco/dmu_eco4* eco/dmu_rev2_eco4* flow/back/eco4*
+VIEW_INPUTS = $(VIEW_INPUTS_COMMON) $(foreach path,$(ECO4_VIEW_FILES),':(exclude)$(path)')
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
 
 VIEW_WORK = $(BUILD_DIR)/views_work
@@ -172,7 +176,8 @@ manifest:
 # MANIFEST CHECK
 # The committed manifest of each release against the files that this build made.
 MANIFESTS = handoff/MANIFEST:$(BUILD_DIR) handoff/eco1/MANIFEST:$(ECO1_DIR) handoff/eco2/MANIFEST:$(ECO2_DIR) \
-	handoff/eco3/MANIFEST:$(ECO3_DIR) handoff/rev2/MANIFEST:$(REV2_DIR) handoff/rev3/MANIFEST:$(REV3_DIR)
+	handoff/eco3/MANIFEST:$(ECO3_DIR) handoff/eco4/MANIFEST:$(ECO4_DIR) handoff/rev2/MANIFEST:$(REV2_DIR) \
+	handoff/rev2_eco4/MANIFEST:$(REV2_ECO4_DIR) handoff/rev3/MANIFEST:$(REV3_DIR)
 
 manifest-check:
 	@status=0; for pair in $(MANIFESTS); do \
@@ -497,6 +502,8 @@ SIGNOFF_ECO2 = signoff run signoff/dmu_eco2.toml
 SIGNOFF_ECO3 = signoff run signoff/dmu_eco3.toml
 SIGNOFF_REV2 = signoff run signoff/dmu_rev2.toml
 SIGNOFF_REV3 = signoff run signoff/dmu_rev3.toml
+SIGNOFF_ECO4 = signoff run signoff/dmu_eco4.toml
+SIGNOFF_REV2_ECO4 = signoff run signoff/dmu_rev2_eco4.toml
 
 define ci_step
 run() { name=$$1; shift; start=$$(date +%s); \
@@ -510,11 +517,13 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR) $(CHECK_DIR)
 	@$(ci_step); \
-	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources rev2-sources rev3-sources; \
+	run eco-sources $(MAKE) --no-print-directory eco1-sources eco3-sources eco4-sources rev2-sources rev2-eco4-sources \
+		rev3-sources; \
 	( run signoff-function $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	  run eco1-function $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco1; \
 	  run eco3-function $(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco3; \
 	  run rev2-function $(SIGNOFF_REV2) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_rev2; \
+	  run rev2-eco4-function $(SIGNOFF_REV2_ECO4) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_rev2_eco4; \
 	  run own-checks-on-faults $(MAKE) --no-print-directory test-checks; \
 	  run rev2-gate-activity $(MAKE) --no-print-directory rev2-gate-activity; \
 	  run rev2-gate-activity-on-faults $(MAKE) --no-print-directory test-gate-activity ) & function_lane=$$!; \
@@ -528,7 +537,9 @@ ci:
 	  run eco2-flow $(MAKE) --no-print-directory eco2 $(ECO2_DIR)/synth_stages; touch $(CI_DIR)/eco2.done; \
 	  run eco2-layout-health $(MAKE) --no-print-directory eco2-layout-check; \
 	  run eco3-flow $(MAKE) --no-print-directory eco3 $(ECO3_DIR)/synth.v; touch $(CI_DIR)/eco3.done; \
-	  run eco3-layout-health $(MAKE) --no-print-directory eco3-layout-check ) & layout_lane=$$!; \
+	  run eco3-layout-health $(MAKE) --no-print-directory eco3-layout-check; \
+	  run eco4-flow $(MAKE) --no-print-directory eco4 $(ECO4_DIR)/synth.v; touch $(CI_DIR)/eco4.done; \
+	  run eco4-layout-health $(MAKE) --no-print-directory eco4-layout-check ) & layout_lane=$$!; \
 	( wait_for release; run equivalence $(MAKE) --no-print-directory equivalence; \
 	  if [ -f $(BUILD_DIR)/final.def ] || [ -f $(BUILD_DIR)/route.def ]; then \
 		run rule-check $(MAKE) --no-print-directory rule-check; fi; \
@@ -541,7 +552,11 @@ ci:
 	  wait_for eco3; run eco3-equivalence $(MAKE) --no-print-directory -o $(ECO3_DIR)/final.stamp \
 		-o $(ECO3_DIR)/synth.stamp eco3-equivalence; \
 	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
-	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check ) \
+	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check; \
+	  wait_for eco4; run eco4-equivalence $(MAKE) --no-print-directory -o $(ECO4_DIR)/final.stamp \
+		-o $(ECO4_DIR)/synth.stamp eco4-equivalence; \
+	  run eco4-frozen $(SIGNOFF_ECO4) --only frozen --out $(CI_DIR)/frozen_eco4; \
+	  run eco4-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO4_DIR) -o $(ECO4_DIR)/final.stamp rule-check ) \
 	  & checks_lane=$$!; \
 	( run rev2-flow $(MAKE) --no-print-directory rev2 THREADS=4; touch $(CI_DIR)/rev2.done; \
 	  run rev2-signoff-early $(SIGNOFF_REV2) --early $(REV2_DIR)/placed.def --out $(CI_DIR)/early_rev2; \
@@ -551,9 +566,16 @@ ci:
 	  run rev2-layout-health $(MAKE) --no-print-directory -o $(REV2_DIR)/final.stamp rev2-layout-check; \
 	  run rev2-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) -o $(REV2_DIR)/final.stamp rule-check; \
 	  run rev2-equivalence $(MAKE) --no-print-directory BUILD_DIR=$(REV2_DIR) equivalence; \
-	  wait_for eco3; run rev2-frozen $(SIGNOFF_REV2) --only lock,design,frozen --out $(CI_DIR)/frozen_rev2 ) \
-	  & rev2_lane=$$!; \
+	  wait_for eco3; run rev2-frozen $(SIGNOFF_REV2) --only lock,design,frozen --out $(CI_DIR)/frozen_rev2; \
+	  run rev2-eco4-flow $(MAKE) --no-print-directory rev2-eco4 $(REV2_ECO4_DIR)/synth.v; \
+	  run rev2-eco4-layout-health $(MAKE) --no-print-directory rev2-eco4-layout-check; \
+	  run rev2-eco4-equivalence $(MAKE) --no-print-directory -o $(REV2_ECO4_DIR)/final.stamp \
+		-o $(REV2_ECO4_DIR)/synth.stamp rev2-eco4-equivalence; \
+	  run rev2-eco4-frozen $(SIGNOFF_REV2_ECO4) --only frozen --out $(CI_DIR)/frozen_rev2_eco4; \
+	  run rev2-eco4-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(REV2_ECO4_DIR) -o $(REV2_ECO4_DIR)/final.stamp \
+		rule-check ) & rev2_lane=$$!; \
 	( run rev3-function $(SIGNOFF_REV3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_rev3; \
+	  run eco4-function $(SIGNOFF_ECO4) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco4; \
 	  run rev3-lockstep $(MAKE) --no-print-directory rev3-lockstep rev3-unit-lockstep; \
 	  run rev3-lockstep-on-faults $(MAKE) --no-print-directory test-lockstep test-lockstep-guard test-unit-lockstep; \
 	  run rev3-gate-activity $(MAKE) --no-print-directory rev3-gate-activity ) & rev3_function_lane=$$!; \
@@ -573,25 +595,29 @@ ci:
 
 # SIGN-OFF
 # Every release is built to GDS and views first, each ECO on the release before,
-# with the synthesis of ECO 3's patched RTL that its sign-off compares with, and
-# releases 2.0 and 3.0 beside them. The
+# with the synthesis of the patched RTL that ECO 3 and ECO 4 compare with, and
+# releases 2.0, 2.0.2 and 3.0 beside them. The
 # sign-off runs then go one after another, since one takes most of the machine's
 # memory, and the project's own checks run beside them in a lane of their own.
 # Both lanes run to their end, and a failure in either fails the target.
-# SIGNOFF_ARGS=--release applies the release bars to all six.
+# SIGNOFF_ARGS=--release applies the release bars to all eight.
 signoff: final views
 	@mkdir -p $(CHECK_DIR)
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v & views_lane=$$!; \
+	$(MAKE) --no-print-directory eco1-views eco2-views eco3-views $(ECO3_DIR)/synth.v \
+		eco4-handoff eco4-sources $(ECO4_DIR)/synth.v & views_lane=$$!; \
 	$(MAKE) --no-print-directory rev3-handoff rev3-sources THREADS=5 & rev3_lane=$$!; \
-	$(MAKE) --no-print-directory rev2-handoff rev2-sources || status=1; wait $$views_lane || status=1; \
+	$(MAKE) --no-print-directory rev2-handoff rev2-sources rev2-eco4-handoff rev2-eco4-sources $(REV2_ECO4_DIR)/synth.v \
+		|| status=1; wait $$views_lane || status=1; \
 	wait $$rev3_lane || status=1; \
 	( lane=0; \
 	  $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(BUILD_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO1) $(SIGNOFF_ARGS) > $(ECO1_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO1_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO2) $(SIGNOFF_ARGS) > $(ECO2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO2_DIR)/signoff.log; \
 	  $(SIGNOFF_ECO3) $(SIGNOFF_ARGS) > $(ECO3_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO3_DIR)/signoff.log; \
+	  $(SIGNOFF_ECO4) $(SIGNOFF_ARGS) > $(ECO4_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(ECO4_DIR)/signoff.log; \
 	  $(SIGNOFF_REV2) $(SIGNOFF_ARGS) > $(REV2_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(REV2_DIR)/signoff.log; \
+	  $(SIGNOFF_REV2_ECO4) $(SIGNOFF_ARGS) > $(REV2_ECO4_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(REV2_ECO4_DIR)/signoff.log; \
 	  $(SIGNOFF_REV3) $(SIGNOFF_ARGS) > $(REV3_DIR)/signoff.log 2>&1 || lane=1; tail -1 $(REV3_DIR)/signoff.log; \
 	  exit $$lane ) & signoff_lane=$$!; \
 	( lane=0; \
@@ -599,15 +625,20 @@ signoff: final views
 	  $(MAKE) --no-print-directory eco1-own-checks > $(ECO1_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory eco4-own-checks > $(ECO4_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev2-own-checks > $(REV2_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev2-gate-activity rev2-model-grid > $(REV2_DIR)/own_checks_rev2.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory rev2-eco4-own-checks > $(REV2_ECO4_DIR)/own_checks.log 2>&1 || lane=1; \
+	  $(MAKE) --no-print-directory rev2-eco4-gate-activity rev2-eco4-model-grid \
+		> $(REV2_ECO4_DIR)/own_checks_rev2.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev3-own-checks > $(REV3_DIR)/own_checks.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory rev3-gate-activity rev3-model-grid rev3-lockstep rev3-unit-lockstep \
 		> $(REV3_DIR)/own_checks_rev3.log 2>&1 || lane=1; \
 	  $(MAKE) --no-print-directory manifest-check > $(CHECK_DIR)/manifest_check.log 2>&1 || lane=1; \
 	  grep -h -E "CHECK (PASS|FAIL)|SCAN SHIFT|RESET X|ACTIVITY (PASS|FAIL)|MODEL GRID (PASS|FAIL)|REV3 LOCKSTEP (PASS|FAIL)|(MAC|INTERP) TEST (PASS|FAIL)|^clk:|^pclk:|manifest_mismatches" \
 		$(CHECK_DIR)/own_checks.log $(ECO1_DIR)/own_checks.log $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log \
-		$(REV2_DIR)/own_checks.log $(REV2_DIR)/own_checks_rev2.log $(REV3_DIR)/own_checks.log \
+		$(ECO4_DIR)/own_checks.log $(REV2_DIR)/own_checks.log $(REV2_DIR)/own_checks_rev2.log \
+		$(REV2_ECO4_DIR)/own_checks.log $(REV2_ECO4_DIR)/own_checks_rev2.log $(REV3_DIR)/own_checks.log \
 		$(REV3_DIR)/own_checks_rev3.log $(CHECK_DIR)/manifest_check.log; \
 	  exit $$lane ) & checks_lane=$$!; \
 	wait $$signoff_lane || status=1; wait $$checks_lane || status=1; \
@@ -615,4 +646,5 @@ signoff: final views
 	exit $$status
 
 # LATER RELEASES
+-include flow/eco4.mk
 -include flow/rev3.mk

@@ -1,5 +1,5 @@
 # LOCKSTEP OF RELEASE 3.0
-# Every bench test runs on a wrapper that holds release 2.0.1's and release 3.0's RTL side by
+# Every bench test runs on a wrapper that holds release 2.0.2's and release 3.0's RTL side by
 # side on the same inputs, passes release 3.0's outputs to the bench and compares every output
 # port at every rising edge of both clocks. Two tests run at a time to stay within four threads,
 # because each simulation keeps a second thread busy beside its simulation thread.
@@ -7,9 +7,9 @@ LOCKSTEP_DIR = $(REV3_DIR)/lockstep
 LOCKSTEP_CONFIG = rev3/dmu_rev3.json
 SIMULATE_LOCKSTEP ?= tools/hooks/lockstep.sh
 LOCKSTEP_CHECKS = scripts/lockstep_checks.sv
-LOCKSTEP_INPUTS = $(REV3_SRC)/stamp $(REV2_RTL) $(REV3_RTL) $(LOCKSTEP_CONFIG) scripts/lockstep.py $(SIMULATE_LOCKSTEP) \
+LOCKSTEP_INPUTS = $(REV3_SRC)/stamp $(REV2_ECO4_SRC)/stamp $(REV3_RTL) $(LOCKSTEP_CONFIG) scripts/lockstep.py $(SIMULATE_LOCKSTEP) \
 	$(LOCKSTEP_CHECKS)
-LOCKSTEP_DESIGN = $(PYTHON) scripts/lockstep.py --reference rev2/rtl --candidate rev3/rtl --config $(LOCKSTEP_CONFIG) \
+LOCKSTEP_DESIGN = $(PYTHON) scripts/lockstep.py --reference $(REV2_ECO4_SRC)/rtl --candidate rev3/rtl --config $(LOCKSTEP_CONFIG) \
 	--checks $(LOCKSTEP_CHECKS)
 LOCKSTEP_TESTS = $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' \
 	$(LOCKSTEP_CONFIG)
@@ -28,7 +28,7 @@ rev3-lockstep: $(LOCKSTEP_INPUTS)
 	if [ $$status -ne 0 ] || [ $$passed -ne $$count ]; then \
 		echo "REV3 LOCKSTEP FAIL: $$passed of $$count tests passed (logs in $(LOCKSTEP_DIR)/runs)"; exit 1; \
 	fi; \
-	echo "REV3 LOCKSTEP PASS: $$count tests, no output of release 3.0 differs from release 2.0.1"
+	echo "REV3 LOCKSTEP PASS: $$count tests, no output of release 3.0 differs from release 2.0.2"
 
 # PLANTED DIFFERENCE
 # Release 3.0's irq reaches the bench one core clock late. The bench reads irq between pclk
@@ -43,7 +43,7 @@ test-lockstep: $(LOCKSTEP_INPUTS)
 	status=$$?; \
 	log=$$(ls $(LOCKSTEP_DIR)/planted/*/sim.log); \
 	if [ $$status -ne 1 ] || ! grep -q "LOCKSTEP FAIL" $$log || \
-			! grep -q "LOCKSTEP MISMATCH.*: $(LOCKSTEP_PLANT) release 3.0 [01], release 2.0.1 [01]" $$log; then \
+			! grep -q "LOCKSTEP MISMATCH.*: $(LOCKSTEP_PLANT) release 3.0 [01], release 2.0.2 [01]" $$log; then \
 		echo "TEST LOCKSTEP FAIL: the late $(LOCKSTEP_PLANT) was not found (see $$log)"; exit 1; \
 	fi; \
 	echo "TEST LOCKSTEP PASS: the late $(LOCKSTEP_PLANT) was found"

@@ -85,7 +85,7 @@ def top_ports(texts):
 def wrapper(imports, ports, clocks, plant, checks):
     outputs = [name for direction, _, name in ports if direction == "output"]
     kinds = {name: kind for _, kind, name in ports}
-    lines = ["// Release 3.0 run beside release 2.0.1 on the same inputs, with every output compared.",
+    lines = ["// Release 3.0 run beside release 2.0.2 on the same inputs, with every output compared.",
              "`timescale 1ns/1ps", "", "module dmu"]
     lines += [f"  import r3_{package}::*;" for package in imports]
     lines += ["("] + [f"  {direction} {kind} {name}," for direction, kind, name in ports]
@@ -117,7 +117,7 @@ def wrapper(imports, ports, clocks, plant, checks):
         lines += ["", f"  always @(posedge {clock}) begin", f"    {clock}_edges++;"]
         for name in outputs:
             lines += [f"    if ($sampled({name}) !== $sampled(reference_{name}))",
-                      f"      mismatch(\"{clock}\", $sformatf(\"{name} release 3.0 %h, release 2.0.1 %h\", "
+                      f"      mismatch(\"{clock}\", $sformatf(\"{name} release 3.0 %h, release 2.0.2 %h\", "
                       f"$sampled({name}), $sampled(reference_{name})));"]
         lines += ["  end"]
 
@@ -142,7 +142,7 @@ def wrapper(imports, ports, clocks, plant, checks):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes two renamed RTL trees and a comparing wrapper named dmu.")
-    parser.add_argument("--reference", required=True, help="release 2.0.1's RTL folder")
+    parser.add_argument("--reference", required=True, help="release 2.0.2's RTL folder")
     parser.add_argument("--candidate", required=True, help="release 3.0's RTL folder")
     parser.add_argument("--config", required=True, help="design description with the clock ports")
     parser.add_argument("--plant", metavar="PORT", help="delay this output of release 3.0 by one core clock edge")

@@ -49,9 +49,14 @@ from = ["u_apb.commit_req", "u_apb.clear_req", "u_cdc.commit_ack", "u_cdc.clear_
 reason = "four-phase request and acknowledge levels, sticky flag levels, the Gray-coded drop and late counts and status levels, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+reason = "the APB reset port, which the core copies through a two-flop synchronizer under its own reset, so that no set is taken while the APB side is being reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.xfer_enable", "u_apb.xfer_width", "u_apb.xfer_height", "u_apb.xfer_level", "u_apb.xfer_recip"]
-reason = "the held transfer register, taken by the core only while the synchronized commit request is high and not yet acknowledged"
+reason = "the held transfer register, taken by the core only while the synchronized commit request and the core's copy of presetn are high and the request is not yet acknowledged; it changes only at a commit write, which waits for the handshake to be idle, or two pclk edges after presetn is first sampled low, when the core's copy has read low for at least ten clk edges"
 
 [[crossing]]
 scheme = "qualified"
