@@ -63,13 +63,10 @@
       "+test=records",
       "+test=config",
       "+test=registers",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=resets +then=reset_power_up,apb_reset_waiting +limit_ns=1000000",
+      "+test=reset_sweep +then=reset_handshake +limit_ns=1000000",
       "+test=late_count",
-      "+test=loaded_irq",
-      "+test=reset_power_up",
-      "+test=reset_handshake",
-      "+test=apb_reset_waiting"
+      "+test=loaded_irq"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,14 @@
 --- a/tb/dmu_tb.sv
 +++ b/tb/dmu_tb.sv
-@@ -361,6 +361,10 @@
+@@ -186,6 +186,7 @@
+ 
+   // RUN STATE
+   string  test_name = "workload";
++  string  then_names = "";
+   int     seed = 1;
+   longint cycle = 0;
+   longint pcycle = 0;
+@@ -361,6 +362,10 @@
    realtime pclk_rise = 0;
    longint  apb_reset_edge = -NEVER;
    longint  apb_release_edge = NEVER;
@@ -11,7 +19,7 @@
  
    // APB MODEL
    logic [31:0] shadow_ctrl = 0;
-@@ -3625,6 +3629,305 @@
+@@ -3625,6 +3630,305 @@
                 irq_judged, irq_judged_high, pulses);
      endtask
  
@@ -317,7 +325,7 @@
      task run_test(string name);
        case (name)
          "workload": test_workload();
-@@ -3638,6 +3941,9 @@
+@@ -3638,6 +3942,9 @@
          "reset_sweep": test_reset_sweep();
          "late_count": test_late_count();
          "loaded_irq": test_loaded_irq();
@@ -327,7 +335,7 @@
          default: fail({"unknown test ", name});
        endcase
      endtask
-@@ -3650,6 +3956,14 @@
+@@ -3650,6 +3957,14 @@
  
    bench_c bench = new;
  
@@ -342,7 +350,7 @@
    // EDGE PROCESSING
    always @(posedge clk) begin
      bit pix_accept;
-@@ -3843,6 +4157,10 @@
+@@ -3843,6 +4158,10 @@
      if (presetn && !preset_prev)
        apb_release_edge = pcycle;
      preset_prev = presetn;
@@ -353,3 +361,27 @@
      if (pcycle == apb_reset_edge + 2) begin
        enable_old = enable_new;
        enable_new = 0;
+@@ -3953,6 +4272,23 @@
+       end
+     join_none
+     bench.run_test(test_name);
++    // A run may go on with more tests (+then=A,B), each from its own power-on, so that tests
++    // added to a release fit the sign-off's twelve runs.
++    if ($value$plusargs("then=%s", then_names)) begin
++      string name;
++      name = "";
++      for (int i = 0; i <= then_names.len(); i++)
++        if (i == then_names.len() || then_names[i] == ",") begin
++          if (name != "") begin
++            bench.wait_pclk(4);
++            $display("%s: %0d beats in, %0d out, %0d errors so far", test_name, beats_in, beats_out, errors);
++            test_name = name;
++            bench.run_test(test_name);
++          end
++          name = "";
++        end else
++          name = {name, then_names[i]};
++    end
+     bench.wait_pclk(4);
+     $display("%s: %0d beats in, %0d out, %0d errors", test_name, beats_in, beats_out, errors);
+     if (errors == 0)

@@ -112,12 +112,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # layout and the view scripts. Commits to the own checks and their hooks, to make's
 # other targets, to the notes and to a later release's own stage settings leave them
 # as they are. ECO 4's files in eco/ and flow/back/ are left out of the earlier releases'
-# inputs, and its own views add them back.
+# inputs, and its own views add them back. The bench patches and design descriptions
+# make no layout and are left out of all.
 VIEW_INPUTS_COMMON = Makefile rtl constraints tools/*.tcl tools/*.mk tools/*.yaml tools/hooks/*.tcl tools/hooks/*.mk \
 	tools/hooks/eco tools/hooks/rev2 flow/*.tcl $(filter-out flow/back/rev3_% flow/back/eco4%,$(wildcard flow/back/*)) \
 	flow/rules flow/eco1.mk flow/eco2.mk flow/eco3.mk \
 	scripts/abstract_lef.py scripts/fold_model.py scripts/model_timing.tcl scripts/model_check.py \
 	scripts/eco_cells.py scripts/spare_plan.py scripts/spare_map.py
+BENCH_FILES = eco/*_bench.patch eco/*.json rev2/dmu_rev2.json rev3/dmu_rev3.json
+VIEW_INPUTS_COMMON += $(foreach path,$(BENCH_FILES),':(exclude)$(path)')
 ECO4_VIEW_FILES = eco/eco4_* eco/dmu_eco4* eco/dmu_rev2_eco4* flow/back/eco4*
 VIEW_INPUTS = $(VIEW_INPUTS_COMMON) $(foreach path,$(ECO4_VIEW_FILES),':(exclude)$(path)')
 VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
