@@ -491,11 +491,12 @@ test-checks:
 own-checks: rule-check abstract-check model-check sram-check clock-check scan-sim vt-check floorplan-check reset-x
 
 # CONTINUOUS INTEGRATION
-# Four lanes run side by side: the function checks of each release, the layouts of
+# Six lanes run side by side: the function checks of each release, the layouts of
 # release 1.x with their health checks, the checks that only read a finished layout
 # of release 1.x (equivalence, rule check, frozen table), each of which waits for
-# its layout, and release 2.0's layout with all of its checks. Release 2.0's frozen
-# table compares with release 1.3's layout, so it waits for that.
+# its layout, release 2.0's layout and ECO 4 on it with all of their checks, and
+# release 3.0's function checks and layout. The frozen tables of releases 2.0 and 3.0
+# compare with the layouts of releases 1.3 and 2.0.1, so they wait for those.
 # Every step runs even after a failure, so that one run shows all that fails. The
 # third lane calls targets that build nothing, so that no two lanes build one stage.
 CI_DIR = $(BUILD_DIR)/ci

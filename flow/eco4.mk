@@ -20,7 +20,7 @@ REV2_ECO4_BASE_RTL = rev2/rtl/dmu_pkg.sv $(filter-out rev2/rtl/dmu_pkg.sv,$(sort
 REV2_ECO4_RTL = $(patsubst rev2/rtl/%,$(REV2_ECO4_SRC)/rtl/%,$(REV2_ECO4_BASE_RTL))
 
 # The views of both name the last commit of their own inputs, ECO 4's files included.
-ECO4_VIEW_INPUTS = $(VIEW_INPUTS_COMMON) eco flow/eco4.mk
+ECO4_VIEW_INPUTS = $(VIEW_INPUTS_COMMON) eco flow/eco4.mk flow/back/eco4.tcl
 ECO4_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO4_DIR) -o $(ECO4_DIR)/final.stamp \
 	VIEW_INPUTS="$(ECO4_VIEW_INPUTS)"
 REV2_ECO4_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(REV2_ECO4_DIR) -o $(REV2_ECO4_DIR)/final.stamp \

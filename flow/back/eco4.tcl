@@ -221,12 +221,38 @@ wire $spare(flop1) QN $apb_down
 
 # QUALIFIED REQUEST
 # Every logic load of the synchronized request moves to (request_n | apb_down), so the
-# core takes no set and drops its acknowledge while presetn is low. A scan input stays
-# on the flop's own output, so the chain is unchanged.
+# core takes no set and drops its acknowledge while presetn is low. A scan input, and a
+# hold or link buffer that leads only to scan inputs, stays on the flop's own output, so
+# the chain is unchanged.
+proc scan_only {net {depth 0}} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] == "SI"} {
+      continue
+    }
+    if {$depth < 64 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [scan_only [pin_net $inst Y] [expr {$depth + 1}]]} {
+      continue
+    }
+    return 0
+  }
+  return [expr {$loads > 0}]
+}
+
 set live_n [new_net eco4_commit_live_n]
 set moved 0
+set kept 0
 foreach iterm [$request_n getITerms] {
-  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "SI"} {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] == "SI" || ([is_buffer $inst] && [scan_only [pin_net $inst Y]])} {
+    incr kept
     continue
   }
   set load [$iterm getInst]
@@ -238,7 +264,7 @@ foreach iterm [$request_n getITerms] {
 wire $spare(or4) A $request_n
 wire $spare(or4) B $apb_down
 wire $spare(or4) Y $live_n
-utl::info FLW 508 "$moved loads of [$request_n getName] moved to [$live_n getName]"
+utl::info FLW 508 "$moved loads of [$request_n getName] moved to [$live_n getName], $kept on the scan chain kept"
 if {$moved == 0} {
   utl::error FLW 509 "the synchronized commit request has no logic load"
 }
