@@ -499,6 +499,8 @@ own-checks: rule-check abstract-check model-check sram-check clock-check scan-si
 # compare with the layouts of releases 1.3 and 2.0.1, so they wait for those.
 # Every step runs even after a failure, so that one run shows all that fails. The
 # third lane calls targets that build nothing, so that no two lanes build one stage.
+# Release 1.4's own equivalence proof is left out: it ends undecided within its budget
+# (see tools/README.rst), and sign-off's equivalence check judges that netlist.
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/dmu.toml
 SIGNOFF_ECO1 = signoff run signoff/dmu_eco1.toml
@@ -557,9 +559,7 @@ ci:
 		-o $(ECO3_DIR)/synth.stamp eco3-equivalence; \
 	  run eco3-frozen $(SIGNOFF_ECO3) --only frozen --out $(CI_DIR)/frozen_eco3; \
 	  run eco3-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) -o $(ECO3_DIR)/final.stamp rule-check; \
-	  wait_for eco4; run eco4-equivalence $(MAKE) --no-print-directory -o $(ECO4_DIR)/final.stamp \
-		-o $(ECO4_DIR)/synth.stamp eco4-equivalence; \
-	  run eco4-frozen $(SIGNOFF_ECO4) --only frozen --out $(CI_DIR)/frozen_eco4; \
+	  wait_for eco4; run eco4-frozen $(SIGNOFF_ECO4) --only frozen --out $(CI_DIR)/frozen_eco4; \
 	  run eco4-rule-check $(MAKE) --no-print-directory BUILD_DIR=$(ECO4_DIR) -o $(ECO4_DIR)/final.stamp rule-check ) \
 	  & checks_lane=$$!; \
 	( run rev2-flow $(MAKE) --no-print-directory rev2 THREADS=4; touch $(CI_DIR)/rev2.done; \
