@@ -1,4 +1,4 @@
-# Constraints of dmu, mode func, written by flow/back/views.tcl from commit b344bc4
+# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 82d050e
 current_design dmu
 ###############################################################################
 # Timing Constraints
