@@ -174,7 +174,13 @@ Second round
        a flag clear.
      - high
      - Four-phase level handshakes with the request idle at its reset value.
-     - ``resets`` (APB reset after odd and even commit and clear counts)
+       The level alone left the core free to take the transfer register in
+       the cycles before the APB reset reached it, and a power-up state of
+       the APB side before its first reset. The core now also samples
+       ``presetn`` through a two-flop synchronizer of its own and takes no
+       set while it reads 0 (ECO 4, releases 1.4, 2.0.2 and 3.0).
+     - ``resets`` (APB reset after odd and even commit and clear counts),
+       ``reset_power_up``, ``reset_handshake`` and ``apb_reset_waiting``
    * - S5
      - A second commit overwrote the copy that the previous frame's last
        beats still used.
@@ -682,3 +688,9 @@ T6).
      - The plan derives 82 to 86 mW, an estimate on the SRAMs'
        typical-only view.
      - sign-off ``power`` on the workload: 78.86 mW (run 26)
+
+The figures in the last column are those of run 25's layout. Release 3.0 was
+laid out again with ECO 4's change (run 29), and its sign-off there read setup
++27.5 ps, hold +5.97 ps, 79.36 mW and 12,703.8 um2, and 65.17% utilization in
+the floorplan check. Scan shift and the model checks were not run again on that
+layout.

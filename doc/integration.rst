@@ -4,7 +4,7 @@ Integration notes
 Sylvanite-DMU is delivered as one flat hard block, ``dmu``, on ASAP7. The die
 is 274.428 x 228.960 um, frozen with the RTL at commit 282ffd2 and kept since,
 with 20 SRAMs in four corner groups and the logic in the cross between them.
-Releases 1.1 to 1.3 are each an ECO on the routed layout of the one before,
+Releases 1.1 to 1.4 are each an ECO on the routed layout of the one before,
 and none moved a cell of it:
 
 .. list-table::
@@ -28,6 +28,10 @@ and none moved a cell of it:
      - 8c103fc
      - ECO 3, the ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8), wired from
        eight spares in metal only (run 15)
+   * - 1.4
+     - layout 24c4790
+     - ECO 4, the core takes no configuration while ``presetn`` is low,
+       wired from five spares in metal only (run 28)
    * - 2.0
      - 9ca1608
      - a new base layout of release 1.3's function in the same outline and
@@ -37,10 +41,14 @@ and none moved a cell of it:
      - 02cb282
      - release 2.0's layout with timing models filled on a new grid of port
        drivers (runs 21 and 22)
+   * - 2.0.2
+     - layout 24c4790
+     - ECO 4 on release 2.0.1's layout, from five of its spares in metal
+       only (run 28)
    * - 3.0
-     - layout b344bc4
-     - the 1.6 GHz grade of release 2.0.1's function in the same outline and
-       pins, with ``clk`` at 0.625 ns (runs 23 to 26)
+     - layout 5926d04
+     - the 1.6 GHz grade of release 2.0.2's function in the same outline and
+       pins, with ``clk`` at 0.625 ns, in a new layout (runs 23 to 29)
 
 Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable
@@ -48,16 +56,49 @@ registers, hold repaired on the routed wires and its own spares (runs 17 to
 20). Release 2.0.1 is the same layout with new timing models, and it replaces
 release 2.0's views in ``handoff/rev2/``.
 
-Release 3.0 is a new layout of release 2.0.1's function for the SoC's higher
+Release 3.0 is a new layout of release 2.0.2's function for the SoC's higher
 speed bin, with ``clk`` at 0.625 ns. Its ports behave the same in every cycle,
 and its pins, pin order and outline are release 2.0.1's. Its views are in
-``handoff/rev3/``.
+``handoff/rev3/``. Release 2.0.2's are in ``handoff/rev2_eco4/`` and release
+1.4's in ``handoff/eco4/``.
 
-``make signoff`` builds and judges all six from one checkout. The block needs
+Releases 1.4, 2.0.2 and 3.0 hold the mend of the configuration transfer
+across an APB reset (see Changes in releases 1.4, 2.0.2 and 3.0). Releases 1.0
+to 1.3 and 2.0.1 lack it and stay as they were, so a new integration takes one
+of the three.
+
+``make signoff`` builds and judges all eight from one checkout. The block needs
 two clocks, two resets and one supply pair, and it leaves every fifth M6 and M7
 track free for the SoC's routing. What the ports and registers do is given in
 the Interface specification. The structure and its budgets are in the Design
 plan.
+
+Changes in releases 1.4, 2.0.2 and 3.0
+--------------------------------------
+
+* The core copies ``presetn`` through a two-flop synchronizer of its own and
+  takes no configuration while the copy reads 0. Earlier releases could take
+  a set across an APB reset: a power-up state of the APB side when the core
+  left reset first, and the transfer register in the cycles before the APB
+  reset reached it (Interface specification, Resets).
+* At power-up and whenever both resets are asserted, ``presetn`` must be
+  asserted before ``rst_n`` is released (see Bring-up). A set that waited in
+  the transfer when ``presetn`` fell and was not taken is lost, and software
+  commits again.
+* The constraints cut ``presetn`` from ``clk`` (``set_false_path``), since
+  its input delay is given on ``pclk``. The views in ``handoff/eco4/``,
+  ``handoff/rev2_eco4/`` and ``handoff/rev3/`` carry that line.
+* Releases 1.4 and 2.0.2 are ECOs on the routed layouts of releases 1.3 and
+  2.0.1 that wire two spare flops, an AND2, a NOR2 and an OR4 in metal only.
+  No cell moved, and pins, outline, placement and the clock tree are those of
+  the release before, except that the two flops join a ``clk`` leaf.
+  In their timing models the longer ``presetn`` net moves its setup time
+  later and its hold time earlier against ``pclk``, by up to 43.6 ps in
+  release 1.4 and 64.5 ps in release 2.0.2, within its 2,500 ps input delay.
+  No other figure moves by more than 0.9 ps in release 1.4, or 3.1 ps
+  (``rst_n`` hold) in release 2.0.2, whose flops share a ``clk`` leaf with
+  the core's reset register. Release 3.0 takes the change in its RTL and in a
+  new layout of its own.
 
 Changes in release 3.0
 ----------------------
@@ -75,16 +116,17 @@ Changes in release 3.0
 * Pins, pin order, outline and the SoC's reserved tracks are unchanged
   (sign-off ``frozen``). The SRAMs keep their places.
 * The clock tree's insertion delay is lower: ``clk`` reaches its register
-  and SRAM clock pins at 305.7 to 332.0 ps at the slow corner, against
-  release 2.0.1's 350.6 to 381.2 ps, and at 195.2 to 219.5 ps at the fast
-  corner, against 207.4 to 235.2 ps. A top level that balances its own clock
+  and SRAM clock pins at 292.3 to 320.4 ps at the slow corner, against
+  release 2.0.1's 350.6 to 381.2 ps, and at 186.7 to 212.4 ps at the fast
+  corner, against 207.4 to 235.2 ps (run 29). A top level that balances its own clock
   against the block's must use release 3.0's figures, which the timing models
   carry.
-* Hold inside the block at the fast corner is +5.71 ps at sign-off, against
-  the 6 ps that earlier releases kept for the top level's flat timing.
-* Power on the workload at the typical corner is 78.86 mW over the bench's
-  own time, or 78.99 mW at 0.625 ns, and the standard cells take
-  12,517.8 um2.
+* Hold inside the block at the fast corner is +5.97 ps at sign-off (run 29),
+  against the 6 ps that earlier releases kept for the top level's flat
+  timing.
+* Power on the workload at the typical corner is 79.36 mW over the bench's
+  own time, or 79.49 mW at 0.625 ns, and the standard cells take
+  12,703.8 um2 (run 29).
 
 Changes in release 2.0.1
 ------------------------
@@ -255,7 +297,8 @@ Bring-up
 We expect this order after power-up:
 
 1. Start ``clk`` and ``pclk``, and assert ``rst_n`` and ``presetn`` for at least
-   their minimum lengths. Release them in either order.
+   their minimum lengths, ``presetn`` before ``rst_n`` is released. Release
+   them in either order.
 2. Wait for ``COMMIT.CORE_UP``. Write ``WIDTH``, ``HEIGHT``, ``LEVEL``,
    ``RECIP`` and ``CTRL`` (``ENABLE`` at 1 to correct), then write ``COMMIT``
    bit 0. Wait until ``BUSY`` is 0 and ``VALID`` is 1. ``s_pix_tready`` and

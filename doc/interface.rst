@@ -595,7 +595,8 @@ Each reset is synchronous to its own clock and may be asserted alone.
        clear in progress on the APB side. ``apb_pready`` is low during the
        reset. The core keeps its configuration, flags, counts and data.
        ``DROP_COUNT`` and the flags of ``STATUS`` read 0 at first and then
-       the core's values again (see Counts under Registers).
+       the core's values again (see Counts under Registers). The core takes
+       no set while ``presetn`` is low (see below).
        ``IRQ_ENABLE`` bit 8 returns to 0 with the register, and ``irq`` is
        low from edge e+2 (see below) until bit 8 or a flag's enable is
        written again. The core keeps ``LOADED``, which reads 0 in the same
@@ -624,6 +625,21 @@ until a beat with ``tuser`` is accepted. The column basis must be loaded again.
 After an APB reset alone, the handshakes restart from idle. No commit and no
 clear is seen by the core, because a request is a level that must rise to be
 taken.
+
+The core also samples ``presetn`` through two ``clk`` registers of its own and
+takes no set while they read 0, from at most two ``clk`` edges after
+``presetn`` falls until two ``clk`` edges after it rises. The APB side changes
+its transfer register only from edge e+2, so a set that waits in the transfer
+when ``presetn`` falls is taken whole before then or not at all. A set that
+was not taken is lost with the reset, ``BUSY`` reads 0 afterwards, and
+software must commit again.
+
+When both resets are asserted, ``presetn`` must fall before the ``clk`` edge at
+which the core leaves its reset, two edges after ``rst_n`` is first sampled
+high. Asserting ``presetn`` before releasing ``rst_n`` ensures this. The core
+then holds no configuration, and the tready outputs stay low, until the first
+commit written after both resets, which it takes at once whichever reset was
+released first.
 
 Requests that meet
 ------------------

@@ -26,3 +26,5 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 25,b344bc4,5,rev3 final (release 3.0 settings),+6.0,0,+6.1,none,0,65842,62833,r25_rev3_layout.rst
 26,8f043a6,5,rev3 sign-off with views (SIGNOFF PASS),+6.5,0,+5.7,none,0,65822,62833,r26_rev3_signoff.rst
 27,95973e7,5,clean make signoff of six releases (stopped after two sign-offs),,,,none,,,62833,r27_release_partial.rst
+28,24c4790,5,ECO 4 on releases 1.3 and 2.0.1 (releases 1.4 and 2.0.2; flow timing of the first stage run),+11.1,0,+10.2,none,0,,62833,r28_eco4.rst
+29,5926d04,5,release 3.0 laid out again with ECO 4's change (sign-off FAIL: constrained only),+27.5,0,+6.0,none,0,67800,62833,r29_rev3_relayout.rst

@@ -82,16 +82,16 @@ dmu_rev2,wire_length_um,788923
 dmu_rev3,bench_latency_cycles,8
 dmu_rev3,bench_throughput_hhl_mpix_s,2130.1
 dmu_rev3,bench_throughput_mpix_s,3194.9
-dmu_rev3,cell_area_um2,12517.8
+dmu_rev3,cell_area_um2,12703.8
 dmu_rev3,core_area_um2,60677.1
 dmu_rev3,die_area_um2,62833
-dmu_rev3,excepted_endpoints,1316
-dmu_rev3,exceptions,6
-dmu_rev3,hold_slack_ns,0.005707
+dmu_rev3,excepted_endpoints,1322
+dmu_rev3,exceptions,7
+dmu_rev3,hold_slack_ns,0.005968
 dmu_rev3,max_delays_ns,0.625
 dmu_rev3,period_ns,0.625
-dmu_rev3,power_mw,78.863
-dmu_rev3,setup_slack_ns,0.00647
-dmu_rev3,synth_cells,65822
-dmu_rev3,timed_endpoints,63586
-dmu_rev3,wire_length_um,814536
+dmu_rev3,power_mw,79.3615
+dmu_rev3,setup_slack_ns,0.027534
+dmu_rev3,synth_cells,67800
+dmu_rev3,timed_endpoints,63592
+dmu_rev3,wire_length_um,835072
