@@ -68,6 +68,11 @@ export FLOORPLAN_PINS = rev2/pins.tcl
 $(REV3_DIR)/floorplan.stamp: $(FLOORPLAN_PINS)
 export ECO_INPUT = spares
 
+# The stage stamps of flow/back.mk are read before this file sets the constraints, so they
+# name release 3.0's here too.
+$(REV3_DIR)/scan.stamp $(REV3_DIR)/cts.stamp $(REV3_DIR)/route.stamp $(REV3_DIR)/eco.stamp \
+	$(REV3_DIR)/final.stamp $(REV3_DIR)/views.stamp: $(SDC_FILES)
+
 REV3_HOOKS = $(wildcard tools/hooks/rev3/*.tcl)
 $(REV3_DIR)/place.stamp: $(REV3_SETTINGS) $(REV3_HOOKS)
 $(REV3_DIR)/cts.stamp: $(REV3_SETTINGS) $(REV3_HOOKS) $(BACK_DIR)/scan_restitch.tcl
