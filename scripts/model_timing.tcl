@@ -56,6 +56,11 @@ if {$side == "flat"} {
 # block's derates in their arcs, so the wrapper is not derated again.
 set ::clock_tree_built 1
 read_sdc $sdc
+# Paths that the views leave out of the models, as flow/back/views.tcl does.
+set model_exceptions [file join [file dirname $sdc] dmu_models.sdc]
+if {[file exists $model_exceptions]} {
+  read_sdc $model_exceptions
+}
 set_clock_uncertainty 0 [all_clocks]
 if {$side == "flat"} {
   if {[info exists ::env(MODEL_SPEF)] && $::env(MODEL_SPEF) != ""} {

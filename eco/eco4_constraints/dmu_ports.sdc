@@ -36,9 +36,10 @@ set apb_in [concat [get_ports -filter "direction == input" apb_*] [get_ports pre
 set apb_out [concat [get_ports -filter "direction == output" apb_*] [get_ports irq]]
 set_input_delay {*}$apb_outside -max 2500 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
-# The core takes presetn through a two-flop synchronizer of its own, so its pclk input delay
-# does not apply on clk.
-set_false_path -from [get_ports presetn] -to [get_clocks clk]
+# The core takes presetn through a two-flop synchronizer of its own, so only the wire into it
+# is bounded, to one core period after the pclk input delay (714 ps after 2500 ps). Hold is cut
+# between the clocks in the clock constraints. The timing models leave this bound out (see dmu_models.sdc).
+set_max_delay 3214 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 set_output_delay {*}$apb_outside -max 2500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 

@@ -48,18 +48,6 @@ read_sdc $plain_sdc_dir/dmu_$mode.sdc
 read_spef $build_dir/final_$corner.spef
 set_propagated_clock [all_clocks]
 
-# TIMING MODEL
-set library $::env(VIEW_LIB)
-write_timing_model -library_name dmu_${mode}_$corner $library
-set stream [open $library]
-set text [read $stream]
-close $stream
-regsub {^/\*[^\n]*\*/\n} $text {} text
-set stream [open $library w]
-puts $stream "/* Timing model of dmu, mode $mode, $corner corner, written by flow/back/views.tcl from commit $source_commit */"
-puts -nonewline $stream $text
-close $stream
-
 # CONSTRAINTS
 # The slow corner writes each mode's file, with the port drivers put back.
 if {$corner == "slow"} {
@@ -76,4 +64,23 @@ if {$corner == "slow"} {
   puts $stream [join $drivers \n]
   close $stream
 }
+
+# TIMING MODEL
+# A release may list in dmu_models.sdc, beside its mode constraints, the paths that a
+# Liberty arc cannot carry. The session reads it after the hand-off constraints are
+# written, so that those keep every bound, and the models leave the listed paths out.
+if {[file exists $plain_sdc_dir/dmu_models.sdc]} {
+  read_sdc $plain_sdc_dir/dmu_models.sdc
+}
+set library $::env(VIEW_LIB)
+write_timing_model -library_name dmu_${mode}_$corner $library
+set stream [open $library]
+set text [read $stream]
+close $stream
+regsub {^/\*[^\n]*\*/\n} $text {} text
+set stream [open $library w]
+puts $stream "/* Timing model of dmu, mode $mode, $corner corner, written by flow/back/views.tcl from commit $source_commit */"
+puts -nonewline $stream $text
+close $stream
+
 file delete -force $plain_sdc_dir
