@@ -66,7 +66,7 @@ export STAGE_SETTINGS = $(REV3_SETTINGS)
 # Release 2.0.1's signal pins, which are release 1.3's.
 export FLOORPLAN_PINS = rev2/pins.tcl
 $(REV3_DIR)/floorplan.stamp: $(FLOORPLAN_PINS)
-export ECO_INPUT = spares
+export ECO_INPUT = setup_eco
 
 # The stage stamps of flow/back.mk are read before this file sets the constraints, so they
 # name release 3.0's here too.
@@ -77,7 +77,7 @@ REV3_HOOKS = $(wildcard tools/hooks/rev3/*.tcl)
 $(REV3_DIR)/place.stamp: $(REV3_SETTINGS) $(REV3_HOOKS)
 $(REV3_DIR)/cts.stamp: $(REV3_SETTINGS) $(REV3_HOOKS) $(BACK_DIR)/scan_restitch.tcl
 $(REV3_DIR)/route.stamp: $(REV3_SETTINGS) $(REV3_HOOKS)
-$(REV3_DIR)/eco.stamp: $(REV3_SETTINGS) $(REV3_HOOKS) $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.spef
+$(REV3_DIR)/eco.stamp: $(REV3_SETTINGS) $(REV3_HOOKS) $(REV3_DIR)/setup_eco.odb $(REV3_DIR)/setup_eco.spef
 
 # SPARES
 # Release 2.0's plan and cluster mix on the routed layout, before the last repair.
@@ -93,6 +93,16 @@ $(REV3_DIR)/spares.stamp: $(REV3_DIR)/route.odb $(REV3_DIR)/spare_plan.tcl $(BAC
 
 $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.def &: $(REV3_DIR)/spares.stamp
 	$(LAYOUT) $(BACK_DIR)/spares.tcl > $(REV3_DIR)/spares.log 2>&1
+
+# SETUP ECO
+# On the routed database with spares, before the ECO stage's repairs: inverter pairs
+# that only restore polarity on the paths that miss are bypassed (run 30).
+$(REV3_DIR)/setup_eco.stamp: $(REV3_DIR)/spares.odb $(REV3_DIR)/spares.spef $(BACK_DIR)/rev3_setup_eco.tcl \
+		$(BACK_DIR)/parasitics.tcl $(BACK_TCL) $(wildcard tools/hooks/eco/*.tcl) FORCE
+	$(stamp)
+
+$(REV3_DIR)/setup_eco.odb $(REV3_DIR)/setup_eco.def &: $(REV3_DIR)/setup_eco.stamp
+	$(LAYOUT) $(BACK_DIR)/rev3_setup_eco.tcl > $(REV3_DIR)/setup_eco.log 2>&1
 
 # TIMING MODEL GRID
 # Release 2.0.1's grid, which keeps off the check driver's slews at every pin.
@@ -142,7 +152,7 @@ rev3-picture: rev3
 
 # HAND-OFF VIEWS
 # As for release 2.0.1, with release 3.0's inputs added to those that the headers name.
-REV3_VIEW_INPUTS = $(VIEW_INPUTS) rev3 flow/rev3.mk flow/back/rev3_settings.tcl tools/hooks/rev3
+REV3_VIEW_INPUTS = $(VIEW_INPUTS) rev3 flow/rev3.mk flow/back/rev3_settings.tcl flow/back/rev3_setup_eco.tcl tools/hooks/rev3
 REV3_VIEW_MAKE = $(REV3_MAKE) VIEW_INPUTS="$(REV3_VIEW_INPUTS)"
 REV3_VIEW_SOURCE := $(shell git log -1 --format=%h -- $(REV3_VIEW_INPUTS))$(if $(shell git status --porcelain -- $(REV3_VIEW_INPUTS)),-modified)
 
