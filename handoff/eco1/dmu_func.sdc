@@ -1,4 +1,4 @@
-# Constraints of dmu, mode func, written by flow/back/views.tcl from commit 82d050e
+# Constraints of dmu, mode func, written by flow/back/views.tcl from commit fe9f1ee
 current_design dmu
 ###############################################################################
 # Timing Constraints

@@ -1,4 +1,4 @@
-# Constraints of dmu, mode shift, written by flow/back/views.tcl from commit 24c4790
+# Constraints of dmu, mode shift, written by flow/back/views.tcl from commit fe9f1ee
 current_design dmu
 ###############################################################################
 # Timing Constraints
@@ -789,14 +789,14 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {pclk}]\
     -to [get_clocks {clk}] 714.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_ports {presetn}]\
+    -to [get_clocks {clk}] 3214.0000
 set_false_path -hold\
     -from [get_clocks {clk}]\
     -to [get_clocks {pclk}]
 set_false_path -hold\
     -from [get_clocks {pclk}]\
-    -to [get_clocks {clk}]
-set_false_path\
-    -from [get_ports {presetn}]\
     -to [get_clocks {clk}]
 ###############################################################################
 # Environment
