@@ -178,7 +178,9 @@ Second round
        the cycles before the APB reset reached it, and a power-up state of
        the APB side before its first reset. The core now also samples
        ``presetn`` through a two-flop synchronizer of its own and takes no
-       set while it reads 0 (ECO 4, releases 1.4, 2.0.2 and 3.0).
+       set while it reads 0, and the constraints hold the wire from the port
+       to that synchronizer within one ``clk`` period (ECO 4, releases 1.4,
+       2.0.2 and 3.0).
      - ``resets`` (APB reset after odd and even commit and clear counts),
        ``reset_power_up``, ``reset_handshake`` and ``apb_reset_waiting``
    * - S5
@@ -690,7 +692,6 @@ T6).
      - sign-off ``power`` on the workload: 78.86 mW (run 26)
 
 The figures in the last column are those of run 25's layout. Release 3.0 was
-laid out again with ECO 4's change (run 29), and its sign-off there read setup
-+27.5 ps, hold +5.97 ps, 79.36 mW and 12,703.8 um2, and 65.17% utilization in
-the floorplan check. Scan shift and the model checks were not run again on that
-layout.
+laid out again with ECO 4's change and the ``presetn`` bound, with a setup ECO
+stage on the routed database (run 30), and its sign-off there read setup
++2.7 ps, hold +5.76 ps, 78.73 mW and 12,559.7 um2.

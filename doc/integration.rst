@@ -85,9 +85,16 @@ Changes in releases 1.4, 2.0.2 and 3.0
   asserted before ``rst_n`` is released (see Bring-up). A set that waited in
   the transfer when ``presetn`` fell and was not taken is lost, and software
   commits again.
-* The constraints cut ``presetn`` from ``clk`` (``set_false_path``), since
-  its input delay is given on ``pclk``. The views in ``handoff/eco4/``,
-  ``handoff/rev2_eco4/`` and ``handoff/rev3/`` carry that line.
+* The constraints bound the path from ``presetn`` into the core's
+  synchronizer with ``set_max_delay -ignore_clock_latency``: its 2,500 ps
+  ``pclk`` input delay plus one core period (3,214 ps in releases 1.4 and
+  2.0.2, 3,125 ps in release 3.0), with hold between the clocks cut. The
+  hand-off constraints in ``handoff/eco4/``, ``handoff/rev2_eco4/`` and
+  ``handoff/rev3/`` carry the bound. A Liberty arc cannot carry a bound that
+  ignores clock latency, so the timing models time ``presetn`` on ``pclk``
+  alone and have no arc from it on ``clk``. A top level that times the block
+  from its models keeps ``presetn`` asynchronous to ``clk``; one that times it
+  flat reads the bound from the hand-off constraints.
 * Releases 1.4 and 2.0.2 are ECOs on the routed layouts of releases 1.3 and
   2.0.1 that wire two spare flops, an AND2, a NOR2 and an OR4 in metal only.
   No cell moved, and pins, outline, placement and the clock tree are those of
@@ -116,17 +123,19 @@ Changes in release 3.0
 * Pins, pin order, outline and the SoC's reserved tracks are unchanged
   (sign-off ``frozen``). The SRAMs keep their places.
 * The clock tree's insertion delay is lower: ``clk`` reaches its register
-  and SRAM clock pins at 292.3 to 320.4 ps at the slow corner, against
-  release 2.0.1's 350.6 to 381.2 ps, and at 186.7 to 212.4 ps at the fast
-  corner, against 207.4 to 235.2 ps (run 29). A top level that balances its own clock
-  against the block's must use release 3.0's figures, which the timing models
-  carry.
-* Hold inside the block at the fast corner is +5.97 ps at sign-off (run 29),
+  and SRAM clock pins at 315.1 to 344.8 ps at the slow corner, against
+  release 2.0.1's 350.6 to 381.2 ps, and at 201.5 to 230.4 ps at the fast
+  corner, against 207.4 to 235.2 ps (run 30). A top level that balances its
+  own clock against the block's must use release 3.0's figures, which the
+  timing models carry.
+* Hold inside the block at the fast corner is +5.76 ps at sign-off (run 30),
   against the 6 ps that earlier releases kept for the top level's flat
-  timing.
-* Power on the workload at the typical corner is 79.36 mW over the bench's
-  own time, or 79.49 mW at 0.625 ns, and the standard cells take
-  12,703.8 um2 (run 29).
+  timing. Setup at the slow corner is +2.7 ps, on the path from
+  ``s_pix_tvalid`` into the pixel input.
+* Power on the workload at the typical corner is 78.73 mW over the bench's
+  own time (0.626 ns cycles), about 78.85 mW at 0.625 ns with the dynamic
+  part scaled by the clock, and the standard cells take 12,559.7 um2
+  (run 30).
 
 Changes in release 2.0.1
 ------------------------

@@ -628,7 +628,9 @@ taken.
 
 The core also samples ``presetn`` through two ``clk`` registers of its own and
 takes no set while they read 0, from at most two ``clk`` edges after
-``presetn`` falls until two ``clk`` edges after it rises. The APB side changes
+``presetn`` reaches the first of them until two ``clk`` edges after it rises
+there. The block's constraints hold the wire from the port to that register
+within one ``clk`` period. The APB side changes
 its transfer register only from edge e+2, so a set that waits in the transfer
 when ``presetn`` falls is taken whole before then or not at all. A set that
 was not taken is lost with the reset, ``BUSY`` reads 0 afterwards, and

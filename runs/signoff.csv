@@ -63,6 +63,22 @@ dmu_eco3,setup_slack_ns,0.01135
 dmu_eco3,synth_cells,73624
 dmu_eco3,timed_endpoints,66066
 dmu_eco3,wire_length_um,880585
+dmu_eco4,bench_latency_cycles,8
+dmu_eco4,bench_throughput_hhl_mpix_s,1867.6
+dmu_eco4,bench_throughput_mpix_s,2801.1
+dmu_eco4,cell_area_um2,14778.6
+dmu_eco4,core_area_um2,60677.1
+dmu_eco4,die_area_um2,62833
+dmu_eco4,excepted_endpoints,1298
+dmu_eco4,exceptions,7
+dmu_eco4,hold_slack_ns,0.010166
+dmu_eco4,max_delays_ns,3.928
+dmu_eco4,period_ns,0.714
+dmu_eco4,power_mw,83.0775
+dmu_eco4,setup_slack_ns,0.011193
+dmu_eco4,synth_cells,73554
+dmu_eco4,timed_endpoints,66070
+dmu_eco4,wire_length_um,880852
 dmu_rev2,bench_latency_cycles,8
 dmu_rev2,bench_throughput_hhl_mpix_s,1867.6
 dmu_rev2,bench_throughput_mpix_s,2801.1
@@ -79,19 +95,35 @@ dmu_rev2,setup_slack_ns,0.041141
 dmu_rev2,synth_cells,67291
 dmu_rev2,timed_endpoints,66134
 dmu_rev2,wire_length_um,788923
+dmu_rev2_eco4,bench_latency_cycles,8
+dmu_rev2_eco4,bench_throughput_hhl_mpix_s,1867.6
+dmu_rev2_eco4,bench_throughput_mpix_s,2801.1
+dmu_rev2_eco4,cell_area_um2,13051.2
+dmu_rev2_eco4,core_area_um2,60677.1
+dmu_rev2_eco4,die_area_um2,62833
+dmu_rev2_eco4,excepted_endpoints,1298
+dmu_rev2_eco4,exceptions,7
+dmu_rev2_eco4,hold_slack_ns,0.010394
+dmu_rev2_eco4,max_delays_ns,3.928
+dmu_rev2_eco4,period_ns,0.714
+dmu_rev2_eco4,power_mw,72.7542
+dmu_rev2_eco4,setup_slack_ns,0.041036
+dmu_rev2_eco4,synth_cells,68022
+dmu_rev2_eco4,timed_endpoints,66138
+dmu_rev2_eco4,wire_length_um,788984
 dmu_rev3,bench_latency_cycles,8
 dmu_rev3,bench_throughput_hhl_mpix_s,2130.1
 dmu_rev3,bench_throughput_mpix_s,3194.9
-dmu_rev3,cell_area_um2,12703.8
+dmu_rev3,cell_area_um2,12559.7
 dmu_rev3,core_area_um2,60677.1
 dmu_rev3,die_area_um2,62833
 dmu_rev3,excepted_endpoints,1322
 dmu_rev3,exceptions,7
-dmu_rev3,hold_slack_ns,0.005968
-dmu_rev3,max_delays_ns,0.625
+dmu_rev3,hold_slack_ns,0.005755
+dmu_rev3,max_delays_ns,3.75
 dmu_rev3,period_ns,0.625
-dmu_rev3,power_mw,79.3615
-dmu_rev3,setup_slack_ns,0.027534
-dmu_rev3,synth_cells,67800
+dmu_rev3,power_mw,78.7291
+dmu_rev3,setup_slack_ns,0.002685
+dmu_rev3,synth_cells,66502
 dmu_rev3,timed_endpoints,63592
-dmu_rev3,wire_length_um,835072
+dmu_rev3,wire_length_um,816434

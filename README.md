@@ -13,17 +13,12 @@ pins.
 
 **Status: release 2.0.1 (commit 02cb282, tag v2.0.1) is the last release
 signed off by a clean `make signoff` with the release bars (run 22). Releases
-1.4 and 2.0.2 (ECO 4, run 28) and release 3.0 (run 29) mend a fault that every
-earlier release carries, a configuration taken across the APB side's reset.
-They are not signed off (`signoff/pending`). Release 3.0's sign-off on run
-29's layout passed 29 checks and failed `constrained`: the constraints cut the
-new `presetn` crossing into `clk` with a false path, which leaves it
-unbounded. A maximum delay in its place passed sign-off's `slack` check on
-that layout, but gave `presetn` timing arcs on both clocks, which the timing
-model check cannot fold (`MODEL CHECK FAIL: presetn has arcs on clk, pclk`),
-so the false path stays until the model check takes such a port. Releases 1.4
-and 2.0.2 have the same constraint and have not been through a full sign-off
-run.**
+1.4 and 2.0.2 (ECO 4) and release 3.0 mend a fault that every earlier release
+carries, a configuration taken across the APB side's reset. Each read SIGNOFF
+PASS on the working build in run 30 (30 checks each), with the `presetn`
+crossing into `clk` bounded and release 3.0 laid out again. They are not yet
+released: the clean-checkout `make signoff SIGNOFF_ARGS=--release` of all
+eight releases has not run at a commit that holds them (`signoff/pending`).**
 
 Release 2.0 was a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
@@ -32,8 +27,8 @@ routed wires with delay cells, scan chains ordered by leaf after the clock
 tree, and spares from its first layout (`runs/r19_rev2_flow.rst`). It reads
 72.75 mW and 13,051.2 um2 of standard cells, against release 1.3's 83.07 mW and
 14,778.6 um2 (`runs/r20_release.rst`). Release 3.0 runs the same function at
-0.625 ns with every port the same in every cycle, at 79.4 mW and 12,704 um2 on
-run 29's layout (`runs/r29_rev3_relayout.rst`). Releases 1.0 to 2.0.1 still rebuild and sign off
+0.625 ns with every port the same in every cycle, at 78.7 mW and 12,560 um2 on
+run 30's layout (`runs/r30_presetn_bound.rst`). Releases 1.0 to 2.0.1 still rebuild and sign off
 from the same checkout, and ECO 4 leaves them as they were. The outline has not moved since RTL freeze
 (274.428 x 228.960 um die).
 
@@ -45,9 +40,9 @@ from the same checkout, and ECO 4 leaves them as they were. The outline has not 
 | 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
 | 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
 | 2.0.1 | 02cb282 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21, 22 |
-| 1.4 (not signed off) | layout 24c4790 | ECO 4: no configuration taken while `presetn` is low, metal only, 5 spares used | as 1.3 and `eco/eco4_*` | 28 |
-| 2.0.2 (not signed off) | layout 24c4790 | ECO 4 on release 2.0.1's layout, metal only, 5 spares used | `rev2/rtl/` and `eco/eco4_*` | 28 |
-| 3.0 (not signed off) | layout 5926d04 | the 1.6 GHz grade of release 2.0.2: 0.625 ns, the same ports cycle for cycle, outline and pins, laid out again with ECO 4's change | `rev3/rtl/`, `rev3/constraints/` | 23 to 29 |
+| 1.4 (not released) | layout 24c4790, constraints fe9f1ee | ECO 4: no configuration taken while `presetn` is low, metal only, 5 spares used | as 1.3 and `eco/eco4_*` | 28, 30 |
+| 2.0.2 (not released) | layout 24c4790, constraints fe9f1ee | ECO 4 on release 2.0.1's layout, metal only, 5 spares used | `rev2/rtl/` and `eco/eco4_*` | 28, 30 |
+| 3.0 (not released) | layout 65c22c0 | the 1.6 GHz grade of release 2.0.2: 0.625 ns, the same ports cycle for cycle, outline and pins, laid out again with ECO 4's change | `rev3/rtl/`, `rev3/constraints/` | 23 to 30 |
 
 ## Targets and results
 
@@ -85,45 +80,47 @@ drop as release 1.3, 102,139 cells and 83.0 mW.
 
 ## Figures of releases 1.4 and 2.0.2
 
-Releases 1.4 and 2.0.2 are held to the limits of releases 1.3 and 2.0.1. Their
-sign-off has not run. The flow's timing of the layouts of the stage's first
-run, each mode and corner in a session of its own, and the frozen table of
-that run (run 28). The stage now keeps a scan link that the first run moved,
-and their timing was not read again:
+Releases 1.4 and 2.0.2 are held to the limits of releases 1.3 and 2.0.1.
+Their figures are from sign-off on the working build (run 30, SIGNOFF PASS,
+30 checks each); releases 1.3's and 2.0.1's are from runs 16 and 22:
 
 | figure | release 1.4 | release 1.3 | release 2.0.2 | release 2.0.1 |
 |---|---|---|---|---|
-| setup, `func` at SS | +11.05 ps | +11.35 ps (sign-off) | +41.60 ps | +41.1 ps (sign-off) |
-| hold at FF | +10.18 ps | +10.2 ps (sign-off) | +10.40 ps | +10.4 ps (sign-off) |
+| setup, `func` at SS, TT, FF | +11.19, +135.8, +183.1 ps | +11.35, +135.4, +183.1 ps | +41.04, +137.1, +188.8 ps | +41.1, +138.1, +188.9 ps |
+| hold at FF and SS, both modes | +10.17, +30.74 ps | +10.2, +30.7 ps | +10.39, +30.31 ps | +10.4, +30.3 ps |
+| power, workload at the typical corner | 83.08 mW | 83.07 mW | 72.75 mW | 72.75 mW |
+| standard cells | 14,779 um2 | 14,778.6 um2 | 13,051 um2 | 13,051.2 um2 |
+| skew within `clk` (sign-off) | 20.5 ps | 20.5 ps | 28.6 ps | 28.6 ps |
+| static IR drop | 0.30% | 0.30% | 0.31% | 0.31% |
 | cells added, removed, moved or resized | 0 | | 0 | |
 | nets rerouted (sign-off `frozen`, 14 at most) | 12 | | 11 | |
 | spares used | 13 of 1,144 | 8 | 5 of 1,014 | 0 |
 | SLVT share (own check) | 18.4% | 18.4% | 21.2% | 21.2% |
+| coverage (lines, branches), mutants (all, control) | 99.6%, 98.3%; 100%, 100% | 99.6%, 98.3%; 100%, 100% | 99.6%, 98.3%; 100%, 100% | 99.6%, 98.3%; 100%, 100% |
 
 ## Targets of release 3.0
 
-Release 3.0's figures are from sign-off on run 29's layout, which passed every
-check but `constrained` (see the status above); release 2.0.1's are from run
-22.
+Release 3.0's figures are from sign-off on run 30's layout (SIGNOFF PASS on
+the working build); release 2.0.1's are from run 22.
 
 | target | specification of release 3.0 | release 3.0 | release 2.0.1 | run |
 |---|---|---|---|---|
-| core clock at SS with OCV | 0.625 ns | setup +27.5 ps at SS, +101.9 ps at TT, +141.7 ps at FF | 0.714 ns, +41.1 ps | 29 |
-| hold at SS, TT and FF, both modes | 0 ps or more (6 ps kept in the block) | +5.97 ps (FF), +15.9 ps (SS) | +10.4 ps, +30.3 ps | 29 |
-| power, workload at the typical corner | 89.0 mW at most | 79.36 mW over the bench's 0.626 ns cycles (leakage 2.78) | 72.75 mW at 0.714 ns | 29 |
-| standard cells, spares and tie cells included | 14,000 um2 at most | 12,703.8 um2 | 13,051.2 um2 | 29 |
-| throughput, sink always ready | 3190 Mpixel/s | 3194.9 Mpixel/s at the bench's 0.626 ns | 2801.1 Mpixel/s | 29, bench |
-| throughput, sink high-high-low | 1800 Mpixel/s | 2130.1 Mpixel/s | 1867.6 Mpixel/s | 29, bench |
-| pixel in to pixel out | 11 cycles at most | 8 cycles, every port the same as release 2.0.2 in every cycle of every bench run (lockstep) | 8 cycles | 29, own check |
-| skew within `clk` | 60 ps | 28.2 ps at SS (own check) | 28.6 ps, 30.7 ps | 29 |
-| clock-path slew | 50 ps (constraints), 60 ps at register pins | 38.6 ps at SS on any tree pin | 45.3 ps | 29 |
-| hold cells | none set | 523 | 2,225 | 29 |
-| outline and pins | release 2.0.1's, frozen | the same (sign-off `frozen`); 65.17% of the scan netlist and SRAMs (66.5% at most) | 65.54% | 29, own check |
-| static IR drop per rail | 2% | 0.30% at 79.4 mW | 0.31% | 29 |
-| SLVT share | 35% of cells at most | 15.6% of 80,866 cells | 21.2% | own check |
-| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | 0, 0, pass | 29 |
-| coverage, lines and branches | 90% | 99.4%, 98.6% | 99.6%, 98.3% | 29 |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 29 |
+| core clock at SS with OCV | 0.625 ns | setup +2.7 ps at SS, +86.2 ps at TT, +128.7 ps at FF | 0.714 ns, +41.1 ps | 30 |
+| hold at SS, TT and FF, both modes | 0 ps or more (6 ps kept in the block) | +5.76 ps (FF), +13.5 ps (SS) | +10.4 ps, +30.3 ps | 30 |
+| power, workload at the typical corner | 89.0 mW at most | 78.73 mW over the bench's 0.626 ns cycles (leakage 2.76) | 72.75 mW at 0.714 ns | 30 |
+| standard cells, spares and tie cells included | 14,000 um2 at most | 12,559.7 um2 | 13,051.2 um2 | 30 |
+| throughput, sink always ready | 3190 Mpixel/s | 3194.9 Mpixel/s at the bench's 0.626 ns | 2801.1 Mpixel/s | 30, bench |
+| throughput, sink high-high-low | 1800 Mpixel/s | 2130.1 Mpixel/s | 1867.6 Mpixel/s | 30, bench |
+| pixel in to pixel out | 11 cycles at most | 8 cycles, every port the same as release 2.0.2 in every cycle of every bench run (lockstep on the RTL) | 8 cycles | 30, own check (CI) |
+| skew within `clk` | 60 ps | 29.2 ps (sign-off), 29.7 ps at SS (own check) | 28.6 ps, 30.7 ps | 30 |
+| clock-path slew | 50 ps (constraints), 60 ps at register pins | 44.6 ps at SS on any tree pin (own check) | 45.3 ps | 30 |
+| hold cells | none set | 553 | 2,225 | 30 |
+| outline and pins | release 2.0.1's, frozen | the same (sign-off `frozen`); 65.05% of the scan netlist and SRAMs (66.5% at most) | 65.54% | 30, own check |
+| static IR drop per rail | 2% | 0.44% at 78.7 mW | 0.31% | 30 |
+| SLVT share | 35% of cells at most | 15.2% of 78,715 cells | 21.2% | own check |
+| router violations, DRC, LVS | 0 | 0, 0 (sampled windows), pass | 0, 0, pass | 30 |
+| coverage, lines and branches | 90% | 99.4%, 98.6% | 99.6%, 98.3% | 30 |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 30 |
 
 ## What changed in releases 1.4, 2.0.2 and 3.0 (ECO 4)
 
@@ -139,8 +136,13 @@ check but `constrained` (see the status above); release 2.0.1's are from run
   metal and vias only, with no cell added, removed, moved or resized
   (`flow/back/eco4.tcl`, `eco/eco4_rtl.patch`). Release 3.0, not yet released,
   takes the change in `rev3/rtl/` and is laid out again with its own settings.
-- The constraints of the three cut `presetn` from `clk`, in
-  `eco/eco4_constraints/` and `rev3/constraints/`.
+- The constraints of the three bound the path from `presetn` into the
+  core's synchronizer (`set_max_delay -ignore_clock_latency`, the 2,500 ps
+  input delay plus one core period), in `eco/eco4_constraints/` and
+  `rev3/constraints/`. A Liberty arc cannot carry that bound, so each
+  release lists the path in `dmu_models.sdc` beside its constraints, and
+  the timing models time `presetn` on `pclk` alone while the hand-off
+  constraints keep the bound (`flow/back/views.tcl`).
 - Three directed tests in `eco/eco4_bench.patch`, on top of the frozen bench
   and its patches: both resets from random power-up states of the APB side,
   both resets in every `clk` cycle of a commit's handshake in both release
@@ -153,6 +155,15 @@ check but `constrained` (see the status above); release 2.0.1's are from run
   repair tree, and the walk stopped at 8 with FLW-0142. The same message
   ended a trial of an earlier release 3.0 RTL with a 42 ps tree, which was not
   run again, so its cause is most likely the same limit but not shown.
+- Release 3.0's flow has a setup ECO stage between the spares and the routed
+  ECO (`flow/back/rev3_setup_eco.tcl`): on the paths that miss or come within
+  5 ps at SS, it bypasses each pair of inverters in series whose input net
+  feeds the pair alone, and routes the changed nets with every cell locked.
+  On run 30's layout it bypassed one pair on the `s_pix_tvalid` paths
+  (routed setup -2.74 to -0.6 ps before the ECO's sizing). Release 3.0's tree,
+  route, ECO and final stamps now hash `rev3/constraints/` rather than the
+  base constraints (`flow/rev3.mk`).
+- The run record is `runs/r30_presetn_bound.rst`.
 
 ## What changed in release 3.0
 
@@ -272,10 +283,10 @@ Releases 1.4, 2.0.2 and 3.0:
 
 - The clean-checkout `make signoff SIGNOFF_ARGS=--release` of all eight
   releases has not run at a commit that holds ECO 4. With five sign-offs it
-  took 142 to 193 minutes (run 22), and three more add about an hour and a
-  half, so it must start at the beginning of a session. Each of the three new
-  releases read SIGNOFF PASS on the working build (runs 28 and 29), and run 27
-  rebuilt the six releases before them equal to their manifests.
+  took 142 to 193 minutes (run 22); each of the three new sign-offs took 35
+  to 41 minutes in run 30, so the whole run needs about five hours with the
+  machine to itself. Each of the three read SIGNOFF PASS on the working build
+  (run 30), and the eight manifests equal that build (`make manifest-check`).
 - The core cannot tell a power-up state of the APB side from a commit, so the
   mend needs `presetn` asserted before `rst_n` is released, as the bring-up
   of the integration notes now says. Resets that do not overlap at power-up
@@ -285,22 +296,35 @@ Releases 1.4, 2.0.2 and 3.0:
 - Release 1.4's own equivalence proof (`make eco4-equivalence`) ends
   undecided (INCONCLUSIVE) in five runs, one with a 2,400 s budget, where
   release 2.0.2's is EQUIVALENT and release 1.3's is proved in 90 s. CI leaves
-  it out, and sign-off's `equiv` check is to judge that netlist
-  (`tools/README.rst`).
-- The `presetn` crossing into `clk` of releases 1.4, 2.0.2 and 3.0 is cut
-  by a false path, and sign-off's `constrained` check fails on it. A maximum
-  delay passes `slack`, but the timing model check and fold take each port on
-  one clock only (status above).
-- Release 3.0's new layout reads setup +27.5 ps and hold +5.97 ps at
-  sign-off (run 29), the hold 0.03 ps under the 6 ps that the block keeps for
-  the top level (limit 0 met). Its worst setup path is `m_pix_tready` into
-  the output stage, and `s_pix_tvalid` into the pixel input has +31.1 ps.
-  The margin is this placement's, not the change's.
-- Own checks not run on the three new layouts this time: the model check and
-  model grid check, clock check, scan shift simulation, reset X and SRAM
-  check. The floorplan and scan target check, Vt share, rule check, layout
-  health, frozen tables, lockstep and release 3.0's gate activity check ran
-  (runs 28 and 29, CI).
+  it out. Sign-off's `equiv` and `rtl` checks passed release 1.4 in run 30,
+  the `rtl` check noting that 2,686 of 48,489 compare points rest on 20,000
+  random cycles rather than a proof (`tools/README.rst`).
+- The timing models carry no arc from `presetn` on `clk`: the bound into the
+  core's synchronizer ignores clock latency, which a Liberty arc cannot
+  carry, so it stands in the hand-off constraints only (integration notes).
+- Release 3.0's layout of run 30 reads setup +2.7 ps at SS and hold +5.76 ps
+  at FF at sign-off, the hold 0.24 ps under the 6 ps that the block keeps for
+  the top level (limit 0 met). Its worst setup path is `s_pix_tvalid` into
+  `u_pix_in.pos_next_line[0]`. The change of constraints gave a new
+  placement, whose routed port paths missed by 2.7 ps until the setup ECO
+  stage bypassed an inverter pair on them (`flow/back/rev3_setup_eco.tcl`).
+- The routed ECO stage sets the input ports aside for its first setup pass,
+  and taking that false path back also takes the constraints' other setup
+  exceptions from input ports, here the `presetn` bound. Its second pass then
+  times `presetn` against the 625 ps bound between the clocks and sets that
+  end apart (-2,041.8 ps); reading the constraints again after the pass left
+  release 3.0's result at the ports unchanged, so `flow/back/eco.tcl` is as
+  it was, and every release's final timing is sign-off's with the full
+  constraints (run 30).
+- Own checks on the three layouts of run 30: rule check, abstract, model
+  check (all six mode and corner pairs), SRAM, clock, scan shift, Vt share,
+  reset X, floorplan and, for releases 2.0.2 and 3.0, the model grid check
+  pass. The model grid check fails on release 1.4, whose fold grid, like
+  that of releases 1.0 to 1.3, holds the block's own port driver, within
+  0.01 ps of the check driver's slews; `make signoff` runs it for the 2.x
+  and 3.0 releases only, and release 1.4's model check passes. Release 3.0's gate activity check, lockstep and
+  unit lockstep read the RTL and bench, unchanged since run 29, and run in
+  CI.
 - The placed timing, read with the placement's crosstalk terms, stayed
   30 to 110 ps worse than the routed layout, so release 3.0's RTL was judged
   on the placement timed as the tree stage times it (-38.1 ps) and on routed
