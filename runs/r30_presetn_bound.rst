@@ -229,3 +229,12 @@ fe9f1ee, release 3.0 names 65c22c0. ``make manifest-check`` passes for all
 eight on the working build. The views of releases 1.0 to 2.0.1 differ from the
 committed ones in their first line only, and their layout files keep their
 manifest entries.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 8302436 with an empty ``HOME``, with
+nothing else running: 58 steps passed, 0 failed, in 57 minutes. Release 3.0's
+flow there, at four threads, gave the working build's final DEF to the byte
+(``f4afc508``), with the same inverter pair bypassed. Release 3.0's early
+sign-off read SIGNOFF PARTIAL: 4 checks passed, constrained among them, and none failed.

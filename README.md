@@ -386,12 +386,9 @@ through detailed routing, its early sign-off, the floorplan and scan check,
 the layout health check, the rule check, the equivalence proof and sign-off's
 `frozen` table against release 2.0.1's layout. The release 2.0 and 3.0 flows
 run at four threads each beside release 1.0's at eight. On a clean clone of
-commit e869814 with an empty `HOME`, CI ran its 58 steps in 76 minutes beside
-sign-off runs and view builds, and was held for a few minutes while memory was
-short. 57 passed. Release 3.0's early sign-off failed `constrained` on the
-`presetn` crossing, which `signoff/pending` now lists for early runs too, and
-that step then read SIGNOFF PARTIAL with `constrained` open. CI's time alone
-was not measured. On
+commit 8302436 with an empty `HOME`, CI passed its 58 steps in 57 minutes with
+the machine to itself (run 30); release 3.0's flow there, at four threads,
+gave the working build's final DEF to the byte. On
 commit 02cb282, before release 3.0's lanes, it passed 36 steps in 25.3 minutes
 (run 22), and the `make signoff` beside it took 142 minutes and exited 0.
 
