@@ -46,9 +46,9 @@ and none moved a cell of it:
      - ECO 4 on release 2.0.1's layout, from five of its spares in metal
        only (run 28)
    * - 3.0
-     - layout 5926d04
+     - layout 65c22c0
      - the 1.6 GHz grade of release 2.0.2's function in the same outline and
-       pins, with ``clk`` at 0.625 ns, in a new layout (runs 23 to 29)
+       pins, with ``clk`` at 0.625 ns, in a new layout (runs 23 to 30)
 
 Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable
@@ -116,7 +116,7 @@ Changes in release 3.0
   355 ps), so the constraints in ``handoff/rev3/`` differ from release
   2.0.1's in the period and in the 625 ps bound on the paths between the
   clocks.
-* Every port carries the same values in every cycle as release 2.0.1's, and
+* Every port carries the same values in every cycle as release 2.0.2's, and
   the registers of the Interface specification behave the same. The pixel
   latency is 8 cycles, and the workload runs at 3,194.9 Mpixel/s on the
   bench's 0.626 ns clock.

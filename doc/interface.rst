@@ -636,9 +636,9 @@ when ``presetn`` falls is taken whole before then or not at all. A set that
 was not taken is lost with the reset, ``BUSY`` reads 0 afterwards, and
 software must commit again.
 
-When both resets are asserted, ``presetn`` must fall before the ``clk`` edge at
-which the core leaves its reset, two edges after ``rst_n`` is first sampled
-high. Asserting ``presetn`` before releasing ``rst_n`` ensures this. The core
+When both resets are asserted, ``presetn`` must fall at least one ``clk``
+period before the ``clk`` edge at which the core leaves its reset, two edges
+after ``rst_n`` is first sampled high. Asserting ``presetn`` before releasing ``rst_n`` ensures this. The core
 then holds no configuration, and the tready outputs stay low, until the first
 commit written after both resets, which it takes at once whichever reset was
 released first.

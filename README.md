@@ -181,7 +181,7 @@ the working build); release 2.0.1's are from run 22.
   spares and scan order by leaf, with three settings of its own: port delays
   kept as given at placement, SLVT buffers above the clock tree's leaves, and
   a routed hold pass that repairs missed ends only (run 25).
-- New checks: the lockstep of every bench test against release 2.0.1's RTL,
+- New checks: the lockstep of every bench test against release 2.0.2's RTL,
   the unit lockstep of the MAC and interpolator with random and extreme
   operands, and a copy guard on the configuration loads, each seen to fail on
   a planted fault.
