@@ -29,9 +29,9 @@ and none moved a cell of it:
      - ECO 3, the ``LOADED`` interrupt (``IRQ_ENABLE`` bit 8), wired from
        eight spares in metal only (run 15)
    * - 1.4
-     - layout 24c4790
+     - 0559f74
      - ECO 4, the core takes no configuration while ``presetn`` is low,
-       wired from five spares in metal only (run 28)
+       wired from five spares in metal only (runs 28, 30 and 31)
    * - 2.0
      - 9ca1608
      - a new base layout of release 1.3's function in the same outline and
@@ -42,13 +42,13 @@ and none moved a cell of it:
      - release 2.0's layout with timing models filled on a new grid of port
        drivers (runs 21 and 22)
    * - 2.0.2
-     - layout 24c4790
+     - 0559f74
      - ECO 4 on release 2.0.1's layout, from five of its spares in metal
-       only (run 28)
+       only (runs 28, 30 and 31)
    * - 3.0
-     - layout 65c22c0
+     - 0559f74
      - the 1.6 GHz grade of release 2.0.2's function in the same outline and
-       pins, with ``clk`` at 0.625 ns, in a new layout (runs 23 to 30)
+       pins, with ``clk`` at 0.625 ns, in a new layout (runs 23 to 31)
 
 Release 2.0 (commit 9ca1608) is a new base layout of release 1.3's function
 in the same outline and pins, with clock gates in front of most enable

@@ -29,3 +29,4 @@ run,commit,planes,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cells,area_um2,record
 28,24c4790,5,ECO 4 on releases 1.3 and 2.0.1 (releases 1.4 and 2.0.2; flow timing of the first stage run),+11.1,0,+10.2,none,0,,62833,r28_eco4.rst
 29,5926d04,5,release 3.0 laid out again with ECO 4's change (sign-off FAIL: constrained only),+27.5,0,+6.0,none,0,67800,62833,r29_rev3_relayout.rst
 30,65c22c0,5,presetn bounded; release 3.0 laid out again with a setup ECO stage; SIGNOFF PASS of 1.4 2.0.2 and 3.0 on the working build,+2.7,0,+5.8,none,0,,62833,r30_presetn_bound.rst
+31,0559f74,5,clean make signoff of all eight releases (releases 1.4 2.0.2 and 3.0; figures of 3.0),+2.7,0,+5.8,none,0,,62833,r31_release.rst

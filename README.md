@@ -11,14 +11,13 @@ pins.
 
 <img src="runs/r20_gates.png" width="320" alt="routed layout of dmu, release 2.0, gated registers by group and their clock gates">
 
-**Status: release 2.0.1 (commit 02cb282, tag v2.0.1) is the last release
-signed off by a clean `make signoff` with the release bars (run 22). Releases
-1.4 and 2.0.2 (ECO 4) and release 3.0 mend a fault that every earlier release
-carries, a configuration taken across the APB side's reset. Each read SIGNOFF
-PASS on the working build in run 30 (30 checks each), with the `presetn`
-crossing into `clk` bounded and release 3.0 laid out again. They are not yet
-released: the clean-checkout `make signoff SIGNOFF_ARGS=--release` of all
-eight releases has not run at a commit that holds them (`signoff/pending`).**
+**Status: releases 1.4, 2.0.2 and 3.0 (commit 0559f74, tags v1.4, v2.0.2 and
+v3.0) are signed off: a clean `make signoff SIGNOFF_ARGS=--release` of all
+eight releases at that commit exited 0, with SIGNOFF PASS for each and every
+own check passing (run 31). They mend a fault that every earlier release
+carries, a configuration taken across the APB side's reset. Release 1.4
+replaces 1.3, release 2.0.2 replaces 2.0.1, and release 3.0 is the 1.6 GHz
+grade.**
 
 Release 2.0 was a new base layout of
 release 1.3's function in the same outline and pins, a drop-in for the SoC,
@@ -40,9 +39,9 @@ from the same checkout, and ECO 4 leaves them as they were. The outline has not 
 | 1.3 | 8c103fc | ECO 3: `IRQ_ENABLE[8]`, metal only, 8 spares used | as 1.1 and `eco/eco3_*.patch` | 15, 16 |
 | 2.0 | 9ca1608 | new base layout: clock gates, routed hold repair, spares | `rev2/rtl/` | 17 to 20 |
 | 2.0.1 | 02cb282 | release 2.0's layout, timing models on a new driver grid, gate activity check | `rev2/rtl/` | 21, 22 |
-| 1.4 (not released) | layout 24c4790, constraints fe9f1ee | ECO 4: no configuration taken while `presetn` is low, metal only, 5 spares used | as 1.3 and `eco/eco4_*` | 28, 30 |
-| 2.0.2 (not released) | layout 24c4790, constraints fe9f1ee | ECO 4 on release 2.0.1's layout, metal only, 5 spares used | `rev2/rtl/` and `eco/eco4_*` | 28, 30 |
-| 3.0 (not released) | layout 65c22c0 | the 1.6 GHz grade of release 2.0.2: 0.625 ns, the same ports cycle for cycle, outline and pins, laid out again with ECO 4's change | `rev3/rtl/`, `rev3/constraints/` | 23 to 30 |
+| 1.4 | 0559f74 (layout 24c4790, constraints fe9f1ee) | ECO 4: no configuration taken while `presetn` is low, metal only, 5 spares used | as 1.3 and `eco/eco4_*` | 28, 30, 31 |
+| 2.0.2 | 0559f74 (layout 24c4790, constraints fe9f1ee) | ECO 4 on release 2.0.1's layout, metal only, 5 spares used | `rev2/rtl/` and `eco/eco4_*` | 28, 30, 31 |
+| 3.0 | 0559f74 (layout 65c22c0) | the 1.6 GHz grade of release 2.0.2: 0.625 ns, the same ports cycle for cycle, outline and pins, laid out again with ECO 4's change | `rev3/rtl/`, `rev3/constraints/` | 23 to 31 |
 
 ## Targets and results
 
@@ -81,8 +80,9 @@ drop as release 1.3, 102,139 cells and 83.0 mW.
 ## Figures of releases 1.4 and 2.0.2
 
 Releases 1.4 and 2.0.2 are held to the limits of releases 1.3 and 2.0.1.
-Their figures are from sign-off on the working build (run 30, SIGNOFF PASS,
-30 checks each); releases 1.3's and 2.0.1's are from runs 16 and 22:
+Their figures are from the release run (run 31, SIGNOFF PASS with the
+release bars, 31 checks each), equal to run 30's on the working build;
+releases 1.3's and 2.0.1's are from runs 16 and 22:
 
 | figure | release 1.4 | release 1.3 | release 2.0.2 | release 2.0.1 |
 |---|---|---|---|---|
@@ -100,8 +100,9 @@ Their figures are from sign-off on the working build (run 30, SIGNOFF PASS,
 
 ## Targets of release 3.0
 
-Release 3.0's figures are from sign-off on run 30's layout (SIGNOFF PASS on
-the working build); release 2.0.1's are from run 22.
+Release 3.0's figures are from the release run's sign-off of run 30's layout
+(run 31, SIGNOFF PASS with the release bars), equal to run 30's; release
+2.0.1's are from run 22.
 
 | target | specification of release 3.0 | release 3.0 | release 2.0.1 | run |
 |---|---|---|---|---|
@@ -134,7 +135,7 @@ the working build); release 2.0.1's are from run 22.
 - Releases 1.4 and 2.0.2 are ECO 4 on the routed layouts of releases 1.3 and
   2.0.1: two spare flops, an AND2, a NOR2 and an OR4 of one cluster wired in
   metal and vias only, with no cell added, removed, moved or resized
-  (`flow/back/eco4.tcl`, `eco/eco4_rtl.patch`). Release 3.0, not yet released,
+  (`flow/back/eco4.tcl`, `eco/eco4_rtl.patch`). Release 3.0
   takes the change in `rev3/rtl/` and is laid out again with its own settings.
 - The constraints of the three bound the path from `presetn` into the
   core's synchronizer (`set_max_delay -ignore_clock_latency`, the 2,500 ps
@@ -281,12 +282,6 @@ the working build); release 2.0.1's are from run 22.
 
 Releases 1.4, 2.0.2 and 3.0:
 
-- The clean-checkout `make signoff SIGNOFF_ARGS=--release` of all eight
-  releases has not run at a commit that holds ECO 4. With five sign-offs it
-  took 142 to 193 minutes (run 22); each of the three new sign-offs took 35
-  to 41 minutes in run 30, so the whole run needs about five hours with the
-  machine to itself. Each of the three read SIGNOFF PASS on the working build
-  (run 30), and the eight manifests equal that build (`make manifest-check`).
 - The core cannot tell a power-up state of the APB side from a commit, so the
   mend needs `presetn` asserted before `rst_n` is released, as the bring-up
   of the integration notes now says. Resets that do not overlap at power-up
@@ -296,7 +291,7 @@ Releases 1.4, 2.0.2 and 3.0:
 - Release 1.4's own equivalence proof (`make eco4-equivalence`) ends
   undecided (INCONCLUSIVE) in five runs, one with a 2,400 s budget, where
   release 2.0.2's is EQUIVALENT and release 1.3's is proved in 90 s. CI leaves
-  it out. Sign-off's `equiv` and `rtl` checks passed release 1.4 in run 30,
+  it out. Sign-off's `equiv` and `rtl` checks passed release 1.4 in run 31,
   the `rtl` check noting that 2,686 of 48,489 compare points rest on 20,000
   random cycles rather than a proof (`tools/README.rst`).
 - The timing models carry no arc from `presetn` on `clk`: the bound into the
@@ -316,15 +311,10 @@ Releases 1.4, 2.0.2 and 3.0:
   release 3.0's result at the ports unchanged, so `flow/back/eco.tcl` is as
   it was, and every release's final timing is sign-off's with the full
   constraints (run 30).
-- Own checks on the three layouts of run 30: rule check, abstract, model
-  check (all six mode and corner pairs), SRAM, clock, scan shift, Vt share,
-  reset X, floorplan and, for releases 2.0.2 and 3.0, the model grid check
-  pass. The model grid check fails on release 1.4, whose fold grid, like
-  that of releases 1.0 to 1.3, holds the block's own port driver, within
-  0.01 ps of the check driver's slews; `make signoff` runs it for the 2.x
-  and 3.0 releases only, and release 1.4's model check passes. Release 3.0's gate activity check, lockstep and
-  unit lockstep read the RTL and bench, unchanged since run 29, and run in
-  CI.
+- The model grid check fails on release 1.4, whose fold grid, like that of
+  releases 1.0 to 1.3, holds the block's own port driver, within 0.01 ps of
+  the check driver's slews; `make signoff` runs it for the 2.x and 3.0
+  releases only, and release 1.4's model check passes (run 31).
 - The placed timing, read with the placement's crosstalk terms, stayed
   30 to 110 ps worse than the routed layout, so release 3.0's RTL was judged
   on the placement timed as the tree stage times it (-38.1 ps) and on routed
@@ -391,6 +381,9 @@ the machine to itself (run 30); release 3.0's flow there, at four threads,
 gave the working build's final DEF to the byte. On
 commit 02cb282, before release 3.0's lanes, it passed 36 steps in 25.3 minutes
 (run 22), and the `make signoff` beside it took 142 minutes and exited 0.
+A clean `make signoff SIGNOFF_ARGS=--release` of all eight releases, with
+the machine to itself, exited 0 in 351 minutes at commit 0559f74, 327 of them
+after release 1.0's layout and views (run 31).
 
 `make signoff` rebuilds all eight releases from a clean checkout to GDS and
 hand-off views, releases 2.0, 2.0.2 and 3.0 beside the ECO chain, then runs
