@@ -123,7 +123,16 @@ BENCH_FILES = eco/*_bench.patch eco/*.json rev2/dmu_rev2.json rev3/dmu_rev3.json
 VIEW_INPUTS_COMMON += $(foreach path,$(BENCH_FILES),':(exclude)$(path)')
 ECO4_VIEW_FILES = eco/eco4_* eco/dmu_eco4* eco/dmu_rev2_eco4* flow/back/eco4*
 VIEW_INPUTS = $(VIEW_INPUTS_COMMON) $(foreach path,$(ECO4_VIEW_FILES),':(exclude)$(path)')
-VIEW_SOURCE := $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
+# A commit that changes only comment lines of the inputs (# followed by a space, a # or
+# nothing) changes no view, and the views go on naming the commit before it. The sources
+# of ECO 4's, release 2.0's and release 3.0's views follow the same rule here, in place
+# of those in their own make files, whose lines are their views' inputs.
+VIEW_CODE_LINE = ^[[:space:]]*([^\#[:space:]]|\#[^\#[:space:]])
+view_source = $(shell git log -1 --format=%h -G'$(VIEW_CODE_LINE)' -- $(1))$(if $(shell git status --porcelain -- $(1)),-modified)
+VIEW_SOURCE := $(call view_source,$(VIEW_INPUTS))
+override ECO4_VIEW_SOURCE = $(call view_source,$(ECO4_VIEW_INPUTS))
+override REV2_VIEW_SOURCE = $(call view_source,$(VIEW_INPUTS) rev2 flow/rev2.mk)
+override REV3_VIEW_SOURCE = $(call view_source,$(REV3_VIEW_INPUTS))
 
 VIEW_WORK = $(BUILD_DIR)/views_work
 MODEL_GRID_DRIVERS = BUFx10_ASAP7_75t_L BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R
