@@ -1,6 +1,6 @@
 #!/bin/bash
 # tools/hooks/unit_lockstep.sh TOP LOG FILES..
-# Runs one unit comparison of release 2.0.1 and release 3.0 and prints its verdict line.
+# Runs one unit comparison of release 2.0.2 and release 3.0 and prints its verdict line.
 set -uo pipefail
 top=$1
 log=$2
