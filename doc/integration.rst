@@ -112,10 +112,10 @@ Changes in release 3.0
 
 * ``clk`` has a period of 0.625 ns in ``func``. ``pclk`` stays at 5 ns and
   the shift mode at 10 ns. The port delays that the constraints give are
-  release 2.0.1's in absolute time (pixel in 285 ps, pixel out 320 ps, fetch
+  release 2.0.2's in absolute time (pixel in 285 ps, pixel out 320 ps, fetch
   355 ps), so the constraints in ``handoff/rev3/`` differ from release
-  2.0.1's in the period and in the 625 ps bound on the paths between the
-  clocks.
+  2.0.2's in the period, in the 625 ps bound on the paths between the clocks
+  and in the ``presetn`` bound (3,125 ps against 3,214 ps).
 * Every port carries the same values in every cycle as release 2.0.2's, and
   the registers of the Interface specification behave the same. The pixel
   latency is 8 cycles, and the workload runs at 3,194.9 Mpixel/s on the

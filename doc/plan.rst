@@ -1508,7 +1508,7 @@ result to the layout.
 Release 3.0
 -----------
 
-Release 3.0 is the 1.6 GHz grade of release 2.0.1: the same function, ports,
+Release 3.0 is the 1.6 GHz grade of release 2.0.2: the same function, ports,
 pins and outline, with ``clk`` at 0.625 ns. The port delays stay where the SoC
 puts them in absolute time, so the inside budgets of the pixel and fetch ports
 shrink by the whole 89 ps. The limits add a throughput of at least
@@ -1696,7 +1696,7 @@ RTL changes
 ~~~~~~~~~~~
 
 Every change keeps each port's values in every cycle, and the lockstep check
-(``make rev3-lockstep``) runs every bench test on release 2.0.1's and release
+(``make rev3-lockstep``) runs every bench test on release 2.0.2's and release
 3.0's RTL side by side and compares every output at every clock edge. The MAC
 and the interpolator, whose arithmetic is split across stages anew, are also
 compared on their own with random and extreme operands

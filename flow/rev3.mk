@@ -1,5 +1,5 @@
 # RELEASE 3.0
-# The 1.6 GHz grade of release 2.0.1's function: the same ports, registers and
+# The 1.6 GHz grade of release 2.0.2's function: the same ports, registers and
 # outline, with the core clock at 0.625 ns in constraints of its own.
 # A trial layout of release 3.0 may build in a folder of its own (REV3_DIR=FOLDER).
 REV3_DIR ?= build/dmu_rev3

@@ -90,7 +90,7 @@ def wrapper(imports, ports, clocks, plant, checks):
     lines += [f"  import r3_{package}::*;" for package in imports]
     lines += ["("] + [f"  {direction} {kind} {name}," for direction, kind, name in ports]
     lines[-1] = lines[-1].rstrip(",")
-    lines += [");", "", "  // RELEASE 2.0.1"]
+    lines += [");", "", "  // RELEASE 2.0.2"]
     lines += [f"  {kinds[name]} reference_{name};" for name in outputs]
     connections = lambda rename: ",\n".join(f"    .{name} ({rename(name)})" for _, _, name in ports)
     lines += ["", "  r2_dmu reference (", connections(lambda name: f"reference_{name}" if name in outputs else name),

@@ -9,7 +9,7 @@ ir_drop_pct = 2.0              # static drop per rail
 top_layer = "M7"               # signals on M1 to M7, M8 and M9 carry power
 
 # SPEED GRADE
-# Release 3.0 is the 1.6 GHz grade of release 2.0.1's function, cycle for cycle
+# Release 3.0 is the 1.6 GHz grade of release 2.0.2's function, cycle for cycle
 # the same at the ports and pin for pin in the same outline. Only the core
 # clock's period differs from the block's limits. Port delays stay where the SoC
 # puts them, in absolute time.

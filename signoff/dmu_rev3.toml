@@ -70,7 +70,7 @@ reason = "the held clear mask, taken by the core only while the synchronized cle
 [frozen]
 start = "build/dmu_rev2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in for release 2.0.1: the SoC keeps its floorplan and its routing to the block"
+reason = "a drop-in for release 2.0.2: the SoC keeps its floorplan and its routing to the block"
 
 # HAND-OFF VIEWS
 
